@@ -1,0 +1,656 @@
+Bedrock-MLSE specification
+==========================
+
+Bedrock-MLSE is the sequence detector of our 400G PAM4 receiver. One instance
+takes a fifth of a 53.125 GBd lane after the equalizer and returns two Gray bit
+LLRs for every symbol. The detector is a reduced-state max-log BCJR with four
+states, where the state is the previous symbol. Each survivor cancels the six
+older post-cursor taps from its own decisions.
+
+We harden it in the ASAP7 PDK as one arrayable macro, ``mlse_top``, closed at
+900 MHz (1.111 ns) at SS, 0.63 V and 100 C. The macro holds ``TILES`` copies of
+one hardened tile, ``mlse_tile``, and a strip of top control. ``TILES`` is 16 and
+may be set from 12 to 16. There are no SRAM macros. Every store is a flop array.
+
+Ports, beat formats and the outcome of colliding requests are given once, in
+the interface description, and are not repeated here.
+
+.. list-table:: Main parameters
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Levels
+     - ``mlse_tile`` (hardened partition), ``mlse_top`` (the macro)
+   * - Tiles
+     - 16 (12 to 16 allowed)
+   * - Clock
+     - ``clk``, 1.111 ns in functional mode, 10 ns in scan shift
+   * - Reset
+     - ``rst_n``, active low, synchronous to ``clk``
+   * - Corners
+     - setup at SS, hold at SS and FF, power and IR drop at TT
+   * - Segment
+     - 64 symbols, one started every 48 symbols, 48 decided
+   * - Accepted rate
+     - one segment per tile per 56 cycles
+   * - Latency
+     - 124 + ``TILES`` cycles, 140 at 16 tiles (limit 160)
+   * - Minimum reset
+     - 1 cycle
+
+Detector arithmetic
+-------------------
+
+The model and the RTL must agree bit for bit. Everything below is in integers.
+
+Symbols and states
+~~~~~~~~~~~~~~~~~~
+
+Symbol index ``i`` (0 to 3) stands for the level ``L = 2i - 3``. The state of the
+trellis is the previous symbol's index, so every state can follow every state.
+
+.. list-table:: Symbol map
+   :header-rows: 1
+
+   * - Index
+     - Level
+     - Gray bits (MSB, LSB)
+   * - 0
+     - -3
+     - 00
+   * - 1
+     - -1
+     - 01
+   * - 2
+     - +1
+     - 11
+   * - 3
+     - +3
+     - 10
+
+Taps are 7-bit two's complement: ``h0`` is the main cursor, ``h1`` the first
+post-cursor and ``h2`` to ``h7`` the tail. Samples are 8-bit two's complement.
+
+Forward recursion
+~~~~~~~~~~~~~~~~~
+
+The forward pass runs over segment symbols ``t = 0 .. 55`` from
+``alpha_{-1}(s') = 0`` for every state. For the transition ``s' -> s`` at
+symbol ``t``::
+
+   E        = sat10(h0*L(s) + h1*L(s') + tail_t(s'))
+   tail_t(s') = sum over k = 2..7 with t-k >= 0 of h_k * L(a_{t-k})
+   BM       = min(63, |x_t - E|)
+   alpha_t(s) = min over s' of (alpha_{t-1}(s') + BM)
+
+``a_{t-k}`` are the decisions along the survivor that ends in ``s'`` at ``t-1``.
+Decisions before segment symbol 0 count as zero. ``sat10`` saturates to
+[-512, 511]. A tie goes to the lowest ``s'``, and the winning ``s'`` is the
+survivor's predecessor.
+
+The hardware carries two terms in place of the tail::
+
+   G_t(s') = sat10(h1*L(s') + tail_t(s'))
+   P_t(s)  = x_t - h0*L(s)
+   BM      = min(63, |P_t(s) - G_t(s')|)
+
+This form is exact. Since ``|h0*L(s)| <= 192`` and ``|x_t| <= 128``, any
+``|h1*L(s') + tail| >= 512`` puts ``E`` at 319 or more in magnitude whether or not
+it saturates, and the branch metric is 63 either way. The same holds for the outer
+saturation of ``E``. Saturating the tail alone would not be exact (see the
+design review, finding R2).
+
+``P`` comes registered from the precompute stage, one stage ahead of the loop.
+The tail of the next step depends only on the predecessor, so the four next
+tails are formed from the survivor registers in the same cycle, off the compare
+path. The loop that must close in one cycle is then:
+
+#. 16 branch metrics ``min(63, |P(s) - G(s')|)``;
+#. 16 candidate sums ``alpha(s') + BM``, 8-bit modulo;
+#. for each new state, the least of four candidates by modulo compare, which
+   selects ``alpha``, the survivor and the next ``G``.
+
+Backward recursion and LLRs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The backward pass starts from ``beta_63(s) = 0`` and runs for ``t = 63`` down to
+``9``::
+
+   beta_{t-1}(s') = min over s of (beta_t(s) + BM_t(s' -> s))
+
+``BM_t`` uses ``P_t`` formed with the backward copy of ``h0`` and ``G_t(s')`` from
+the forward pass. For ``t = 57 .. 63`` it uses ``G_56``, the value the forward
+pass forms after symbol 55. For ``t <= 56`` it uses the stored ``G_t``.
+
+For ``t = 8 .. 55`` the cost of the decision ``a_t = s`` is
+``alpha_t(s) + beta_t(s)``. Each bit LLR is the least cost with the bit at 1
+minus the least cost with the bit at 0, saturated to [-31, +31] and sent as
+6-bit two's complement. A positive LLR therefore favours the bit at 0.
+
+Metric width
+~~~~~~~~~~~~
+
+State metrics are 8 bits, modulo 256. In a fully connected trellis with branch
+metrics of at most 63, the spread of ``alpha`` over the four states is at most
+63, and likewise for ``beta``. The candidates of one compare differ by at most
+126 and the costs ``alpha + beta`` by at most 126, so every modulo compare and
+every cost difference is exact. The model uses plain integers.
+
+Segment schedule
+----------------
+
+Sample beats are numbered from reset, and configuration beats are not numbered.
+Beat ``n`` holds stream symbols ``16n .. 16n+15``. Segment ``k`` is beats
+``3k .. 3k+3``, so it holds stream symbols ``48k .. 48k+63`` and two neighbouring
+segments share one beat. Segment symbol ``t`` is stream symbol ``48k + t``.
+Segment ``k`` goes to tile ``k mod TILES`` and decides stream symbols
+``48k+8 .. 48k+55``, so the LLR stream is continuous from stream symbol 8.
+
+The input stage tags every sample beat with its tile ``(n div 3) mod TILES`` and
+its beat number ``n mod 3``. The sample chain has one register per tile, placed
+at the tile's west pins. Tile ``t`` captures its beats 0, 1 and 2, and then the
+next sample beat with beat tag 0, which is beat 0 of segment ``k+1`` and the last
+beat of its own segment.
+
+Each tile runs the forward pass, then the backward pass, and writes the LLRs in
+reverse order into its reversal buffer. It inserts the 48 symbols as three beats
+onto the LLR chain at a fixed delay after its segment's last beat. The last
+beats of two successive segments are at least three cycles apart, so
+insertions never collide and segments leave in order. The output stage
+registers the end of the LLR chain at the east pins.
+
+.. list-table:: Tile units
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``sample_chain``
+     - chain register at the west pins, tag decode, capture strobes
+   * - ``tap_control``
+     - configuration decode, pending, captured, forward and backward taps
+   * - ``sample_store``
+     - three banks of 64 x 8 bits (1,536 bits in total)
+   * - ``branch_precompute``
+     - ``P(s)`` for the four states, one stage ahead of each recursion
+   * - ``forward_acs``
+     - four-state loop with survivors and tail estimates
+   * - ``metric_store``
+     - ``alpha_t`` for ``t = 8 .. 55``, 48 x 32 bits (1,536 bits)
+   * - ``tail_store``
+     - ``G_t`` for ``t = 9 .. 55``, 47 x 40 bits (1,880 bits), and ``G_56`` in its read register
+   * - ``backward_acs``
+     - the ``beta`` recursion
+   * - ``llr_unit``
+     - ``alpha + beta`` and two bit LLRs a symbol
+   * - ``reversal_buffer``
+     - 48 x 12 bits (576 bits), written in reverse, read as three beats
+   * - ``llr_chain``
+     - insert multiplexer and the LLR chain register
+   * - ``tile_sequencer``
+     - schedule, counters, store addresses, overrun
+
+Every flop array is under 2,000 bits, has no reset and is written through clock
+gates (``clock_gate`` wrapper around ICGx1, test enable on ``scan_en``).
+
+The sample store needs three banks. With two, the first beat of the tile's
+segment after next could overwrite samples 0 to 15 about 109 cycles after this
+segment's last beat, while the backward pass reads them until cycle ``L+112``. The
+banks rotate on every accepted segment, and a dropped segment's bank is used
+again by the next candidate. A bank is then rewritten at least 33 cycles after
+its last backward read.
+
+Tap sets
+~~~~~~~~
+
+Each tile keeps four sets, and every one of them resets to the default. The
+pending set takes a configuration beat at the end of the cycle in which the beat
+is in the tile's chain register. The captured set copies the pending set at the
+end of the cycle in which the segment's own beat 0 is there. The forward pass
+loads ``h0`` from the captured set one cycle after the last beat, and ``h1`` with
+the tail taps one cycle later. The backward pass needs only ``h0``, which is
+copied into a register of its own at the end of the forward pass, because at
+the full rate the tile's next segment starts its forward pass, with its own
+taps, while the backward pass still runs.
+
+Rate rule and overrun
+---------------------
+
+The forward and backward passes each take 56 steps (8 warm-up and 48 decided),
+one step a cycle, on separate hardware. A tile accepts a segment when its last
+beat arrives at least 56 cycles after the last beat of the tile's previous
+accepted segment. The first segment after reset is always accepted. Because
+every delay is fixed, the rule holds equally on the cycles at which the last
+beats are at the macro's west pins.
+
+The macro sustains any input in which sample beats ``n`` and ``n + 3*TILES`` are at
+least 56 cycles apart, which is ``3*TILES`` beats in 56 cycles.
+
+.. list-table:: Sustained rate
+   :header-rows: 1
+
+   * - Tiles
+     - Beats per cycle
+     - Symbols per 56 cycles
+     - GSym/s at 900 MHz
+   * - 16
+     - 0.857
+     - 768
+     - 12.34
+   * - 14
+     - 0.750
+     - 672
+     - 10.80
+   * - 12
+     - 0.643
+     - 576
+     - 9.26
+
+A fifth of a lane is 10.625 GSym/s, or 0.738 beats a cycle, so five instances per
+lane need 14 tiles or more (1.6% margin at 14).
+
+A segment that breaks the rule is dropped. The tile still inserts its three
+beats in the segment's own slot, with ``out_valid`` high and every LLR at 0, so
+that the decoder's symbol count holds. The tile raises ``overrun`` and the top
+holds ``err_overrun`` until reset. A dropped segment does not count as accepted.
+
+Latency
+-------
+
+Latency runs from the cycle ``W`` in which a segment's last sample beat is on the
+west pins to the cycle in which its last LLR beat is on the east pins. The
+beat passes the input register and the tag stage and reaches tile ``t``'s chain
+register in cycle ``L = W + 3 + t``. Every later step of the tile has a fixed
+delay from ``L``.
+
+.. list-table:: Schedule of one segment in tile ``t``
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - last beat in the chain register, acceptance decided
+     - ``L``
+   * - ``overrun`` pulse if dropped, forward ``h0`` loaded
+     - ``L+1``
+   * - forward steps ``t = 0 .. 55``
+     - ``L+3`` to ``L+58``
+   * - backward steps ``t = 63 .. 9``
+     - ``L+61`` to ``L+115``
+   * - LLRs of ``t = 55 .. 8`` written to the reversal buffer
+     - ``L+70`` to ``L+117``
+   * - three beats in the tile's LLR chain register
+     - ``L+119`` to ``L+121``
+   * - last beat at the east pins, after ``TILES - 1 - t`` hops and the output register
+     - ``L + 121 + TILES - t``
+
+The hops to and from tile ``t`` add up to ``TILES + 2`` for every tile, so::
+
+   latency = 3 + 121 + TILES = 124 + TILES
+
+which is 140 cycles at 16 tiles and 136 at 12, against the limit of 160. The
+plan's estimate was 142. The latency does not depend on the input rate, and
+beat ``b`` of a segment is on the east pins in cycle ``W + 122 + TILES + b``.
+
+Store timing
+------------
+
+The next segment's forward pass starts no earlier than the current backward
+pass, because of the rate rule. It writes each entry of ``metric_store`` and
+``tail_store`` into the address that the backward pass has just read, and the
+address direction alternates from one segment to the next, so one copy of each
+store is enough.
+
+At the full rate (the next accepted segment 56 cycles later) the new forward
+pass leads the backward pass by about two cycles. ``alpha_t`` is written from
+the loop register at the end of the cycle after its step, and ``G_j`` at the end
+of cycle ``L+3+j``. Their slots follow the address direction::
+
+   metric slot of alpha_t = 55 - t if the direction is 1, else t - 8   (t = 8 .. 55)
+   tail slot of G_j       = 55 - j if the direction is 1, else j - 9   (j = 9 .. 55)
+
+The direction is 0 after reset and toggles on every accepted segment.
+
+.. list-table:: Store write delays and read prefetches
+   :header-rows: 1
+
+   * - Store
+     - Write delay
+     - Read prefetch
+     - Slack at full rate
+   * - ``metric_store``
+     - 0 cycles
+     - 1 cycle before the step
+     - 0 cycles
+   * - ``tail_store``
+     - 0 cycles
+     - 2 cycles before the step
+     - 1 cycle
+   * - ``reversal_buffer``
+     - 0 cycles
+     - not applicable
+     - 5 cycles
+
+Zero slack on the metric store means that the next segment overwrites a slot at
+the end of the same cycle in which the backward pass reads it, which is legal.
+An assertion in the sequencer checks on every metric and tail write that the
+backward pass is at or past that slot, and it was seen to fire once with the
+direction held fixed.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. The top registers it once and every
+tile registers it once more, so every tile's logic sees it two cycles after the
+pin and every tile leaves reset in the same cycle. If ``rst_n`` is low at the pin
+in cycle ``c``:
+
+* the input register is cleared at the end of ``c``;
+* the tag stage and its counters are cleared at the end of ``c+1``;
+* every tile clears its chain valid bits, sequencer, insertion queue and
+  ``overrun``, and returns its four tap sets to the default (``h0 = 32``, every
+  other tap 0), at the end of ``c+2``;
+* the output register and ``err_overrun`` are held clear at the ends of ``c``,
+  ``c+1`` and ``c+2``, so ``out_valid`` and ``err_overrun`` are low from cycle
+  ``c+1`` and no beat or overrun from before the reset reaches the pins.
+
+Flop arrays and data registers have no reset and are qualified by valid bits.
+A configuration beat still on the chain is lost.
+
+The minimum reset length is one cycle at the pin. A single low cycle reaches
+every control flop through the distribution registers, and nothing else needs
+clearing. The input register follows the pin directly, so a beat in the first
+cycle with ``rst_n`` high is accepted and is sample beat 0 if it is a sample beat.
+It reaches the tiles after they have left reset. There is one clock domain, so
+there is no partial reset.
+
+Floorplan
+---------
+
+The tiles stand in one row, west to east, with plain 5.4 um channels and no logic
+in them. The top control strip runs along the south edge under the row, with
+the input stage at its west end and the output stage at its east end. Tiles
+route on M1 to M5, the top up to M7, and M8 and M9 carry only power.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile's outline is set from its cell area ``A``, with every flop counted as
+the SDFHx1 scan flop that replaces it, at 60% starting utilization and an
+aspect of 1:3::
+
+   core width = sqrt(A / (0.6 * 3)), rounded up to 0.216 um
+   die width  = core width + 2 * 1.08 um
+   die height = 3 * core width + 2 * 1.08 um, rounded up to 2.16 um
+
+Heights are whole multiples of 2.16 um, where the 0.270 um rows and the
+0.048 um M4 tracks meet again, so that every tile copy keeps its pins on the
+top's tracks. The first synthesis gave 18,415 cells with 6,710 flops and
+``A = 3,867 um2``, so the tile is 48.600 x 142.560 um. After placement the
+utilization is 62%. The plan had estimated about 5,000 um2 and 52 x 156 um.
+The outline is fixed at RTL freeze.
+
+Macro size
+~~~~~~~~~~
+
+Tile corners sit on a grid of 0.432 x 2.16 um, the least common multiple of the
+site, the row and the M3 to M5 track pitches. The tile pitch is the tile width
+plus 5 um, rounded up to that grid, which gives 54.000 um and a 5.4 um channel.
+The strip is 15.12 um high, with 8.208 um margins at the west and east ends
+and 2.16 um above the row::
+
+   width  = 2 * 8.208 + (TILES - 1) * 54.000 + 48.600 = 875.232 um at 16 tiles
+   height = 15.120 + 142.560 + 2.160                  = 159.840 um
+
+The macro is then 875.232 x 159.840 um (0.140 mm2) at 16 tiles.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - ``mlse_tile``
+     - ``mlse_top`` (own cells)
+     - Macro at 16 tiles
+   * - synthesized cells
+     - 18,415
+     - 1,163
+     - 295,803
+   * - cells after placement
+     - 19,555
+     - not yet placed
+     - 314,043 (tiles as placed)
+   * - registers
+     - 6,710
+     - 468
+     - 107,828
+
+We build 16 tiles, the largest count allowed, because it comes nearest the
+required size of about 490,000 cells and keeps five instances per lane with
+margin. The macro still falls short of that size by about a third, because
+the tile came to 18,400 cells against the 30,000 planned. No logic is added to
+make up the difference. Clock tree and hold buffers are not yet counted.
+
+Pins
+~~~~
+
+Both chains enter each tile on its west edge and leave on its east edge on M4,
+at identical offsets, so a neighbour's wires cross the channel straight. The
+sample band (136 pins) sits lowest and the LLR band (193 pins) above it, at a
+pitch of four M4 tracks (0.192 um). The 329 pins of one edge span 12.0 to
+75.8 um of the 142.56 um edge. ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+``scan_out``, ``tile_index`` and ``overrun`` enter on the south edge on M3, with
+``clk`` on the track nearest the middle.
+
+The macro's ``in_*`` pins on the west and ``out_*`` pins on the east use the same
+layer, offsets and pitch as the tile's sample and LLR bands, so bit ``k`` of each
+bus is at the same height on both edges. The pin order is committed with its
+generator, and a project script checks that the chain pins match in offset and
+layer on the tile and the macro.
+
+Clocking
+--------
+
+There is one clock, ``clk``, entering at the middle of the macro's south edge.
+The top tree is a spine along the strip with a branch to each tile's clock pin,
+and the top's own registers are leaves balanced to the tiles' register arrival.
+Flops and clock buffers are LVT. SLVT is used only where a path needs it (the
+forward loop) and stays at or under 25% of cells.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Insertion to any register must be at most 595 ps and skew across the macro at
+most 100 ps, at every corner, so that the chip can balance twenty instances. We
+plan about 250 ps in the top and 300 ps in the tile at SS, which leaves 45 ps.
+The tile's insertion and skew are written into its Liberty views as the clock
+pin's minimum and maximum insertion.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the macro's port registers,
+as sign-off defines them. The chip balances each instance's clock pin to that
+instance's insertion delay, so the edge that the demux and the decoder see is
+the mean register clock, and the macro's insertion does not consume the port
+budgets. The port registers must stay close to the mean arrival (within the
+tighter of 5% of the period and 30 ps).
+
+.. list-table:: Port budgets at SS
+   :header-rows: 1
+
+   * - Path
+     - Outside (ps)
+     - Inside (ps)
+     - Basis
+   * - input to first register
+     - 445
+     - 633, less setup time
+     - 1,111 - 445 - 33
+   * - last register to output
+     - 555
+     - 523
+     - 1,111 - 555 - 33
+
+The tile's budgets follow the chain hop. The chain registers sit at the west
+pins, so most of a hop is spent in the launching tile, which crosses its whole
+width to its east pins. The west and east setup budgets add up to one period,
+and the hold budgets of 30 ps on either side meet likewise.
+
+.. list-table:: Tile port budgets at SS
+   :header-rows: 1
+
+   * - Ports
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Inside (ps)
+   * - ``sample_in_*``, ``llr_in_*``
+     - 800
+     - 30
+     - 278, less setup time
+   * - ``sample_out_*``, ``llr_out_*``
+     - 311
+     - -30
+     - 767
+   * - ``rst_n``, ``tile_index``, ``scan_en``, ``scan_in``
+     - 500
+     - 0
+     - 578, less setup time
+   * - ``overrun``, ``scan_out``
+     - 500
+     - 0
+     - 578
+
+Chain hop
+~~~~~~~~~
+
+A hop launches at tile ``t``'s chain register, crosses the whole tile and a
+channel, and is captured at tile ``t+1``'s chain register. Setup has about 860 ps
+of slack, so the hop is bound by hold at FF. If the two tiles' clock paths parted
+at the root, each would have about 310 ps of clock not shared with the other.
+OCV on that, the 8 ps hold uncertainty and the hold time need about 44 ps,
+against a data path of 55 to 64 ps, which leaves only 11 to 20 ps for neighbour
+skew. We therefore keep the chain registers LVT at the west pins, share the
+spine between neighbours up to their branch points, and hold neighbour skew at
+the tile clock pins to 10 ps at FF. The hop is timed flat at FF on every top run.
+
+Timing views
+~~~~~~~~~~~~
+
+Liberty views of the tile and the macro are written at SS, TT and FF, each in
+its own session with one corner loaded and no driving cell on ``clk``. They
+carry the clock path inside their check and output arcs and the clock
+insertion minimum and maximum. Output arcs are written without derates and are
+derated at the level above. Setup and hold arcs are written with the derates
+included. On every boundary path the view's slack must match flat timing of the
+routed design within 10 ps at all three corners.
+
+Power
+-----
+
+The tile has M1 and M2 rails and straps up to M5, and its supply pins are its
+M5 straps. The top joins those straps with an M6 and M7 mesh, and an M8 and M9
+mesh carries only power, with the supply pins on M9.
+
+Static IR drop is limited to 2% per rail at TT, which is 14 mV of 0.70 V. The
+drops of the two levels add, so we share it out as 0.5% (3.5 mV) in the tile and
+1.5% (10.5 mV) in the top. At the top each bump is modelled as its pad on the M9
+straps, at a pitch of at most 50 um per rail. One point source a bump at that
+pitch would read about 1.7% at 1 W/mm\ :sup:`2`, which is over the top's share,
+while the pad model reads about 0.8%. The power density of 1 W/mm\ :sup:`2`
+(about 140 mW for the macro) is an estimate until the sustained bench run gives
+the activity.
+
+Test
+----
+
+The design is full scan. Flops become SDFHx1 after the floorplan and are stitched
+by location after global placement. Each tile has four chains of 1,676 to 1,678
+flops, and the top has one chain of its 468 flops, all on south pins. Chain ``c``
+of tile ``t`` is on ``scan_in[4t + c]`` and ``scan_out[4t + c]``, and the top's
+chain on bit ``4*TILES``. A load takes 1,678 shifts, about 17 us at 100 MHz.
+
+The scan ports are declared in the RTL with the outputs tied low. ``scan_en`` is
+held at 0 in functional mode and left free in shift mode, where it is timed as
+an input at 10 ns with its own buffer tree. It is also the test enable of every
+clock gate. Every flop that needs a reset uses the synchronous reset, because
+no ASAP7 scan flop has an asynchronous one.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Basis
+   * - period
+     - 1.111 ns
+     - 900 MHz at SS, 0.63 V, 100 C
+   * - uncertainty
+     - 33 ps setup, 8 ps hold
+     - requirements
+   * - derate
+     - 5% early and late
+     - requirements
+   * - forward loop
+     - about 850 ps of logic and clock to output
+     - subtract, absolute value and saturate, add, compare, select
+   * - input
+     - 445 ps outside, 633 ps inside less setup
+     - adjacent demux
+   * - output
+     - 555 ps outside, 523 ps inside
+     - FEC decoder
+   * - clock insertion
+     - 595 ps, planned 250 top and 300 tile
+     - requirements
+   * - clock skew
+     - 100 ps across the macro, 10 ps between neighbours at FF
+     - requirements, chain hop
+   * - latency
+     - 160 cycles, 140 by the RTL
+     - schedule
+   * - tile cells
+     - limit 60,000 planned, 18,415 synthesized
+     - size
+   * - top cells
+     - limit 20,000 planned, 1,163 synthesized
+     - size
+   * - SLVT
+     - at most 25% of cells
+     - requirements
+   * - IR drop
+     - 0.5% tile, 1.5% top
+     - 2% per rail in total
+
+Verification
+------------
+
+The reference model is bit-exact and untimed. The self-checking top-level
+testbench is written from this specification and compares every LLR with the
+model. It covers:
+
+* sustained traffic at exactly ``3*TILES`` beats in 56 cycles, which must give
+  768 symbols per 56 cycles at 16 tiles with no overrun;
+* the same traffic one beat faster, which must flag overrun and deliver the
+  erasure beats;
+* random gaps and bursts, and configuration writes at every beat position;
+* a different ``h0`` for each successive segment of a tile at 56-cycle spacing;
+* the saturation cases (all taps at +63, all at -64, a tail of exactly +512 and
+  -512);
+* reset in mid-traffic at its minimum length, with a configuration write at each
+  chain position, and a beat in the first cycle after reset;
+* gate-level simulation from a random start state.
+
+The sustained run prints the symbols per 56 cycles, the latency and its spread,
+and gives the activity for power. The tile is verified by the top's testbench
+at each tile instance.
+
+Project scripts cover what sign-off does not measure: a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, flat timing across the hierarchy, clock insertion and
+skew, the SLVT share, utilization, pin offsets and layers, and the agreement of
+the Liberty views with flat timing.
