@@ -1,0 +1,394 @@
+package mlse_model_pkg;
+
+  // FORMATS
+  localparam int SEGMENT_SYMBOLS = 64;
+  localparam int FORWARD_STEPS = 56;
+  localparam int FIRST_DECIDED = 8;
+  localparam int LAST_DECIDED = 55;
+  localparam int DECIDED_SYMBOLS = 48;
+  localparam int BEAT_SYMBOLS = 16;
+  localparam int SEGMENT_BEATS = 3;
+  localparam int TAP_COUNT = 8;
+  localparam int TAP_BITS = 7;
+  localparam int ACCEPT_SPACING = 56;
+  localparam int METRIC_LIMIT = 63;
+  localparam int LLR_LIMIT = 31;
+  localparam int EXPECTED_LOW = -512;
+  localparam int EXPECTED_HIGH = 511;
+  localparam logic [55:0] DEFAULT_TAPS = 56'd32;
+
+  typedef logic [511:0] segment_samples_t;   // 64 samples, sample 0 in bits 7:0
+  typedef logic [55:0] tap_set_t;            // tap i in bits 7*i+6:7*i
+  typedef logic [575:0] segment_llr_t;       // 48 symbols of 12 bits, symbol 8 first
+
+  function automatic int level(int index);
+    return 2 * index - 3;
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  function automatic int tap_value(tap_set_t taps, int index);
+    logic signed [6:0] field;
+    field = taps[TAP_BITS*index +: TAP_BITS];
+    return int'(field);
+  endfunction
+
+  function automatic int sample_value(segment_samples_t samples, int index);
+    logic signed [7:0] field;
+    field = samples[8*index +: 8];
+    return int'(field);
+  endfunction
+
+  function automatic logic [5:0] llr_field(int value);
+    logic [5:0] field;
+    field = 6'(clamp(value, -LLR_LIMIT, LLR_LIMIT));
+    return field;
+  endfunction
+
+  function automatic tap_set_t tap_set(int h0, int h1, int h2, int h3, int h4, int h5, int h6, int h7);
+    tap_set_t taps;
+    taps[6:0] = 7'(h0);
+    taps[13:7] = 7'(h1);
+    taps[20:14] = 7'(h2);
+    taps[27:21] = 7'(h3);
+    taps[34:28] = 7'(h4);
+    taps[41:35] = 7'(h5);
+    taps[48:42] = 7'(h6);
+    taps[55:49] = 7'(h7);
+    return taps;
+  endfunction
+
+  // Gray bits of a symbol index: -3 00, -1 01, +1 11, +3 10
+  function automatic logic [1:0] gray_bits(int index);
+    case (index)
+      0: return 2'b00;
+      1: return 2'b01;
+      2: return 2'b11;
+      default: return 2'b10;
+    endcase
+  endfunction
+
+  // SEGMENT DETECTOR
+  class mlse_segment_model;
+
+    // corner hits, summed over every segment run
+    int tail_plus_512;
+    int tail_minus_512;
+    int guide_high;
+    int guide_low;
+    int expected_clipped;
+    int tail_clip_differs;
+    int review_case;
+    int metric_clipped;
+    int llr_clipped;
+    int tied_select;
+
+    // trace of the last segment, for the self-check
+    int alpha_trace[SEGMENT_SYMBOLS][4];
+    int beta_trace[SEGMENT_SYMBOLS][4];
+    int msb_llr[SEGMENT_SYMBOLS];
+    int lsb_llr[SEGMENT_SYMBOLS];
+
+    function new();
+      clear_hits();
+    endfunction
+
+    function void clear_hits();
+      tail_plus_512 = 0;
+      tail_minus_512 = 0;
+      guide_high = 0;
+      guide_low = 0;
+      expected_clipped = 0;
+      tail_clip_differs = 0;
+      review_case = 0;
+      metric_clipped = 0;
+      llr_clipped = 0;
+      tied_select = 0;
+    endfunction
+
+    // Branch metric in the form of the format, E = sat10(h0 L(s) + h1 L(s') + tail).
+    function int branch_metric(int sample, int h0, int h1, int from_state, int to_state, int tail);
+      int raw;
+      int expected;
+      int distance;
+      raw = h0 * level(to_state) + h1 * level(from_state) + tail;
+      expected = clamp(raw, EXPECTED_LOW, EXPECTED_HIGH);
+      distance = sample - expected;
+      if (distance < 0)
+        distance = -distance;
+      return (distance > METRIC_LIMIT) ? METRIC_LIMIT : distance;
+    endfunction
+
+    function void note_corners(int sample, tap_set_t taps, int from_state, int to_state, int tail);
+      int h0;
+      int h1;
+      int guide_raw;
+      int raw;
+      int exact;
+      int tail_first;
+      int distance;
+      h0 = tap_value(taps, 0);
+      h1 = tap_value(taps, 1);
+      guide_raw = h1 * level(from_state) + tail;
+      raw = h0 * level(to_state) + guide_raw;
+      if (tail == 512)
+        tail_plus_512++;
+      if (tail == -512)
+        tail_minus_512++;
+      if (guide_raw > EXPECTED_HIGH)
+        guide_high++;
+      if (guide_raw < EXPECTED_LOW)
+        guide_low++;
+      if (raw > EXPECTED_HIGH || raw < EXPECTED_LOW)
+        expected_clipped++;
+
+      // a design that clips the tail alone would see this metric
+      exact = branch_metric(sample, h0, h1, from_state, to_state, tail);
+      tail_first = clamp(h0 * level(to_state) + h1 * level(from_state) + clamp(tail, EXPECTED_LOW, EXPECTED_HIGH), EXPECTED_LOW, EXPECTED_HIGH);
+      distance = sample - tail_first;
+      if (distance < 0)
+        distance = -distance;
+      if (distance > METRIC_LIMIT)
+        distance = METRIC_LIMIT;
+      if (distance != exact)
+        tail_clip_differs++;
+      if (h0 == 63 && h1 == 63 && tail == 540 && from_state == 0 && to_state == 0 && sample == 127)
+        review_case++;
+      if (exact == METRIC_LIMIT)
+        metric_clipped++;
+    endfunction
+
+    function segment_llr_t run(segment_samples_t samples, tap_set_t taps);
+      int h[TAP_COUNT];
+      int x[SEGMENT_SYMBOLS];
+      int alpha[4];
+      int alpha_next[4];
+      int beta[4];
+      int beta_next[4];
+      int survivor[4][SEGMENT_SYMBOLS];
+      int survivor_next[4][SEGMENT_SYMBOLS];
+      int tail[FORWARD_STEPS + 1][4];
+      int best;
+      int best_from;
+      int candidate;
+      int metric;
+      int tail_step;
+      int cost[4];
+      int msb;
+      int lsb;
+      segment_llr_t result;
+
+      for (int k = 0; k < TAP_COUNT; k++)
+        h[k] = tap_value(taps, k);
+      for (int t = 0; t < SEGMENT_SYMBOLS; t++)
+        x[t] = sample_value(samples, t);
+
+      // FORWARD RECURSION
+      for (int s = 0; s < 4; s++)
+        alpha[s] = 0;
+      for (int t = 0; t <= FORWARD_STEPS; t++) begin
+
+        // tails of the survivors that end in each state at t-1
+        for (int s = 0; s < 4; s++) begin
+          tail[t][s] = 0;
+          for (int k = 2; k < TAP_COUNT; k++)
+            if (t - k >= 0)
+              tail[t][s] += h[k] * level(survivor[s][t-k]);
+        end
+        if (t == FORWARD_STEPS)
+          break;
+
+        // add, compare, select with ties to the lowest predecessor
+        for (int s = 0; s < 4; s++) begin
+          best = 0;
+          best_from = -1;
+          for (int from = 0; from < 4; from++) begin
+            metric = branch_metric(x[t], h[0], h[1], from, s, tail[t][from]);
+            note_corners(x[t], taps, from, s, tail[t][from]);
+            candidate = alpha[from] + metric;
+            if (best_from >= 0 && candidate == best)
+              tied_select++;
+            if (best_from < 0 || candidate < best) begin
+              best = candidate;
+              best_from = from;
+            end
+          end
+          alpha_next[s] = best;
+          for (int i = 0; i < t; i++)
+            survivor_next[s][i] = survivor[best_from][i];
+          survivor_next[s][t] = s;
+        end
+        for (int s = 0; s < 4; s++) begin
+          alpha[s] = alpha_next[s];
+          alpha_trace[t][s] = alpha[s];
+          for (int i = 0; i <= t; i++)
+            survivor[s][i] = survivor_next[s][i];
+        end
+      end
+
+      // BACKWARD RECURSION
+      for (int s = 0; s < 4; s++) begin
+        beta[s] = 0;
+        beta_trace[SEGMENT_SYMBOLS-1][s] = 0;
+      end
+      for (int t = SEGMENT_SYMBOLS - 1; t > FIRST_DECIDED; t--) begin
+        tail_step = (t > FORWARD_STEPS) ? FORWARD_STEPS : t;
+        for (int from = 0; from < 4; from++) begin
+          best = 0;
+          best_from = -1;
+          for (int s = 0; s < 4; s++) begin
+            metric = branch_metric(x[t], h[0], h[1], from, s, tail[tail_step][from]);
+            candidate = beta[s] + metric;
+            if (best_from < 0 || candidate < best) begin
+              best = candidate;
+              best_from = s;
+            end
+          end
+          beta_next[from] = best;
+        end
+        for (int s = 0; s < 4; s++) begin
+          beta[s] = beta_next[s];
+          beta_trace[t-1][s] = beta[s];
+        end
+      end
+
+      // BIT LLRS
+      result = '0;
+      for (int t = FIRST_DECIDED; t <= LAST_DECIDED; t++) begin
+        for (int s = 0; s < 4; s++)
+          cost[s] = alpha_trace[t][s] + beta_trace[t][s];
+        msb = min2(cost[2], cost[3]) - min2(cost[0], cost[1]);
+        lsb = min2(cost[1], cost[2]) - min2(cost[0], cost[3]);
+        if (msb > LLR_LIMIT || msb < -LLR_LIMIT)
+          llr_clipped++;
+        if (lsb > LLR_LIMIT || lsb < -LLR_LIMIT)
+          llr_clipped++;
+        msb_llr[t] = clamp(msb, -LLR_LIMIT, LLR_LIMIT);
+        lsb_llr[t] = clamp(lsb, -LLR_LIMIT, LLR_LIMIT);
+        result[12*(t-FIRST_DECIDED) +: 12] = {llr_field(msb), llr_field(lsb)};
+      end
+      return result;
+    endfunction
+
+    function int min2(int a, int b);
+      return (a < b) ? a : b;
+    endfunction
+
+  endclass
+
+  // STREAM MODEL
+  typedef struct packed {
+    logic [191:0] data;
+    int segment;
+    int beat;
+    bit erased;
+    longint last_sample_cycle;
+  } expected_beat_t;
+
+  class mlse_stream_model;
+
+    int tiles;
+    mlse_segment_model detector;
+    tap_set_t pending_taps;
+    tap_set_t open_segment_taps;
+    logic [127:0] recent_beats[4];
+    longint sample_beats;
+    longint last_accepted[16];
+    bit has_accepted[16];
+    expected_beat_t expected[$];
+    int accepted_segments;
+    int dropped_segments;
+    bit last_was_dropped;
+
+    function new(int tile_count = 16);
+      tiles = tile_count;
+      detector = new();
+      reset();
+    endfunction
+
+    // Reset restarts the beat count and puts every tile back on the default taps.
+    function void reset();
+      pending_taps = DEFAULT_TAPS;
+      open_segment_taps = DEFAULT_TAPS;
+      sample_beats = 0;
+      for (int t = 0; t < 16; t++) begin
+        last_accepted[t] = 0;
+        has_accepted[t] = 0;
+      end
+      expected.delete();
+      accepted_segments = 0;
+      dropped_segments = 0;
+      last_was_dropped = 0;
+    endfunction
+
+    function void config_beat(logic [127:0] data);
+      for (int i = 0; i < TAP_COUNT; i++)
+        if (data[i])
+          pending_taps[TAP_BITS*i +: TAP_BITS] = data[8 + TAP_BITS*i +: TAP_BITS];
+    endfunction
+
+    // Returns 1 when the beat closed a segment that was dropped.
+    function bit sample_beat(logic [127:0] data, longint cycle);
+      longint n;
+      int segment;
+      int tile;
+      segment_samples_t samples;
+      segment_llr_t llrs;
+      expected_beat_t entry;
+      bit accept;
+
+      n = sample_beats;
+      sample_beats++;
+      recent_beats[int'(n % 4)] = data;
+      last_was_dropped = 0;
+
+      // close segment n/3 - 1 on its last beat
+      if (n >= 3 && n % 3 == 0) begin
+        segment = int'(n / 3) - 1;
+        tile = segment % tiles;
+        for (int b = 0; b < 4; b++)
+          samples[128*b +: 128] = recent_beats[int'(n + longint'(b) + 1) % 4];
+        accept = !has_accepted[tile] || (cycle - last_accepted[tile] >= longint'(ACCEPT_SPACING));
+        if (accept) begin
+          llrs = detector.run(samples, open_segment_taps);
+          last_accepted[tile] = cycle;
+          has_accepted[tile] = 1;
+          accepted_segments++;
+        end
+        else begin
+          llrs = '0;
+          dropped_segments++;
+          last_was_dropped = 1;
+        end
+        for (int b = 0; b < SEGMENT_BEATS; b++) begin
+          entry.data = llrs[192*b +: 192];
+          entry.segment = segment;
+          entry.beat = b;
+          entry.erased = !accept;
+          entry.last_sample_cycle = cycle;
+          expected.push_back(entry);
+        end
+      end
+
+      // the segment opened by this beat takes the pending taps
+      if (n % 3 == 0)
+        open_segment_taps = pending_taps;
+      return last_was_dropped;
+    endfunction
+
+  endclass
+
+  // One segment through a fresh detector, for unit benches.
+  function automatic segment_llr_t segment_llr(segment_samples_t samples, tap_set_t taps);
+    mlse_segment_model detector;
+    detector = new();
+    return detector.run(samples, taps);
+  endfunction
+
+endpackage
