@@ -1,0 +1,27 @@
+# TOOL COMMANDS
+THREADS ?= 8
+
+SYNTH = gatesyn
+PNR   = laypnr
+SIM   = poppy
+EQUIV = eqcheck
+
+# Synthesis script, given the top module, constraints, output folder and RTL files.
+# BLACKBOX and PARAMETERS in the environment name black boxes and top parameters.
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Layout session running one Tcl script of flow/ and exiting
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Four-state simulator (compile and run at once) and its Verilator front end
+SIM_RUN      = $(SIM) sim
+SIM_VERILATE = $(SIM) verilate
+
+# Equivalence of a netlist with its RTL, given a job folder, the netlist, the top and the RTL files
+EQUIV_RUN = tools/equivalence.sh
+
+# Simulation models of the kit's cells, for netlist runs
+CELL_MODELS_RUN = $(SYNTH) models
+
+# Threads of the scripts that start tools themselves
+export FLOW_THREADS = $(THREADS)
