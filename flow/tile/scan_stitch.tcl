@@ -1,0 +1,56 @@
+# FLOPS BY LOCATION
+# Each chain takes a quarter of the flops by x and climbs the west half of its
+# quarter, then comes down the east half, so that it starts and ends near the
+# south pins. SDFHx1 shifts through QN, so every stage inverts the shifted bit.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+set flops [lsort -integer -index 1 $flops]
+set chain_count 4
+set per_chain [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# STITCH
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set quarter [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+    set half [expr {[llength $quarter] / 2}]
+    set up [lsort -integer -index 2 [lrange $quarter 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $quarter $half end]]
+
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach flop [concat $up $down] {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $block $inst QN]
+    }
+
+    # The RTL ties scan_out low. Its tie cell goes once the chain drives the port.
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    foreach iterm [$tied getITerms] {
+        set tie [$iterm getInst]
+        if {[string match TIE* [[$tie getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1 \
+            && [llength [[$iterm getNet] getBTerms]] == 0} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+        odb::dbNet_destroy $tied
+    }
+    puts "scan chain $chain: [llength $up] up, [llength $down] down"
+}
