@@ -179,7 +179,10 @@ package mlse_model_pkg;
       int candidate;
       int metric;
       int tail_step;
-      int cost[4];
+      int cost;
+      int least_one[2];
+      int least_zero[2];
+      logic [1:0] bits;
       int msb;
       int lsb;
       segment_llr_t result;
@@ -261,10 +264,23 @@ package mlse_model_pkg;
       // BIT LLRS
       result = '0;
       for (int t = FIRST_DECIDED; t <= LAST_DECIDED; t++) begin
-        for (int s = 0; s < 4; s++)
-          cost[s] = alpha_trace[t][s] + beta_trace[t][s];
-        msb = min2(cost[2], cost[3]) - min2(cost[0], cost[1]);
-        lsb = min2(cost[1], cost[2]) - min2(cost[0], cost[3]);
+        for (int bit_index = 0; bit_index < 2; bit_index++) begin
+          least_one[bit_index] = -1;
+          least_zero[bit_index] = -1;
+        end
+        for (int s = 0; s < 4; s++) begin
+          cost = alpha_trace[t][s] + beta_trace[t][s];
+          bits = gray_bits(s);
+          for (int bit_index = 0; bit_index < 2; bit_index++)
+            if (bits[bit_index]) begin
+              if (least_one[bit_index] < 0 || cost < least_one[bit_index])
+                least_one[bit_index] = cost;
+            end
+            else if (least_zero[bit_index] < 0 || cost < least_zero[bit_index])
+              least_zero[bit_index] = cost;
+        end
+        msb = least_one[1] - least_zero[1];
+        lsb = least_one[0] - least_zero[0];
         if (msb > LLR_LIMIT || msb < -LLR_LIMIT)
           llr_clipped++;
         if (lsb > LLR_LIMIT || lsb < -LLR_LIMIT)
@@ -274,10 +290,6 @@ package mlse_model_pkg;
         result[12*(t-FIRST_DECIDED) +: 12] = {llr_field(msb), llr_field(lsb)};
       end
       return result;
-    endfunction
-
-    function int min2(int a, int b);
-      return (a < b) ? a : b;
     endfunction
 
   endclass
