@@ -3,7 +3,7 @@ module forward_acs (
   input  wire        clk,
   input  wire        scan_en,
   input  wire        step,             // a symbol is processed this cycle
-  input  wire        first,            // segment symbol 0
+  input  wire        first,            // segment symbol 0 at the next step
   input  wire [39:0] p_terms,          // P(s), 10 bits per state
   input  wire [35:0] h1_terms,         // h1*L(s), 9 bits per state
   input  wire [41:0] tail_taps,        // h2..h7, 7 bits each
@@ -17,6 +17,7 @@ module forward_acs (
   reg  [9:0] g_q [0:3];
   reg  [9:0] history_q [0:3];  // a_{t-1} in bits 1:0 up to a_{t-5}
   reg  [4:0] tail_valid_q;     // bit j set when tap j+3 reaches a decision of this segment
+  reg  [3:0] start_q;          // bit p set at symbol 0, for the loop registers of state p
 
   wire       gated_clk;
 
@@ -30,10 +31,24 @@ module forward_acs (
   // SEGMENT START
   // Symbol 0 sees alpha = 0 and G = h1*L(s') with no tail, so the registers are
   // bypassed here rather than cleared, to keep the last step's results for the stores.
+  // The select is registered once per predecessor state, so that each copy
+  // drives only the bypass of its own loop registers and comes straight from a flop.
+  always @(posedge clk) begin
+    start_q <= {4{first}};
+  end
+
+  // The warm-up mask is cleared a cycle ahead of symbol 0 and needs no start select.
+  always @(posedge clk) begin
+    if (first) begin
+      tail_valid_q <= 5'd0;
+    end
+    else if (step) begin
+      tail_valid_q <= {tail_valid_q[3:0], ~start_q[0]};
+    end
+  end
+
   wire [7:0] alpha_start [0:3];
   wire [9:0] g_start [0:3];
-  wire [4:0] tail_valid = first ? 5'd0 : tail_valid_q;
-  wire       h2_valid = ~first;
 
   genvar s;
   genvar p;
@@ -42,8 +57,8 @@ module forward_acs (
   generate
     for (s = 0; s < 4; s = s + 1) begin : gen_start
       wire [8:0] h1_term = h1_terms[9*s +: 9];
-      assign alpha_start[s] = first ? 8'd0 : alpha_q[s];
-      assign g_start[s] = first ? {h1_term[8], h1_term} : g_q[s];
+      assign alpha_start[s] = start_q[s] ? 8'd0 : alpha_q[s];
+      assign g_start[s] = start_q[s] ? {h1_term[8], h1_term} : g_q[s];
     end
   endgenerate
 
@@ -95,11 +110,11 @@ module forward_acs (
         wire        valid;
         if (k == 0) begin : gen_h2
           assign symbol = p;
-          assign valid = h2_valid;
+          assign valid = ~start_q[p];
         end
         else begin : gen_older
           assign symbol = history_q[p][2*(k-1) +: 2];
-          assign valid = tail_valid[k-1];
+          assign valid = tail_valid_q[k-1];
         end
         wire [8:0]  single = {{2{tail_taps[7*k + 6]}}, tail_taps[7*k +: 7]};
         wire [8:0]  magnitude = (symbol[1] == symbol[0]) ? tail_taps_triple[9*k +: 9] : single;
@@ -166,11 +181,6 @@ module forward_acs (
       end
     end
   endgenerate
-
-  // WARM-UP MASK
-  always @(posedge gated_clk) begin
-    tail_valid_q <= {tail_valid[3:0], h2_valid};
-  end
 
   // OUTPUTS
   assign alpha = {alpha_q[3], alpha_q[2], alpha_q[1], alpha_q[0]};

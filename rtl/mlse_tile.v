@@ -70,7 +70,6 @@ module mlse_tile (
   wire [5:0] forward_index;
   wire       forward_precompute;
   wire       forward_step;
-  wire       forward_first;
   wire       metric_write;
   wire [5:0] metric_write_slot;
   wire       tail_write;
@@ -108,7 +107,6 @@ module mlse_tile (
     .forward_index       (forward_index),
     .forward_precompute  (forward_precompute),
     .forward_step        (forward_step),
-    .forward_first       (forward_first),
     .metric_write        (metric_write),
     .metric_write_slot   (metric_write_slot),
     .tail_write          (tail_write),
@@ -206,7 +204,7 @@ module mlse_tile (
     .clk              (clk),
     .scan_en          (scan_en),
     .step             (forward_step),
-    .first            (forward_first),
+    .first            (load_forward_loop),
     .p_terms          (forward_p),
     .h1_terms         (h1_terms),
     .tail_taps        (tail_taps),

@@ -15,7 +15,6 @@ module tile_sequencer (
   output wire [5:0] forward_index,
   output wire       forward_precompute,
   output wire       forward_step,
-  output wire       forward_first,
   output wire       metric_write,
   output wire [5:0] metric_write_slot,
   output wire       tail_write,
@@ -94,7 +93,6 @@ module tile_sequencer (
   reg [5:0]  sample_t_q;
   reg        p_valid_q;
   reg [5:0]  p_t_q;
-  reg        p_first_q;        // decoded a cycle early for the forward loop
   reg        result_valid_q;
   reg [5:0]  result_t_q;
   reg        result_direction_q;
@@ -124,16 +122,14 @@ module tile_sequencer (
     if (!reset_n) begin
       sample_valid_q <= 1'b0;
       p_valid_q <= 1'b0;
-      p_first_q <= 1'b0;
       result_valid_q <= 1'b0;
       result_direction_q <= 1'b0;
     end
     else begin
       sample_valid_q <= address_valid_q;
       p_valid_q <= sample_valid_q;
-      p_first_q <= load_forward_loop;
       result_valid_q <= p_valid_q;
-      result_direction_q <= result_direction_q ^ forward_first;
+      result_direction_q <= result_direction_q ^ (p_valid_q & (p_t_q == 6'd0));
     end
   end
 
@@ -155,7 +151,6 @@ module tile_sequencer (
   assign forward_index = address_t_q;
   assign forward_precompute = sample_valid_q;
   assign forward_step = p_valid_q;
-  assign forward_first = p_first_q;
 
   assign load_forward_h0 = address_valid_q & (address_t_q == 6'd0);
   assign load_forward_loop = sample_valid_q & (sample_t_q == 6'd0);
