@@ -14,14 +14,15 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
 # Four-state simulator (compile and run at once) and its Verilator front end
-SIM_RUN      = $(SIM) sim
+SIM_THREADS ?= $(THREADS)
+SIM_RUN      = $(SIM) sim --threads $(SIM_THREADS)
 SIM_VERILATE = $(SIM) verilate
 
 # Equivalence of a netlist with its RTL, given a job folder, the netlist, the top and the RTL files
 EQUIV_RUN = tools/equivalence.sh
 
-# Simulation models of the kit's cells, for netlist runs
-CELL_MODELS_RUN = $(SYNTH) models
+# Simulation models of the kit's cells for netlist runs, given the Liberty files and the output file
+CELL_MODELS_RUN = $(SYNTH) models $(addprefix --lib ,$(1)) -o $(2)
 
 # Threads of the scripts that start tools themselves
 export FLOW_THREADS = $(THREADS)
