@@ -1,6 +1,8 @@
 # PROJECT CHECKS
-CHECK_DIR = $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_OPENROAD = openroad -exit -no_splash -threads 1
+CHECK_PNR = $(PNR) -exit -no_splash -threads 4
+SIM_THREADS = 4
 KIT_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)"
 
 TILE_FLOORPLAN_DEF ?= $(TILE_DIR)/1_floorplan.def
@@ -24,15 +26,78 @@ define expect_failure
 	@mkdir -p $(CHECK_DIR)
 	@if $(2) >$(CHECK_DIR)/$(1).log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi
 	@grep -q '$(3)' $(CHECK_DIR)/$(1).log || { tail -20 $(CHECK_DIR)/$(1).log; echo "$(1): failed without '$(3)'"; exit 1; }
-	@echo "$(1): fails as it should"; grep -v '^\[INFO' $(CHECK_DIR)/$(1).log | grep -m 3 -v '^$$'
+	@echo "$(1): fails as it should"; grep -m 3 -E 'fault|mismatch|ERROR|chain [0-9]+: [a-z]|$(3)' $(CHECK_DIR)/$(1).log
 endef
 
-.PHONY: checks check-pins check-floorplan check-floorplan-tile check-floorplan-top check-reset-x check-selftest
+.PHONY: checks checks-routed check-pins check-floorplan check-floorplan-tile check-floorplan-top check-reset-x \
+        check-scan-shift check-utilization check-slvt check-flat-timing check-clock check-liberty check-selftest
 
-checks: check-pins check-floorplan check-reset-x
+checks: check-pins check-floorplan check-reset-x check-scan-shift check-utilization check-slvt
 
-# CI runs every check and the self-test on the layouts that it builds.
+# Flat timing, the clock tree and the views need the routed levels.
+checks-routed: checks check-flat-timing check-clock check-liberty
+
+# CI runs the checks that need no routed layout, and the self-test, on the
+# layouts that it builds: the scan chains and the SLVT share at placement.
 ci: checks check-selftest
+ci: SCAN_TILE_NETLIST = $(TILE_DIR)/2_place_global.v
+ci: SCAN_TOP_NETLIST = $(TOP_DIR)/3_place.v
+ci: SLVT_TILE_DEF = $(TILE_PLACED_DEF)
+ci: SLVT_TOP_DEF = $(TOP_PLACED_DEF)
+ci: LAYOUT_INPUTS = $(TILE_DIR)/2_place_global.odb $(TOP_DIR)/3_place.odb
+
+# ROUTED RESULTS
+# The final netlists come from the flow, and the flat checks read them with
+# the parasitics that sign-off extracted at each corner (FLAT_SOURCE =
+# signoff) or with the flow's own (FLAT_SOURCE = flow). FLAT_SOURCE = placed
+# estimates parasitics on the placed levels with ideal clocks, which serves to
+# try the checks out and is never a sign-off result. A missing file fails.
+SIGNOFF_DIR = $(BUILD)/signoff
+TILE_FINAL_DEF ?= $(TILE_DIR)/final.def
+TOP_FINAL_DEF ?= $(TOP_DIR)/final.def
+FLAT_SOURCE ?= signoff
+FLAT_CLOCKS = propagated
+PLACED_DIR = $(CHECK_DIR)/placed
+ifeq ($(FLAT_SOURCE),placed)
+FLAT_TILE_NETLIST = $(PLACED_DIR)/mlse_tile.v
+FLAT_TOP_NETLIST = $(PLACED_DIR)/mlse_top.v
+flat_spef = $(PLACED_DIR)/mlse_$(1).spef
+FLAT_INPUTS = $(PLACED_DIR)/mlse_tile.spef $(PLACED_DIR)/mlse_top.spef
+FLAT_CLOCKS = ideal
+else ifeq ($(FLAT_SOURCE),flow)
+FLAT_TILE_NETLIST = $(TILE_DIR)/final.v
+FLAT_TOP_NETLIST = $(TOP_DIR)/final.v
+FLOW_TILE_SPEF = $(TILE_DIR)/mlse_tile.spef
+FLOW_TOP_SPEF = $(TOP_DIR)/final.spef
+flat_spef = $(if $(filter tile,$(1)),$(FLOW_TILE_SPEF),$(FLOW_TOP_SPEF))
+else
+FLAT_TILE_NETLIST = $(SIGNOFF_DIR)/mlse_tile/layout/final.v
+FLAT_TOP_NETLIST = $(SIGNOFF_DIR)/mlse_top/layout/final.v
+flat_spef = $(SIGNOFF_DIR)/mlse_$(1)/parasitics/$(2).spef
+endif
+TILE_VIEW = $(TILE_DIR)/mlse_tile_$(1).lib
+
+$(PLACED_DIR)/mlse_tile.spef: $(TILE_DIR)/3_place_detail.odb
+	@mkdir -p $(@D)
+	$(KIT_ENV) LIBS="$(LIBS_SS)" DEF=$(TILE_DIR)/3_place_detail.def OUT=$(basename $@) \
+	$(CHECK_PNR) checks/placed_parasitics.tcl >$(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+$(PLACED_DIR)/mlse_top.spef: $(TOP_DIR)/3_place.odb
+	@mkdir -p $(@D)
+	$(KIT_ENV) LIBS="$(LIBS_SS)" TILE_LEF=$(TOP_TILE_LEF) DEF=$(TOP_PLACED_DEF) OUT=$(basename $@) \
+	$(CHECK_PNR) checks/placed_parasitics.tcl >$(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+# TIMING LIBRARIES
+# The kit's clock gate carries its clock arc only under a condition on ENA
+# and SE, so a gate whose enable is held passes no edge and its registers go
+# untimed. The checks read copies of the sequential libraries without it.
+CHECK_LIB_DIR = $(CHECK_DIR)/lib
+corner_libs = $(foreach lib,$(LIBS_$(1)),$(if $(findstring _SEQ_,$(notdir $(lib))),$(CHECK_LIB_DIR)/$(notdir $(lib)),$(lib)))
+CHECK_LIBS = $(foreach corner,SS TT FF,$(call corner_libs,$(corner)))
+
+$(CHECK_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< >$@
 
 # PIN MATCH
 # The tile's own abstract and the placed macro; a stand-in abstract is not
@@ -58,8 +123,87 @@ check-floorplan: check-floorplan-tile check-floorplan-top
 check-reset-x:
 	$(call run_check,reset_x,$(SIM_RUN) $(addprefix $(CURDIR)/,$(RTL)) $(CURDIR)/checks/icg_model.v $(CURDIR)/checks/reset_x_tb.sv,RESET X PASS)
 
+# A check's layout inputs are built first where the CI run names them.
+.SECONDEXPANSION:
+
+# SCAN SHIFT
+# Every chain of the tile, then every chain of the macro with each tile as its
+# netlist, shifted at 100 MHz through the kit's cell models.
+SCAN_TILE_NETLIST ?= $(TILE_DIR)/final.v
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
+CELL_MODEL_DIR = $(CHECK_DIR)/cells
+CELL_MODELS = $(CURDIR)/$(CELL_MODEL_DIR)/models.v $(CURDIR)/$(CELL_MODEL_DIR)/physical.v $(CURDIR)/checks/icg_model.v
+SCAN_ENV = SIM_RUN="$(SIM_RUN)" CELL_MODELS="$(CELL_MODELS)"
+
+$(CELL_MODEL_DIR)/models.v: $(LIBS_SS)
+	@mkdir -p $(@D)
+	$(call CELL_MODELS_RUN,$(LIBS_SS),$@) >$(@D)/models.log 2>&1 || { cat $(@D)/models.log; exit 1; }
+
+# Tap, fill and decap cells have neither function nor pins.
+$(CELL_MODEL_DIR)/physical.v: $(CELL_LEFS)
+	@mkdir -p $(@D)
+	awk '/^MACRO (TAPCELL|FILLER|DECAP)/ {print "module " $$2 " ();\nendmodule"}' $(CELL_LEFS) >$@
+
+check-scan-shift: $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v $$(LAYOUT_INPUTS)
+	$(call run_check,scan_shift_tile,$(SCAN_ENV) checks/scan_shift.sh $(SCAN_TILE_NETLIST),SCAN SHIFT PASS)
+	$(call run_check,scan_shift_macro,$(SCAN_ENV) checks/scan_shift.sh $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),SCAN SHIFT PASS)
+
+# TILE UTILIZATION AND OUTLINE
+check-utilization: $$(LAYOUT_INPUTS)
+	$(call run_check,utilization,$(KIT_ENV) DEF=$(TILE_FLOORPLAN_DEF) $(CHECK_OPENROAD) checks/utilization.tcl,UTILIZATION PASS)
+
+# SLVT SHARE
+SLVT_TILE_DEF ?= $(TILE_FINAL_DEF)
+SLVT_TOP_DEF ?= $(TOP_FINAL_DEF)
+
+check-slvt: $$(LAYOUT_INPUTS)
+	$(call run_check,slvt,tclsh checks/slvt_share.tcl $(SLVT_TILE_DEF) $(SLVT_TOP_DEF),SLVT PASS)
+
+# FLAT TIMING
+# Setup and hold of every chain hop and port at the slow and the fast corner,
+# in both modes.
+flat_env = MODE=$(1) CORNER=$(2) CLOCKS=$(FLAT_CLOCKS) LIBS="$(call corner_libs,$(2))" \
+           TILE_NETLIST=$(FLAT_TILE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+           TILE_SPEF=$(call flat_spef,tile,$(2)) TOP_SPEF=$(call flat_spef,top,$(2)) SDC=constraints/mlse_top.$(1).sdc
+flat_mode = $(word 1,$(subst -, ,$(1)))
+flat_corner = $(word 2,$(subst -, ,$(1)))
+
+check-flat-timing: check-flat-timing-func-SS check-flat-timing-func-FF check-flat-timing-shift-SS check-flat-timing-shift-FF
+
+check-flat-timing-%: $(CHECK_LIBS) $(FLAT_INPUTS)
+	$(call run_check,flat_timing_$*,$(call flat_env,$(call flat_mode,$*),$(call flat_corner,$*)) \
+	$(CHECK_PNR) checks/flat_timing.tcl,FLAT TIMING PASS)
+
+# CLOCK INSERTION AND SKEW
+check-clock: check-clock-SS check-clock-TT check-clock-FF
+
+check-clock-%: $(CHECK_LIBS) $(FLAT_INPUTS)
+	$(call run_check,clock_$*,$(call flat_env,func,$*) $(CHECK_PNR) checks/clock_insertion.tcl,CLOCK PASS)
+
+# LIBERTY AGREEMENT
+# The flat macro's slack at every tile boundary pin and macro port is written
+# to a table, then the top with the tile's view and the macro's own view are
+# held to it, at each corner.
+TOP_VIEW = $(TOP_DIR)/mlse_top_$(1).lib
+liberty_env = TABLE=$(CHECK_DIR)/liberty_flat_$(1).tsv $(call flat_env,func,$(1))
+
+check-liberty: check-liberty-SS check-liberty-TT check-liberty-FF
+
+check-liberty-%: $(CHECK_LIBS) $(FLAT_INPUTS)
+	$(call run_check,liberty_flat_$*,ROLE=flat $(call liberty_env,$*) $(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY FLAT TABLE WRITTEN)
+	$(call run_check,liberty_tile_$*,ROLE=tile VIEW=$(call TILE_VIEW,$*) $(call liberty_env,$*) \
+	$(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY PASS)
+	$(call run_check,liberty_macro_$*,ROLE=macro VIEW=$(call TOP_VIEW,$*) $(call liberty_env,$*) \
+	$(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY PASS)
+
 # SELF-TEST ON BAD INPUTS
-check-selftest:
+# The flat checks see a small macro of twelve tiles, each with one register a
+# chain. Its good parasitics and the flat table made from them serve the Liberty
+# case, and one heavy net each makes a slow hop and a late tile clock.
+MINI_ENV = TILE_NETLIST=tests/cases/flat_mini_tile.v TOP_NETLIST=tests/cases/flat_mini_top.v \
+           TILE_SPEF=tests/cases/flat_mini_tile.spef SDC=constraints/mlse_top.func.sdc MODE=func
+
+check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v
 	$(call expect_failure,selftest_pins_tile,$(KIT_ENV) TILE_LEF=tests/cases/pins_tile_offset_mismatch.lef \
 	$(CHECK_OPENROAD) checks/pin_match.tcl,PIN MATCH FAIL)
 	$(call expect_failure,selftest_pins_top,$(KIT_ENV) TILE_LEF=tests/cases/pins_mini_tile.lef \
@@ -70,4 +214,19 @@ check-selftest:
 	TILE_LEF=tests/cases/pins_mini_tile.lef FLOW_SCRIPTS=flow/top/place.tcl $(CHECK_OPENROAD) checks/floorplan.tcl,FLOORPLAN FAIL)
 	$(call expect_failure,selftest_reset_x,$(SIM_RUN) $(CURDIR)/tests/cases/reset_x_unreset_valid.v \
 	$(CURDIR)/checks/reset_x_tb.sv,RESET X FAIL)
+	$(call expect_failure,selftest_scan_broken,$(SCAN_ENV) checks/scan_shift.sh tests/cases/scan_tile_broken_chain.v,SCAN SHIFT FAIL)
+	$(call expect_failure,selftest_scan_inverted,$(SCAN_ENV) checks/scan_shift.sh tests/cases/scan_tile_inverted_chain.v,SCAN SHIFT FAIL)
+	$(call expect_failure,selftest_utilization,$(KIT_ENV) DEF=tests/cases/floorplan_tile_bad.def \
+	$(CHECK_OPENROAD) checks/utilization.tcl,UTILIZATION FAIL)
+	$(call expect_failure,selftest_slvt,tclsh checks/slvt_share.tcl tests/cases/slvt_tile_over.def tests/cases/slvt_top_row.def,SLVT FAIL)
+	$(call expect_failure,selftest_flat_timing,$(MINI_ENV) CORNER=SS LIBS="$(call corner_libs,SS)" \
+	TOP_SPEF=tests/cases/flat_mini_top_slow_hop.spef $(CHECK_PNR) checks/flat_timing.tcl,FLAT TIMING FAIL)
+	$(call expect_failure,selftest_clock,$(MINI_ENV) CORNER=FF LIBS="$(call corner_libs,FF)" \
+	TOP_SPEF=tests/cases/flat_mini_top_slow_clock.spef $(CHECK_PNR) checks/clock_insertion.tcl,CLOCK FAIL)
+	$(call run_check,selftest_liberty_flat,ROLE=flat $(MINI_ENV) CORNER=SS LIBS="$(call corner_libs,SS)" \
+	TOP_SPEF=tests/cases/flat_mini_top.spef TABLE=$(CHECK_DIR)/selftest_liberty_flat.tsv \
+	$(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY FLAT TABLE WRITTEN)
+	$(call expect_failure,selftest_liberty,ROLE=tile $(MINI_ENV) CORNER=SS LIBS="$(call corner_libs,SS)" \
+	TOP_SPEF=tests/cases/flat_mini_top.spef TABLE=$(CHECK_DIR)/selftest_liberty_flat.tsv \
+	VIEW=tests/cases/flat_mini_tile_bad.lib $(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY FAIL)
 	@echo "SELFTEST PASS"

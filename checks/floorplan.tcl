@@ -12,8 +12,7 @@ proc microns {value} {
 }
 
 # TARGETS
-set utilization_target 0.60
-set utilization_band 0.05
+# Utilization at the floorplan and the outline have their own check.
 set chains_per_tile 4
 set top_layer [dict get {tile M5 top M7} $level]
 set channel_limit 10.0
@@ -129,7 +128,7 @@ if {$clock eq "NULL"} {
     }
 }
 
-# UTILIZATION AT THE FLOORPLAN
+# UTILIZATION
 set cell_area 0.0
 foreach inst $cells {
     set master [$inst getMaster]
@@ -146,10 +145,6 @@ if {$row_area == 0} {
 }
 set utilization [expr {$cell_area / $row_area}]
 puts [format "utilization: %.1f%% of the rows" [expr {100 * $utilization}]]
-if {$level eq "tile" && $stage eq "floorplan" && abs($utilization - $utilization_target) > $utilization_band} {
-    fault [format "utilization %.1f%% is not within %.0f points of %.0f%%" [expr {100 * $utilization}] \
-        [expr {100 * $utilization_band}] [expr {100 * $utilization_target}]]
-}
 
 # TILE ROW AND KEEP-OUTS
 if {$level eq "top"} {

@@ -1,0 +1,71 @@
+# TARGETS
+# The outline is sized from the cell area at 60%, and rounding it to the
+# grid of rows and tracks moves that by about a point, so two points are
+# allowed. The tile stands about three times as tall as it is wide.
+set utilization_target 0.60
+set utilization_band 0.02
+set aspect_target 3.0
+set aspect_band 0.10
+
+set faults {}
+
+# LAYOUT
+read_lef $env(TECH_LEF)
+foreach lef $env(CELL_LEFS) {
+    read_lef $lef
+}
+if {![file readable $env(DEF)]} {
+    puts "UTILIZATION FAIL: $env(DEF) is missing"
+    exit 1
+}
+read_def $env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[$block getName] ne "mlse_tile"} {
+    lappend faults "the layout is of [$block getName], not mlse_tile"
+}
+
+# UTILIZATION
+# Logic cells over the row area. Taps and fill are physical only.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+}
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+if {$row_area == 0} {
+    puts "UTILIZATION FAIL: the layout has no rows"
+    exit 1
+}
+set utilization [expr {$cell_area / $row_area}]
+puts [format "utilization: %.0f um2 of cells in %.0f um2 of rows, %.1f%%" \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $utilization}]]
+if {abs($utilization - $utilization_target) > $utilization_band} {
+    lappend faults [format "utilization %.1f%% is not within %.0f points of %.0f%%" [expr {100 * $utilization}] \
+        [expr {100 * $utilization_band}] [expr {100 * $utilization_target}]]
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set width [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+set aspect [expr {$height / $width}]
+puts [format "outline: %.3f x %.3f um, 1:%.2f" $width $height $aspect]
+if {abs($aspect / $aspect_target - 1.0) > $aspect_band} {
+    lappend faults [format "outline 1:%.2f is not within %.0f%% of 1:%.0f" $aspect [expr {100 * $aspect_band}] $aspect_target]
+}
+
+foreach fault $faults {
+    puts "fault: $fault"
+}
+if {[llength $faults] > 0} {
+    puts "UTILIZATION FAIL: [llength $faults] faults"
+    exit 1
+}
+puts "UTILIZATION PASS"
