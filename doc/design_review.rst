@@ -6,8 +6,10 @@ it and worked only from the requirements and the plan. Each finding below comes
 with the case that fails, and each fix is now part of the specification. A
 second round looked at three cases that the fixes left open.
 
-"Not run yet" means the test or run exists in the plan but has no result in
-``runs/`` yet.
+"Passes" for a testbench run refers to the RTL through the sign-off command's
+bench group, which passes all seven runs. Layout results come from the routed
+macro runs recorded in ``runs/``. "Not run yet" means that the test or run is
+planned and has no result yet.
 
 First review
 ------------
@@ -29,8 +31,8 @@ First review
      - serious
      - A tile accepts a segment whose last beat comes at least 56 cycles after
        the last beat of its previous accepted segment.
-     - Sustained run at exactly 48 beats in 56 cycles (no overrun, 768 symbols),
-       and a run one beat faster (overrun). Not run yet.
+     - Testbench runs ``workload`` (exactly 48 beats in 56 cycles, 768 symbols per
+       56 cycles, no drop) and ``overrun`` (one beat over the rule). Passes.
    * - R2
      - With ``h0 = h1 = 63``, tail taps at 30, six older decisions at +3, the
        transition -3 to -3 and ``x = 127``, the format gives BM 35 but a tail
@@ -40,8 +42,8 @@ First review
      - Carry ``G = sat10(h1*L(s') + tail)`` in the loop and in ``tail_store``, and
        ``P = x - h0*L(s)``. Any ``|G| >= 512`` gives BM 63 either way, so the
        saturation is exact and the store stays at 1,920 bits.
-     - Directed bench cases (every tap at +63, every tap at -64, a tail of
-       exactly +512 and -512) against the model. Not run yet.
+     - Testbench run ``saturation`` (every tap at +63, every tap at -64, tails of
+       exactly +512 and -512, and this case) against the model. Passes.
    * - R3
      - At the full rate the next forward pass leads the backward pass by about
        two cycles. With one write stage and no prefetch the tail store entry is
@@ -51,9 +53,8 @@ First review
      - Each store has a stated write delay and read prefetch (specification,
        section Store timing), and an assertion checks on every write that the
        entry was read.
-     - The assertion in every bench run, and the sustained full-rate run. The
-       assertion was seen to fire with the store direction held fixed. The
-       testbench runs are not recorded yet.
+     - The assertion in the RTL, which was seen to fire with the store
+       direction held fixed, and the full-rate ``workload`` run. Passes.
    * - R4
      - One beat too fast (49 beats in 56 cycles), each tile drops every second
        segment. A drop looks like an input gap at the east pins, so from then
@@ -62,8 +63,8 @@ First review
      - A dropped segment's three beats leave in its own slot with ``out_valid``
        high and every LLR at 0. The slot is always free because last beats are
        at least three cycles apart. ``err_overrun`` still flags the drop.
-     - Overrun run, checking the symbol count, the erasure beats and
-       ``err_overrun``. Not run yet.
+     - Testbench run ``overrun``, checking the symbol count, the erasure beats
+       and ``err_overrun``. Passes.
    * - R5
      - A tap write is in tile 6's chain register at reset. Tiles 0 to 5 have it
        and tiles 6 to 15 do not, so segments run on different taps by tile.
@@ -73,16 +74,17 @@ First review
      - Reset returns every tap set of every tile to one default in the same
        cycle as it clears the chain valid bits. A write on the chain at reset
        is lost, and taps are written again after reset.
-     - Reset run with a configuration write at each chain position, and gate
-       simulation from a random start state. Not run yet.
+     - Testbench run ``reset``, with a configuration write at each chain
+       position when reset comes. Passes. Gate simulation from a random start
+       state is not run yet.
    * - R6
      - A fifth of a lane is 0.738 beats a cycle. At 13 tiles the macro sustains
        0.696, so every tile drops every second segment.
      - minor
      - Five instances a lane need 14 tiles or more (1.6% margin at 14). At 12
        or 13 tiles the chip uses six a lane. The integration notes say so.
-     - Integration notes, and the sustained run at the chosen tile count. Not
-       run yet.
+     - Integration notes, section Instances per lane, and the ``workload`` run
+       at 16 tiles. Passes.
    * - R7
      - Views written by default fold the tile's clock path of about 300 ps into
        the check arcs, where the top's 5% derate does not reach. The hop from
@@ -103,7 +105,9 @@ First review
      - Chain registers stay LVT at the west pins so the hop crosses a whole
        tile. The top tree is a spine with one branch a tile, and neighbour skew
        at the tile clock pins is at most 10 ps at FF.
-     - Flat timing at FF on the first top run, every hop. Not run yet.
+     - Flat timing of the routed macro (``top_route_2``), every hop. Passes,
+       with the worst hold at FF +41.1 ps (input stage to tile 0) and +58.6 ps
+       between tiles (LLR hop 7 to 8), and 1.1 ps of neighbour skew at FF.
    * - R9
      - One point source a bump at 50 um a rail gives about 1.7% drop at
        1 W/mm\ :sup:`2`, over the top's 1.5% share.
@@ -119,7 +123,10 @@ First review
      - serious
      - Shift mode leaves ``scan_en`` free and times it as an input at 10 ns, with
        its own buffer tree.
-     - Sign-off timing in shift mode at both levels. Not run yet.
+     - Sign-off timing in shift mode. The first routed macro failed hold in
+       shift by 45.6 ps at SS (``scan_en`` to the output stage), the flow now
+       repairs hold in shift too, and ``top_route_2`` passes (+32.5 ps SS,
+       +10.4 ps FF). The tile's own sign-off is not run yet.
    * - R11
      - Planned cell counts of 60,000 and 20,000 would pass a tile of up to
        90,000 synthesized cells.
@@ -127,8 +134,9 @@ First review
      - The planned figure is a ceiling for synthesis settings, which alone move
        the count by half. Size is held by the tile count, set from the first
        synthesis, and from RTL freeze by the area goal.
-     - Cell count of the first synthesis (18,415 a tile, 295,803 for the
-       macro) and the choice of 16 tiles, in the tile synthesis run.
+     - Cell count of the synthesis (18,623 a tile, 299,133 for the macro at 16
+       tiles) and the choice of 16 tiles, in the tile synthesis and placement
+       runs.
 
 Second review
 -------------
@@ -149,8 +157,9 @@ Second review
      - serious
      - The backward ``h0`` is held in its own register, loaded at the end of the
        forward pass.
-     - Bench run with a different ``h0`` for each successive segment of a tile
-       at 56-cycle spacing. Not run yet.
+     - Testbench run ``config``, whose second part writes a new ``h0`` between
+       segments at the full rate, so each tile sees a different ``h0`` in each
+       successive segment. Passes.
    * - S2
      - The output budget of 555 ps does not say which clock edge it counts
        from. Against the clock pin, the macro's insertion of up to 595 ps would
@@ -160,7 +169,9 @@ Second review
        sign-off defines them. The macro's 555 ps is against the mean register
        clock, and the chip balances each instance to its insertion delay,
        which the Liberty views carry.
-     - Top timing at sign-off. Not run yet.
+     - Sign-off slack of the routed macro with the tiles by their views
+       (``top_route_2``). Passes, with the port registers within 15.5 ps of the
+       mean arrival.
    * - S3
      - Derates in the views are either missing on the check arcs or applied
        twice on the output arcs.

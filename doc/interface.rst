@@ -75,8 +75,8 @@ Macro ports
      - scan chain outputs, tied low in the RTL until the chains are stitched
 
 The ``in_*`` pins on the west and the ``out_*`` pins on the east are on M4 at the
-same offsets and pitch as the tile's chain bands, so bit ``k`` of each bus has the
-same height on both edges. The committed pin order gives every pin's edge,
+offsets and pitch of the tiles' chain bands, so ``in_data[k]`` is at the height
+of ``sample_in_data[k]`` and ``out_llr[k]`` at that of ``llr_out_data[k]``. The committed pin order gives every pin's edge,
 layer and offset.
 
 Sample beat
@@ -184,8 +184,8 @@ A segment that breaks the rule is dropped. Its three LLR beats still leave in
 their own slot, at the normal latency, with ``out_valid`` high and every LLR at 0.
 ``err_overrun`` is high from cycle ``W + 5 + t``, where ``W`` is the cycle of the
 dropped segment's last beat on the west pins and ``t = k mod TILES``, and stays
-high until reset. A dropped segment does not count as accepted, so the next segment
-of that tile is judged against the last one it accepted.
+high until reset. A dropped segment does not count as accepted, so the next
+segment of that tile is judged against the last one it accepted.
 
 Reset
 -----
@@ -201,8 +201,10 @@ Reset
 * segments in progress and LLR beats in flight are discarded.
 
 The minimum reset length is one cycle. A beat in the first cycle with ``rst_n``
-high at the pin is accepted, and a sample beat in that cycle is sample beat 0. Taps must be written again after every reset if other than
-the default. There is one clock domain, so there is no partial reset.
+high at the pin is accepted, and a sample beat in that cycle is sample beat 0.
+Taps other than the default must be written again after every reset. There is
+one clock domain, so there is no partial reset. Until the first reset after
+power-up the state of the macro is undefined.
 
 Requests on one resource
 ------------------------

@@ -288,7 +288,7 @@ The hops to and from tile ``t`` add up to ``TILES + 2`` for every tile, so::
    latency = 3 + 121 + TILES = 124 + TILES
 
 which is 140 cycles at 16 tiles and 136 at 12, against the limit of 160. The
-plan's estimate was 142. The latency does not depend on the input rate, and
+latency does not depend on the input rate, and
 beat ``b`` of a segment is on the east pins in cycle ``W + 122 + TILES + b``.
 
 Store timing
@@ -384,9 +384,9 @@ aspect of 1:3::
 
 Heights are whole multiples of 2.16 um, where the 0.270 um rows and the
 0.048 um M4 tracks meet again, so that every tile copy keeps its pins on the
-top's tracks. The first synthesis gave 18,415 cells with 6,710 flops and
-``A = 3,867 um2``, so the tile is 48.600 x 142.560 um. After placement the
-utilization is 62%. The plan had estimated about 5,000 um2 and 52 x 156 um.
+top's tracks. The current synthesis gives 18,623 cells with about 6,700 flops
+and ``A = 3,878 um2``, so the tile is 48.600 x 142.560 um. After placement the
+utilization is 62%.
 The outline is fixed at RTL freeze.
 
 Macro size
@@ -414,23 +414,24 @@ Size
      - ``mlse_top`` (own cells)
      - Macro at 16 tiles
    * - synthesized cells
-     - 18,415
-     - 1,163
-     - 295,803
+     - 18,623
+     - 1,165
+     - 299,133
    * - cells after placement
-     - 19,555
-     - not yet placed
-     - 314,043 (tiles as placed)
+     - 19,861
+     - 3,405 after routing, 845 of them hold delay cells
+     - 321,181
    * - registers
-     - 6,710
+     - 6,712
      - 468
-     - 107,828
+     - 107,860
 
 We build 16 tiles, the largest count allowed, because it comes nearest the
 required size of about 490,000 cells and keeps five instances per lane with
 margin. The macro still falls short of that size by about a third, because
-the tile came to 18,400 cells against the 30,000 planned. No logic is added to
-make up the difference. Clock tree and hold buffers are not yet counted.
+the tile came to 18,600 cells against the 30,000 planned. No logic is added to
+make up the difference. The tile's clock tree and hold buffers are not yet in
+its count.
 
 Pins
 ~~~~
@@ -444,8 +445,9 @@ pitch of four M4 tracks (0.192 um). The 329 pins of one edge span 12.0 to
 ``clk`` on the track nearest the middle.
 
 The macro's ``in_*`` pins on the west and ``out_*`` pins on the east use the same
-layer, offsets and pitch as the tile's sample and LLR bands, so bit ``k`` of each
-bus is at the same height on both edges. The pin order is committed with its
+layer, offsets and pitch as the tile's sample and LLR bands, so ``in_data[k]`` is
+at the height of ``sample_in_data[k]`` and ``out_llr[k]`` at that of
+``llr_out_data[k]``. The pin order is committed with its
 generator, and a project script checks that the chain pins match in offset and
 layer on the tile and the macro.
 
@@ -464,6 +466,8 @@ Insertion and skew
 Insertion to any register must be at most 595 ps and skew across the macro at
 most 100 ps, at every corner, so that the chip can balance twenty instances. We
 plan about 250 ps in the top and 300 ps in the tile at SS, which leaves 45 ps.
+The first routed macro reaches the tile clock pins at 213 to 216 ps and its
+latest register at 471.8 ps at SS, which leaves 123 ps, with 23.6 ps of skew.
 The tile's insertion and skew are written into its Liberty views as the clock
 pin's minimum and maximum insertion.
 
@@ -534,6 +538,8 @@ against a data path of 55 to 64 ps, which leaves only 11 to 20 ps for neighbour
 skew. We therefore keep the chain registers LVT at the west pins, share the
 spine between neighbours up to their branch points, and hold neighbour skew at
 the tile clock pins to 10 ps at FF. The hop is timed flat at FF on every top run.
+On the first routed macro the neighbour skew is 1.1 ps at FF and the worst hop
+between tiles holds with 58.6 ps.
 
 Timing views
 ~~~~~~~~~~~~
@@ -566,10 +572,10 @@ Test
 ----
 
 The design is full scan. Flops become SDFHx1 after the floorplan and are stitched
-by location after global placement. Each tile has four chains of 1,676 to 1,678
+by location after global placement. Each tile has four chains of about 1,680
 flops, and the top has one chain of its 468 flops, all on south pins. Chain ``c``
 of tile ``t`` is on ``scan_in[4t + c]`` and ``scan_out[4t + c]``, and the top's
-chain on bit ``4*TILES``. A load takes 1,678 shifts, about 17 us at 100 MHz.
+chain on bit ``4*TILES``. A load takes about 1,680 shifts, 17 us at 100 MHz.
 
 The scan ports are declared in the RTL with the outputs tied low. ``scan_en`` is
 held at 0 in functional mode and left free in shift mode, where it is timed as
@@ -614,10 +620,10 @@ Budgets
      - 160 cycles, 140 by the RTL
      - schedule
    * - tile cells
-     - limit 60,000 planned, 18,415 synthesized
+     - limit 60,000 planned, 18,623 synthesized
      - size
    * - top cells
-     - limit 20,000 planned, 1,163 synthesized
+     - limit 20,000 planned, 1,165 synthesized
      - size
    * - SLVT
      - at most 25% of cells
