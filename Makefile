@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all ci synth-tile synth-top floorplan-tile place-tile ci-flow eqcheck-tile timing-tile picture-tile clean-tile FORCE
+.PHONY: all ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile timing-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # CONTENT STAMPS
@@ -79,8 +79,68 @@ $(TILE_DIR)/3_place_detail.sha: $(TILE_DIR)/2_place_global.sha FORCE | $(TILE_DI
 $(TILE_DIR)/3_place_detail.odb: $(TILE_DIR)/3_place_detail.sha
 	$(call pnr_stage,place_detail)
 
+$(TILE_DIR)/4_cts.sha: $(TILE_DIR)/3_place_detail.sha FORCE | $(TILE_DIR)/3_place_detail.odb
+	$(call stamp,$< flow/tile/cts.tcl flow/tile/scan_order.tcl,$(LIBS_FF))
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_cts.sha
+	$(call pnr_stage,cts)
+
+$(TILE_DIR)/5_1_route_global.sha: $(TILE_DIR)/4_cts.sha FORCE | $(TILE_DIR)/4_cts.odb
+	$(call stamp,$< flow/tile/route_global.tcl,)
+
+$(TILE_DIR)/5_1_route_global.odb: $(TILE_DIR)/5_1_route_global.sha
+	$(call pnr_stage,route_global)
+
+$(TILE_DIR)/5_2_route_detail.sha: $(TILE_DIR)/5_1_route_global.sha FORCE | $(TILE_DIR)/5_1_route_global.odb
+	$(call stamp,$< flow/tile/route_detail.tcl,)
+
+$(TILE_DIR)/5_2_route_detail.odb: $(TILE_DIR)/5_2_route_detail.sha
+	$(call pnr_stage,route_detail)
+
+$(TILE_DIR)/5_3_eco.sha: $(TILE_DIR)/5_2_route_detail.sha FORCE | $(TILE_DIR)/5_2_route_detail.odb
+	$(call stamp,$< flow/tile/eco.tcl,)
+
+$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.sha
+	$(call pnr_stage,eco)
+
+# FINAL LAYOUT AND HAND-OFF VIEWS
+# The final stage writes the database, DEF, netlist, SPEF and the routed
+# abstract. The GDS is merged by KLayout from the kit's cell layouts, and each
+# corner's Liberty view is written in a session of its own.
+$(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
+	$(call stamp,$< flow/tile/final.tcl,)
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.sha
+	$(call pnr_stage,final)
+
+$(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/mlse_tile.spef: $(TILE_DIR)/6_final.odb ;
+
+PYTHON_EXE ?= python3
+
+$(TILE_DIR)/mlse_tile.gds: $(TILE_DIR)/6_final.odb flow/tile/stream_gds.py
+	cd $(TILE_DIR) && $(PYTHON_EXE) $(CURDIR)/flow/tile/stream_gds.py final.def mlse_tile.gds >stream_gds.log 2>&1 \
+	|| { tail -20 stream_gds.log; exit 1; }
+
+$(TILE_DIR)/mlse_tile_%.lib: $(TILE_DIR)/6_final.odb flow/tile/views.tcl flow/tile/join_views.py
+	cd $(TILE_DIR) && CORNER=$* $(TILE_ENV) $(PNR_RUN) -log views_$*.log $(CURDIR)/flow/tile/views.tcl >views_$*.out 2>&1 \
+	|| { tail -30 views_$*.log; exit 1; }
+	cd $(TILE_DIR) && python3 $(CURDIR)/flow/tile/join_views.py mlse_tile_$*.derated.lib mlse_tile_$*.plain.lib mlse_tile_$*.lib
+
+TILE_VIEWS = $(TILE_DIR)/mlse_tile.gds $(foreach corner,SS TT FF,$(TILE_DIR)/mlse_tile_$(corner).lib)
+
 floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 place-tile: $(TILE_DIR)/3_place_detail.odb
+cts-tile: $(TILE_DIR)/4_cts.odb
+route-tile: $(TILE_DIR)/5_2_route_detail.odb
+final-tile: $(TILE_DIR)/6_final.odb $(TILE_DIR)/mlse_tile.gds
+views-tile: $(TILE_VIEWS)
+tile: views-tile picture-tile-routed
+
+# TILE SIGN-OFF
+# The whole sign-off run on the routed tile, in its default report folder,
+# where the top's run finds it.
+signoff-tile: $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(THREADS)
 
 timing-tile: $(TILE_DIR)/3_place_detail.odb
 	$(call pnr_stage,timing)
@@ -89,26 +149,69 @@ picture-tile: $(TILE_DIR)/3_place_detail.odb
 	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=3_place_detail.def PICTURE=$(CURDIR)/runs/mlse_tile_placed.png \
 	openroad -exit -no_splash $(CURDIR)/flow/tile/picture.tcl >picture.log 2>&1
 
+picture-tile-routed: $(TILE_DIR)/6_final.odb
+	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=final.def PICTURE=$(CURDIR)/runs/mlse_tile_routed.png \
+	openroad -exit -no_splash $(CURDIR)/flow/tile/picture.tcl >picture_routed.log 2>&1 \
+	|| { tail -20 picture_routed.log; exit 1; }
+
 # CI FLOW
 # Synthesis and the tile through global placement. The stage script fails on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 # an unconnected supply. Equivalence then proves the netlist it wrote.
 ci-flow: $(TILE_DIR)/2_place_global.odb
 
-eqcheck-tile: $(TILE_DIR)/2_place_global.odb
-	$(EQUIV_RUN) $(CURDIR)/$(BUILD)/eqcheck/mlse_tile $(CURDIR)/$(TILE_DIR)/2_place_global.v mlse_tile $(RTL)
+equiv-tile: $(TILE_DIR)/2_place_global.odb
+	$(EQUIV_RUN) $(CURDIR)/$(BUILD)/equiv/mlse_tile $(CURDIR)/$(TILE_DIR)/2_place_global.v mlse_tile $(RTL)
 
 # CONTINUOUS INTEGRATION
-# The flow through global placement and its equivalence proof, then the
-# sign-off command's quick groups and its early run on each level (the tile on
-# its placement, the top on its netlist). Other include files add their checks
-# as further prerequisites of ci.
+# Each step is a make target of its own, so that one failure does not hide the
+# others. The run ends on a count of passed and failed steps and fails if any
+# step failed.
 SIGNOFF = signoff
-ci: ci-flow eqcheck-tile synth-top
-	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE_DIR)/2_place_global.def
-	$(SIGNOFF) run signoff/mlse_top.toml --early $(SYNTH_TOP)/netlist.v
+SIGNOFF_JOBS = 8
+CI_DIR = $(BUILD)/ci
+CI_STEPS = ci-flow equiv-tile model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
+
+ci:
+	@mkdir -p $(CI_DIR); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "== $$step: pass"; \
+	    else failed=$$((failed + 1)); echo "== $$step: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The sign-off command's function groups on each level, mutants and coverage
+# included, then its early run (the tile on its global placement, the top on
+# its placement).
+ci-bench-tile ci-bench-top: ci-bench-%:
+	$(SIGNOFF) run signoff/mlse_$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_$*
+
+ci-early-tile: $(TILE_DIR)/2_place_global.odb
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_DIR)/2_place_global.def --out $(CI_DIR)/early_tile
+
+ci-early-top: place-top
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_DIR)/3_place.def --out $(CI_DIR)/early_top
+
+ci-checks: place-top
+	$(MAKE) --no-print-directory checks CHECK_STAGE=placed
+
+# The reference model's own check: hard decisions at high signal-to-noise
+# ratio must equal the symbols sent.
+MODEL_CHECK_DIR = $(BUILD)/model_check
+model-check:
+	@mkdir -p $(MODEL_CHECK_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal --top-module mlse_model_check -Mdir $(MODEL_CHECK_DIR) \
+	    model/mlse_model.sv tb/mlse_tb_pkg.sv tb/mlse_model_check.sv >$(MODEL_CHECK_DIR)/build.log 2>&1 \
+	    || { tail -20 $(MODEL_CHECK_DIR)/build.log; exit 1; }
+	$(MODEL_CHECK_DIR)/Vmlse_model_check >$(MODEL_CHECK_DIR)/run.log 2>&1 || true
+	@grep 'MODEL CHECK' $(MODEL_CHECK_DIR)/run.log; grep -q 'MODEL CHECK PASS' $(MODEL_CHECK_DIR)/run.log
+	@# Heavy noise must make the hard decisions miss, or the check could not fail.
+	@if $(MODEL_CHECK_DIR)/Vmlse_model_check +noise=20 >$(MODEL_CHECK_DIR)/noisy.log 2>&1; then \
+	    echo "model check passed a noisy channel"; exit 1; fi
+	@grep -q 'decisions differ' $(MODEL_CHECK_DIR)/noisy.log || { tail -5 $(MODEL_CHECK_DIR)/noisy.log; exit 1; }
+	@echo "model check fails on a noisy channel, as it should"
 
 clean-tile:
 	rm -rf $(TILE_DIR)

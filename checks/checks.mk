@@ -37,14 +37,16 @@ checks: check-pins check-floorplan check-reset-x check-scan-shift check-utilizat
 # Flat timing, the clock tree and the views need the routed levels.
 checks-routed: checks check-flat-timing check-clock check-liberty
 
-# CI runs the checks that need no routed layout, and the self-test, on the
-# layouts that it builds: the scan chains and the SLVT share at placement.
-ci: checks check-selftest
-ci: SCAN_TILE_NETLIST = $(TILE_DIR)/2_place_global.v
-ci: SCAN_TOP_NETLIST = $(TOP_DIR)/3_place.v
-ci: SLVT_TILE_DEF = $(TILE_PLACED_DEF)
-ci: SLVT_TOP_DEF = $(TOP_PLACED_DEF)
-ci: LAYOUT_INPUTS = $(TILE_DIR)/2_place_global.odb $(TOP_DIR)/3_place.odb
+# CI runs the checks that need no routed layout on the layouts that it
+# builds (CHECK_STAGE = placed): the scan chains and the SLVT share at placement.
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),placed)
+SCAN_TILE_NETLIST = $(TILE_DIR)/2_place_global.v
+SCAN_TOP_NETLIST = $(TOP_DIR)/3_place.v
+SLVT_TILE_DEF = $(TILE_PLACED_DEF)
+SLVT_TOP_DEF = $(TOP_PLACED_DEF)
+LAYOUT_INPUTS = $(TILE_DIR)/2_place_global.odb $(TOP_DIR)/3_place.odb
+endif
 
 # ROUTED RESULTS
 # The final netlists come from the flow, and the flat checks read them with
