@@ -205,8 +205,9 @@ model-check:
 	verilator --binary --timing -j 4 -Wno-fatal --top-module mlse_model_check -Mdir $(MODEL_CHECK_DIR) \
 	    model/mlse_model.sv tb/mlse_tb_pkg.sv tb/mlse_model_check.sv >$(MODEL_CHECK_DIR)/build.log 2>&1 \
 	    || { tail -20 $(MODEL_CHECK_DIR)/build.log; exit 1; }
-	$(MODEL_CHECK_DIR)/Vmlse_model_check >$(MODEL_CHECK_DIR)/run.log 2>&1 || true
-	@grep 'MODEL CHECK' $(MODEL_CHECK_DIR)/run.log; grep -q 'MODEL CHECK PASS' $(MODEL_CHECK_DIR)/run.log
+	$(MODEL_CHECK_DIR)/Vmlse_model_check >$(MODEL_CHECK_DIR)/run.log 2>&1 \
+	    || { grep -v '^-' $(MODEL_CHECK_DIR)/run.log | tail -5; exit 1; }
+	@grep -x 'MODEL CHECK PASS' $(MODEL_CHECK_DIR)/run.log
 	@# Heavy noise must make the hard decisions miss, or the check could not fail.
 	@if $(MODEL_CHECK_DIR)/Vmlse_model_check +noise=20 >$(MODEL_CHECK_DIR)/noisy.log 2>&1; then \
 	    echo "model check passed a noisy channel"; exit 1; fi

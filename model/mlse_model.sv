@@ -82,6 +82,8 @@ package mlse_model_pkg;
     int tail_minus_512;
     int guide_high;
     int guide_low;
+    int guide_high_band;
+    int guide_low_band;
     int expected_clipped;
     int tail_clip_differs;
     int review_case;
@@ -104,6 +106,8 @@ package mlse_model_pkg;
       tail_minus_512 = 0;
       guide_high = 0;
       guide_low = 0;
+      guide_high_band = 0;
+      guide_low_band = 0;
       expected_clipped = 0;
       tail_clip_differs = 0;
       review_case = 0;
@@ -145,6 +149,10 @@ package mlse_model_pkg;
         guide_high++;
       if (guide_raw < EXPECTED_LOW)
         guide_low++;
+      if (guide_raw > EXPECTED_HIGH && guide_raw <= 2 * EXPECTED_HIGH + 1)
+        guide_high_band++;
+      if (guide_raw < EXPECTED_LOW && guide_raw >= 2 * EXPECTED_LOW)
+        guide_low_band++;
       if (raw > EXPECTED_HIGH || raw < EXPECTED_LOW)
         expected_clipped++;
 

@@ -8,6 +8,7 @@ module mlse_tb;
 
   localparam int TILES = 16;
   localparam int RESET_CYCLES = 1;             // minimum reset length of the specification
+  localparam int RESET_DEPTH = 2;              // reset register stages from the pin into the tiles
   localparam int LATENCY = 124 + TILES;        // specified latency in cycles, 0 to measure only
   localparam int LATENCY_LIMIT = 160;
   localparam int RULE_BEATS = 3 * TILES;
@@ -43,15 +44,23 @@ module mlse_tb;
   );
 
   // CLOCK
+  // The two phases are rounded to whole picoseconds and add up to the period.
   realtime half_period;
+  realtime low_phase;
+  realtime high_phase;
   real period_ns;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     half_period = period_ns / 2.0;
+    low_phase = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    high_phase = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - low_phase;
     clk = 1'b0;
-    forever #(half_period) clk = ~clk;
+    forever begin
+      #(low_phase) clk = 1'b1;
+      #(high_phase) clk = 1'b0;
+    end
   end
 
   // RUN STATE
@@ -367,6 +376,13 @@ module mlse_tb;
       source.range(-3, 3), source.range(-2, 2), source.range(-1, 1), source.range(-1, 1));
   endfunction
 
+  function automatic tap_set_t rail_taps();
+    tap_set_t taps;
+    for (int k = 0; k < TAP_COUNT; k++)
+      taps[TAP_BITS*k +: TAP_BITS] = source.chance(50) ? 7'h3F : 7'h40;
+    return taps;
+  endfunction
+
   function automatic tap_set_t random_taps();
     tap_set_t taps;
     for (int k = 0; k < TAP_COUNT; k++)
@@ -421,10 +437,11 @@ module mlse_tb;
       idle_cycles(source.range(1, 80));
     end
 
-    // slow trickle
-    repeat (40) begin
+    // slow trickle of five segments per tile, with every tile idle for more
+    // than 250 cycles between its segment ends
+    repeat (5 * RULE_BEATS + 1) begin
       send_samples(next_samples());
-      idle_cycles(source.range(12, 30));
+      idle_cycles(source.range(5, 10));
     end
 
     // single beats after long pauses
@@ -514,6 +531,11 @@ module mlse_tb;
     sample_mode = 1;
     repeat (3 * 8)
       send_when_allowed(next_samples());
+
+    // every tap at a rail with mixed signs, new taps for each round of
+    // segments, so that each tile sees guide values far past both limits
+    for (int round = 0; round < 48; round++)
+      saturation_phase(rail_taps(), TILES, 1);
   endtask
 
   // OVERRUN
@@ -625,6 +647,19 @@ module mlse_tb;
     end
   endtask
 
+  // DESIGN ASSERTIONS
+  // The design's own checks see the random start state until the first reset
+  // has passed its register stages into the tiles, so they are held off until then.
+  initial begin
+    $assertoff;
+    do
+      @(posedge clk);
+    while (rst_n !== 1'b0);
+    repeat (RESET_DEPTH)
+      @(posedge clk);
+    $asserton;
+  end
+
   // MAIN
   initial begin
     int symbols_per_period;
@@ -731,8 +766,9 @@ module mlse_tb;
 
     // saturation corners the run must have reached
     detector = model.detector;
-    $display("corners: tail +512 %0d, tail -512 %0d, guide above %0d, below %0d, level clipped %0d, tail-first clip differs %0d, review case %0d, metric at 63 %0d, LLR clipped %0d, tied selects %0d",
-      detector.tail_plus_512, detector.tail_minus_512, detector.guide_high, detector.guide_low,
+    $display("corners: tail +512 %0d, tail -512 %0d, guide above %0d (to 1023 %0d), below %0d (to -1024 %0d), level clipped %0d, tail-first clip differs %0d, review case %0d, metric at 63 %0d, LLR clipped %0d, tied selects %0d",
+      detector.tail_plus_512, detector.tail_minus_512, detector.guide_high, detector.guide_high_band,
+      detector.guide_low, detector.guide_low_band,
       detector.expected_clipped, detector.tail_clip_differs, detector.review_case,
       detector.metric_clipped, detector.llr_clipped, detector.tied_select);
     if (test_name == "saturation") begin
@@ -740,6 +776,8 @@ module mlse_tb;
         report("a tail of exactly +512 or -512 was not reached");
       if (detector.guide_high == 0 || detector.guide_low == 0)
         report("the guide value did not saturate both ways");
+      if (detector.guide_high_band == 0 || detector.guide_low_band == 0)
+        report("the guide value did not reach 512 to 1023 or -1024 to -513");
       if (detector.tail_clip_differs == 0)
         report("no branch where clipping the tail alone would differ");
       if (detector.llr_clipped == 0 || detector.tied_select == 0)
