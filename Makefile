@@ -74,13 +74,13 @@ $(TILE_DIR)/2_place_global.odb: $(TILE_DIR)/2_place_global.sha
 	$(call pnr_stage,place_global)
 
 $(TILE_DIR)/3_place_detail.sha: $(TILE_DIR)/2_place_global.sha FORCE | $(TILE_DIR)/2_place_global.odb
-	$(call stamp,$< flow/tile/place_detail.tcl,)
+	$(call stamp,$< flow/tile/place_detail.tcl tools/hooks/options.tcl,)
 
 $(TILE_DIR)/3_place_detail.odb: $(TILE_DIR)/3_place_detail.sha
 	$(call pnr_stage,place_detail)
 
 $(TILE_DIR)/4_cts.sha: $(TILE_DIR)/3_place_detail.sha FORCE | $(TILE_DIR)/3_place_detail.odb
-	$(call stamp,$< flow/tile/cts.tcl flow/tile/scan_order.tcl,$(LIBS_FF))
+	$(call stamp,$< flow/tile/cts.tcl flow/tile/scan_order.tcl tools/hooks/options.tcl,$(LIBS_FF))
 
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_cts.sha
 	$(call pnr_stage,cts)

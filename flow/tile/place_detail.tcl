@@ -1,3 +1,5 @@
+source $::env(FLOW_HOOKS)/options.tcl
+
 # DESIGN
 foreach lib $::env(LIBS_SS) {
     read_liberty $lib
@@ -15,7 +17,7 @@ set_dont_use {SDFH*_ASAP7_75t_SL}
 # Repair aims 40 ps past the clock, which the clock tree's skew and the routed
 # wires will take back. It costs about 2% of cells in SLVT and no area.
 estimate_parasitics -placement
-repair_timing -setup -few_cells -setup_margin 40
+repair_timing -setup -setup_margin 40 {*}$::tool_options(repair_placed)
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -36,4 +38,3 @@ report_checks -path_delay min -group_path_count 5 > 3_place_detail.hold.txt
 write_db 3_place_detail.odb
 write_def 3_place_detail.def
 write_verilog 3_place_detail.v
-write_abstract_lef -bloat_occupied_layers $::env(DESIGN).lef

@@ -22,6 +22,11 @@ global_placement -timing_driven -density 0.68
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl
 
+# PORT BUFFERS
+# Each switching port meets a buffer of its own, so the top sees one known
+# pin load and one known driver at every tile pin.
+buffer_ports -inputs -outputs
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design

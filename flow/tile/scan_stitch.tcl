@@ -24,6 +24,7 @@ proc output_net {block inst pin} {
 }
 
 # STITCH
+set unloaded {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set quarter [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set half [expr {[llength $quarter] / 2}]
@@ -37,20 +38,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         set previous [output_net $block $inst QN]
     }
 
-    # The RTL ties scan_out low. Its tie cell goes once the chain drives the port.
+    # The RTL ties scan_out low. The tie and the buffers that synthesis put
+    # behind it go once the chain drives the port.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$scan_out getNet]
+    lappend unloaded [[$scan_out getNet] getName]
     $scan_out disconnect
     $scan_out connect $previous
-    foreach iterm [$tied getITerms] {
-        set tie [$iterm getInst]
-        if {[string match TIE* [[$tie getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1 \
-            && [llength [[$iterm getNet] getBTerms]] == 0} {
-            odb::dbInst_destroy $tie
+    puts "scan chain $chain: [llength $up] up, [llength $down] down"
+}
+
+# UNLOADED TIE LOGIC
+while {[llength $unloaded]} {
+    set unloaded [lassign $unloaded name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set drivers {}
+    set loaded 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            set loaded 1
         }
     }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-        odb::dbNet_destroy $tied
+    if {$loaded} continue
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend unloaded [[$iterm getNet] getName]
+            }
+        }
+        puts "scan: removed [$inst getName] ([[$inst getMaster] getName]), which drove no load"
+        odb::dbInst_destroy $inst
     }
-    puts "scan chain $chain: [llength $up] up, [llength $down] down"
+    odb::dbNet_destroy $net
 }
