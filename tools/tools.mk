@@ -26,3 +26,6 @@ CELL_MODELS_RUN = $(SYNTH) models $(addprefix --lib ,$(1)) -o $(2)
 
 # Threads of the scripts that start tools themselves
 export FLOW_THREADS = $(THREADS)
+
+# Hooks with the layout tool's own options and commands, sourced by the flow scripts
+export FLOW_HOOKS = $(CURDIR)/tools/hooks
