@@ -5,3 +5,13 @@ tile_place_1,mlse_tile,global placement,23.1,0,-10.2,,,3905,area at floorplan; i
 tile_place_1,mlse_tile,detailed placement,14.9,0,-10.2,,,4025,ideal clock; 0.6% SLVT; 19555 cells
 tile_place_2,mlse_tile,global placement,6.6,0,-10.5,,,4008,RTL with reworked start bypass
 tile_place_2,mlse_tile,detailed placement,41.4,0,-10.3,,,4046,repair with 40 ps margin; 1.0% SLVT; 19861 cells
+top_cts_1,mlse_top,clock tree,59.1,0,5.3,,,338,placement estimates; no tile views (300 ps insertion assumed); 403 hold delay cells
+top_cts_1,mlse_top,clock tree,5.2,0,10.9,,,402,placement estimates; tile views; neighbour skew 2.3 ps SS
+top_route_1,mlse_top,final,112.8,0,11.1,13,0,460,sign-off hold in shift -45.6 ps SS; 844 hold cells on global routes; 374562 fill cells
+top_route_2,mlse_top,final,94.7,0,10.4,0,0,428,sign-off slack electrical clocks pass; flat hops met; hold FF 10.4 ps
+tile_route_1,mlse_tile,clock tree,66.9,0,11.9,,,4231,scan chains stitched again by clock leaf: 1095 hold buffers (4295 at the limit before)
+tile_route_1,mlse_tile,global route,54.8,0,11.1,0,,4243,M2-M5 with a quarter held back
+tile_route_1,mlse_tile,final,65.3,0,10.7,0,0,4243,sign-off fails electrical port_buffers (209 ports); sign-off setup 80.7 ps hold FF 10.4 ps
+tile_route_2,mlse_tile,clock tree,51.0,0,11.7,,,4241,buffer on every port; 705 hold buffers
+tile_route_2,mlse_tile,global route,32.9,0,10.3,0,,4266,
+tile_route_2,mlse_tile,final,51.3,0,11.0,0,0,4266,SIGNOFF PASS; sign-off setup SS 64.3 ps hold FF 10.3 ps; insertion 228 ps skew 28.9 ps; 1.8% SLVT
