@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile timing-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile timing-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # CONTENT STAMPS
@@ -121,10 +121,10 @@ $(TILE_DIR)/mlse_tile.gds: $(TILE_DIR)/6_final.odb flow/tile/stream_gds.py
 	cd $(TILE_DIR) && $(PYTHON_EXE) $(CURDIR)/flow/tile/stream_gds.py final.def mlse_tile.gds >stream_gds.log 2>&1 \
 	|| { tail -20 stream_gds.log; exit 1; }
 
-$(TILE_DIR)/mlse_tile_%.lib: $(TILE_DIR)/6_final.odb flow/tile/views.tcl flow/tile/join_views.py
-	cd $(TILE_DIR) && CORNER=$* $(TILE_ENV) $(PNR_RUN) -log views_$*.log $(CURDIR)/flow/tile/views.tcl >views_$*.out 2>&1 \
-	|| { tail -30 views_$*.log; exit 1; }
-	cd $(TILE_DIR) && python3 $(CURDIR)/flow/tile/join_views.py mlse_tile_$*.derated.lib mlse_tile_$*.plain.lib mlse_tile_$*.lib
+$(TILE_DIR)/mlse_tile_%.lib: $(TILE_DIR)/6_final.odb flow/views.tcl flow/join_views.py
+	cd $(TILE_DIR) && LEVEL=tile CORNER=$* DATABASE=6_final.odb PARASITICS=mlse_tile.spef $(TILE_ENV) \
+	$(PNR_RUN) -log views_$*.log $(CURDIR)/flow/views.tcl >views_$*.out 2>&1 || { tail -30 views_$*.log; exit 1; }
+	cd $(TILE_DIR) && python3 $(CURDIR)/flow/join_views.py mlse_tile_$*.derated.lib mlse_tile_$*.plain.lib mlse_tile_$*.lib
 
 TILE_VIEWS = $(TILE_DIR)/mlse_tile.gds $(foreach corner,SS TT FF,$(TILE_DIR)/mlse_tile_$(corner).lib)
 
@@ -213,6 +213,15 @@ model-check:
 	    echo "model check passed a noisy channel"; exit 1; fi
 	@grep -q 'decisions differ' $(MODEL_CHECK_DIR)/noisy.log || { tail -5 $(MODEL_CHECK_DIR)/noisy.log; exit 1; }
 	@echo "model check fails on a noisy channel, as it should"
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the tile and
+# then on the macro (which needs the tile's run), then the own checks on the
+# routed levels and the hand-off views. A release starts from an empty build/.
+signoff:
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory checks-routed checks
 
 clean-tile:
 	rm -rf $(TILE_DIR)

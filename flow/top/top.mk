@@ -33,7 +33,7 @@ TOP_THREADS = 4
 top_stage = cd $(TOP_DIR) && $(TOP_ENV) $(PNR) -exit -no_splash -threads $(TOP_THREADS) $(CURDIR)/flow/top/$(1).tcl >$(1).log 2>&1 \
             || { tail -30 $(1).log; exit 1; }
 
-.PHONY: tile-stand-in floorplan-top pdn-top place-top cts-top route-top eco-top final-top gds-top \
+.PHONY: tile-stand-in floorplan-top pdn-top place-top cts-top route-top eco-top final-top gds-top views-top handoff \
         picture-top picture-top-routed timing-top-flat signoff-top-quick signoff-top top clean-top
 
 $(TILE_LEF_STAND_IN): flow/top/stand_in_lef.tcl flow/pin_order.csv
@@ -101,6 +101,68 @@ $(TOP_DIR)/gds.sha: $(TOP_DIR)/final.sha FORCE | $(TOP_DIR)/final.odb
 $(TOP_DIR)/mlse_top.gds: $(TOP_DIR)/gds.sha
 	cd $(TOP_DIR) && DEF=final.def GDS=mlse_top.gds TILE_LEF=$(CURDIR)/$(TOP_TILE_LEF) TILE_GDS=$(CURDIR)/$(TILE_GDS) \
 	CELL_GDS="$(CELL_GDS)" $(PYTHON_EXE) $(CURDIR)/flow/top/gds.py >gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+
+# MACRO VIEWS
+# The abstract of the routed macro, and one Liberty view a corner, each corner
+# in a session of its own by the script that writes the tile's views. The
+# stamp sums the final stage, the scripts, the constraints and the tile's
+# views by content.
+TOP_VIEWS = $(TOP_DIR)/mlse_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/mlse_top_$(corner).lib)
+view_session = $(PNR) -exit -no_splash -threads $(TOP_THREADS)
+
+$(TOP_DIR)/views.sha: $(TOP_DIR)/final.sha FORCE | $(TOP_DIR)/final.odb $(TILE_LIBS)
+	$(call stamp,$< flow/views.tcl flow/join_views.py flow/top/views.tcl flow/top/handoff_sdc.tcl \
+	        constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc $(TILE_LIBS),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
+
+$(TOP_DIR)/mlse_top.lef: $(TOP_DIR)/views.sha
+	cd $(TOP_DIR) && DATABASE=final.odb DESIGN=mlse_top $(view_session) $(CURDIR)/flow/top/views.tcl >abstract.log 2>&1 \
+	|| { tail -30 abstract.log; exit 1; }
+
+$(TOP_DIR)/mlse_top_%.lib: $(TOP_DIR)/views.sha
+	cd $(TOP_DIR) && LEVEL=top CORNER=$* DESIGN=mlse_top DATABASE=final.odb PARASITICS=final.spef $(TOP_ENV) \
+	$(view_session) $(CURDIR)/flow/views.tcl >views_$*.log 2>&1 || { tail -30 views_$*.log; exit 1; }
+	cd $(TOP_DIR) && python3 $(CURDIR)/flow/join_views.py mlse_top_$*.derated.lib mlse_top_$*.plain.lib mlse_top_$*.lib
+
+# Each mode's constraints as the chip team gets them, one session a mode.
+$(TOP_DIR)/handoff_%.sdc: $(TOP_DIR)/views.sha
+	cd $(TOP_DIR) && SDC=$(CURDIR)/constraints/mlse_top.$*.sdc HANDOFF_SDC=handoff_$*.sdc DATABASE=final.odb \
+	PARASITICS=final.spef $(TOP_ENV) $(view_session) $(CURDIR)/flow/top/handoff_sdc.tcl >handoff_sdc_$*.log 2>&1 \
+	|| { tail -30 handoff_sdc_$*.log; exit 1; }
+
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+
+views-top: $(TOP_VIEWS)
+
+# HAND-OFF
+# What the chip team needs to array the macro, under the names it is handed
+# over by, in one folder with a SHA-256 manifest. The tile's own files come
+# along, because the macro's netlist and SPEF name the tile as a cell.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_FILES = \
+    $(TOP_DIR)/mlse_top.gds:mlse_top.gds \
+    $(TOP_DIR)/mlse_top.lef:mlse_top.lef \
+    $(foreach corner,SS TT FF,$(TOP_DIR)/mlse_top_$(corner).lib:mlse_top_$(corner).lib) \
+    $(TOP_DIR)/final.v:mlse_top.v \
+    $(TOP_DIR)/final.spef:mlse_top.spef \
+    $(TOP_DIR)/handoff_func.sdc:mlse_top.func.sdc \
+    $(TOP_DIR)/handoff_shift.sdc:mlse_top.shift.sdc \
+    flow/pin_order.csv:pin_order.csv \
+    $(TILE_DIR)/mlse_tile.gds:mlse_tile.gds \
+    $(TILE_DIR)/mlse_tile.lef:mlse_tile.lef \
+    $(foreach corner,SS TT FF,$(TILE_DIR)/mlse_tile_$(corner).lib:mlse_tile_$(corner).lib) \
+    $(TILE_DIR)/final.v:mlse_tile.v \
+    $(TILE_DIR)/mlse_tile.spef:mlse_tile.spef
+handoff_source = $(word 1,$(subst :, ,$(1)))
+handoff_name = $(word 2,$(subst :, ,$(1)))
+
+handoff: $(foreach file,$(HANDOFF_FILES),$(call handoff_source,$(file)))
+	rm -rf $(HANDOFF_DIR).new
+	mkdir -p $(HANDOFF_DIR).new
+	$(foreach file,$(HANDOFF_FILES),cp $(call handoff_source,$(file)) $(HANDOFF_DIR).new/$(call handoff_name,$(file)) &&) true
+	cd $(HANDOFF_DIR).new && sha256sum $(sort $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file)))) >SHA256SUMS
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
+	@echo "hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), manifest SHA256SUMS"
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 pdn-top: $(TOP_DIR)/2_pdn.odb
