@@ -95,7 +95,11 @@ First review
      - Each corner's view is written in its own session, with no driving cell
        on ``clk``, and every path is derated exactly once.
      - Liberty agreement script at SS setup and FF hold on the first routed
-       tile, then on every boundary path of tile and macro. Not run yet.
+       tile, then on every boundary path of tile and macro. The tile's views
+       agree with flat timing of two routed tiles within 4.6 ps on every hop
+       (``tile_route_2``). On the routed macro the script passes at SS, TT
+       and FF, with the tile's views within 1.7 ps and the macro's within
+       2.2 ps (commit d9a3c58).
    * - R8
      - At FF the chain hop from tile 7 to tile 8 has about 310 ps of clock not
        shared on each side if the paths part at the root. OCV, hold uncertainty
@@ -103,8 +107,9 @@ First review
        to 20 ps for neighbour skew.
      - minor
      - Chain registers stay LVT at the west pins so the hop crosses a whole
-       tile. The top tree is a spine with one branch a tile, and neighbour skew
-       at the tile clock pins is at most 10 ps at FF.
+       tile. The top tree is a balanced trunk whose pair buffers each drive
+       two tiles, so neighbours share it down to their branch point, and
+       neighbour skew at the tile clock pins is at most 10 ps at FF.
      - Flat timing of the routed macro (``top_route_2``), every hop. Passes,
        with the worst hold at FF +41.1 ps (input stage to tile 0) and +58.6 ps
        between tiles (LLR hop 7 to 8), and 1.1 ps of neighbour skew at FF.
@@ -115,7 +120,8 @@ First review
      - Each bump is modelled as its pad on the M9 straps (about 0.8%), at a
        pitch of at most 50 um a rail. The integration notes state the model.
      - Sign-off's IR drop check at the top, with the sources in its
-       configuration. Not run yet.
+       configuration. Passes at 1.15% on VDD and 1.28% on VSS, with each
+       tile drawing its own run's power (``top_signoff_1``).
    * - R10
      - Holding ``scan_en`` by case analysis in both modes leaves its port and
        tree untimed, and sign-off rejects an inserted enable that keeps one
@@ -126,7 +132,8 @@ First review
      - Sign-off timing in shift mode. The first routed macro failed hold in
        shift by 45.6 ps at SS (``scan_en`` to the output stage), the flow now
        repairs hold in shift too, and ``top_route_2`` passes (+32.5 ps SS,
-       +10.4 ps FF). The tile's own sign-off is not run yet.
+       +10.4 ps FF). The tile passes in both modes in its whole sign-off run
+       (``tile_route_2``).
    * - R11
      - Planned cell counts of 60,000 and 20,000 would pass a tile of up to
        90,000 synthesized cells.
@@ -134,9 +141,9 @@ First review
      - The planned figure is a ceiling for synthesis settings, which alone move
        the count by half. Size is held by the tile count, set from the first
        synthesis, and from RTL freeze by the area goal.
-     - Cell count of the synthesis (18,623 a tile, 299,133 for the macro at 16
-       tiles) and the choice of 16 tiles, in the tile synthesis and placement
-       runs.
+     - Cell count of the synthesis (18,503 a tile by sign-off in
+       ``tile_route_2``, about 297,000 for the macro at 16 tiles) and the
+       choice of 16 tiles in ``tile_synthesis``.
 
 Second review
 -------------
@@ -179,5 +186,7 @@ Second review
      - Output arcs are written without derates and derated at the level above.
        Setup and hold arcs are written with the derates included. Model and
        flat slack are compared at all three corners.
-     - Liberty agreement at SS, TT and FF. Not built yet, since the views come
-       with the first full layout pass.
+     - Liberty agreement at SS, TT and FF. The tile's views agree with flat
+       timing within 4.6 ps at SS and FF on two routed tiles
+       (``tile_route_2``). On the routed macro the agreement script passes at
+       all three corners, the macro's views within 2.2 ps (commit d9a3c58).

@@ -4,8 +4,8 @@ Bedrock-MLSE integration notes
 ``mlse_top`` is a hard macro of 875.232 x 159.840 um at 16 tiles, closed at
 900 MHz at SS. Its latency is 140 cycles from a segment's last sample beat to
 its last LLR beat. It is delivered as GDS, LEF, Liberty at SS, TT and FF, the
-netlist, the SDC of each mode and the pin order. These notes give what the chip needs to
-array it from those views alone. Ports and formats are in the interface
+netlist, the SDC of each mode and the pin order. These notes give what the
+chip needs to array it from those views alone. Ports and formats are in the interface
 description.
 
 Arraying
@@ -19,6 +19,12 @@ decoder.
 
 The macro routes signals on M1 to M7, and M8 and M9 carry only its power
 straps. The chip should route nothing but power over it.
+
+In the routed macro (run ``top_route_2``, commit 88cf8fa) the supply straps
+overhang the outline by 9 nm on M9 at the top and bottom edges and by 23 nm
+on M5 at the bottom edge, and the router warns of them (GRT-0041). They are
+harmless between identical instances stacked north to south, but the chip's
+floorplan and checks must allow for them at any other neighbour.
 
 Instances per lane
 ------------------
@@ -62,8 +68,11 @@ Clock
 ``clk`` enters at the middle of the south edge. Insertion to any register of the
 macro is at most 595 ps and skew across the macro at most 100 ps, at every
 corner. The Liberty views carry the clock insertion minimum and maximum.
+Inside the macro a balanced trunk takes ``clk`` to every tile, and the
+figures below are those of the routed macro (run ``top_route_2``, commit
+88cf8fa).
 
-.. list-table:: Clock of the first routed macro
+.. list-table:: Clock of the routed macro
    :header-rows: 1
 
    * - Figure
@@ -90,20 +99,58 @@ that the demux and the decoder see the mean register clock. The views are
 written with no driving cell on ``clk``, and the budgets assume a BUFx4 driving
 each input and 10 fF on each output.
 
+Timing views
+------------
+
+There is one Liberty view per corner (SS, TT and FF), each written with that
+corner alone. The arcs are derated in two ways, and the chip must derate them
+to match:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - In the view
+     - At the chip
+   * - setup and hold checks
+     - derated by 5%, with the macro's clock path inside
+     - used as given, never derated again
+   * - clock to output
+     - without derates
+     - derated once, with the chip's own OCV
+   * - clock insertion (minimum and maximum)
+     - without derates
+     - derated once, with the chip's own OCV
+
+The tile's views are built this way, and on two routed tiles joined by their
+chains they agree with flat timing within 4.6 ps on every hop at SS and FF
+(run ``tile_route_2``, commit 6f98232). The macro's views are written the same
+way, and agree with flat timing of the routed macro within 2.2 ps on every
+port path at SS, TT and FF (commit d9a3c58, which has no run record).
+
 Power
 -----
 
-The supply pins are the M9 straps. The macro's static IR drop limit is 2% per
-rail at TT, shared as 0.5% in the tile and 1.5% in the top. The top's share
-holds only under this bump model:
+The supply pins are the M9 straps, 1.6 um wide with one strap of each rail
+every 8 um. The macro's static IR drop limit is 2% per rail at TT, shared as
+0.5% in the tile and 1.5% in the top. The top's share holds only under this
+bump model, which sign-off uses for the IR drop of the macro:
 
-* each bump is a pad placed on the macro's M9 straps, not a point source;
-* bumps of each rail are at a pitch of at most 50 um over the macro;
+* each bump is a 16 um pad landing on the macro's M9 straps, not a point
+  source;
+* VDD bumps stand on a 50 um grid from (25, 25) um and VSS bumps on the same
+  grid from (50, 50) um, so each rail has one bump every 50 um;
+* a pad feeds its net at four points on each of the net's M9 straps under it;
 * the chip's grid above the bumps is not included.
 
-With one point source a bump the top would read about 1.7% at 1 W/mm\ :sup:`2`.
-We estimate about 140 mW a macro at that density. The measured power at the
-sustained rate will come from the sign-off power check, which has not run yet.
+The feed points are written by the power grid stage from the straps as built.
+With one point source a bump the top would read about 1.7% at
+1 W/mm\ :sup:`2`.
+
+The macro draws 120.6 mW at TT on the sustained workload, 118.1 mW of it in
+the tiles, and its static IR drop under this model is 1.15% on VDD and 1.28%
+on VSS, against the top's 1.5% share (run ``top_signoff_1``). The tile's own
+drop is 0.19% against its 0.5% (run ``tile_route_2``, commit 6f98232).
 
 Pin order
 ---------

@@ -384,10 +384,24 @@ aspect of 1:3::
 
 Heights are whole multiples of 2.16 um, where the 0.270 um rows and the
 0.048 um M4 tracks meet again, so that every tile copy keeps its pins on the
-top's tracks. The current synthesis gives 18,623 cells with about 6,700 flops
-and ``A = 3,878 um2``, so the tile is 48.600 x 142.560 um. After placement the
-utilization is 62%.
-The outline is fixed at RTL freeze.
+top's tracks. The frozen RTL synthesizes to 18,503 cells with 6,715 flops and
+``A = 3,878 um2``, which gives the outline below. It is fixed at RTL freeze.
+
+.. list-table:: Tile outline
+   :header-rows: 1
+
+   * - Box
+     - Size
+     - Area
+   * - die
+     - 48.600 x 142.560 um
+     - 6,928.4 um2
+   * - core (1.08 um margin on every side)
+     - 46.440 x 140.400 um
+     - 6,520.2 um2
+
+The routed tile fills 65% of its core, by sign-off (``tile_route_2``, commit
+6f98232).
 
 Macro size
 ~~~~~~~~~~
@@ -401,7 +415,11 @@ and 2.16 um above the row::
    width  = 2 * 8.208 + (TILES - 1) * 54.000 + 48.600 = 875.232 um at 16 tiles
    height = 15.120 + 142.560 + 2.160                  = 159.840 um
 
-The macro is then 875.232 x 159.840 um (0.140 mm2) at 16 tiles.
+The macro is then 875.232 x 159.840 um (0.140 mm2) at 16 tiles. In the routed
+macro (``top_route_2``, commit 88cf8fa) the core is the whole die, and
+standard-cell rows fill only the strip, 875.232 x 15.120 um. Sign-off counts
+those rows as the core area, 13,233.5 um2 (``top_signoff_1``). The tile row's
+channels and margins are kept free by placement blockages.
 
 Size
 ~~~~
@@ -414,24 +432,29 @@ Size
      - ``mlse_top`` (own cells)
      - Macro at 16 tiles
    * - synthesized cells
-     - 18,623
+     - 18,503
      - 1,165
-     - 299,133
-   * - cells after placement
-     - 19,861
-     - 3,405 after routing, 845 of them hold delay cells
-     - 321,181
+     - 297,213
+   * - cells after routing (no fill or taps)
+     - 21,634
+     - 3,405, 845 of them hold delay cells
+     - 349,549
    * - registers
-     - 6,712
+     - 6,715
      - 468
-     - 107,860
+     - 107,908
 
-We build 16 tiles, the largest count allowed, because it comes nearest the
-required size of about 490,000 cells and keeps five instances per lane with
-margin. The macro still falls short of that size by about a third, because
-the tile came to 18,600 cells against the 30,000 planned. No logic is added to
-make up the difference. The tile's clock tree and hold buffers are not yet in
-its count.
+The tile figures are sign-off's on the routed tile (``tile_route_2``, commit
+6f98232). The top's synthesized count is sign-off's (``top_signoff_1``) and
+its routed count the flow's (``top_route_2``, commit 88cf8fa). The macro
+column adds sixteen tiles to the top. Sign-off counts 297,130 cells over both
+levels with buffers and ties aside.
+
+The macro is about 300,000 synthesized cells against the required "about
+490,000". The tile came to about 18,500 cells against the 30,000 planned, and
+16 is the most tiles allowed, so the tile count cannot make up the difference.
+No logic is added to reach a size. Sixteen tiles also keep five instances per
+lane with margin.
 
 Pins
 ~~~~
@@ -455,21 +478,97 @@ Clocking
 --------
 
 There is one clock, ``clk``, entering at the middle of the macro's south edge.
-The top tree is a spine along the strip with a branch to each tile's clock pin,
-and the top's own registers are leaves balanced to the tiles' register arrival.
 Flops and clock buffers are LVT. SLVT is used only where a path needs it (the
-forward loop) and stays at or under 25% of cells.
+forward loop) and stays at or under 25% of cells. Insertion to any register
+must be at most 595 ps and skew across the macro at most 100 ps, at every
+corner, so that the chip can balance twenty instances.
+
+Figures in this section come from the routed tile (run ``tile_route_2``,
+commit 6f98232) and the routed macro built on it (run ``top_route_2``, commit
+88cf8fa). The first top runs are in ``top_cts_1`` (commit 88cf8fa).
+
+Macro tree
+~~~~~~~~~~
+
+The top's tree is laid out by the clock stage's own script rather than by the
+tree builder, so that every tile sees the same path. It is a balanced binary
+trunk along the strip, 7.56 um above the south edge:
+
+* a root buffer (BUFx16f) at the clock pin;
+* a repeater (BUFx16f) half way to the centre of each half, and a half buffer
+  (BUFx16f) at that centre;
+* a quarter buffer (BUFx12f) at the centre of each group of four tiles;
+* a pair buffer (BUFx8) at the centre of each pair, driving the ``clk`` pins of
+  its two tiles.
+
+Every branch of one level has the same cell and the same wire length, so the
+tiles' arrivals track across corners. Neighbours share the trunk down to their
+branch point. Tiles ``2k`` and ``2k+1`` share everything but the last wire,
+and the only neighbours that part at the root are tiles 7 and 8. The trunk
+nets keep double spacing on M4 to M7 against coupling.
+
+The top's own registers hang on taps off the nearest pair buffer, one tap for
+the free registers near each pair and one for each clock gate. The tree
+builder makes only the small subtrees below the taps. Each tap then gets BUFx4
+delay buffers at its head until the mean arrival of its registers at SS is
+within half a buffer of the tiles' register arrival. That arrival is the
+arrival at the tile's ``clk`` pin plus the tile's own insertion, read from
+``max_clock_tree_path`` in the tile's SS Liberty view at the slew on the pin.
+The taps ended between 11.2 ps short and 9.7 ps past that target (``top_cts_1``),
+so the top's registers sit within about 11 ps of the tiles' registers.
+
+Tile tree
+~~~~~~~~~
+
+The tile's tree is built by the tree builder from LVT buffers (BUFx4 to
+BUFx12f) with a skew bound of 30 ps, with its wires estimated as M5. The scan
+chains are stitched again by clock leaf right after the tree is built (see
+Test), which keeps hold repair small.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-Insertion to any register must be at most 595 ps and skew across the macro at
-most 100 ps, at every corner, so that the chip can balance twenty instances. We
-plan about 250 ps in the top and 300 ps in the tile at SS, which leaves 45 ps.
-The first routed macro reaches the tile clock pins at 213 to 216 ps and its
-latest register at 471.8 ps at SS, which leaves 123 ps, with 23.6 ps of skew.
-The tile's insertion and skew are written into its Liberty views as the clock
-pin's minimum and maximum insertion.
+The top's tree reaches the tile pins in about 214 ps at SS and the tile adds a
+mean of 228 ps, against the plan's 250 ps and 300 ps. The tile's insertion
+and skew are written into its Liberty views as the minimum and maximum
+insertion of its clock pin.
+
+.. list-table:: Clock of the routed macro
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - top tree, ``clk`` pin to tile ``clk`` pins
+     - 213 to 216 ps
+     - 165 to 168 ps
+     - 138 to 140 ps
+     - ``top_route_2``
+   * - neighbour skew at the tile ``clk`` pins
+     - 1.6 ps
+     - 1.3 ps
+     - 1.1 ps
+     - ``top_route_2``
+   * - tile insertion, ``clk`` pin to registers (views)
+     - 192 to 235 ps, mean 228 ps
+     - 147 to 175 ps
+     - 121 to 143 ps
+     - ``tile_route_2``
+   * - macro insertion, latest register arrival
+     - 471.8 ps
+     - 354.2 ps
+     - 287.3 ps
+     - ``top_route_2``
+   * - macro skew, between midpoints of arrival
+     - 23.6 ps
+     - 17.2 ps
+     - 13.0 ps
+     - ``top_route_2``
+
+The latest arrival leaves 123 ps of the 595 ps at SS. Inside the tile the
+skew is 28.9 ps at SS, by sign-off (``tile_route_2``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -479,7 +578,8 @@ as sign-off defines them. The chip balances each instance's clock pin to that
 instance's insertion delay, so the edge that the demux and the decoder see is
 the mean register clock, and the macro's insertion does not consume the port
 budgets. The port registers must stay close to the mean arrival (within the
-tighter of 5% of the period and 30 ps).
+tighter of 5% of the period and 30 ps). On the routed macro they are within
+15.5 ps of it (``top_route_2``).
 
 .. list-table:: Port budgets at SS
    :header-rows: 1
@@ -535,11 +635,15 @@ of slack, so the hop is bound by hold at FF. If the two tiles' clock paths parte
 at the root, each would have about 310 ps of clock not shared with the other.
 OCV on that, the 8 ps hold uncertainty and the hold time need about 44 ps,
 against a data path of 55 to 64 ps, which leaves only 11 to 20 ps for neighbour
-skew. We therefore keep the chain registers LVT at the west pins, share the
-spine between neighbours up to their branch points, and hold neighbour skew at
-the tile clock pins to 10 ps at FF. The hop is timed flat at FF on every top run.
-On the first routed macro the neighbour skew is 1.1 ps at FF and the worst hop
-between tiles holds with 58.6 ps.
+skew. We therefore keep the chain registers LVT at the west pins, let
+neighbours share the trunk down to their branch point, and hold neighbour skew
+at the tile clock pins to 10 ps at FF. The hop is timed flat at FF on every top
+run.
+
+On the routed macro (``top_route_2``) the neighbour skew is 1.1 ps at FF. The
+worst hold at FF between tiles is +58.6 ps on the LLR hop from tile 7 to tile
+8, whose clock paths part at the root, and +41.1 ps on the sample hop from the
+input stage into tile 0.
 
 Timing views
 ~~~~~~~~~~~~
@@ -547,10 +651,21 @@ Timing views
 Liberty views of the tile and the macro are written at SS, TT and FF, each in
 its own session with one corner loaded and no driving cell on ``clk``. They
 carry the clock path inside their check and output arcs and the clock
-insertion minimum and maximum. Output arcs are written without derates and are
-derated at the level above. Setup and hold arcs are written with the derates
-included. On every boundary path the view's slack must match flat timing of the
-routed design within 10 ps at all three corners.
+insertion minimum and maximum. Each corner's view is written twice, once with
+the 5% derates and once without, and the two are joined:
+
+* setup and hold arcs come from the derated model, so the tile's own clock
+  path enters them as flat timing sees it;
+* clock-to-output arcs and the insertion come from the model without derates,
+  and are derated once at the level above.
+
+On every boundary path the view's slack must match flat timing of the routed
+design within 10 ps at all three corners. On two routed tiles joined by their
+chains, the tile's views agree with flat timing within 4.6 ps on every hop at
+SS and FF (``tile_route_2``). On the routed macro of ``top_route_2`` the
+project's agreement script passes at SS, TT and FF: the tile's views within
+1.7 ps on 10,231 boundary paths and the macro's views within 2.2 ps on 325
+port paths (commit d9a3c58, which has no run record).
 
 Power
 -----
@@ -563,19 +678,46 @@ Static IR drop is limited to 2% per rail at TT, which is 14 mV of 0.70 V. The
 drops of the two levels add, so we share it out as 0.5% (3.5 mV) in the tile and
 1.5% (10.5 mV) in the top. At the top each bump is modelled as its pad on the M9
 straps, at a pitch of at most 50 um per rail. One point source a bump at that
-pitch would read about 1.7% at 1 W/mm\ :sup:`2`, which is over the top's share,
-while the pad model reads about 0.8%. The power density of 1 W/mm\ :sup:`2`
-(about 140 mW for the macro) is an estimate until the sustained bench run gives
-the activity.
+pitch would read about 1.7% at 1 W/mm\ :sup:`2`, which is over the top's share.
+The integration notes give the bump model in full.
+
+.. list-table:: Power and static IR drop at TT, on the sustained workload
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - IR drop
+     - Share
+     - Run
+   * - ``mlse_tile``
+     - 7.4 mW
+     - 0.19%
+     - 0.5%
+     - ``tile_route_2`` (commit 6f98232)
+   * - ``mlse_top``, tiles included
+     - 120.6 mW (0.86 W/mm\ :sup:`2`)
+     - 1.15% VDD, 1.28% VSS
+     - 1.5%
+     - ``top_signoff_1``
+
+The two levels add to about 1.47% on the worse rail, against 2%.
 
 Test
 ----
 
-The design is full scan. Flops become SDFHx1 after the floorplan and are stitched
-by location after global placement. Each tile has four chains of about 1,680
-flops, and the top has one chain of its 468 flops, all on south pins. Chain ``c``
-of tile ``t`` is on ``scan_in[4t + c]`` and ``scan_out[4t + c]``, and the top's
-chain on bit ``4*TILES``. A load takes about 1,680 shifts, 17 us at 100 MHz.
+The design is full scan. Flops become SDFHx1 after the floorplan and are
+stitched by location after global placement. Each tile has four chains of
+about 1,680 flops (6,715 in all), and the top has one chain of its 468 flops,
+all on south pins. Chain ``c`` of tile ``t`` is on ``scan_in[4t + c]`` and
+``scan_out[4t + c]``, and the top's chain on bit ``4*TILES``. A load takes about 1,680 shifts, 17 us at 100 MHz.
+
+The tile's chains are stitched again right after its clock tree, leaf by leaf.
+Flops on one leaf net are consecutive in a chain, so most shift hops share
+their whole clock path, and the chains keep their quarters of the tile.
+Stitched by location, a shift hop often crossed leaves behind different clock
+gates, with some 200 ps of clock not shared. On one placement the restitch
+took hold repair from 4,295 buffers, where the repair stopped at its limit, to
+805 (``tile_route_1``, commit 6f98232).
 
 The scan ports are declared in the RTL with the outputs tied low. ``scan_en`` is
 held at 0 in functional mode and left free in shift mode, where it is timed as
@@ -611,7 +753,7 @@ Budgets
      - 555 ps outside, 523 ps inside
      - FEC decoder
    * - clock insertion
-     - 595 ps, planned 250 top and 300 tile
+     - 595 ps, planned 250 top and 300 tile, built about 214 and 228 at SS
      - requirements
    * - clock skew
      - 100 ps across the macro, 10 ps between neighbours at FF
@@ -620,7 +762,7 @@ Budgets
      - 160 cycles, 140 by the RTL
      - schedule
    * - tile cells
-     - limit 60,000 planned, 18,623 synthesized
+     - limit 60,000 planned, 18,503 synthesized
      - size
    * - top cells
      - limit 20,000 planned, 1,165 synthesized
@@ -660,3 +802,19 @@ through every chain, a four-state simulation in which no control output is
 unknown after reset, flat timing across the hierarchy, clock insertion and
 skew, the SLVT share, utilization, pin offsets and layers, and the agreement of
 the Liberty views with flat timing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a5e5b0f, its last change, which drives the forward
+loop's segment start from one flop per predecessor state. From then on an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason. The tile and macro outlines given under Floorplan
+are fixed with the RTL.
+
+Coverage and mutants run in CI on every landing from the freeze on, through
+the sign-off command's coverage and mutant groups on both levels. The bench
+covers every line and branch at both levels, and with its last two tests the
+mutant draw catches 29 of 30 at the top and 30 of 30 at the tile (run
+``mutants``, commit d6fbd40). The survivors left change no output, for the
+reasons given in that run record.
