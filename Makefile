@@ -140,7 +140,7 @@ tile: views-tile picture-tile-routed
 # The whole sign-off run on the routed tile, in its default report folder,
 # where the top's run finds it.
 signoff-tile: $(TILE_VIEWS)
-	$(SIGNOFF) run signoff/mlse_tile.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 timing-tile: $(TILE_DIR)/3_place_detail.odb
 	$(call pnr_stage,timing)
@@ -218,10 +218,12 @@ model-check:
 # Every level from its sources to GDS, the sign-off command on the tile and
 # then on the macro (which needs the tile's run), then the own checks on the
 # routed levels and the hand-off views. A release starts from an empty build/.
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory checks-routed checks
+	$(MAKE) --no-print-directory checks-routed checks handoff
 
 clean-tile:
 	rm -rf $(TILE_DIR)

@@ -202,7 +202,7 @@ signoff-top-quick: $(TOP_DIR)/mlse_top.gds
 	$(SIGNOFF) run signoff/mlse_top.toml -j $(TOP_THREADS) --out $(TOP_SIGNOFF_OUT)/signoff_only --only slack,electrical,clocks
 
 signoff-top: $(TOP_DIR)/mlse_top.gds
-	$(SIGNOFF) run signoff/mlse_top.toml -j $(TOP_THREADS)
+	$(SIGNOFF) run signoff/mlse_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean-top:
 	rm -rf $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/*.sha $(TOP_DIR)/*.log
