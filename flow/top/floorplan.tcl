@@ -63,8 +63,13 @@ if {$channel > [um 10.0]} {
 set die_width [snap_up [expr {$west_margin + ($tile_count - 1) * $tile_pitch + $tile_width + $east_margin}] $grid_x]
 set die_height [snap_up [expr {$strip_height + $tile_height + $north_margin}] $grid_y]
 
+# The core starts one row pair inside the south and north edges. Rails on the
+# die edge would stick out by half their width, and the grid's straps and vias
+# would follow them past the outline.
+set core_inset 0.540
 set outline [list 0 0 [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}]]
-initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
+set core [list 0 $core_inset [lindex $outline 2] [expr {[lindex $outline 3] - $core_inset}]]
+initialize_floorplan -die_area $outline -core_area $core -site asap7sc7p5t
 source $env(PLATFORM)/openRoad/make_tracks.tcl
 
 # CONTROL STRIP

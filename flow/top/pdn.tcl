@@ -20,9 +20,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50
-add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.35
+# Offsets count from the core's south edge. The horizontal M6 and M8 offsets
+# take off the core's 0.54 um inset, which keeps both meshes at 1.35 um and
+# 2.00 um above the die's south edge.
+add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 0.81
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.60 -spacing 2.40 -pitch 8.00 -offset 2.00
+add_pdn_stripe -grid top -layer M8 -width 1.60 -spacing 2.40 -pitch 8.00 -offset 1.46
 add_pdn_stripe -grid top -layer M9 -width 1.60 -spacing 2.40 -pitch 8.00 -offset 2.00
 
 # Vias between M6 and M7 and between M8 and M9 get a wider cut pitch, since
