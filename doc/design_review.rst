@@ -41,9 +41,14 @@ First review
      - serious
      - Carry ``G = sat10(h1*L(s') + tail)`` in the loop and in ``tail_store``, and
        ``P = x - h0*L(s)``. Any ``|G| >= 512`` gives BM 63 either way, so the
-       saturation is exact and the store stays at 1,920 bits.
+       saturation is exact. The store holds 47 entries of 40 bits (1,880 bits).
      - Testbench run ``saturation`` (every tap at +63, every tap at -64, tails of
-       exactly +512 and -512, and this case) against the model. Passes.
+       exactly +512 and -512, and this case's taps) against the model. Passes.
+       The exact case cannot arise: with these taps no survivor holds six
+       older +3 decisions, because the 3 to 3 metric saturates first and ties
+       go to the lower index. The run instead requires the wider condition,
+       branches where saturating the tail alone would change the metric
+       (1,929 in the run).
    * - R3
      - At the full rate the next forward pass leads the backward pass by about
        two cycles. With one write stage and no prefetch the tail store entry is
@@ -75,8 +80,9 @@ First review
        cycle as it clears the chain valid bits. A write on the chain at reset
        is lost, and taps are written again after reset.
      - Testbench run ``reset``, with a configuration write at each chain
-       position when reset comes. Passes. Gate simulation from a random start
-       state is not run yet.
+       position when reset comes. Passes. The sign-off command's gate
+       simulation runs every testbench run on the netlists from three random
+       start states and from all ones (``top_signoff_1``). Passes.
    * - R6
      - A fifth of a lane is 0.738 beats a cycle. At 13 tiles the macro sustains
        0.696, so every tile drops every second segment.

@@ -794,7 +794,7 @@ model. It covers:
 * gate-level simulation from a random start state.
 
 The sustained run prints the symbols per 56 cycles, the latency and its spread,
-and gives the activity for power. The tile is verified by the top's testbench
+and gives the activity for power. The tile is tested where it stands, by the top's testbench
 at each tile instance.
 
 Project scripts cover what sign-off does not measure: a scan shift simulation
