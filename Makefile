@@ -113,7 +113,15 @@ $(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.sha
 	$(call pnr_stage,final)
 
-$(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/mlse_tile.spef: $(TILE_DIR)/6_final.odb ;
+$(TILE_DIR)/final.def $(TILE_DIR)/final.v: $(TILE_DIR)/6_final.odb ;
+
+# The views and the hand-off take their parasitics from an OpenROAD
+# extraction of the final DEF. The router's own extraction read the chain
+# output paths 10.9 ps slower than sign-off's extraction of the same layout,
+# which broke the views' 10 ps agreement with flat timing.
+EXTRACT = openroad -no_splash -threads 4 -exit $(CURDIR)/flow/extract.tcl
+$(TILE_DIR)/mlse_tile.spef: $(TILE_DIR)/6_final.odb flow/extract.tcl flow/via_resistance.tcl
+	cd $(TILE_DIR) && DEF=final.def SPEF=mlse_tile.spef $(EXTRACT) >extract.log 2>&1 || { tail -20 extract.log; exit 1; }
 
 PYTHON_EXE ?= python3
 
@@ -121,7 +129,7 @@ $(TILE_DIR)/mlse_tile.gds: $(TILE_DIR)/6_final.odb flow/tile/stream_gds.py
 	cd $(TILE_DIR) && $(PYTHON_EXE) $(CURDIR)/flow/tile/stream_gds.py final.def mlse_tile.gds >stream_gds.log 2>&1 \
 	|| { tail -20 stream_gds.log; exit 1; }
 
-$(TILE_DIR)/mlse_tile_%.lib: $(TILE_DIR)/6_final.odb flow/views.tcl flow/join_views.py
+$(TILE_DIR)/mlse_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_DIR)/mlse_tile.spef flow/views.tcl flow/join_views.py
 	cd $(TILE_DIR) && LEVEL=tile CORNER=$* DATABASE=6_final.odb PARASITICS=mlse_tile.spef $(TILE_ENV) \
 	$(PNR_RUN) -log views_$*.log $(CURDIR)/flow/views.tcl >views_$*.out 2>&1 || { tail -30 views_$*.log; exit 1; }
 	cd $(TILE_DIR) && python3 $(CURDIR)/flow/join_views.py mlse_tile_$*.derated.lib mlse_tile_$*.plain.lib mlse_tile_$*.lib

@@ -14,8 +14,8 @@ check_placement -verbose
 # PARASITICS
 # One set of rules serves every corner of this kit.
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-write_spef $::env(DESIGN).spef
-read_spef $::env(DESIGN).spef
+write_spef $::env(DESIGN).router.spef
+read_spef $::env(DESIGN).router.spef
 report_worst_slack -max
 report_worst_slack -min
 report_design_area

@@ -43,8 +43,8 @@ write_verilog -include_pwr_gnd $env(OUT)/final_pg.v
 
 # TIMING
 extract_parasitics
-write_spef $env(OUT)/final.spef
-read_spef $env(OUT)/final.spef
+write_spef $env(OUT)/final.router.spef
+read_spef $env(OUT)/final.router.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -110,8 +110,8 @@ $(TOP_DIR)/mlse_top.gds: $(TOP_DIR)/gds.sha
 TOP_VIEWS = $(TOP_DIR)/mlse_top.lef $(foreach corner,SS TT FF,$(TOP_DIR)/mlse_top_$(corner).lib)
 view_session = $(PNR) -exit -no_splash -threads $(TOP_THREADS)
 
-$(TOP_DIR)/views.sha: $(TOP_DIR)/final.sha FORCE | $(TOP_DIR)/final.odb $(TILE_LIBS)
-	$(call stamp,$< flow/views.tcl flow/join_views.py flow/top/views.tcl flow/top/handoff_sdc.tcl \
+$(TOP_DIR)/views.sha: $(TOP_DIR)/final.sha $(TOP_DIR)/final.spef FORCE | $(TOP_DIR)/final.odb $(TILE_LIBS)
+	$(call stamp,$< $(TOP_DIR)/final.spef flow/views.tcl flow/join_views.py flow/top/views.tcl flow/top/handoff_sdc.tcl \
 	        constraints/mlse_top.func.sdc constraints/mlse_top.shift.sdc $(TILE_LIBS),$(LIBS_SS) $(LIBS_TT) $(LIBS_FF))
 
 $(TOP_DIR)/mlse_top.lef: $(TOP_DIR)/views.sha
@@ -129,7 +129,9 @@ $(TOP_DIR)/handoff_%.sdc: $(TOP_DIR)/views.sha
 	PARASITICS=final.spef $(TOP_ENV) $(view_session) $(CURDIR)/flow/top/handoff_sdc.tcl >handoff_sdc_$*.log 2>&1 \
 	|| { tail -30 handoff_sdc_$*.log; exit 1; }
 
-$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb flow/extract.tcl flow/via_resistance.tcl
+	cd $(TOP_DIR) && DEF=final.def SPEF=final.spef TILE_LEF=$(CURDIR)/$(TILE_DIR)/mlse_tile.lef $(EXTRACT) >extract.log 2>&1 \
+	|| { tail -20 extract.log; exit 1; }
 
 views-top: $(TOP_VIEWS)
 
