@@ -231,6 +231,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory signoff-tile
 	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory checks-routed checks handoff
 
 clean-tile:
