@@ -15,3 +15,8 @@ tile_route_1,mlse_tile,final,65.3,0,10.7,0,0,4243,sign-off fails electrical port
 tile_route_2,mlse_tile,clock tree,51.0,0,11.7,,,4241,buffer on every port; 705 hold buffers
 tile_route_2,mlse_tile,global route,32.9,0,10.3,0,,4266,
 tile_route_2,mlse_tile,final,51.3,0,11.0,0,0,4266,SIGNOFF PASS; sign-off setup SS 64.3 ps hold FF 10.3 ps; insertion 228 ps skew 28.9 ps; 1.8% SLVT
+top_route_3,mlse_top,final,93.8,0,8.6,0,0,414,core one row pair inside the die: no supply metal past the outline
+release_1,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at 84762c0: SIGNOFF PASS
+release_1,mlse_top,sign-off,93.8,0,8.6,0,0,414,SIGNOFF PASS; own Liberty check fails 10.9 ps at SS on the tile view
+release_2,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at b2644ac: SIGNOFF PASS
+release_2,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF PASS; every own check passes; views within 2.7 ps of flat
