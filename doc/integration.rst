@@ -20,11 +20,8 @@ decoder.
 The macro routes signals on M1 to M7, and M8 and M9 carry only its power
 straps. The chip should route nothing but power over it.
 
-In the routed macro (run ``top_route_2``, commit 88cf8fa) the supply straps
-overhang the outline by 9 nm on M9 at the top and bottom edges and by 23 nm
-on M5 at the bottom edge, and the router warns of them (GRT-0041). They are
-harmless between identical instances stacked north to south, but the chip's
-floorplan and checks must allow for them at any other neighbour.
+Every shape of the routed macro, supply straps and pins included, lies inside
+its outline (run ``top_route_3``, commit 84762c0), so instances can abut.
 
 Instances per lane
 ------------------
@@ -69,8 +66,8 @@ Clock
 macro is at most 595 ps and skew across the macro at most 100 ps, at every
 corner. The Liberty views carry the clock insertion minimum and maximum.
 Inside the macro a balanced trunk takes ``clk`` to every tile, and the
-figures below are those of the routed macro (run ``top_route_2``, commit
-88cf8fa).
+figures below are those of the project's clock check on the routed macro in
+the clean sign-off run (``release_2``, commit b2644ac).
 
 .. list-table:: Clock of the routed macro
    :header-rows: 1
@@ -80,17 +77,17 @@ figures below are those of the routed macro (run ``top_route_2``, commit
      - TT
      - FF
    * - latest register arrival
-     - 471.8 ps
-     - 354.2 ps
-     - 287.3 ps
-   * - mean register arrival
-     - 424.4 ps
-     - 319.0 ps
-     - 257.9 ps
+     - 440.3 ps
+     - 334.3 ps
+     - 274.8 ps
+   * - earliest register arrival
+     - 407.4 ps
+     - 304.7 ps
+     - 245.3 ps
    * - skew over the macro
-     - 23.6 ps
-     - 17.2 ps
-     - 13.0 ps
+     - 32.8 ps
+     - 26.6 ps
+     - 22.2 ps
 
 The port budgets (445 ps input delay, 555 ps output delay) count from the mean
 clock arrival at the macro's port registers, not from the clock pin. The chip

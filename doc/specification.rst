@@ -416,9 +416,10 @@ and 2.16 um above the row::
    height = 15.120 + 142.560 + 2.160                  = 159.840 um
 
 The macro is then 875.232 x 159.840 um (0.140 mm2) at 16 tiles. In the routed
-macro (``top_route_2``, commit 88cf8fa) the core is the whole die, and
-standard-cell rows fill only the strip, 875.232 x 15.120 um. Sign-off counts
-those rows as the core area, 13,233.5 um2 (``top_signoff_1``). The tile row's
+macro the core starts one row pair (0.54 um) inside the south and north
+edges, so that no rail or strap reaches past the outline (``top_route_3``,
+commit 84762c0), and standard-cell rows fill only the strip. Sign-off counts
+those rows as the core area, 12,760.9 um2 (``release_2``). The tile row's
 channels and margins are kept free by placement blockages.
 
 Size
@@ -557,17 +558,17 @@ insertion of its clock pin.
      - 121 to 143 ps
      - ``tile_route_2``
    * - macro insertion, latest register arrival
-     - 471.8 ps
-     - 354.2 ps
-     - 287.3 ps
-     - ``top_route_2``
-   * - macro skew, between midpoints of arrival
-     - 23.6 ps
-     - 17.2 ps
-     - 13.0 ps
-     - ``top_route_2``
+     - 440.3 ps
+     - 334.3 ps
+     - 274.8 ps
+     - ``release_2``
+   * - macro skew, latest less earliest register arrival
+     - 32.8 ps
+     - 26.6 ps
+     - 22.2 ps
+     - ``release_2``
 
-The latest arrival leaves 123 ps of the 595 ps at SS. Inside the tile the
+The latest arrival leaves 155 ps of the 595 ps at SS. Inside the tile the
 skew is 28.9 ps at SS, by sign-off (``tile_route_2``).
 
 Port budgets
