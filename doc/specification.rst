@@ -543,15 +543,15 @@ insertion of its clock pin.
      - FF
      - Run
    * - top tree, ``clk`` pin to tile ``clk`` pins
-     - 213 to 216 ps
-     - 165 to 168 ps
-     - 138 to 140 ps
-     - ``top_route_2``
+     - 198 to 201 ps
+     - 155 to 157 ps
+     - 129 to 132 ps
+     - ``release_2``
    * - neighbour skew at the tile ``clk`` pins
-     - 1.6 ps
-     - 1.3 ps
-     - 1.1 ps
-     - ``top_route_2``
+     - 2.8 ps
+     - 2.7 ps
+     - 2.5 ps
+     - ``release_2``
    * - tile insertion, ``clk`` pin to registers (views)
      - 192 to 235 ps, mean 228 ps
      - 147 to 175 ps
