@@ -53,3 +53,7 @@ max = 0
 figure = "latency_change_between_runs"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 139897
