@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile timing-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-bad timing-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # CONTENT STAMPS
@@ -171,6 +171,15 @@ ci-flow: $(TILE_DIR)/2_place_global.odb
 equiv-tile: $(TILE_DIR)/2_place_global.odb
 	$(EQUIV_RUN) $(CURDIR)/$(BUILD)/equiv/mlse_tile $(CURDIR)/$(TILE_DIR)/2_place_global.v mlse_tile $(RTL)
 
+# The same proof must fail on a copy of the placed tile with one gate of the
+# forward loop changed, or a pass of equiv-tile would say little.
+equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
+	@mkdir -p $(BUILD)/equiv/bad
+	python3 tests/cases/equiv_forward_gate.py $(TILE_DIR)/2_place_global.v $(BUILD)/equiv/bad/2_place_global.v
+	@if $(EQUIV_RUN) $(CURDIR)/$(BUILD)/equiv/mlse_tile_bad $(CURDIR)/$(BUILD)/equiv/bad/2_place_global.v mlse_tile $(RTL) \
+	    >$(BUILD)/equiv/bad/run.log 2>&1; then echo "equiv-tile-bad: the changed netlist was proved"; exit 1; fi
+	@grep 'not proved (exit 1)' $(BUILD)/equiv/bad/run.log || { tail -20 $(BUILD)/equiv/bad/run.log; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # Each step is a make target of its own, so that one failure does not hide the
 # others. The run ends on a count of passed and failed steps and fails if any
@@ -178,7 +187,7 @@ equiv-tile: $(TILE_DIR)/2_place_global.odb
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-flow equiv-tile model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
+CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
