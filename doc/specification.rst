@@ -409,7 +409,7 @@ Macro size
 Tile corners sit on a grid of 0.432 x 2.16 um, the least common multiple of the
 site, the row and the M3 to M5 track pitches. The tile pitch is the tile width
 plus 5 um, rounded up to that grid, which gives 54.000 um and a 5.4 um channel.
-The strip is 15.12 um high, with 8.208 um margins at the west and east ends
+The strip is 15.12 um high (see Strip height below for what it must hold), with 8.208 um margins at the west and east ends
 and 2.16 um above the row::
 
    width  = 2 * 8.208 + (TILES - 1) * 54.000 + 48.600 = 875.232 um at 16 tiles
@@ -421,6 +421,113 @@ edges, so that no rail or strap reaches past the outline (``top_route_3``,
 commit 84762c0), and standard-cell rows fill only the strip. Sign-off counts
 those rows as the core area, 12,760.9 um2 (``release_2``). The tile row's
 channels and margins are kept free by placement blockages.
+
+Strip height
+~~~~~~~~~~~~
+
+The strip holds the top's own cells, the clock trunk and the supply grid
+under the tile row, and every wire between the macro's south pins and the
+tiles' south pins crosses it. Over most of its length it carries little. The
+input stage and the output stage sit at its two ends, between the macro's edge
+pins and the end tiles, and the ends set the height.
+
+The figures below come from the routed macro of run ``signoff_3`` (commit
+72d42b0), read from its placed and final DEF. At 15.12 um the strip has 54 rows
+(12,760.9 um2). The top's cells without taps and fill take 410.5 um2 of them,
+or 3.2%.
+
+We size each item with these margins:
+
+* an end stage is placed at 60% utilization within one tile pitch (54 um) of
+  its edge, so that it stays under the end margin and the end tile;
+* the router keeps half of M2 and a tenth of M3 to M7 in hand, as the routing
+  stage sets it, and the M6 tracks under or beside the supply straps are not
+  counted;
+* the core starts 0.54 um above the south edge;
+* every height is rounded up to the 2.16 um grid of the tile corners.
+
+With these margins the strip keeps 40.3 horizontal tracks per um of height:
+11.1 on M2 (six signal tracks a 0.27 um row, half kept), 18.8 on M4 (0.048 um
+pitch, nine tenths kept) and 10.5 on M6 (176 of the 236 tracks in 15.12 um are
+clear of the straps, nine tenths kept).
+
+.. list-table:: What the strip holds
+   :header-rows: 1
+
+   * - Item
+     - Content
+     - Need
+     - Height alone (um)
+   * - supply grid
+     - M1 and M2 rails on every row, an M5 pair every 2.16 um, M6 straps
+       0.544 um wide at 1.35 um (VSS) and 4.05 um (VDD) and every 2.7 um above
+     - one M6 strap of each net over the strip's M5 straps
+     - 4.32
+   * - clock trunk
+     - 17 buffers (five BUFx16f, four BUFx12f, eight BUFx8, 4.05 um2) on
+       three rows, at most three trunk nets side by side on M6 at double
+       spacing (0.032 um wide, 0.064 um apart)
+     - three rows and 10 M6 tracks (0.64 um), with the pair net beside them
+     - 2.16
+   * - reset and ``scan_en``
+     - ``reset_q`` reaches the 16 tile ``rst_n`` pins and the tag stage
+       through 23 buffers.
+       ``scan_en`` reaches 16 tile pins, 468 flops and 2 clock gates through
+       40 buffers and delay cells
+     - at most 17 nets cross the strip anywhere between the ends
+     - 2.16
+   * - ``tile_index`` ties
+     - 32 TIEHIx1 and 32 TIELOx1 (2.80 um2) on one row under the tile pins
+     - one row
+     - 2.16
+   * - south pins
+     - 130 scan pins and ``clk``, ``rst_n``, ``scan_en``, ``err_overrun`` on M3
+       (0.036 um pitch), each scan pin under its tile pin
+     - straight M3 columns and one row of port buffers (8.75 um2)
+     - 2.16
+   * - west end
+     - 272 flops of the input and tag registers with their logic (123.4 um2),
+       193 ties and 170 buffers for tile 0's ``llr_in`` pins (38.2 um2), 28.3 um2
+       of hold delay cells
+     - 22 rows within 54 um, and 197 nets across the strip at x = 7.0 um
+       (5.03 um of tracks)
+     - 6.48
+   * - east end
+     - 194 flops of the output register and ``err_overrun`` with their logic
+       and port drivers (180.4 um2)
+     - 21 rows within 54 um, and 398 nets across the strip at x = 866.5 um
+       (10.01 um of tracks)
+     - 10.80
+
+The macro's ``in_*`` and ``out_*`` pins follow the tile's chain pins, so they
+stand 12.0 to 38.0 um (west) and 38.9 to 75.8 um (east) above the strip at any
+strip height. Both stages sit in the strip, so their wires come down the end
+margins and spread along the strip to their registers.
+
+The east end sets the height. The LLR bus comes down the east margin from
+tile 15 and goes back up to the ``out_*`` pins, and the output register sits
+mostly under tile 15 (127 of its 193 data and valid flops), so about two nets
+per bit cross the margin's inner edge inside the strip. The routed macro has
+398 there, and the one gcell edge that global routing left at full capacity
+lies at that edge (x 866.97 to 867.54 um, 10.83 to 11.40 um high). At 40.3
+tracks per um, with no M2 track counted below the first row, the 398 nets need
+10.01 um, which rounds up to 10.80 um.
+
+The derivation therefore gives 10.80 um, which is 4.32 um less than the
+15.12 um of the frozen outline. The macro would be 875.232 x 155.520 um,
+3,781 um2 (2.7%) smaller. Note that the east cut would then fill 93% of the
+kept tracks, against 66% at 15.12 um, and 12.96 um would leave it at 77%. The
+clock stage places the trunk at 7.56 um and its taps from 4.32 um upward,
+which a strip of 10.80 um still holds.
+
+Cells and the supply grid alone would allow 6.48 um. That height keeps 255
+tracks at the east cut, so 143 of the 398 nets would have to run over tile 15
+on M6 and M7. The router already takes some nets that way at 15.12 um (73 on
+M6 and 108 on M7 over tile 15), but no layout at a lower height was run, so
+the figure is not shown to route.
+
+The outline stays as frozen with the RTL. A strip of 10.80 um is a later area
+job with its own configuration, and the README lists it as open.
 
 Size
 ~~~~
