@@ -149,6 +149,7 @@ HANDOFF_FILES = \
     $(TOP_DIR)/handoff_func.sdc:mlse_top.func.sdc \
     $(TOP_DIR)/handoff_shift.sdc:mlse_top.shift.sdc \
     flow/pin_order.csv:pin_order.csv \
+    $(TOP_DIR)/mlse_top.pins.csv:mlse_top.pins.csv \
     $(TILE_DIR)/mlse_tile.gds:mlse_tile.gds \
     $(TILE_DIR)/mlse_tile.lef:mlse_tile.lef \
     $(foreach corner,SS TT FF,$(TILE_DIR)/mlse_tile_$(corner).lib:mlse_tile_$(corner).lib) \
@@ -157,14 +158,23 @@ HANDOFF_FILES = \
 handoff_source = $(word 1,$(subst :, ,$(1)))
 handoff_name = $(word 2,$(subst :, ,$(1)))
 
-handoff: $(foreach file,$(HANDOFF_FILES),$(call handoff_source,$(file)))
+# The manifest names the commit, the run and both levels' verdicts, and the
+# folder is not written unless both sign-off reports say PASS.
+RUN ?= unnamed
+SIGNOFF_REPORTS = $(BUILD)/signoff/mlse_tile/report.json $(BUILD)/signoff/mlse_top/report.json
+
+$(TOP_DIR)/mlse_top.pins.csv: $(TOP_DIR)/mlse_top.lef flow/top/pin_list.py
+	python3 flow/top/pin_list.py $< $@
+
+handoff: $(foreach file,$(HANDOFF_FILES),$(call handoff_source,$(file))) $(SIGNOFF_REPORTS)
 	rm -rf $(HANDOFF_DIR).new
 	mkdir -p $(HANDOFF_DIR).new
 	$(foreach file,$(HANDOFF_FILES),cp $(call handoff_source,$(file)) $(HANDOFF_DIR).new/$(call handoff_name,$(file)) &&) true
-	cd $(HANDOFF_DIR).new && sha256sum $(sort $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file)))) >SHA256SUMS
+	python3 flow/handoff_manifest.py $(HANDOFF_DIR).new/MANIFEST $(RUN) $(SIGNOFF_REPORTS)
+	cd $(HANDOFF_DIR).new && sha256sum MANIFEST $(sort $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file)))) >SHA256SUMS
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
-	@echo "hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR), manifest SHA256SUMS"
+	@echo "hand-off: $(words $(HANDOFF_FILES)) files and MANIFEST in $(HANDOFF_DIR), checksums in SHA256SUMS"
 
 floorplan-top: $(TOP_DIR)/1_floorplan.odb
 pdn-top: $(TOP_DIR)/2_pdn.odb
