@@ -234,14 +234,24 @@ model-check:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and
 # then on the macro (which needs the tile's run), then the own checks on the
-# routed levels and the hand-off views. A release starts from an empty build/.
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+# routed levels, the hand-off views and the array trial on them. A level that
+# does not give SIGNOFF PASS fails the target at its end, after the hand-off
+# has been built from the routed databases, so that one call shows every miss.
+# A release starts from an empty build/ with SIGNOFF_ARGS=--release and names
+# its run record with RUN. SIGNOFF_ARGS=--record writes the figures to
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	$(MAKE) --no-print-directory signoff-tile
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory views-top
-	$(MAKE) --no-print-directory checks-routed checks handoff
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-tile || failed="$$failed mlse_tile"; \
+	$(MAKE) --no-print-directory signoff-top || failed="$$failed mlse_top"; \
+	$(MAKE) --no-print-directory views-top checks-routed checks handoff array-trial array-trial-bad || exit 1; \
+	for level in mlse_tile mlse_top; do \
+	    python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
+	        $(BUILD)/signoff/$$level/report.json || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: every level signed off, every own check passed"
 
 clean-tile:
 	rm -rf $(TILE_DIR)

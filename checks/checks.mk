@@ -185,17 +185,20 @@ check-clock-%: $(CHECK_LIBS) $(FLAT_INPUTS)
 # LIBERTY AGREEMENT
 # The flat macro's slack at every tile boundary pin and macro port is written
 # to a table, then the top with the tile's view and the macro's own view are
-# held to it, at each corner.
+# held to it, in each mode at each corner.
 TOP_VIEW = $(TOP_DIR)/mlse_top_$(1).lib
-liberty_env = TABLE=$(CHECK_DIR)/liberty_flat_$(1).tsv $(call flat_env,func,$(1))
+liberty_env = TABLE=$(CHECK_DIR)/liberty_flat_$(1)-$(2).tsv $(call flat_env,$(1),$(2))
 
-check-liberty: check-liberty-SS check-liberty-TT check-liberty-FF
+check-liberty: $(foreach mode,func shift,$(foreach corner,SS TT FF,check-liberty-$(mode)-$(corner)))
 
 check-liberty-%: $(CHECK_LIBS) $(FLAT_INPUTS)
-	$(call run_check,liberty_flat_$*,ROLE=flat $(call liberty_env,$*) $(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY FLAT TABLE WRITTEN)
-	$(call run_check,liberty_tile_$*,ROLE=tile VIEW=$(call TILE_VIEW,$*) $(call liberty_env,$*) \
+	$(call run_check,liberty_flat_$*,ROLE=flat $(call liberty_env,$(call flat_mode,$*),$(call flat_corner,$*)) \
+	$(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY FLAT TABLE WRITTEN)
+	$(call run_check,liberty_tile_$*,ROLE=tile VIEW=$(call TILE_VIEW,$(call flat_corner,$*)) \
+	$(call liberty_env,$(call flat_mode,$*),$(call flat_corner,$*)) \
 	$(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY PASS)
-	$(call run_check,liberty_macro_$*,ROLE=macro VIEW=$(call TOP_VIEW,$*) $(call liberty_env,$*) \
+	$(call run_check,liberty_macro_$*,ROLE=macro VIEW=$(call TOP_VIEW,$(call flat_corner,$*)) \
+	$(call liberty_env,$(call flat_mode,$*),$(call flat_corner,$*)) \
 	$(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY PASS)
 
 # SELF-TEST ON BAD INPUTS
@@ -232,3 +235,38 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	TOP_SPEF=tests/cases/flat_mini_top.spef TABLE=$(CHECK_DIR)/selftest_liberty_flat.tsv \
 	VIEW=tests/cases/flat_mini_tile_bad.lib $(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY FAIL)
 	@echo "SELFTEST PASS"
+
+# ARRAY TRIAL
+# The hand-off folder alone, copied into an empty folder: checked for what it
+# must hold, then arrayed five high and timed by the layout tool with nothing
+# but the kit beside it. Both run after make handoff. The bad copy must fail
+# the hand-off check on its undefined cell and the trial on its moved pin, and
+# five instances at abutment must fail the trial on their south pins.
+TRIAL_DIR = $(BUILD)/array_trial
+TRIAL_CASE = tests/cases/array_trial
+trial_run = (cd $(TRIAL_DIR)/$(1) && $(CHECK_PNR) $(CURDIR)/checks/array_trial.tcl)
+
+define trial_copy
+	@test -f $(HANDOFF_DIR)/SHA256SUMS || { echo "$(HANDOFF_DIR) has no SHA256SUMS: run make handoff first"; exit 1; }
+	rm -rf $(TRIAL_DIR)/$(1)
+	mkdir -p $(TRIAL_DIR)/$(1)
+	cp -r $(HANDOFF_DIR) $(TRIAL_DIR)/$(1)/handoff
+endef
+
+.PHONY: array-trial array-trial-bad
+
+array-trial: CHECK_DIR = $(TRIAL_DIR)/good
+array-trial:
+	$(call trial_copy,good)
+	$(call run_check,handoff_folder,$(PYTHON_EXE) checks/handoff_folder.py $(TRIAL_DIR)/good/handoff,HANDOFF PASS)
+	$(call run_check,array_trial,$(call trial_run,good),ARRAY TRIAL PASS)
+
+array-trial-bad: CHECK_DIR = $(TRIAL_DIR)/bad
+array-trial-bad:
+	$(call trial_copy,bad)
+	$(PYTHON_EXE) $(TRIAL_CASE)/bad_folder.py $(TRIAL_DIR)/bad/handoff >$(TRIAL_DIR)/bad/bad_folder.log 2>&1 \
+	|| { tail -20 $(TRIAL_DIR)/bad/bad_folder.log; exit 1; }
+	$(call expect_failure,handoff_folder,$(PYTHON_EXE) checks/handoff_folder.py $(TRIAL_DIR)/bad/handoff,cell mlse_spare_cell is referenced but not defined)
+	$(call expect_failure,array_trial,$(call trial_run,bad),straight bus: in_data\[64\] of row_0 lies 0.048 um north of its pin-order offset)
+	$(call trial_copy,abutted)
+	$(call expect_failure,array_trial_abutted,(cd $(TRIAL_DIR)/abutted && CHANNEL=0 $(CHECK_PNR) $(CURDIR)/checks/array_trial.tcl),south pin clk of row_0 faces row_1 obstruction)

@@ -7,9 +7,14 @@ set insertion_limit 595.0
 # views' context alike, because a view's arcs carry the clock insertion.
 set ports_at_clock_port 1
 
-# Boundary pins of a tile that carry functional paths. Scan pins are held by
-# the functional mode, and tile_index is tied.
+# Boundary pins of a tile that carry paths in the mode. The functional mode
+# holds the scan pins, and tile_index is tied in both.
 set boundary {sample_in_* llr_in_* rst_n sample_out_* llr_out_* overrun}
+set port_patterns {in_* out_* rst_n err_overrun}
+if {$env(MODE) eq "shift"} {
+    lappend boundary scan_in* scan_out* scan_en
+    lappend port_patterns scan_in* scan_out* scan_en
+}
 
 # Worst slack in ps of the paths through one pin or port, or "none". An input
 # pin of a view ends its paths at a check arc, so there they are taken to it.
@@ -42,7 +47,7 @@ proc tile_pins {tiles} {
 }
 
 proc macro_ports {} {
-    return [get_ports -quiet {in_* out_* rst_n err_overrun}]
+    return [get_ports -quiet $::port_patterns]
 }
 
 proc measure {pins} {
@@ -250,7 +255,7 @@ foreach fault [lrange $faults 0 29] {
     puts "fault: $fault"
 }
 if {[llength $faults] > 0} {
-    puts "LIBERTY FAIL: [llength $faults] faults, $role view at $env(CORNER)"
+    puts "LIBERTY FAIL: [llength $faults] faults, $role view at $env(CORNER) in $env(MODE)"
     exit 1
 }
-puts "LIBERTY PASS: $role view at $env(CORNER)"
+puts "LIBERTY PASS: $role view at $env(CORNER) in $env(MODE)"
