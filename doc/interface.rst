@@ -209,33 +209,67 @@ power-up the state of the macro is undefined.
 Requests on one resource
 ------------------------
 
+Two events can meet on the tap sets, on the beat count or on the LLR chain.
+Between a configuration beat and a sample beat only their order in the stream
+counts, not the number of cycles between them. In the table, the first sample
+beat of segment ``k`` is beat ``3k``, which is also the last beat of segment
+``k-1``, and ``c`` is a cycle with ``rst_n`` low.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
-   * - configuration beat against a segment boundary
-     - applies from the first segment whose first beat comes after it in stream
-       order, in every tile
-   * - configuration beat between the beats of one segment
-     - the segment keeps the taps it took at its first beat, and the write
-       applies from the next segment
-   * - back-to-back configuration beats
-     - applied in order, the later one wins for each tap that both enable
-   * - configuration beat on the chain at reset
-     - lost, and the taps of every tile return to the default in the same cycle
-   * - sample beat in the first cycle after reset
-     - accepted and numbered beat 0
-   * - beat while ``rst_n`` is low
-     - ignored
+     - Test
+   * - configuration beat in the cycle before beat ``3k``
+     - used from segment ``k`` on, in every tile
+     - ``config``
+   * - configuration beat in the cycle after beat ``3k``, or later in segment ``k``
+     - not used by segment ``k``, which keeps the taps it took at its first
+       beat. Segment ``k+1`` is the first to use it.
+     - ``config``
+   * - configuration beat inside segment ``k`` when segment ``k`` is dropped
+     - kept, as in a segment that is accepted. Every tile uses it from segment
+       ``k+1`` on, and the dropped segment's beats are erasures either way.
+     - ``overrun``
+   * - two or more configuration beats between the same two segment starts
+     - applied in stream order. A tap enabled by several of them takes the value
+       of the last one, a tap enabled by one takes that beat's value, and a tap
+       enabled by none keeps its value.
+     - ``config``
+   * - configuration beat in the input stage or on the sample chain in cycle
+       ``c``
+     - lost in every tile, whichever tiles it has reached, because every tap set
+       returns to the default at the end of ``c+2``. Every earlier write is lost
+       in the same way.
+     - ``reset``
+   * - beat on the west pins in cycle ``c``
+     - ignored. A sample beat is not numbered and a configuration beat writes
+       nothing.
+     - ``reset``
+   * - sample beat in the first cycle with ``rst_n`` high
+     - accepted as sample beat 0, which starts segment 0 in tile 0 on the default
+       taps. A configuration beat in that cycle is used from segment 0.
+     - ``reset``
    * - overrun against an insertion
      - the dropped segment's erasure beats take its own slot, which is always
        free because the last beats of two segments are at least three cycles
        apart
+     - ``overrun``
    * - two tiles inserting in one cycle
      - cannot happen, for the same reason
-   * - segment dropped while reset is on its way to the tiles
+     - ``gaps``, ``overrun`` (segment ends three cycles apart)
+   * - segment of tile ``t`` dropped with its last beat on the west pins less
+       than ``5 + t`` cycles before cycle ``c``, while ``err_overrun`` is low
      - reset wins, and the drop never shows on ``err_overrun``
+     - ``overrun``
+
+The test is the testbench run (``+test=`` name) in which the case occurs. Every
+run compares each LLR with the model. Where the outcome does not show in the
+segment of the event itself, as with a lost write, the run sends segments after
+it whose LLRs differ between the two possible tap sets. Each run prints the
+cases it reached on its ``cases:`` line, and the ``config``, ``overrun`` and
+``reset`` runs fail if one of their own cases did not occur.
 
 Tile ports
 ----------

@@ -93,6 +93,27 @@ module mlse_tb;
   int flag_delay;
   bit flag_delay_known;
 
+  // CASE COUNTS
+  // Writes count only where they move a tap, so that a wrong order shows in the LLRs.
+  int write_before_start;                      // write in the cycle before a segment's first beat
+  int write_after_start;                       // write in the cycle after a segment's first beat
+  int overlapping_writes;                      // later write moves a tap that an earlier one set
+  int write_in_drop;                           // write inside a dropped segment, next segment accepted
+  int write_at_reset;                          // write not yet past the last tile at reset
+  int write_in_reset;
+  int sample_in_reset;
+  int sample_after_reset;
+  int drop_at_reset;                           // drop whose flag had not risen at reset
+  longint previous_beat_cycle;
+  bit previous_beat_start;                     // a sample beat that opened a segment
+  bit previous_beat_write;                     // a write that moved a tap
+  logic [7:0] mask_since_start;
+  bit carried_write;                           // open segment takes a write made inside a dropped one
+  longint last_write_cycle;
+  bit last_write_off_default;
+  bit lost_write_waiting;
+  bit ignored_write_waiting;
+
   task automatic report(string text);
     errors++;
     if (errors <= REPORT_LIMIT)
@@ -105,6 +126,13 @@ module mlse_tb;
     if (entry.erased)
       name = {name, " (erasure)"};
     return name;
+  endfunction
+
+  function automatic bit moves_default(logic [127:0] data);
+    for (int k = 0; k < TAP_COUNT; k++)
+      if (data[k] && data[8 + TAP_BITS*k +: TAP_BITS] !== DEFAULT_TAPS[TAP_BITS*k +: TAP_BITS])
+        return 1;
+    return 0;
   endfunction
 
   // Compares one LLR beat and names the first symbol that differs.
@@ -158,6 +186,13 @@ module mlse_tb;
     expected_beat_t entry;
     bit dropped;
     int drop_tile;
+    tap_set_t taps_before;
+    bit moved;
+    bit shared_moved;
+    bit start;
+    bit closes;
+    bit taps_moved;
+    bit first_after_reset;
 
     cycle = cycle + 1;
     if (cycle > WATCHDOG_CYCLES) begin
@@ -170,6 +205,14 @@ module mlse_tb;
 
       // RESET
       if (!in_reset) begin
+        if (checking && drop_since_reset && !overrun_seen && err_overrun !== 1'b1)
+          drop_at_reset++;
+        lost_write_waiting = checking && last_write_off_default && cycle - last_write_cycle <= TILES;
+        ignored_write_waiting = 0;
+        carried_write = 0;
+        mask_since_start = '0;
+        previous_beat_start = 0;
+        previous_beat_write = 0;
         while (model.expected.size() > 0)
           flushed.push_back(model.expected.pop_front());
         model.reset();
@@ -177,6 +220,14 @@ module mlse_tb;
       in_reset = 1;
       drop_since_reset = 0;
       overrun_seen = 0;
+
+      // beats that the reset must ignore
+      if (checking && in_valid === 1'b1) begin
+        if (in_type !== 1'b1)
+          sample_in_reset++;
+        else if (moves_default(in_data))
+          ignored_write_waiting = 1;
+      end
       if (checking) begin
         if (out_valid === 1'b1) begin
           if (flushed.size() == 0)
@@ -194,6 +245,7 @@ module mlse_tb;
       end
     end
     else begin
+      first_after_reset = in_reset;
       if (in_reset) begin
         flushed.delete();
         checking = 1;
@@ -251,9 +303,43 @@ module mlse_tb;
 
       // INPUT BEATS
       if (in_valid === 1'b1) begin
-        if (in_type === 1'b1)
+
+        // a reset's lost and ignored writes show in the first segment after it
+        if (in_type !== 1'b1) begin
+          if (lost_write_waiting)
+            write_at_reset++;
+          if (ignored_write_waiting)
+            write_in_reset++;
+          if (first_after_reset)
+            sample_after_reset++;
+        end
+        lost_write_waiting = 0;
+        ignored_write_waiting = 0;
+
+        if (in_type === 1'b1) begin
+          taps_before = model.pending_taps;
           model.config_beat(in_data);
+          moved = model.pending_taps !== taps_before;
+          shared_moved = 0;
+          for (int k = 0; k < TAP_COUNT; k++)
+            if (in_data[k] && mask_since_start[k] && model.pending_taps[TAP_BITS*k +: TAP_BITS] !== taps_before[TAP_BITS*k +: TAP_BITS])
+              shared_moved = 1;
+          if (shared_moved && (in_data[7:0] & ~mask_since_start) != 0 && (mask_since_start & ~in_data[7:0]) != 0)
+            overlapping_writes++;
+          mask_since_start |= in_data[7:0];
+          if (moved && previous_beat_start && previous_beat_cycle == cycle - 1)
+            write_after_start++;
+          previous_beat_start = 0;
+          previous_beat_write = moved;
+          last_write_cycle = cycle;
+          last_write_off_default = moves_default(in_data);
+        end
         else begin
+          start = (model.sample_beats % SEGMENT_BEATS == 0);
+          closes = start && model.sample_beats >= SEGMENT_BEATS;
+          taps_moved = model.pending_taps !== model.open_segment_taps;
+          if (start && previous_beat_write && previous_beat_cycle == cycle - 1)
+            write_before_start++;
           dropped = model.sample_beat(in_data, cycle);
           // the flag comes from the dropping tile, so its delay grows with the tile index
           if (dropped) begin
@@ -265,7 +351,19 @@ module mlse_tb;
           end
           else if (model.expected.size() > 0 && model.expected[model.expected.size() - 1].last_sample_cycle == cycle)
             accepted_total++;
+
+          // a write made inside a dropped segment first shows in the next one
+          if (closes) begin
+            if (carried_write && !dropped)
+              write_in_drop++;
+            carried_write = dropped && taps_moved;
+          end
+          if (start)
+            mask_since_start = '0;
+          previous_beat_start = start;
+          previous_beat_write = 0;
         end
+        previous_beat_cycle = cycle;
       end
     end
   end
@@ -335,6 +433,13 @@ module mlse_tb;
     channel.set_taps(taps);
   endtask
 
+  task automatic write_masked(logic [7:0] mask, tap_set_t taps);
+    send_config(mask, taps);
+    for (int k = 0; k < TAP_COUNT; k++)
+      if (mask[k])
+        channel.h[k] = tap_value(taps, k);
+  endtask
+
   // Sample beat at the first cycle the rate rule allows.
   task automatic send_when_allowed(logic [127:0] data);
     while (!sample_fits())
@@ -353,6 +458,32 @@ module mlse_tb;
     end
     sample_times.delete();
   endtask
+
+  // A single reset cycle that carries a beat.
+  task automatic reset_with_beat(bit write, logic [127:0] data);
+    @(negedge clk);
+    rst_n = 1'b0;
+    in_valid = 1'b1;
+    in_type = write;
+    in_data = data;
+    sample_times.delete();
+  endtask
+
+  // Whether segment k would be dropped if its last beat came in the given
+  // cycle, by the rate rule on the beats sent since reset. Only the same
+  // tile's earlier segments count, so the beats of segment k need not be sent.
+  function automatic bit would_drop(int segment, longint last_cycle);
+    longint accepted_cycle;
+    bit accepted_any;
+    accepted_any = 0;
+    accepted_cycle = 0;
+    for (int earlier = segment % TILES; earlier < segment; earlier += TILES)
+      if (!accepted_any || sample_times[SEGMENT_BEATS * earlier + SEGMENT_BEATS] - accepted_cycle >= RULE_CYCLES) begin
+        accepted_any = 1;
+        accepted_cycle = sample_times[SEGMENT_BEATS * earlier + SEGMENT_BEATS];
+      end
+    return accepted_any && last_cycle - accepted_cycle < RULE_CYCLES;
+  endfunction
 
   // Valid pattern of one rule period with the given number of sample beats.
   function automatic logic [RULE_CYCLES-1:0] period_pattern(int beats);
@@ -374,6 +505,13 @@ module mlse_tb;
   function automatic tap_set_t channel_taps();
     return tap_set(source.range(20, 30), source.range(4, 12), source.range(0, 6), source.range(-4, 4),
       source.range(-3, 3), source.range(-2, 2), source.range(-1, 1), source.range(-1, 1));
+  endfunction
+
+  // The main and first post-cursor taps sit in a low or a high band, far
+  // enough apart that a segment's LLRs tell the two bands apart.
+  function automatic tap_set_t swing_taps(bit high);
+    return tap_set(high ? source.range(36, 42) : source.range(16, 22), high ? source.range(8, 12) : source.range(0, 3),
+      source.range(-8, 8), source.range(-6, 6), source.range(-4, 4), source.range(-3, 3), source.range(-2, 2), source.range(-2, 2));
   endfunction
 
   function automatic tap_set_t rail_taps();
@@ -456,8 +594,14 @@ module mlse_tb;
   task automatic test_config();
     logic [RULE_CYCLES-1:0] pattern;
     logic [7:0] mask;
+    logic [7:0] first_mask;
+    logic [7:0] second_mask;
     tap_set_t taps;
     int h0;
+    int shared;
+    int first_only;
+    int second_only;
+    bit high;
     sample_mode = 0;
 
     // a write before every beat position, masked, alone and back to back
@@ -497,6 +641,52 @@ module mlse_tb;
           if (mask[1])
             channel.h[1] = tap_value(taps, 1);
         end
+
+    // a write in the cycle before one segment's first beat, one in the cycle
+    // after the next segment's first beat, then a segment with no write
+    high = 0;
+    for (int round = 0; round < TILES; round++) begin
+      while (sample_times.size() % SEGMENT_BEATS != 0)
+        send_when_allowed(next_samples());
+      while (!sample_fits())
+        idle_cycle();
+      high = !high;
+      write_taps(swing_taps(high));
+      send_samples(next_samples());
+      repeat (SEGMENT_BEATS)
+        send_when_allowed(next_samples());
+      high = !high;
+      write_taps(swing_taps(high));
+      repeat (2 * SEGMENT_BEATS - 1)
+        send_when_allowed(next_samples());
+    end
+
+    // two writes between the same two segment starts, back to back or a beat
+    // apart, sharing the main or first post-cursor tap and each with a tail tap
+    // of its own
+    for (int round = 0; round < TILES; round++) begin
+      while (sample_times.size() % SEGMENT_BEATS != 0)
+        send_when_allowed(next_samples());
+      send_when_allowed(next_samples());
+      first_mask = 8'(source.range(0, 255));
+      second_mask = 8'(source.range(0, 255));
+      shared = source.range(0, 1);
+      first_only = source.range(2, 4);
+      second_only = source.range(5, 7);
+      first_mask[shared] = 1'b1;
+      second_mask[shared] = 1'b1;
+      first_mask[first_only] = 1'b1;
+      second_mask[first_only] = 1'b0;
+      first_mask[second_only] = 1'b0;
+      second_mask[second_only] = 1'b1;
+      high = !high;
+      write_masked(first_mask, swing_taps(high));
+      if (source.chance(50))
+        send_when_allowed(next_samples());
+      write_masked(second_mask, swing_taps(!high));
+      repeat (2 * SEGMENT_BEATS)
+        send_when_allowed(next_samples());
+    end
   endtask
 
   // SATURATION CASES
@@ -541,6 +731,10 @@ module mlse_tb;
   // OVERRUN
   task automatic test_overrun();
     logic [RULE_CYCLES-1:0] pattern;
+    int next;
+    int segment;
+    longint segment_end;
+    bit high;
     sample_mode = 0;
     write_taps(channel_taps());
 
@@ -588,6 +782,35 @@ module mlse_tb;
       pulse_reset(RESET_CYCLES);
     end
     run_workload(4, 0);
+
+    // writes inside dropped segments
+    // Back-to-back beats drop every other round of segments. A write goes into
+    // the last dropped segment of a round, so the next segment, which is
+    // accepted, is the first to use it.
+    idle_cycles(RULE_CYCLES);
+    high = 0;
+    for (int beat = 0; beat < 8 * RULE_BEATS; beat++) begin
+      next = sample_times.size();
+      segment = next / SEGMENT_BEATS;
+      segment_end = cycle + 3 + SEGMENT_BEATS * (segment + 1) - next;
+      if (next % SEGMENT_BEATS == 1 + (segment / TILES) % 2 && would_drop(segment, segment_end)
+          && !would_drop(segment + 1, segment_end + SEGMENT_BEATS)) begin
+        high = !high;
+        write_taps(swing_taps(high));
+      end
+      send_samples(next_samples());
+    end
+
+    // reset between a drop and its flag
+    // Back-to-back beats from reset drop only segment TILES, which is tile 0's
+    // second, and the next reset follows its last beat by 1 to 4 cycles.
+    pulse_reset(RESET_CYCLES);
+    for (int delay = 1; delay <= 4; delay++) begin
+      repeat ((TILES + 1) * SEGMENT_BEATS + 1)
+        send_samples(next_samples());
+      idle_cycles(delay - 1);
+      pulse_reset(RESET_CYCLES);
+    end
   endtask
 
   // RESET IN MID-TRAFFIC
@@ -613,14 +836,36 @@ module mlse_tb;
       pulse_reset(RESET_CYCLES);
 
       // first cycle after reset: a sample beat, or a write every third time
+      // The write sets the main tap alone, so that a tile which kept the lost
+      // write still shows it in its other taps.
       channel.set_taps(DEFAULT_TAPS);
       if (distance % 3 == 2)
-        write_taps(channel_taps());
+        write_masked(8'h01, channel_taps());
       else
         send_samples(next_samples());
 
       // every tile takes a segment, then the traffic goes on until the next reset
       for (int slot = 0; slot < 4 * RULE_CYCLES; slot++)
+        if (pattern[slot % RULE_CYCLES] && sample_fits())
+          send_samples(next_samples());
+        else
+          idle_cycle();
+    end
+
+    // a sample beat or a write that moves every tap, in the reset cycle itself
+    for (int round = 0; round < 4; round++) begin
+      for (int slot = 0; slot < RULE_CYCLES; slot++)
+        if (pattern[slot] && sample_fits())
+          send_samples(next_samples());
+        else
+          idle_cycle();
+      if (round % 2 == 0)
+        reset_with_beat(0, next_samples());
+      else
+        reset_with_beat(1, config_data(8'hFF, swing_taps(1), source.next()));
+      channel.set_taps(DEFAULT_TAPS);
+      send_samples(next_samples());
+      for (int slot = 0; slot < 2 * RULE_CYCLES; slot++)
         if (pattern[slot % RULE_CYCLES] && sample_fits())
           send_samples(next_samples());
         else
@@ -694,6 +939,24 @@ module mlse_tb;
     flag_due = 0;
     flag_delay = 0;
     flag_delay_known = 0;
+    write_before_start = 0;
+    write_after_start = 0;
+    overlapping_writes = 0;
+    write_in_drop = 0;
+    write_at_reset = 0;
+    write_in_reset = 0;
+    sample_in_reset = 0;
+    sample_after_reset = 0;
+    drop_at_reset = 0;
+    previous_beat_cycle = 0;
+    previous_beat_start = 0;
+    previous_beat_write = 0;
+    mask_since_start = '0;
+    carried_write = 0;
+    last_write_cycle = 0;
+    last_write_off_default = 0;
+    lost_write_waiting = 0;
+    ignored_write_waiting = 0;
     sample_mode = 0;
     for (int b = 0; b < SEGMENT_BEATS; b++) begin
       offset_known[b] = 0;
@@ -782,6 +1045,31 @@ module mlse_tb;
         report("no branch where clipping the tail alone would differ");
       if (detector.llr_clipped == 0 || detector.tied_select == 0)
         report("no clipped LLR or no tied select");
+    end
+
+    // interface cases the run must have reached
+    $display("cases: write before a segment start %0d, after %0d, overlapping writes %0d, write in a dropped segment %0d, write lost at reset %0d, write in reset %0d, sample in reset %0d, sample right after reset %0d, drop lost at reset %0d",
+      write_before_start, write_after_start, overlapping_writes, write_in_drop, write_at_reset,
+      write_in_reset, sample_in_reset, sample_after_reset, drop_at_reset);
+    if (test_name == "config") begin
+      if (write_before_start == 0 || write_after_start == 0)
+        report("no write in the cycle right before or right after a segment's first beat");
+      if (overlapping_writes == 0)
+        report("no overlapping writes between two segment starts");
+    end
+    if (test_name == "overrun") begin
+      if (write_in_drop == 0)
+        report("no write inside a dropped segment reached an accepted segment");
+      if (drop_at_reset == 0)
+        report("no drop was still on its way to err_overrun at reset");
+    end
+    if (test_name == "reset") begin
+      if (write_at_reset == 0)
+        report("no write was still on its way to the last tile at reset");
+      if (write_in_reset == 0 || sample_in_reset == 0)
+        report("no write or no sample beat in a reset cycle");
+      if (sample_after_reset == 0)
+        report("no sample beat in the first cycle after reset");
     end
 
     if (errors == 0)
