@@ -1,28 +1,38 @@
 Bedrock-MLSE design review
 ==========================
 
-The plan was reviewed before design work began by reviewers who had no part in
-it and worked only from the requirements and the plan. Each finding below comes
-with the case that fails, and each fix is now part of the specification. A
-second round looked at three cases that the fixes left open.
+Before design work began, the plan went through a review that worked only from
+the requirements and the plan. Each finding below comes with the case that
+fails, and each fix is now part of the specification. A second round looked at
+three cases that the fixes left open.
 
-"Passes" for a testbench run refers to the RTL through the sign-off command's
-bench group, which passes all seven runs. Layout results come from the routed
-macro runs recorded in ``runs/``. "Not run yet" means that the test or run is
-planned and has no result yet.
+Each row names the test or run that covers it on the design as built, and the
+run in which that last passed. A bench run is named by its ``+test=`` argument
+and its task in ``tb/mlse_tb.sv``. Every bench run compares each LLR beat with
+the model, erasures included, holds each beat to its fixed delay and fails on
+any design assertion. The sign-off command runs all seven on the RTL, and on
+the synthesized and final netlists from three random start states and from all
+ones. A project check is named by its make target and script under
+``checks/``.
+
+``release_2`` is the clean ``make signoff`` at commit b2644ac. Both levels gave
+SIGNOFF PASS there, and every project check passed once the macro's views were
+built. The RTL, bench, model, constraints and checks have not changed since.
+Where a test is weaker than the finding, the row says so.
 
 First review
 ------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 26 8 24 29 8
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
+     - Last pass
    * - R1
      - At 16 tiles with beats ``n`` and ``n+48`` exactly 56 cycles apart, the next
        segment's last beat reaches a tile while its forward unit is on step 54.
@@ -31,8 +41,13 @@ First review
      - serious
      - A tile accepts a segment whose last beat comes at least 56 cycles after
        the last beat of its previous accepted segment.
-     - Testbench runs ``workload`` (exactly 48 beats in 56 cycles, 768 symbols per
-       56 cycles, no drop) and ``overrun`` (one beat over the rule). Passes.
+     - ``+test=workload`` (``test_workload``) sends 48 beats in every 56 cycles
+       on one repeating pattern, so each tile's segments end 56 cycles apart.
+       It fails on any drop and unless 768 symbols leave per 56 cycles.
+       ``+test=overrun`` (``test_overrun``) sends 49 beats in every 56 cycles,
+       so every second segment of a tile ends 55 cycles or less after the last
+       accepted one and must be dropped.
+     - ``release_2``
    * - R2
      - With ``h0 = h1 = 63``, tail taps at 30, six older decisions at +3, the
        transition -3 to -3 and ``x = 127``, the format gives BM 35 but a tail
@@ -42,13 +57,14 @@ First review
      - Carry ``G = sat10(h1*L(s') + tail)`` in the loop and in ``tail_store``, and
        ``P = x - h0*L(s)``. Any ``|G| >= 512`` gives BM 63 either way, so the
        saturation is exact. The store holds 47 entries of 40 bits (1,880 bits).
-     - Testbench run ``saturation`` (every tap at +63, every tap at -64, tails of
-       exactly +512 and -512, and this case's taps) against the model. Passes.
-       The exact case cannot arise: with these taps no survivor holds six
-       older +3 decisions, because the 3 to 3 metric saturates first and ties
-       go to the lower index. The run instead requires the wider condition,
-       branches where saturating the tail alone would change the metric
-       (1,929 in the run).
+     - ``+test=saturation`` (``test_saturation``) runs every tap at +63, every
+       tap at -64, tails of exactly +512 and -512 and this case's taps. It
+       fails unless both tails, both saturations of ``G`` and branches where
+       clipping the tail alone would change the metric are reached. The exact
+       case cannot arise with these taps, because no survivor holds six older
+       +3 decisions (the 3 to 3 metric saturates first and ties go to the
+       lower index).
+     - ``release_2``
    * - R3
      - At the full rate the next forward pass leads the backward pass by about
        two cycles. With one write stage and no prefetch the tail store entry is
@@ -58,8 +74,12 @@ First review
      - Each store has a stated write delay and read prefetch (specification,
        section Store timing), and an assertion checks on every write that the
        entry was read.
-     - The assertion in the RTL, which was seen to fire with the store
-       direction held fixed, and the full-rate ``workload`` run. Passes.
+     - The store checks in ``tile_sequencer`` assert on every metric and tail
+       write during a backward pass that the slot has been read. They fire
+       with the store direction held fixed. Every bench run is held to them,
+       and ``+test=workload`` keeps every tile at the full rate, where the
+       metric store has zero slack.
+     - ``release_2``
    * - R4
      - One beat too fast (49 beats in 56 cycles), each tile drops every second
        segment. A drop looks like an input gap at the east pins, so from then
@@ -68,8 +88,11 @@ First review
      - A dropped segment's three beats leave in its own slot with ``out_valid``
        high and every LLR at 0. The slot is always free because last beats are
        at least three cycles apart. ``err_overrun`` still flags the drop.
-     - Testbench run ``overrun``, checking the symbol count, the erasure beats
-       and ``err_overrun``. Passes.
+     - ``+test=overrun`` (``test_overrun``). Each erasure beat must leave at
+       the segment's fixed delay with ``err_overrun`` high. The flag must not
+       rise without a drop or fall before reset, and the run fails if nothing
+       is dropped.
+     - ``release_2``
    * - R5
      - A tap write is in tile 6's chain register at reset. Tiles 0 to 5 have it
        and tiles 6 to 15 do not, so segments run on different taps by tile.
@@ -79,18 +102,25 @@ First review
      - Reset returns every tap set of every tile to one default in the same
        cycle as it clears the chain valid bits. A write on the chain at reset
        is lost, and taps are written again after reset.
-     - Testbench run ``reset``, with a configuration write at each chain
-       position when reset comes. Passes. The sign-off command's gate
-       simulation runs every testbench run on the netlists from three random
-       start states and from all ones (``top_signoff_1``). Passes.
+     - ``+test=reset`` (``test_reset``) sends a write 0 to 20 cycles before a
+       one-cycle reset, so that it is in each tile's chain register in turn
+       when reset acts, and holds the LLRs after it to the default taps. The
+       random start states of sign-off's gate simulation cover power-up.
+       In the rounds where the first access after reset is a write, that
+       write sets the main tap alone, so a tile that kept the lost write
+       still shows it in its other taps. An RTL copy that keeps the write in
+       tile 5 alone fails the run (``bench_cases``).
+     - ``release_2``
    * - R6
      - A fifth of a lane is 0.738 beats a cycle. At 13 tiles the macro sustains
        0.696, so every tile drops every second segment.
      - minor
      - Five instances a lane need 14 tiles or more (1.6% margin at 14). At 12
        or 13 tiles the chip uses six a lane. The integration notes say so.
-     - Integration notes, section Instances per lane, and the ``workload`` run
-       at 16 tiles. Passes.
+     - Integration notes, section Rate and instances per lane, and
+       ``+test=workload`` at 16 tiles (768 symbols per 56 cycles). The bench
+       and the build have 16 tiles only, so no run covers 12 to 15 tiles.
+     - ``release_2``
    * - R7
      - Views written by default fold the tile's clock path of about 300 ps into
        the check arcs, where the top's 5% derate does not reach. The hop from
@@ -100,12 +130,14 @@ First review
      - serious
      - Each corner's view is written in its own session, with no driving cell
        on ``clk``, and every path is derated exactly once.
-     - Liberty agreement script at SS setup and FF hold on the first routed
-       tile, then on every boundary path of tile and macro. The tile's views
-       agree with flat timing of two routed tiles within 4.6 ps on every hop
-       (``tile_route_2``). On the routed macro the script passes at SS, TT
-       and FF, with the tile's views within 1.7 ps and the macro's within
-       2.2 ps (commit d9a3c58).
+     - ``make check-liberty`` (``checks/liberty_agreement.tcl``) holds the top
+       with the tile's views, and the macro's own views, to flat timing of the
+       routed macro within 10 ps, setup and hold, at SS, TT and FF. Widest
+       gaps 1.6 ps and 1.2 ps for the tile's views, 2.7 ps and 2.1 ps for the
+       macro's. It failed at 10.9 ps in ``release_1``. Weaker than the row:
+       only functional paths are compared, so scan pins and shift mode are
+       left out.
+     - ``release_2``
    * - R8
      - At FF the chain hop from tile 7 to tile 8 has about 310 ps of clock not
        shared on each side if the paths part at the root. OCV, hold uncertainty
@@ -116,18 +148,23 @@ First review
        tile. The top tree is a balanced trunk whose pair buffers each drive
        two tiles, so neighbours share it down to their branch point, and
        neighbour skew at the tile clock pins is at most 10 ps at FF.
-     - Flat timing of the routed macro (``top_route_2``), every hop. Passes,
-       with the worst hold at FF +41.1 ps (input stage to tile 0) and +58.6 ps
-       between tiles (LLR hop 7 to 8), and 1.1 ps of neighbour skew at FF.
+     - ``make check-flat-timing`` (``checks/flat_timing.tcl``) times every
+       sample and LLR hop flat, setup and hold, at SS and FF in both modes.
+       ``make check-clock`` (``checks/clock_insertion.tcl``) holds neighbour
+       skew to 10 ps at FF. Worst hold at FF 57.1 ps between tiles and
+       28.2 ps from the input stage to tile 0, neighbour skew 2.5 ps.
+     - ``release_2``
    * - R9
      - One point source a bump at 50 um a rail gives about 1.7% drop at
        1 W/mm\ :sup:`2`, over the top's 1.5% share.
      - minor
      - Each bump is modelled as its pad on the M9 straps (about 0.8%), at a
        pitch of at most 50 um a rail. The integration notes state the model.
-     - Sign-off's IR drop check at the top, with the sources in its
-       configuration. Passes at 1.15% on VDD and 1.28% on VSS, with each
-       tile drawing its own run's power (``top_signoff_1``).
+     - Sign-off's static IR drop check on both levels, with the pads of
+       ``signoff/mlse_top.bumps.toml`` as sources and the limits at 0.5% in the
+       tile and 1.5% in the top. 0.19% in the tile and 1.28% on the worse rail
+       of the top.
+     - ``release_2``
    * - R10
      - Holding ``scan_en`` by case analysis in both modes leaves its port and
        tree untimed, and sign-off rejects an inserted enable that keeps one
@@ -135,34 +172,43 @@ First review
      - serious
      - Shift mode leaves ``scan_en`` free and times it as an input at 10 ns, with
        its own buffer tree.
-     - Sign-off timing in shift mode. The first routed macro failed hold in
-       shift by 45.6 ps at SS (``scan_en`` to the output stage), the flow now
-       repairs hold in shift too, and ``top_route_2`` passes (+32.5 ps SS,
-       +10.4 ps FF). The tile passes in both modes in its whole sign-off run
-       (``tile_route_2``).
+     - Sign-off's timing in the ``shift`` mode of both levels, which also fails
+       an enable held in every mode, and ``make check-flat-timing`` in shift,
+       which fails without timed paths from ``scan_en`` and ``scan_in``. Worst
+       hold over both modes at FF 8.9 ps on the macro and 10.3 ps on the
+       tile. The first routed macro failed hold in shift by 45.6 ps at SS
+       (``top_route_1``).
+     - ``release_2``
    * - R11
      - Planned cell counts of 60,000 and 20,000 would pass a tile of up to
        90,000 synthesized cells.
-     - reviewed, no change
-     - The planned figure is a ceiling for synthesis settings, which alone move
-       the count by half. Size is held by the tile count, set from the first
-       synthesis, and from RTL freeze by the area goal.
-     - Cell count of the synthesis (18,503 a tile by sign-off in
-       ``tile_route_2``, about 297,000 for the macro at 16 tiles) and the
-       choice of 16 tiles in ``tile_synthesis``.
+     - minor
+     - None. The planned figure is a ceiling for synthesis settings, which
+       alone move the count by half. Size is held by the tile count, set from
+       the first synthesis (``tile_synthesis``), and from RTL freeze by the
+       fixed outlines.
+     - ``make check-utilization`` (``checks/utilization.tcl``) holds the tile's
+       cells to 60% of its fixed outline within 2 points. The
+       ``die_area_um2`` goals of the locked limits hold both outlines. In
+       ``signoff_3`` the tile's passed and the macro's failed by 0.08 um2,
+       because its bound rounds the frozen outline's area down (listed in
+       ``signoff/pending``). Nothing holds the top's own cells below the
+       30,000 synthesized cells that sign-off allows.
+     - ``signoff_3``, macro goal open
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 26 8 24 29 8
 
    * - Id
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
+     - Last pass
    * - S1
      - At the full rate the tile's next segment starts its forward pass, and
        takes its own main tap, while the backward pass of the current segment
@@ -170,9 +216,11 @@ Second review
      - serious
      - The backward ``h0`` is held in its own register, loaded at the end of the
        forward pass.
-     - Testbench run ``config``, whose second part writes a new ``h0`` between
-       segments at the full rate, so each tile sees a different ``h0`` in each
-       successive segment. Passes.
+     - ``+test=config`` (``test_config``), second part. It sends 48 beats in
+       every 56 cycles and writes a new ``h0``, sometimes with ``h1``, in each
+       of the eight free slots, so every tile loads new forward taps while its
+       backward pass runs.
+     - ``release_2``
    * - S2
      - The output budget of 555 ps does not say which clock edge it counts
        from. Against the clock pin, the macro's insertion of up to 595 ps would
@@ -182,9 +230,12 @@ Second review
        sign-off defines them. The macro's 555 ps is against the mean register
        clock, and the chip balances each instance to its insertion delay,
        which the Liberty views carry.
-     - Sign-off slack of the routed macro with the tiles by their views
-       (``top_route_2``). Passes, with the port registers within 15.5 ps of the
-       mean arrival.
+     - Sign-off's timing of the routed macro in both modes, with the port
+       delays of ``constraints/mlse_top.func.sdc`` and
+       ``constraints/mlse_top.shift.sdc`` counted from the mean register
+       arrival. Its clock item holds the port registers within 30 ps of that
+       mean at every corner. They were within 19.6 ps in ``signoff_3``.
+     - ``release_2``
    * - S3
      - Derates in the views are either missing on the check arcs or applied
        twice on the output arcs.
@@ -192,7 +243,41 @@ Second review
      - Output arcs are written without derates and derated at the level above.
        Setup and hold arcs are written with the derates included. Model and
        flat slack are compared at all three corners.
-     - Liberty agreement at SS, TT and FF. The tile's views agree with flat
-       timing within 4.6 ps at SS and FF on two routed tiles
-       (``tile_route_2``). On the routed macro the agreement script passes at
-       all three corners, the macro's views within 2.2 ps (commit d9a3c58).
+     - ``make check-liberty`` at SS, TT and FF, as for R7, with the same
+       widest gaps and the same omission of shift mode.
+     - ``release_2``
+
+Review of the array
+-------------------
+
+Placing five instances as one lane's column, as the integration notes ask,
+showed one fault that the plan had not stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 29 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Last pass
+   * - A1
+     - Five instances stacked north to south at abutment. The south edge
+       carries ``clk``, ``rst_n``, ``scan_en``, ``err_overrun`` and the 130
+       scan pins on M3, and the abstract obstructs every layer over the
+       outline, so the instance below covers every south pin of the one
+       above and the chip cannot reach them.
+     - serious
+     - No change to the macro, whose south pins the plan fixes. The
+       integration notes give a channel of 8.64 um under each instance, for
+       all 134 nets on the chip's M4 and M6 at half the tracks, so the column
+       pitch is 168.48 um.
+     - ``make array-trial`` (``checks/array_trial.tcl``) places five instances
+       from the hand-off folder at that pitch and requires every south pin
+       free from below. ``make array-trial-bad`` runs it at abutment, where
+       it must fail on the south pins. No run has routed the chip's wires in
+       the channel.
+     - ``array_trial``
+

@@ -1,107 +1,222 @@
 Bedrock-MLSE integration notes
 ==============================
 
-``mlse_top`` is a hard macro of 875.232 x 159.840 um at 16 tiles, closed at
-900 MHz at SS. Its latency is 140 cycles from a segment's last sample beat to
-its last LLR beat. It is delivered as GDS, LEF, Liberty at SS, TT and FF, the
-netlist, the SDC of each mode and the pin order. These notes give what the
-chip needs to array it from those views alone. Ports and formats are in the interface
-description.
+``mlse_top`` is a hard macro of 875.232 x 159.840 um holding 16 tiles, closed
+at 900 MHz at SS. One instance takes a fifth of a 53.125 GBd lane on its west
+edge and returns two LLRs a symbol on its east edge, 140 cycles after a
+segment's last sample beat (``release_2``). The chip arrays it from the files
+that ``make handoff`` collects. Ports, beat formats and the reset sequence are
+given in the interface description, and these notes add what the chip needs
+around them.
 
-Arraying
---------
+Pins
+----
 
-Samples enter on the west edge and LLRs leave on the east edge, on M4 at
-matched offsets, so the lane demux and the FEC decoder reach a stack of
-instances on straight buses. Instances are stacked north to south, unmirrored,
-so that the sample pins of the stack face the demux and the LLR pins face the
-decoder.
+.. list-table:: Pins of the macro in the hand-off LEF (``release_2``)
+   :header-rows: 1
 
-The macro routes signals on M1 to M7, and M8 and M9 carry only its power
-straps. The chip should route nothing but power over it.
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - west
+     - M4
+     - ``in_valid``, ``in_type``, ``in_data`` (130)
+     - 27.120 to 53.064 um above the south edge
+   * - east
+     - M4
+     - ``out_valid``, ``out_llr`` (193)
+     - 54.000 to 90.888 um above the south edge
+   * - south
+     - M3
+     - ``clk``, ``rst_n``, ``scan_en``, ``err_overrun``, ``scan_in``,
+       ``scan_out`` (134)
+     - 29.916 to 844.254 um from the west edge, ``clk`` at 437.616 um
+   * - north
+     -
+     - none
+     -
+   * - supply
+     - M9
+     - ``VDD`` (109 straps), ``VSS`` (110 straps)
+     - 1.6 um wide, one strap of each rail every 8 um, from 0.531 to
+       159.309 um above the south edge
 
-Every shape of the routed macro, supply straps and pins included, lies inside
-its outline (run ``top_route_3``, commit 84762c0), so instances can abut.
+The west and east pins sit at a pitch of 0.192 um (four M4 tracks).
+``in_data[k]`` is at the height of the tiles' ``sample_in_data[k]`` and
+``out_llr[k]`` at that of ``llr_out_data[k]``. The pin order file lists the
+west and east pins with offsets from the tile's south edge. The tile row
+stands 15.120 um above the macro's south edge, so a macro pin is at its listed
+offset plus 15.120 um (``in_valid`` is listed at 12.012 um and its centre is at
+27.132 um in the LEF). The south pins are not in the pin order file, and the
+LEF gives them. Each tile's scan pins lie under that tile, and ``clk``,
+``rst_n``, ``scan_en``, ``err_overrun`` and the top's chain stand together at
+the middle of the edge.
 
-Instances per lane
-------------------
+Placement in the array
+----------------------
 
-A fifth of a 53.125 GBd lane is 10.625 GSym/s, which is 0.738 sample beats a
-cycle at 900 MHz. The macro sustains ``3*TILES/56`` beats a cycle.
+Five instances serve one lane. We stack them north to south in one column, all
+in orientation R0 and at the same x origin. Every ``in_*`` bus then leaves the
+demux and every ``out_*`` bus reaches the decoder on straight horizontal
+tracks, and the M9 straps of the column line up. The die holds four such
+columns, twenty instances in all.
+
+The instances of a column must not abut. The south edge carries 134 pins on
+M3, and the abstract obstructs every layer over the outline, so the chip can
+reach them only from below the macro. An instance directly below would cover
+them. Each instance therefore needs a channel along its south edge for the
+chip's wires to ``clk``, ``rst_n``, ``scan_en``, ``err_overrun`` and the scan
+ports. We size it for all 134 nets running along the channel on the chip's M4
+and M6 tracks (0.048 and 0.064 um pitch)::
+
+   134 / (1 / 0.048 + 1 / 0.064) = 3.68 um at full track use
+   3.68 / 0.5                    = 7.35 um at half the tracks, for vias and the chip's grid
+   rounded up to the 2.16 um grid  = 8.64 um
+
+The column pitch is then 159.840 + 8.640 = 168.480 um, and a column of five
+with its channels is 842.4 um high. The north edge has no pins and may touch
+the channel of the instance above. The channel is an estimate of ours. No run
+has routed the chip's wires in it, and a chip that shares ``clk``, ``rst_n``
+and ``scan_en`` across a column or takes fewer scan chains out needs less.
+
+``make array-trial`` places five instances from the hand-off folder at this
+pitch. It finds every south pin free from below, no pin or obstruction of one
+instance over another's, every ``in_*`` pin of the column on one north-south
+line at the west edge and every ``out_*`` pin on one at the east edge, and
+each pin at its pin-order offset in every row (``array_trial``). At
+abutment, the same trial finds the five instances' shapes clear of each other
+but every south pin of the upper four facing the instance below, and fails.
+
+The macro needs no halo of its own. Every shape of the routed macro, supply
+straps and pins included, lies inside its outline (``top_route_3``), and the
+M9 straps stop 0.531 um short of the north and south edges (``release_2``).
+
+The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
+outline, apart from the pins. The chip routes no signal and no wire of its own
+over the macro. Inside, the macro routes its signals on M1 to M7 and carries
+its power mesh on M8 and M9. Its supply pins are the M9 straps alone, where
+the chip's bumps land, and M8 is internal.
+
+Rate and instances per lane
+---------------------------
+
+The lane demux gives each instance a continuous stream of its own. The macro
+keeps up with any input in which sample beats ``n`` and ``n + 3*TILES`` are at
+least 56 cycles apart. At 16 tiles that is 48 beats in any 56 cycles, or 768
+symbols, which the sustained testbench run delivers (``release_2``). A fifth
+of a 53.125 GBd lane is 10.625 GSym/s, or 0.738 beats a cycle at 900 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Tiles
-     - Beats per cycle
+     - Beats a cycle, sustained
      - Instances per lane
+     - Beats a cycle, fed
      - Margin
    * - 16
      - 0.857
      - 5
+     - 0.738
      - 16%
-   * - 14 or 15
-     - 0.750 or 0.804
+   * - 15
+     - 0.804
      - 5
-     - 1.6% or 9%
-   * - 12 or 13
-     - 0.643 or 0.696
+     - 0.738
+     - 8.9%
+   * - 14
+     - 0.750
+     - 5
+     - 0.738
+     - 1.6%
+   * - 13
+     - 0.696
      - 6
-     - too slow for 5
+     - 0.615
+     - 13%
+   * - 12
+     - 0.643
+     - 6
+     - 0.615
+     - 4.6%
 
-Five instances a lane need 14 tiles or more. At 12 or 13 tiles the chip must use
-six a lane, or every tile drops every second segment. The built macro has 16
-tiles, so the die holds twenty instances for four lanes.
+Five instances a lane need 14 tiles or more, and at 12 or 13 tiles the chip
+must use six a lane. The built macro has 16 tiles, so the die holds twenty
+instances for four lanes.
 
-Each instance sees its own continuous stream. Its LLRs begin at stream symbol 8
-of that stream after reset, and symbols 0 to 7 get none. The demux must keep
-sample beats ``n`` and ``n + 3*TILES`` at least 56 cycles apart. A faster input
-drops segments, which come out as erasure beats (every LLR at 0)
-and set ``err_overrun``.
+A segment that breaks the spacing rule is dropped. Its three LLR beats still
+leave in their own slot at the normal latency, with ``out_valid`` high and
+every LLR at 0, so the decoder reads erasures and its symbol count holds.
+``err_overrun`` rises and stays high until reset. The LLRs of each instance
+begin at stream symbol 8 of its own stream after reset, and symbols 0 to 7 get
+none.
 
 Clock
 -----
 
-``clk`` enters at the middle of the south edge. Insertion to any register of the
-macro is at most 595 ps and skew across the macro at most 100 ps, at every
-corner. The Liberty views carry the clock insertion minimum and maximum.
-Inside the macro a balanced trunk takes ``clk`` to every tile, and the
-figures below are those of the project's clock check on the routed macro in
-the clean sign-off run (``release_2``, commit b2644ac).
+``clk`` enters at the middle of the south edge. Inside the macro a balanced
+trunk takes it to every tile and to the top's own registers. The chip treats
+each instance's ``clk`` pin as a sink with the insertion delay that the views
+give, and balances it against its own registers. The views carry the
+insertion minimum and maximum as tables over the slew at the pin.
 
-.. list-table:: Clock of the routed macro
+.. list-table:: Clock of the routed macro, rising edge
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - latest register arrival
-     - 440.3 ps
-     - 334.3 ps
-     - 274.8 ps
-   * - earliest register arrival
+     - Run
+   * - insertion that OpenSTA reads from the views, minimum to maximum
+     - 390.2 to 442.7 ps
+     - 294.4 to 336.0 ps
+     - 237.6 to 276.6 ps
+     - ``array_trial``
+   * - earliest register arrival, flat
      - 407.4 ps
      - 304.7 ps
      - 245.3 ps
-   * - skew over the macro
-     - 32.8 ps
-     - 26.6 ps
-     - 22.2 ps
+     - ``release_2``
+   * - latest register arrival, flat
+     - 440.3 ps
+     - 334.3 ps
+     - 274.8 ps
+     - ``release_2``
+   * - skew over the macro's 107,908 registers, flat
+     - 32.9 ps
+     - 29.7 ps
+     - 29.4 ps
+     - ``release_2``
+   * - mean arrival at the top level's own registers
+     - 420.7 ps
+     - 315.8 ps
+     - 255.1 ps
+     - ``release_2``
 
-The port budgets (445 ps input delay, 555 ps output delay) count from the mean
-clock arrival at the macro's port registers, not from the clock pin. The chip
-must balance each instance's ``clk`` pin to that instance's insertion delay, so
-that the demux and the decoder see the mean register clock. The views are
-written with no driving cell on ``clk``, and the budgets assume a BUFx4 driving
-each input and 10 fF on each output.
+Insertion and skew stay within the specification's 595 ps and 100 ps at every
+corner. The port budgets (445 ps input delay, 555 ps output delay) count from
+the mean clock arrival at the top level's own registers, as sign-off defines
+it, and not from the ``clk`` pin. Once the chip has balanced ``clk`` to the
+insertion, that edge is the clock of the demux and decoder registers, and the
+macro's insertion does not eat into the budgets. The port registers lie within
+19.6 ps of the mean (``release_2``). The hand-off SDC names one register near
+the mean at every corner (``output_llr_q[18]`` in ``release_2``) as the
+reference pin of every port delay, so that it needs no script of ours. The
+budgets assume a BUFx4 driving each input and 10 fF on each output. The views
+are written with no driving cell on ``clk``. Time the macro with a
+propagated clock. With an ideal clock, OpenSTA moves the macro's ``clk`` pin
+by the view's minimum insertion for setup and its maximum for hold, which
+reads about 52 ps optimistic at SS setup and 39 ps at FF hold
+(``array_trial``).
 
 Timing views
 ------------
 
-There is one Liberty view per corner (SS, TT and FF), each written with that
-corner alone. The arcs are derated in two ways, and the chip must derate them
-to match:
+There is one Liberty view per corner, each written with that corner alone.
+The chip must derate each kind of arc as follows, or the macro's variation is
+counted twice or not at all.
 
 .. list-table::
    :header-rows: 1
@@ -109,76 +224,186 @@ to match:
    * - Arcs
      - In the view
      - At the chip
-   * - setup and hold checks
-     - derated by 5%, with the macro's clock path inside
+   * - setup and hold checks, minimum period and pulse width
+     - derated by 5%, with the macro's own clock path inside
      - used as given, never derated again
    * - clock to output
      - without derates
      - derated once, with the chip's own OCV
-   * - clock insertion (minimum and maximum)
+   * - clock insertion, minimum and maximum
      - without derates
      - derated once, with the chip's own OCV
 
-The tile's views are built this way, and on two routed tiles joined by their
-chains they agree with flat timing within 4.6 ps on every hop at SS and FF
-(run ``tile_route_2``, commit 6f98232). The macro's views are written the same
-way, and agree with flat timing of the routed macro within 2.2 ps on every
-port path at SS, TT and FF (commit d9a3c58, which has no run record).
+On every boundary path the slack through a view must agree with flat timing of
+the routed macro within 10 ps. We compare them with both routed netlists and
+sign-off's parasitics at each corner.
+
+.. list-table:: Widest gap of view against flat timing, setup and hold
+   :header-rows: 1
+
+   * - View
+     - Paths
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``mlse_top``
+     - 325 port paths
+     - -2.4 and 2.0 ps
+     - -2.7 and 2.0 ps
+     - -2.4 and 2.1 ps
+     - ``release_2``
+   * - ``mlse_tile``
+     - 10,231 tile boundary paths
+     - -1.6 and 1.2 ps
+     - -1.4 and 1.0 ps
+     - -0.9 and -1.0 ps
+     - ``release_2``
 
 Power
 -----
 
-The supply pins are the M9 straps, 1.6 um wide with one strap of each rail
-every 8 um. The macro's static IR drop limit is 2% per rail at TT, shared as
-0.5% in the tile and 1.5% in the top. The top's share holds only under this
-bump model, which sign-off uses for the IR drop of the macro:
+Static IR drop is limited to 2% per rail at TT (14 mV of 0.70 V), shared as
+0.5% in the tile and 1.5% in the top.
+The top's share holds only if the chip's bumps land on the M9 straps at most
+50 um apart on each rail. Sign-off models them as follows
+(``signoff/mlse_top.bumps.toml``):
 
 * each bump is a 16 um pad landing on the macro's M9 straps, not a point
   source;
 * VDD bumps stand on a 50 um grid from (25, 25) um and VSS bumps on the same
-  grid from (50, 50) um, so each rail has one bump every 50 um;
+  grid from (50, 50) um, so each rail has one bump every 50 um (54 VDD and 51
+  VSS bumps on the macro);
 * a pad feeds its net at four points on each of the net's M9 straps under it;
 * the chip's grid above the bumps is not included.
 
-The feed points are written by the power grid stage from the straps as built.
-With one point source a bump the top would read about 1.7% at
-1 W/mm\ :sup:`2`.
+The power grid stage writes the feed points from the straps as built.
 
-The macro draws 120.6 mW at TT on the sustained workload, 118.1 mW of it in
-the tiles, and its static IR drop under this model is 1.15% on VDD and 1.28%
-on VSS, against the top's 1.5% share (run ``top_signoff_1``). The tile's own
-drop is 0.19% against its 0.5% (run ``tile_route_2``, commit 6f98232).
+.. list-table:: Power and static IR drop at TT, sustained workload
+   :header-rows: 1
 
-Pin order
----------
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - macro, under the bump model (share 1.5%)
+     - 1.12% (7.84 mV)
+     - 1.28% (8.95 mV)
+     - ``release_2``
+   * - tile (share 0.5%)
+     - 0.19% (1.34 mV)
+     - 0.19% (1.31 mV)
+     - ``release_2``
+   * - both levels
+     - 1.31%
+     - 1.47%
+     - ``release_2``
+   * - left of the 2% for the chip's grid
+     - 0.69% (4.8 mV)
+     - 0.53% (3.7 mV)
+     - ``release_2``
 
-The pin order is committed with its generator and delivered with the views. It
-lists each pin's edge, layer and offset. The ``in_*`` pins share the offsets of
-the tiles' sample band and the ``out_*`` pins those of the LLR band, above it,
-all at a pitch of 0.192 um (four M4 tracks). ``in_data[k]`` is at the height of
-the tiles' ``sample_in_data[k]`` and ``out_llr[k]`` at that of ``llr_out_data[k]``.
-``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and ``err_overrun`` are on
-the south edge.
+The macro draws 120.6 mW at TT on the workload, 118.1 mW of it in the tiles
+(``release_2``). That is about 0.86 W/mm\ :sup:`2`, and twenty instances draw
+about 2.4 W.
 
 Reset and taps
 --------------
 
-``rst_n`` is synchronous and active low, with no synchronizer in the macro. The
-chip must drive it from ``clk``'s domain and hold it low for at least one
-cycle. Reset clears every segment in flight, ``out_valid`` and ``err_overrun``,
-and returns every tile's taps to the default (``h0 = 32``, the others 0). A
-configuration write still in flight at reset is lost. The channel's taps must
-therefore be written again after every reset, before the first sample beat
-that should use them. A beat in the first cycle after ``rst_n`` rises is
-accepted.
+``rst_n`` is synchronous and active low, with no synchronizer in the macro, so
+the chip drives it from ``clk``'s domain. Its minimum length is one cycle at
+the pin. A beat on the west pins in the first cycle with ``rst_n`` high is
+accepted, and a sample beat in that cycle is sample beat 0. Reset clears every
+segment in flight, ``out_valid`` and ``err_overrun``, and returns every tile's
+taps to the default (``h0 = 32``, the others 0). A configuration beat still in
+flight is lost, so the chip must write the channel's taps again after every
+reset, ahead of the first sample beat that should use them. Until the first
+reset after power-up the state of the macro is undefined.
 
 Scan
 ----
 
-There are ``4*TILES + 1`` chains: four in each tile of about 1,680 flops, on
-``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]`` for tile ``t``, and one of 468 flops
-in the top on bit ``4*TILES``. A load takes about 17 us at 100 MHz. ``scan_en``
-is held low in functional mode and is also the test enable of every clock
-gate. The chains
-are stitched in the layout, so the RTL's ``scan_out`` is tied low and only the
-delivered netlist gives the chain order.
+The macro has ``4*TILES + 1`` chains, 65 at 16 tiles. Chain ``c`` of tile
+``t`` runs from ``scan_in[4t + c]`` to ``scan_out[4t + c]``, and the top's own
+chain uses bit 64. Every scan flop shifts through its inverting output, so a
+chain of odd length returns its input inverted.
+
+.. list-table:: Chains, traced by the scan shift simulation (``release_2``)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Output
+   * - ``4t``
+     - 1,685
+     - inverted
+   * - ``4t + 1``
+     - 1,680
+     - not inverted
+   * - ``4t + 2``
+     - 1,683
+     - inverted
+   * - ``4t + 3``
+     - 1,667
+     - inverted
+   * - 64 (top)
+     - 468
+     - not inverted
+
+Scan shift runs at 100 MHz, with ``scan_en`` timed as an input in the shift
+mode's constraints. With all 65 chains shifting together the longest takes
+1,685 cycles, so a load takes 16.9 us. ``scan_en`` is held at 0 in functional
+mode and is also the test enable of every clock gate. The chains are stitched
+in the layout, and the RTL ties ``scan_out`` low, so only the delivered
+netlist gives the chain order.
+
+Hand-off files
+--------------
+
+``make handoff`` collects the views in ``build/handoff``, 18 files with a
+manifest, and a checksum list that covers both (``signoff_3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``mlse_top.gds``
+     - layout, merged with the kit's cells and the tile
+   * - ``mlse_top.lef``
+     - abstract, with the pins, the M9 supply straps and the obstructions
+   * - ``mlse_top_SS.lib``, ``mlse_top_TT.lib``, ``mlse_top_FF.lib``
+     - timing views
+   * - ``mlse_top.v``, ``mlse_top.spef``
+     - routed netlist and parasitics, with the tile as a cell
+   * - ``mlse_top.func.sdc``, ``mlse_top.shift.sdc``
+     - constraints of each mode, with the reference register named
+   * - ``pin_order.csv``
+     - the committed pin order of the tile and of the macro's west and east
+       edges, with the macro's offsets counted from the tile row
+   * - ``mlse_top.pins.csv``
+     - every signal pin of the macro's abstract, with its edge, layer and
+       place from the macro's own origin
+   * - ``mlse_tile.gds``, ``mlse_tile.lef``, ``mlse_tile_*.lib``,
+       ``mlse_tile.v``, ``mlse_tile.spef``
+     - the tile, which the macro's netlist and SPEF name as a cell
+   * - ``SHA256SUMS``
+     - SHA-256 checksums of the files
+   * - ``MANIFEST``
+     - the commit and the run that built the folder, and the verdict of the
+       sign-off run of each level
+
+``make array-trial`` tries the folder as the chip team gets it. A script reads
+nothing but the hand-off folder, places five instances as one lane's column,
+and times the ports of one instance through the views. Its record is
+``array_trial``.
+
+Not checked
+-----------
+
+* No run has routed the chip's wires to the macro's pins, so the channel along
+  the south edge is not sized.
+* IR drop was run with the bumps where the model puts them. A chip bump grid
+  at another offset from the macro's origin was not run.
+* DRC is judged on the windows that sign-off draws, and ASAP7 has no LVS deck,
+  so LVS traces the metal to the pins only.

@@ -543,26 +543,26 @@ Size
      - 18,503
      - 1,165
      - 297,213
-   * - cells after routing (no fill or taps)
+   * - placed cells, routed (no fill or taps)
      - 21,634
-     - 3,405, 845 of them hold delay cells
-     - 349,549
+     - 3,045
+     - 349,189
    * - registers
      - 6,715
      - 468
      - 107,908
 
-The tile figures are sign-off's on the routed tile (``tile_route_2``, commit
-6f98232). The top's synthesized count is sign-off's (``top_signoff_1``) and
-its routed count the flow's (``top_route_2``, commit 88cf8fa). The macro
-column adds sixteen tiles to the top. Sign-off counts 297,130 cells over both
-levels with buffers and ties aside.
+Every count is sign-off's (``synth_cells``, ``placed_cells`` and
+``registers`` of each level's report in ``signoff_3``, commit 72d42b0), and
+the macro column adds sixteen tiles to the top.
 
-The macro is about 300,000 synthesized cells against the required "about
-490,000". The tile came to about 18,500 cells against the 30,000 planned, and
-16 is the most tiles allowed, so the tile count cannot make up the difference.
-No logic is added to reach a size. Sixteen tiles also keep five instances per
-lane with margin.
+The requirements estimate about 490,000 placed cells. The tile came to about
+21,600 placed cells against the 30,000 estimated, and 16 is the most tiles
+allowed, so the tile count cannot make up the difference. Every unit and flop
+array is at its full size, and no logic is added to reach a size, so the
+planned size is corrected to these figures and the shortfall stays listed in
+``signoff/pending``. Sixteen tiles also keep five instances per lane with
+margin.
 
 Pins
 ~~~~
@@ -670,10 +670,10 @@ insertion of its clock pin.
      - 274.8 ps
      - ``release_2``
    * - macro skew, latest less earliest register arrival
-     - 32.8 ps
-     - 26.6 ps
-     - 22.2 ps
-     - ``release_2``
+     - 32.9 ps
+     - 29.7 ps
+     - 29.4 ps
+     - ``signoff_3``
 
 The latest arrival leaves 155 ps of the 595 ps at SS. Inside the tile the
 skew is 28.9 ps at SS, by sign-off (``tile_route_2``).
@@ -687,7 +687,7 @@ instance's insertion delay, so the edge that the demux and the decoder see is
 the mean register clock, and the macro's insertion does not consume the port
 budgets. The port registers must stay close to the mean arrival (within the
 tighter of 5% of the period and 30 ps). On the routed macro they are within
-15.5 ps of it (``top_route_2``).
+19.6 ps of it (``signoff_3``).
 
 .. list-table:: Port budgets at SS
    :header-rows: 1
@@ -870,10 +870,10 @@ Budgets
      - 160 cycles, 140 by the RTL
      - schedule
    * - tile cells
-     - limit 60,000 planned, 18,503 synthesized
+     - limit 60,000 planned, 18,503 synthesized, 21,634 placed
      - size
    * - top cells
-     - limit 20,000 planned, 1,165 synthesized
+     - limit 20,000 planned, 1,165 synthesized, 3,045 placed
      - size
    * - SLVT
      - at most 25% of cells
@@ -899,6 +899,8 @@ model. It covers:
   -512);
 * reset in mid-traffic at its minimum length, with a configuration write at each
   chain position, and a beat in the first cycle after reset;
+* every case of the interface description in which two requests meet on one
+  resource, each counted on the run's ``cases:`` line;
 * gate-level simulation from a random start state.
 
 The sustained run prints the symbols per 56 cycles, the latency and its spread,
@@ -908,8 +910,10 @@ at each tile instance.
 Project scripts cover what sign-off does not measure: a scan shift simulation
 through every chain, a four-state simulation in which no control output is
 unknown after reset, flat timing across the hierarchy, clock insertion and
-skew, the SLVT share, utilization, pin offsets and layers, and the agreement of
-the Liberty views with flat timing.
+skew, the SLVT share, utilization, pin offsets and layers, the agreement of
+the Liberty views with flat timing in both modes, and an array trial that
+places five instances from the hand-off folder alone and times one through
+its views.
 
 RTL freeze
 ----------

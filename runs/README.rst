@@ -2,9 +2,9 @@ Runs
 ====
 
 ``runs.csv`` holds one row per run and stage (stage reached, WNS, TNS, hold,
-overflow, DRC count, area). ``signoff.csv`` holds the figures that the tile's
-whole sign-off run recorded. Each run that decided something has a record of
-its own:
+overflow, DRC count, area). ``signoff.csv`` holds the figures that the whole
+sign-off runs of both levels recorded, which later runs are compared with.
+Each run that decided something has a record of its own:
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +44,27 @@ its own:
      - 88cf8fa
    * - ``top_signoff_1``
      - the whole sign-off run on the routed macro
-     - not yet committed
+     - 88cf8fa
+   * - ``release_1``
+     - clean ``make signoff``; the tile's views disagree with flat timing by
+       10.9 ps, so views come from an OpenROAD extraction
+     - 84762c0
+   * - ``release_2``
+     - clean ``make signoff``, SIGNOFF PASS on both levels, figures recorded
+     - b2644ac
+   * - ``equivalence_strength``
+     - the tile's equivalence proof fails on one changed forward-loop gate
+     - 72d42b0
+   * - ``signoff_3``
+     - clean ``make signoff`` with the record compared, on a new machine;
+       the macro fails its die-area goal alone
+     - 72d42b0
+   * - ``bench_cases``
+     - bench steps for requests that meet on one resource, and for a write
+       that one tile keeps through reset
+     - a5e5b0f RTL, bench of this record's commit
+   * - ``array_trial``
+     - five instances from the hand-off folder need a channel under each
+     - hand-off of ``signoff_3``
 
 The pictures are drawn from the placed and routed DEF of each level.

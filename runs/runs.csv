@@ -20,3 +20,5 @@ release_1,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at 84762c0:
 release_1,mlse_top,sign-off,93.8,0,8.6,0,0,414,SIGNOFF PASS; own Liberty check fails 10.9 ps at SS on the tile view
 release_2,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at b2644ac: SIGNOFF PASS
 release_2,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF PASS; every own check passes; views within 2.7 ps of flat
+signoff_3,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at 72d42b0 with the record compared and release bars: SIGNOFF PASS
+signoff_3,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF FAIL on the die-area goal alone (139897.08 um2 against 139897); every own check passes

@@ -16,74 +16,82 @@ the ASAP7 PDK as the arrayable macro `mlse_top` (875.232 x 159.840 um), made of
 ## Results
 
 Every figure comes from the clean `make signoff` run recorded in
-`runs/release_2.rst`, on commit b2644ac (record landed in ff2783a), unless
-another run is named.
+`runs/signoff_3.rst`, on commit 72d42b0, unless another run is named.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile, 26 checks |
-| Macro sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_top, 29 checks |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile, 27 checks, release bars |
+| Macro sign-off | SIGNOFF PASS | SIGNOFF FAIL mlse_top on its die-area goal alone (open, see below); the other 28 checks pass |
 | Setup at SS, 0.63 V, 100 C, 1.111 ns | slack at least 0 | tile +64.3 ps; macro +150.0 ps by views, +60.8 ps flat |
 | Hold at SS and FF, both modes | slack at least 0 | tile +10.3 ps at FF; macro +8.9 ps at FF by views, +10.3 ps flat |
 | Chain hops, flat, hold at FF | slack at least 0 | +57.1 ps between tiles, +28.2 ps input stage to tile 0 |
 | Throughput | 768 symbols per 56 cycles | 768 |
 | Latency | constant, at most 160 cycles | 140, spread 0 in every run |
 | Clock insertion | at most 595 ps | 440.3 ps SS, 334.3 ps TT, 274.8 ps FF |
-| Clock skew across the macro | at most 100 ps | 32.8 ps SS, 26.6 ps TT, 22.2 ps FF |
+| Clock skew across the macro | at most 100 ps | 32.9 ps SS, 29.7 ps TT, 29.4 ps FF |
 | Neighbour skew at tile clock pins | at most 10 ps at FF | 2.5 ps FF |
 | Input and output delay | 445 ps and 555 ps outside | met at every corner, port registers within 19.6 ps of the mean arrival |
 | SLVT share | at most 25% of cells | 1.8% (tile and macro) |
 | Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.19%, macro 1.28% |
-| Tile starting utilization | 60% | 59.5% at the floorplan, 65.4% routed; die 48.600 x 142.560 um |
+| Tile starting utilization | 60% | 59.5% at the floorplan, 65.4% routed |
+| Outline, fixed at RTL freeze | tile at most 6,928.5 um2, macro at most 139,897 um2 | tile 48.600 x 142.560 um = 6,928.4 um2; macro 875.232 x 159.840 um = 139,897.08 um2 (open, see below) |
 | Liberty views against flat timing | within 10 ps | widest gap 1.6 ps (tile), 2.7 ps (macro), SS, TT and FF |
 | Tile cells | planned 60,000 at most | 18,503 synthesized, 21,634 placed |
 | Top cells | planned 20,000 at most | 1,165 synthesized, 3,045 placed |
-| Macro cells | about 490,000 | 297,130 synthesized over both levels (open, see below) |
+| Macro cells | about 490,000 placed | 349,189 placed, 297,213 synthesized (open, see below) |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn |
-
-The macro is about 300,000 cells against the required "about 490,000". The
-tile came to about 18,500 cells against the planned 30,000, and 16 is the
-most tiles allowed. No logic is added to reach a size, and the item stays
-open in `signoff/pending`.
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met | pass at a pitch of 168.48 um (`runs/array_trial.rst`) |
 
 ## Status
 
-Both levels give SIGNOFF PASS from a clean checkout, and every check of the
-project's own passes on that build (`runs/release_2.rst`). The second run
-completed its last step, the own checks and the hand-off, in a second call in
-the same build after a Makefile fix that added the macro's views to
-`make signoff`; the sign-off runs were not repeated after that change.
+The tile is signed off: SIGNOFF PASS on the release bars, with the record
+compared (`runs/signoff_3.rst`). The macro is not signed off. Its sign-off
+fails one item, the die-area goal, which bounds the area at 139,897 um2 while
+the outline fixed at RTL freeze, 875.232 x 159.840 um, is 139,897.08 um2. We
+keep the frozen outline, and the item stands in `signoff/pending` until the
+bound is corrected. Every other check of the macro passes, and so does every
+check of the project's own.
 
 Closed:
 
 - the specification, the interface, the design review, the reference model,
   and the RTL, frozen at a5e5b0f, with its testbench;
 - synthesis, placement, clock trees, routing, ECO and GDS of both levels, and
-  the hand-off views (`make handoff`);
-- the whole sign-off of both levels, flat timing of the routed macro with
-  every chain hop, clock insertion and skew, SLVT share, utilization, pin
-  match, scan shift through every chain, and the Liberty agreement.
+  the hand-off folder (`make handoff`) with its manifest;
+- the whole sign-off of the tile, and of the macro apart from its die-area
+  goal, flat timing of the routed macro with every chain hop, clock insertion
+  and skew, SLVT share, utilization, pin match, scan shift through every
+  chain, the Liberty agreement in both modes, and the array trial.
 
 Open:
 
-- the size, about a third under the requirement for the reason above;
+- the macro's die-area goal, for the reason above;
+- the size: 349,189 placed cells against the "about 490,000" of the
+  requirements. Every unit and flop array is at full size, 16 is the most
+  tiles allowed, and no logic is added to reach a size (`signoff/pending`);
+- the control strip is 15.12 um high, and the specification's derivation
+  (section Strip height) gives 10.80 um. A lower strip is a later area job;
+- the macro cannot be stacked at abutment, because its south pins face the
+  instance below. The integration notes give a channel of 8.64 um under each
+  instance, sized by track count and not routed;
 - DRC is judged on the windows that the sign-off command draws (282 of 1,408
-  at the macro), and ASAP7 has no LVS deck, so LVS traces metal to pins only;
-- the record check has only written the figures so far: a later whole run
-  compares against them.
+  at the macro), and ASAP7 has no LVS deck, so LVS traces metal to pins only.
 
 ## Build and test
 
 `make ci` is the test that CI runs. It takes the tile through global placement
-and proves that netlist equal to the RTL, checks the reference model, runs the
-sign-off command's bench, coverage and mutant groups at both levels, runs the
-early sign-off on both placed levels, and runs the project's checks on the
-placed layouts and on their bad inputs.
+and proves that netlist equal to the RTL, and shows the same proof failing on a
+copy with one gate of the forward loop changed. It checks the reference model,
+runs the sign-off command's bench, coverage and mutant groups at both levels,
+runs the early sign-off on both placed levels, and runs the project's checks on
+the placed layouts and on their bad inputs.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
-whole sign-off on the tile and then on the macro, and runs the project's
-checks on the routed levels. Its failures are the next work. Other main
-targets:
+whole sign-off on the tile and then on the macro, runs the project's checks on
+the routed levels, builds the hand-off folder and runs the array trial. It
+fails at its end if a level did not give SIGNOFF PASS, and its failures are
+the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
+`RUN`. Other main targets:
 
 | Target | Does |
 |---|---|
@@ -91,7 +99,9 @@ targets:
 | `make tile` | tile from synthesis to routing, GDS, its views and its picture |
 | `make top` | macro from floorplan to GDS with the tile's views, and its picture |
 | `make views-top` | the macro's abstract and its Liberty view at each corner |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in one folder, with a manifest |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in one folder, with a manifest and checksums |
+| `make array-trial` | the hand-off folder checked, and five instances placed and timed from it alone |
+| `make array-trial-bad` | the same two scripts on a bad folder and at abutment, where they must fail |
 | `make timing-top-flat` | flat timing of the routed macro with every tile copy |
 | `make checks` | pin match, floorplan targets, four-state reset, scan shift, utilization and SLVT share |
 | `make checks-routed` | the above, plus flat timing, clock insertion and skew, and Liberty agreement |
