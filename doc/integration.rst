@@ -4,7 +4,7 @@ Bedrock-MLSE integration notes
 ``mlse_top`` is a hard macro of 875.232 x 159.840 um holding 16 tiles, closed
 at 900 MHz at SS. One instance takes a fifth of a 53.125 GBd lane on its west
 edge and returns two LLRs a symbol on its east edge, 140 cycles after a
-segment's last sample beat (``release_2``). The chip arrays it from the files
+segment's last sample beat (``release_1_0``). The chip arrays it from the files
 that ``make handoff`` collects. Ports, beat formats and the reset sequence are
 given in the interface description, and these notes add what the chip needs
 around them.
@@ -12,7 +12,7 @@ around them.
 Pins
 ----
 
-.. list-table:: Pins of the macro in the hand-off LEF (``release_2``)
+.. list-table:: Pins of the macro in the hand-off LEF (``release_1_0``)
    :header-rows: 1
 
    * - Edge
@@ -90,7 +90,7 @@ but every south pin of the upper four facing the instance below, and fails.
 
 The macro needs no halo of its own. Every shape of the routed macro, supply
 straps and pins included, lies inside its outline (``top_route_3``), and the
-M9 straps stop 0.531 um short of the north and south edges (``release_2``).
+M9 straps stop 0.531 um short of the north and south edges (``release_1_0``).
 
 The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
 outline, apart from the pins. The chip routes no signal and no wire of its own
@@ -104,7 +104,7 @@ Rate and instances per lane
 The lane demux gives each instance a continuous stream of its own. The macro
 keeps up with any input in which sample beats ``n`` and ``n + 3*TILES`` are at
 least 56 cycles apart. At 16 tiles that is 48 beats in any 56 cycles, or 768
-symbols, which the sustained testbench run delivers (``release_2``). A fifth
+symbols, which the sustained testbench run delivers (``release_1_0``). A fifth
 of a 53.125 GBd lane is 10.625 GSym/s, or 0.738 beats a cycle at 900 MHz.
 
 .. list-table::
@@ -178,22 +178,22 @@ insertion minimum and maximum as tables over the slew at the pin.
      - 407.4 ps
      - 304.7 ps
      - 245.3 ps
-     - ``release_2``
+     - ``release_1_0``
    * - latest register arrival, flat
      - 440.3 ps
      - 334.3 ps
      - 274.8 ps
-     - ``release_2``
+     - ``release_1_0``
    * - skew over the macro's 107,908 registers, flat
      - 32.9 ps
      - 29.7 ps
      - 29.4 ps
-     - ``release_2``
+     - ``release_1_0``
    * - mean arrival at the top level's own registers
      - 420.7 ps
      - 315.8 ps
      - 255.1 ps
-     - ``release_2``
+     - ``release_1_0``
 
 Insertion and skew stay within the specification's 595 ps and 100 ps at every
 corner. The port budgets (445 ps input delay, 555 ps output delay) count from
@@ -201,8 +201,8 @@ the mean clock arrival at the top level's own registers, as sign-off defines
 it, and not from the ``clk`` pin. Once the chip has balanced ``clk`` to the
 insertion, that edge is the clock of the demux and decoder registers, and the
 macro's insertion does not eat into the budgets. The port registers lie within
-19.6 ps of the mean (``release_2``). The hand-off SDC names one register near
-the mean at every corner (``output_llr_q[18]`` in ``release_2``) as the
+19.6 ps of the mean (``release_1_0``). The hand-off SDC names one register near
+the mean at every corner (``output_llr_q[18]`` in ``release_1_0``) as the
 reference pin of every port delay, so that it needs no script of ours. The
 budgets assume a BUFx4 driving each input and 10 fF on each output. The views
 are written with no driving cell on ``clk``. Time the macro with a
@@ -252,13 +252,13 @@ sign-off's parasitics at each corner.
      - -2.4 and 2.0 ps
      - -2.7 and 2.0 ps
      - -2.4 and 2.1 ps
-     - ``release_2``
+     - ``release_1_0``
    * - ``mlse_tile``
      - 10,231 tile boundary paths
      - -1.6 and 1.2 ps
      - -1.4 and 1.0 ps
      - -0.9 and -1.0 ps
-     - ``release_2``
+     - ``release_1_0``
 
 Power
 -----
@@ -289,22 +289,22 @@ The power grid stage writes the feed points from the straps as built.
    * - macro, under the bump model (share 1.5%)
      - 1.12% (7.84 mV)
      - 1.28% (8.95 mV)
-     - ``release_2``
+     - ``release_1_0``
    * - tile (share 0.5%)
      - 0.19% (1.34 mV)
      - 0.19% (1.31 mV)
-     - ``release_2``
+     - ``release_1_0``
    * - both levels
      - 1.31%
      - 1.47%
-     - ``release_2``
+     - ``release_1_0``
    * - left of the 2% for the chip's grid
      - 0.69% (4.8 mV)
      - 0.53% (3.7 mV)
-     - ``release_2``
+     - ``release_1_0``
 
 The macro draws 120.6 mW at TT on the workload, 118.1 mW of it in the tiles
-(``release_2``). That is about 0.86 W/mm\ :sup:`2`, and twenty instances draw
+(``release_1_0``). That is about 0.86 W/mm\ :sup:`2`, and twenty instances draw
 about 2.4 W.
 
 Reset and taps
@@ -328,7 +328,7 @@ The macro has ``4*TILES + 1`` chains, 65 at 16 tiles. Chain ``c`` of tile
 chain uses bit 64. Every scan flop shifts through its inverting output, so a
 chain of odd length returns its input inverted.
 
-.. list-table:: Chains, traced by the scan shift simulation (``release_2``)
+.. list-table:: Chains, traced by the scan shift simulation (``release_1_0``)
    :header-rows: 1
 
    * - Chain
@@ -361,7 +361,7 @@ Hand-off files
 --------------
 
 ``make handoff`` collects the views in ``build/handoff``, 18 files with a
-manifest, and a checksum list that covers both (``signoff_3``).
+manifest, and a checksum list that covers both (``release_1_0``).
 
 .. list-table::
    :header-rows: 1

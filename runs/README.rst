@@ -66,5 +66,9 @@ Each run that decided something has a record of its own:
    * - ``array_trial``
      - five instances from the hand-off folder need a channel under each
      - hand-off of ``signoff_3``
+   * - ``release_1_0``
+     - release 1.0 on the release bars: tile signed off, macro open on its
+       die-area goal alone
+     - 8caa8b4
 
 The pictures are drawn from the placed and routed DEF of each level.

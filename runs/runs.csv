@@ -22,3 +22,5 @@ release_2,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at b2644ac:
 release_2,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF PASS; every own check passes; views within 2.7 ps of flat
 signoff_3,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at 72d42b0 with the record compared and release bars: SIGNOFF PASS
 signoff_3,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF FAIL on the die-area goal alone (139897.08 um2 against 139897); every own check passes
+release_1_0,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,release 1.0: clean make signoff at 8caa8b4 on the release bars: SIGNOFF PASS
+release_1_0,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF FAIL on the die-area goal alone; every own check and the array trial pass

@@ -15,8 +15,9 @@ the ASAP7 PDK as the arrayable macro `mlse_top` (875.232 x 159.840 um), made of
 
 ## Results
 
-Every figure comes from the clean `make signoff` run recorded in
-`runs/signoff_3.rst`, on commit 72d42b0, unless another run is named.
+Every figure comes from the clean `make signoff` run of release 1.0, recorded
+in `runs/release_1_0.rst`, on commit 8caa8b4, unless another run is named. The
+earlier clean run `runs/signoff_3.rst` (72d42b0) gave the same figures.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -35,22 +36,26 @@ Every figure comes from the clean `make signoff` run recorded in
 | Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.19%, macro 1.28% |
 | Tile starting utilization | 60% | 59.5% at the floorplan, 65.4% routed |
 | Outline, fixed at RTL freeze | tile at most 6,928.5 um2, macro at most 139,897 um2 | tile 48.600 x 142.560 um = 6,928.4 um2; macro 875.232 x 159.840 um = 139,897.08 um2 (open, see below) |
-| Liberty views against flat timing | within 10 ps | widest gap 1.6 ps (tile), 2.7 ps (macro), SS, TT and FF |
+| Liberty views against flat timing | within 10 ps | widest gap 1.6 ps (tile), 2.7 ps (macro), SS, TT and FF, both modes |
 | Tile cells | planned 60,000 at most | 18,503 synthesized, 21,634 placed |
 | Top cells | planned 20,000 at most | 1,165 synthesized, 3,045 placed |
 | Macro cells | about 490,000 placed | 349,189 placed, 297,213 synthesized (open, see below) |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn |
-| Array of five from the hand-off folder | straight buses, views readable, port budgets met | pass at a pitch of 168.48 um (`runs/array_trial.rst`) |
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met | pass at a pitch of 168.48 um; worst slack through the views +212.6 ps setup at SS, +27.6 ps hold at FF (`runs/array_trial.rst`) |
+
+## Release
+
+Release 1.0 is commit 8caa8b4, built and checked in one clean `make signoff`
+on the release bars (`runs/release_1_0.rst`). Its hand-off folder names that
+commit, the run and both verdicts in `MANIFEST`. The tile is signed off. The
+macro is not: its sign-off fails one item, the die-area goal, which bounds the
+area at 139,897 um2 while the outline fixed at RTL freeze, 875.232 x
+159.840 um, is 139,897.08 um2. We keep the frozen outline, and the item stands
+in `signoff/pending` until the bound is corrected. Every other check of the
+macro passes, and so does every check of the project's own, the array trial
+included.
 
 ## Status
-
-The tile is signed off: SIGNOFF PASS on the release bars, with the record
-compared (`runs/signoff_3.rst`). The macro is not signed off. Its sign-off
-fails one item, the die-area goal, which bounds the area at 139,897 um2 while
-the outline fixed at RTL freeze, 875.232 x 159.840 um, is 139,897.08 um2. We
-keep the frozen outline, and the item stands in `signoff/pending` until the
-bound is corrected. Every other check of the macro passes, and so does every
-check of the project's own.
 
 Closed:
 
