@@ -247,6 +247,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed mlse_top"; \
 	$(MAKE) --no-print-directory views-top checks-routed checks handoff array-trial array-trial-bad || exit 1; \
 	for level in mlse_tile mlse_top; do \
+	    case " $$failed " in *" $$level "*) continue;; esac; \
 	    python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
 	        $(BUILD)/signoff/$$level/report.json || failed="$$failed $$level"; \
 	done; \

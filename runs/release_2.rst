@@ -71,6 +71,10 @@ Figures
      - 4 chains, 6,715 flops
      - 65 chains, 107,908 flops
 
+The macro skew row above holds other rows of the clock check's table (the
+tiles' row at SS and the top's own rows at TT and FF). The macro's row reads
+32.9 / 29.7 / 29.4 ps, as given by ``signoff_3`` and ``release_1_0``.
+
 DRC ran on the windows that the command draws (282 of 1,408 at the macro) and
 judges only rules that stock blocks do not break. ASAP7 has no LVS deck, so
 lvs traced the metal to every pin and extracted no device.
