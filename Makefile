@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-bad timing-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # CONTENT STAMPS
@@ -171,6 +171,11 @@ ci-flow: $(TILE_DIR)/2_place_global.odb
 equiv-tile: $(TILE_DIR)/2_place_global.odb
 	$(EQUIV_RUN) $(CURDIR)/$(BUILD)/equiv/mlse_tile $(CURDIR)/$(TILE_DIR)/2_place_global.v mlse_tile $(RTL)
 
+# The routed tile's final netlist against the RTL, outside CI. The sign-off
+# command's own comparison of these two rests partly on random cycles.
+equiv-tile-final: $(TILE_DIR)/6_final.odb
+	$(EQUIV_RUN) $(CURDIR)/$(BUILD)/equiv/mlse_tile_final $(CURDIR)/$(TILE_DIR)/final.v mlse_tile $(RTL)
+
 # The same proof must fail on a copy of the placed tile with one gate of the
 # forward loop changed, or a pass of equiv-tile would say little.
 equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
@@ -187,7 +192,7 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
+CI_STEPS = ci-flow equiv-tile equiv-tile-final equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
