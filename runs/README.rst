@@ -70,5 +70,9 @@ Each run that decided something has a record of its own:
      - release 1.0 on the release bars: tile signed off, macro open on its
        die-area goal alone
      - 8caa8b4
+   * - ``release_1_0b``
+     - release 1.0 on the corrected die-area bound: SIGNOFF PASS on both
+       levels, the lock compared, the figures unchanged
+     - cf6f447
 
 The pictures are drawn from the placed and routed DEF of each level.

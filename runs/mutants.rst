@@ -58,6 +58,11 @@ tile's proof ran out of time, so the reasons are written here:
      - forward index not reset, backward index reset to 16
      - Every use is qualified by a reset valid bit, and a new segment loads 0
        or 63 before use.
+   * - tile 99 (``release_1_0b``)
+     - tail store read enabled at backward index 8
+     - Index 8 is the last step of a backward pass. The value read would
+       serve a step that ``backward_step`` does not take, and the next pass
+       loads the read register from the forward loop before any use.
 
 After the new tests the top-level draw catches 29 of 30 and 16 of 20, and the
 tile-level draw 30 of 30 and 17 of 20. The control figures cannot rise further

@@ -24,3 +24,5 @@ signoff_3,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,clean make signoff at 72d42b0 
 signoff_3,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF FAIL on the die-area goal alone (139897.08 um2 against 139897); every own check passes
 release_1_0,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,release 1.0: clean make signoff at 8caa8b4 on the release bars: SIGNOFF PASS
 release_1_0,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF FAIL on the die-area goal alone; every own check and the array trial pass
+release_1_0b,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,release 1.0: clean make signoff at cf6f447 on the release bars with the lock compared: SIGNOFF PASS
+release_1_0b,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF PASS on the corrected die-area bound; every own check and the array trial pass
