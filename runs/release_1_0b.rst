@@ -43,6 +43,17 @@ The hand-off folder names the commit, the run and both verdicts::
     signoff mlse_tile SIGNOFF PASS mlse_tile: 28 passed; ... (release bars, signoff 1.6d)
     signoff mlse_top SIGNOFF PASS mlse_top: 30 passed; ... (release bars, signoff 1.6d)
 
+The target's last line used to name a level twice when both its exit code and
+its report failed it. It now names each level once. We saw it in a scratch
+copy of 53943e9 on a copy of this run's ``build/``, with the tile's die-area
+goal lowered to 6,000 um2 and
+``make signoff SIGNOFF_ARGS="--only placement,goals,parasitics"``. Both levels
+failed (the tile on that goal, the macro on goals whose figures the partial
+run does not make), the project's checks and the array trial still ran, and
+the call ended::
+
+    make signoff: not signed off: mlse_tile mlse_top
+
 Figures
 -------
 
