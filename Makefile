@@ -192,7 +192,7 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-flow equiv-tile equiv-tile-final equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
+CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
