@@ -49,19 +49,31 @@ set tile_height [$tile_master getHeight]
 # Tile corners sit on a grid of 0.432 um by 2.16 um, the least common multiple
 # of the site, the row and the M3, M4 and M5 track pitches, so every tile pin
 # lands on a top-level track and every tile copy sees the same tracks.
+# Nothing is placed in a channel, and each tile keeps its own cells 1.08 um
+# inside its outline, so a 1.08 um channel is enough for the chains to cross
+# straight. The end margins carry the chain wires between the edge pins and
+# the end stages in the strip, and the strip's height is set by the LLR nets
+# that cross it at the east end.
 set grid_x [um 0.432]
 set grid_y [um 2.160]
-set strip_height [snap_up [um 15.0] $grid_y]
-set west_margin [snap_up [um 8.0] $grid_x]
-set east_margin $west_margin
+set strip_height [um 10.800]
+set west_margin [um 8.208]
+set east_margin [um 8.424]
 set north_margin $grid_y
-set tile_pitch [snap_up [expr {$tile_width + [um 5.0]}] $grid_x]
-set channel [expr {$tile_pitch - $tile_width}]
+set channel [um 1.080]
+set tile_pitch [expr {$tile_width + $channel}]
+set die_width [expr {$west_margin + ($tile_count - 1) * $tile_pitch + $tile_width + $east_margin}]
+set die_height [expr {$strip_height + $tile_height + $north_margin}]
+foreach {name value grid} [list "tile pitch" $tile_pitch $grid_x "west margin" $west_margin $grid_x \
+                               "die width" $die_width $grid_x "strip" $strip_height $grid_y \
+                               "die height" $die_height $grid_y] {
+    if {$value % $grid != 0} {
+        error "$name of [expr {$value / double($dbu)}] um is off the tile-corner grid"
+    }
+}
 if {$channel > [um 10.0]} {
     error "channel of [expr {$channel / double($dbu)}] um is over 10 um"
 }
-set die_width [snap_up [expr {$west_margin + ($tile_count - 1) * $tile_pitch + $tile_width + $east_margin}] $grid_x]
-set die_height [snap_up [expr {$strip_height + $tile_height + $north_margin}] $grid_y]
 
 # The core starts one row pair inside the south and north edges. Rails on the
 # die edge would stick out by half their width, and the grid's straps and vias

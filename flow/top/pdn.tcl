@@ -67,15 +67,25 @@ foreach net_name {VDD VSS} {
 
 # FEED POINTS
 # Each bump is modelled as its 16 um pad on the M9 straps. VDD bumps stand on
-# a 50 um grid from (25, 25) and VSS bumps on the same grid from (50, 50), so
-# each rail has a bump every 50 um. Sign-off feeds every net at the points on
-# its own straps under each of its pads.
+# a 50 um grid and VSS bumps on the same grid shifted by 25 um in x and y, so
+# each rail has a bump every 50 um. The bumps are centred on the outline with
+# every pad inside it. Sign-off feeds every net at the points on its own
+# straps under each of its pads.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set pad 16.0
 set bump_pitch 50.0
+set half_pitch [expr {$bump_pitch / 2.0}]
+
+proc first_bump {extent} {
+    set count [expr {int(floor(($extent - $::pad) / $::half_pitch)) + 1}]
+    return [expr {floor(($extent - ($count - 1) * $::half_pitch) / 2.0)}]
+}
+
+set first_x [first_bump $die_width]
+set first_y [first_bump $die_height]
 
 proc strap_boxes {net_name} {
     set boxes {}
@@ -93,11 +103,13 @@ proc strap_boxes {net_name} {
 set toml [open $env(BUMPS) w]
 puts $toml "# Written by flow/top/pdn.tcl from the M9 straps of the top's grid."
 puts $toml "\[power\]"
-foreach {net start} {VDD 25.0 VSS 50.0} {
+foreach {net shift} {VDD 0.0 VSS 1.0} {
     set points {}
     set boxes [strap_boxes $net]
-    for {set cx $start} {$cx < $die_width} {set cx [expr {$cx + $bump_pitch}]} {
-        for {set cy $start} {$cy < $die_height} {set cy [expr {$cy + $bump_pitch}]} {
+    set start_x [expr {$first_x + $shift * $half_pitch}]
+    set start_y [expr {$first_y + $shift * $half_pitch}]
+    for {set cx $start_x} {$cx + $pad / 2.0 <= $die_width} {set cx [expr {$cx + $bump_pitch}]} {
+        for {set cy $start_y} {$cy + $pad / 2.0 <= $die_height} {set cy [expr {$cy + $bump_pitch}]} {
             foreach box $boxes {
                 lassign $box x1 y1 x2 y2
                 set x [expr {($x1 + $x2) / 2.0 / $dbu}]

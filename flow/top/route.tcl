@@ -31,10 +31,19 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.1
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $env(OUT)/5_route_congestion.rpt -verbose
+global_route -congestion_report_file $env(OUT)/5_route_congestion.rpt -guide_file $env(OUT)/5_route.guide -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# A floorplan trial stops here and is judged on these routes.
+if {[info exists env(GLOBAL_ONLY)]} {
+    report_tns
+    report_checks -path_delay max -group_path_count 5 -format end
+    report_checks -path_delay min -group_path_count 5 -format end
+    write_db $env(OUT)/5_1_groute.odb
+    exit
+}
 
 # REPAIR ON GLOBAL ROUTES
 # Hold is repaired to just under zero here, which ends the padding of some

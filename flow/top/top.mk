@@ -33,7 +33,7 @@ TOP_THREADS = 4
 top_stage = cd $(TOP_DIR) && $(TOP_ENV) $(PNR) -exit -no_splash -threads $(TOP_THREADS) $(CURDIR)/flow/top/$(1).tcl >$(1).log 2>&1 \
             || { tail -30 $(1).log; exit 1; }
 
-.PHONY: tile-stand-in floorplan-top pdn-top place-top cts-top route-top eco-top final-top gds-top views-top handoff \
+.PHONY: tile-stand-in floorplan-top pdn-top place-top cts-top groute-top route-top eco-top final-top gds-top views-top handoff \
         picture-top picture-top-routed timing-top-flat signoff-top-quick signoff-top top clean-top
 
 $(TILE_LEF_STAND_IN): flow/top/stand_in_lef.tcl flow/pin_order.csv
@@ -75,6 +75,11 @@ $(TOP_DIR)/5_route.sha: $(TOP_DIR)/4_cts.sha FORCE | $(TOP_DIR)/4_cts.odb
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.sha
 	$(call top_stage,route)
+
+# Global routing alone, on which a floorplan is judged before detailed routing.
+groute-top: $(TOP_DIR)/4_cts.odb
+	cd $(TOP_DIR) && GLOBAL_ONLY=1 $(TOP_ENV) $(PNR) -exit -no_splash -threads $(TOP_THREADS) $(CURDIR)/flow/top/route.tcl \
+	>groute.log 2>&1 || { tail -30 groute.log; exit 1; }
 
 $(TOP_DIR)/6_eco.sha: $(TOP_DIR)/5_route.sha FORCE | $(TOP_DIR)/5_route.odb
 	$(call stamp,$< flow/top/eco.tcl tools/hooks/eco.tcl,)
