@@ -16,6 +16,7 @@ proc microns {value} {
 set chains_per_tile 4
 set top_layer [dict get {tile M5 top M7} $level]
 set channel_limit 10.0
+set end_margin_least 8.208
 
 # LAYOUT
 read_lef $env(TECH_LEF)
@@ -178,6 +179,40 @@ if {$level eq "top"} {
     }
     if {[llength $channels] > 0} {
         puts "channels: [llength $channels], [microns [expr {[lindex $channels 0 2] - [lindex $channels 0 0]}]] um wide"
+    }
+
+    # Every tile corner lies on the 0.432 x 2.16 um grid and the pitch is the
+    # same along the row, so every tile copy sees the same tracks. The end
+    # margins hold the chain wires between the edge pins and the end stages.
+    set grid_x [expr {round(0.432 * $dbu)}]
+    set grid_y [expr {round(2.160 * $dbu)}]
+    set pitches {}
+    set previous_x ""
+    foreach entry $row {
+        set box [[lindex $entry 1] getBBox]
+        if {([$box xMin] - [$die xMin]) % $grid_x != 0 || ([$box yMin] - [$die yMin]) % $grid_y != 0} {
+            fault "tile [[lindex $entry 1] getName] has its corner off the grid at ([microns [$box xMin]], [microns [$box yMin]])"
+        }
+        if {$previous_x ne ""} {
+            lappend pitches [expr {[$box xMin] - $previous_x}]
+        }
+        set previous_x [$box xMin]
+    }
+    if {[llength [lsort -unique $pitches]] > 1} {
+        fault "tile pitch varies along the row: [lmap pitch [lsort -unique $pitches] {microns $pitch}] um"
+    } elseif {[llength $pitches] > 0} {
+        puts "tile pitch: [microns [lindex $pitches 0]] um"
+    }
+    if {[$die dx] % $grid_x != 0 || [$die dy] % $grid_y != 0} {
+        fault "outline of [microns [$die dx]] x [microns [$die dy]] um is off the grid"
+    }
+    set west_margin [expr {[[[lindex $row 0 1] getBBox] xMin] - [$die xMin]}]
+    set east_margin [expr {[$die xMax] - [[[lindex $row end 1] getBBox] xMax]}]
+    puts "end margins: [microns $west_margin] um west, [microns $east_margin] um east"
+    foreach {side margin} [list west $west_margin east $east_margin] {
+        if {$margin < round($end_margin_least * $dbu)} {
+            fault "$side margin of [microns $margin] um is under $end_margin_least um"
+        }
     }
 
     # Each channel is covered by a placement blockage and holds no cell, and
