@@ -279,3 +279,62 @@ showed one fault that the plan had not stated.
        the chip's wires in the channel.
      - ``release_1_0b``
 
+
+Review of the compact outline
+-----------------------------
+
+Release 1.1 moves only the top's floorplan, grid, clock trunk and routing to a
+smaller outline. The plan for it was reviewed in the same way, from the
+requirements, the plan and the 1.0 specification, by working its figures
+through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 29 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Last pass
+   * - C1
+     - A 1.296 um channel gives a 49.896 um pitch, 115.5 steps of 0.432 um.
+       Every second tile then sits 0.216 um off the grid, half an M5 track
+       off the top's tracks, and rounding the pitch up turns the plan into a
+       1.512 um channel and an 816.912 um width.
+     - serious
+     - Channel 1.080 um, pitch 49.680 um (115 steps), width 810.432 um. The
+       floorplan script sets the channel and margins and stops on a pitch or
+       outline off the grid instead of rounding.
+     - ``make check-floorplan-top`` (``checks/floorplan.tcl``) holds every
+       tile corner of the placed macro to the grid and the row to one pitch,
+       and fails on ``tests/cases/floorplan_top_grid_bad.def``
+       (``selftest_floorplan_grid``, ``selftest_floorplan_pitch``).
+       ``make check-pins`` matches the routed macro's chain pins with the
+       tiles'.
+     - ``release_1_1``
+   * - C2
+     - The 1.0 width formula, 2 x 8.208 + 15 x 54 + 48.6, gives 875.016 um and
+       not the built 875.232 um. The script rounded the width up, so the
+       built east margin was 8.424 um. Planning 8.208 um would narrow the
+       margin that the LLR nets come down with no derivation.
+     - minor
+     - Margins kept at 8.208 um west and 8.424 um east. The specification's
+       width formula gives both and adds up to the built width in both
+       releases.
+     - ``make check-floorplan-top`` reports both margins and fails on one
+       under 8.208 um (``selftest_floorplan_margin``).
+     - ``release_1_1``
+   * - C3
+     - The tile row is 8.7% denser and the smaller outline holds fewer bumps.
+       The VSS pads at 150 um of 1.0 would overhang a 155.52 um edge, and
+       scaling 1.0's 1.28% gives about 1.39% against the top's 1.5% share.
+     - minor
+     - The power stage lays the bump model out afresh on each outline,
+       centred on it, with every pad inside it and one bump every 50 um per
+       rail. The share is not changed. The drop came to 1.40% on VDD, 0.10%
+       under the share, and the mesh was not strengthened (``compact_1``).
+     - The sign-off command's ir check of the 1.1 macro, on the sources that
+       the power stage writes to ``signoff/mlse_top.bumps.toml``.
+     - ``release_1_1``

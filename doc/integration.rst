@@ -1,7 +1,7 @@
 Bedrock-MLSE integration notes
 ==============================
 
-``mlse_top`` is a hard macro of 875.232 x 159.840 um holding 16 tiles, closed
+``mlse_top`` is a hard macro of 810.432 x 155.520 um holding 16 tiles, closed
 at 900 MHz at SS. One instance takes a fifth of a 53.125 GBd lane on its west
 edge and returns two LLRs a symbol on its east edge, 140 cycles after a
 segment's last sample beat (``release_1_0``). The chip arrays it from the files
@@ -22,33 +22,34 @@ Pins
    * - west
      - M4
      - ``in_valid``, ``in_type``, ``in_data`` (130)
-     - 27.120 to 53.064 um above the south edge
+     - 22.800 to 48.744 um above the south edge
    * - east
      - M4
      - ``out_valid``, ``out_llr`` (193)
-     - 54.000 to 90.888 um above the south edge
+     - 49.680 to 86.568 um above the south edge
    * - south
      - M3
      - ``clk``, ``rst_n``, ``scan_en``, ``err_overrun``, ``scan_in``,
        ``scan_out`` (134)
-     - 29.916 to 844.254 um from the west edge, ``clk`` at 437.616 um
+     - 29.916 to 779.454 um from the west edge, ``clk`` at 405.216 um
    * - north
      -
      - none
      -
    * - supply
      - M9
-     - ``VDD`` (109 straps), ``VSS`` (110 straps)
+     - ``VDD`` (102 straps), ``VSS`` (102 straps)
      - 1.6 um wide, one strap of each rail every 8 um, from 0.531 to
-       159.309 um above the south edge
+       154.989 um above the south edge
 
 The west and east pins sit at a pitch of 0.192 um (four M4 tracks).
 ``in_data[k]`` is at the height of the tiles' ``sample_in_data[k]`` and
 ``out_llr[k]`` at that of ``llr_out_data[k]``. The pin order file lists the
 west and east pins with offsets from the tile's south edge. The tile row
-stands 15.120 um above the macro's south edge, so a macro pin is at its listed
-offset plus 15.120 um (``in_valid`` is listed at 12.012 um and its centre is at
-27.132 um in the LEF). The south pins are not in the pin order file, and the
+stands 10.800 um above the macro's south edge, so a macro pin is at its listed
+offset plus 10.800 um (``in_valid`` is listed at 12.012 um and its centre is at
+22.812 um in the LEF). In release 1.0 the row stood 15.120 um high, and every
+west and east pin was 4.320 um higher. The south pins are not in the pin order file, and the
 LEF gives them. Each tile's scan pins lie under that tile, and ``clk``,
 ``rst_n``, ``scan_en``, ``err_overrun`` and the top's chain stand together at
 the middle of the edge.
@@ -74,8 +75,8 @@ and M6 tracks (0.048 and 0.064 um pitch)::
    3.68 / 0.5                    = 7.35 um at half the tracks, for vias and the chip's grid
    rounded up to the 2.16 um grid  = 8.64 um
 
-The column pitch is then 159.840 + 8.640 = 168.480 um, and a column of five
-with its channels is 842.4 um high. The north edge has no pins and may touch
+The column pitch is then 155.520 + 8.640 = 164.160 um, and a column of five
+with its channels is 820.8 um high (842.4 um in release 1.0). The north edge has no pins and may touch
 the channel of the instance above. The channel is an estimate of ours. No run
 has routed the chip's wires in it, and a chip that shares ``clk``, ``rst_n``
 and ``scan_en`` across a column or takes fewer scan chains out needs less.
@@ -175,20 +176,20 @@ insertion minimum and maximum as tables over the slew at the pin.
      - 237.6 to 276.6 ps
      - ``array_trial``
    * - earliest register arrival, flat
-     - 407.4 ps
-     - 304.7 ps
-     - 245.3 ps
-     - ``release_1_0``
+     - 395.4 ps
+     - 302.6 ps
+     - 245.8 ps
+     - ``release_1_1``
    * - latest register arrival, flat
-     - 440.3 ps
-     - 334.3 ps
-     - 274.8 ps
-     - ``release_1_0``
+     - 430.6 ps
+     - 326.0 ps
+     - 267.4 ps
+     - ``release_1_1``
    * - skew over the macro's 107,908 registers, flat
-     - 32.9 ps
-     - 29.7 ps
-     - 29.4 ps
-     - ``release_1_0``
+     - 35.3 ps
+     - 23.4 ps
+     - 21.7 ps
+     - ``release_1_1``
    * - mean arrival at the top level's own registers
      - 420.7 ps
      - 315.8 ps
@@ -249,16 +250,16 @@ sign-off's parasitics at each corner.
      - Run
    * - ``mlse_top``
      - 325 port paths
-     - -2.4 and 2.0 ps
-     - -2.7 and 2.0 ps
+     - -2.2 and 1.9 ps
+     - -2.7 and 2.3 ps
      - -2.4 and 2.1 ps
-     - ``release_1_0``
+     - ``release_1_1``
    * - ``mlse_tile``
      - 10,231 tile boundary paths
-     - -1.6 and 1.2 ps
-     - -1.4 and 1.0 ps
-     - -0.9 and -1.0 ps
-     - ``release_1_0``
+     - -1.7 and 1.3 ps
+     - -1.6 and 0.9 ps
+     - -0.8 and -0.8 ps
+     - ``release_1_1``
 
 Power
 -----
@@ -271,9 +272,11 @@ The top's share holds only if the chip's bumps land on the M9 straps at most
 
 * each bump is a 16 um pad landing on the macro's M9 straps, not a point
   source;
-* VDD bumps stand on a 50 um grid from (25, 25) um and VSS bumps on the same
-  grid from (50, 50) um, so each rail has one bump every 50 um (54 VDD and 51
-  VSS bumps on the macro);
+* VDD bumps stand on a 50 um grid from (17, 15) um and VSS bumps on the same
+  grid from (42, 40) um, so each rail has one bump every 50 um (48 of each on
+  the macro). The grid is centred on the outline and every pad lies inside
+  it. Release 1.0 had its grid from (25, 25) and (50, 50) um, with 54 VDD and
+  51 VSS bumps;
 * a pad feeds its net at four points on each of the net's M9 straps under it;
 * the chip's grid above the bumps is not included.
 
@@ -287,21 +290,21 @@ The power grid stage writes the feed points from the straps as built.
      - VSS
      - Run
    * - macro, under the bump model (share 1.5%)
-     - 1.12% (7.84 mV)
-     - 1.28% (8.95 mV)
-     - ``release_1_0``
+     - 1.40% (9.79 mV)
+     - 0.72% (5.06 mV)
+     - ``release_1_1``
    * - tile (share 0.5%)
      - 0.19% (1.34 mV)
      - 0.19% (1.31 mV)
-     - ``release_1_0``
+     - ``release_1_1``
    * - both levels
-     - 1.31%
-     - 1.47%
-     - ``release_1_0``
+     - 1.59%
+     - 0.91%
+     - ``release_1_1``
    * - left of the 2% for the chip's grid
-     - 0.69% (4.8 mV)
-     - 0.53% (3.7 mV)
-     - ``release_1_0``
+     - 0.41% (2.9 mV)
+     - 1.09% (7.6 mV)
+     - ``release_1_1``
 
 The macro draws 120.6 mW at TT on the workload, 118.1 mW of it in the tiles
 (``release_1_0``). That is about 0.86 W/mm\ :sup:`2`, and twenty instances draw

@@ -366,7 +366,7 @@ there is no partial reset.
 Floorplan
 ---------
 
-The tiles stand in one row, west to east, with plain 5.4 um channels and no logic
+The tiles stand in one row, west to east, with plain 1.08 um channels and no logic
 in them. The top control strip runs along the south edge under the row, with
 the input stage at its west end and the output stage at its east end. Tiles
 route on M1 to M5, the top up to M7, and M8 and M9 carry only power.
@@ -407,20 +407,68 @@ Macro size
 ~~~~~~~~~~
 
 Tile corners sit on a grid of 0.432 x 2.16 um, the least common multiple of the
-site, the row and the M3 to M5 track pitches. The tile pitch is the tile width
-plus 5 um, rounded up to that grid, which gives 54.000 um and a 5.4 um channel.
-The strip is 15.12 um high (see Strip height below for what it must hold), with 8.208 um margins at the west and east ends
-and 2.16 um above the row::
+site, the row and the M3 to M5 track pitches, so that every tile copy sees the
+same tracks. The outline is built from what each part must hold:
 
-   width  = 2 * 8.208 + (TILES - 1) * 54.000 + 48.600 = 875.232 um at 16 tiles
-   height = 15.120 + 142.560 + 2.160                  = 159.840 um
+* The channel between two tiles holds no cell and no strap. Only the chain
+  wires cross it, straight on M4 from pin to pin, and each tile keeps its own
+  cells, rails and straps 1.08 um inside its outline. The tile is 112.5 grid
+  steps wide, so the pitch stays on the grid only with a channel of an odd
+  multiple of 0.216 um. We take 1.080 um, the tile's own margin, which gives
+  a pitch of 49.680 um (115 steps). The narrower choices (0.216 and 0.648 um)
+  were not tried.
+* The west margin, 8.208 um, carries the input wires from the ``in_*`` pins
+  down to the input stage and the tagged samples back up to tile 0.
+* The east margin, 8.424 um, carries the LLR bus from tile 15 down to the
+  output stage and back up to the ``out_*`` pins. It is the west margin plus
+  half a grid step, because the tile's width is not a whole number of steps.
+* The strip is 10.80 um high (see Strip height below).
+* The 2.16 um north margin keeps the top's rails and straps inside the
+  outline.
 
-The macro is then 875.232 x 159.840 um (0.140 mm2) at 16 tiles. In the routed
-macro the core starts one row pair (0.54 um) inside the south and north
-edges, so that no rail or strap reaches past the outline (``top_route_3``,
-commit 84762c0), and standard-cell rows fill only the strip. Sign-off counts
-those rows as the core area, 12,760.9 um2 (``release_2``). The tile row's
-channels and margins are kept free by placement blockages.
+::
+
+   width  = 8.208 + (TILES - 1) * 49.680 + 48.600 + 8.424 = 810.432 um at 16 tiles
+   height = 10.800 + 142.560 + 2.160                       = 155.520 um
+
+The macro is 810.432 x 155.520 um, 126,038 um2 at 16 tiles. The core starts
+one row pair (0.54 um) inside the south and north edges, so that no rail or
+strap reaches past the outline, and standard-cell rows fill only the strip.
+The tile row's channels and margins are kept free by placement blockages. The
+floorplan check holds the placed macro to this grid, to one pitch along the
+row and to end margins of at least 8.208 um.
+
+Release 1.0 had a 5.4 um channel (a 54.000 um pitch, the tile width plus 5 um
+rounded up to the grid) and a 15.12 um strip. Its width adds up as
+2 x 8.208 + 15 x 54.000 + 48.600 = 875.016 um only with equal margins. The
+floorplan script rounded the width up to the grid, so the built east margin was
+8.424 um and the outline 875.232 x 159.840 um (139,897.08 um2). Release 1.1 keeps
+both built margins.
+
+.. list-table:: Outline of the two releases
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - channel
+     - 5.400 um
+     - 1.080 um
+   * - tile pitch
+     - 54.000 um
+     - 49.680 um
+   * - end margins, west and east
+     - 8.208 and 8.424 um
+     - 8.208 and 8.424 um
+   * - strip
+     - 15.120 um
+     - 10.800 um
+   * - north margin
+     - 2.160 um
+     - 2.160 um
+   * - outline
+     - 875.232 x 159.840 um, 139,897.08 um2
+     - 810.432 x 155.520 um, 126,038.4 um2
 
 Strip height
 ~~~~~~~~~~~~
@@ -431,15 +479,15 @@ tiles' south pins crosses it. Over most of its length it carries little. The
 input stage and the output stage sit at its two ends, between the macro's edge
 pins and the end tiles, and the ends set the height.
 
-The figures below come from the routed macro of run ``signoff_3`` (commit
+The figures below come from the routed 1.0 macro of run ``signoff_3`` (commit
 72d42b0), read from its placed and final DEF. At 15.12 um the strip has 54 rows
 (12,760.9 um2). The top's cells without taps and fill take 410.5 um2 of them,
 or 3.2%.
 
 We size each item with these margins:
 
-* an end stage is placed at 60% utilization within one tile pitch (54 um) of
-  its edge, so that it stays under the end margin and the end tile;
+* an end stage is placed at 60% utilization within 54 um of its edge (the 1.0
+  tile pitch), so that it stays under the end margin and the end tile;
 * the router keeps half of M2 and a tenth of M3 to M7 in hand, as the routing
   stage sets it, and the M6 tracks under or beside the supply straps are not
   counted;
@@ -513,21 +561,43 @@ lies at that edge (x 866.97 to 867.54 um, 10.83 to 11.40 um high). At 40.3
 tracks per um, with no M2 track counted below the first row, the 398 nets need
 10.01 um, which rounds up to 10.80 um.
 
-The derivation therefore gives 10.80 um, which is 4.32 um less than the
-15.12 um of the frozen outline. The macro would be 875.232 x 155.520 um,
-3,781 um2 (2.7%) smaller. Note that the east cut would then fill 93% of the
-kept tracks, against 66% at 15.12 um, and 12.96 um would leave it at 77%. The
-clock stage places the trunk at 7.56 um and its taps from 4.32 um upward,
-which a strip of 10.80 um still holds.
+The derivation therefore gives 10.80 um, 4.32 um less than the 15.12 um of
+release 1.0. The east cut then fills about 93% of the kept tracks, against
+66% at 15.12 um, and 12.96 um would leave it at 77%. The clock stage places the
+trunk at 7.56 um and its taps from 4.32 um upward, which a strip of 10.80 um
+still holds.
 
 Cells and the supply grid alone would allow 6.48 um. That height keeps 255
 tracks at the east cut, so 143 of the 398 nets would have to run over tile 15
-on M6 and M7. The router already takes some nets that way at 15.12 um (73 on
-M6 and 108 on M7 over tile 15), but no layout at a lower height was run, so
-the figure is not shown to route.
+on M6 and M7. No layout at that height was run.
 
-The outline stays as frozen with the RTL. A strip of 10.80 um is a later area
-job with its own configuration, and the README lists it as open.
+Release 1.1 takes 10.80 um. We judged it at global routing on the placed
+macro with its clock trunk, before any repair, against the 1.0 outline routed
+by the same scripts (run ``compact_1``). Both end with no overflow, and the
+tightest area of both lies in the west margin, where the input wires come
+down, not at the east cut. The guides give these nets across the strip on
+M2, M4 and M6:
+
+.. list-table:: Nets across the strip at global routing (``compact_1``)
+   :header-rows: 1
+
+   * - Cut
+     - Release 1.0, 15.12 um
+     - Release 1.1, 10.80 um
+   * - west margin, 7.0 um from the edge
+     - 245
+     - 245
+   * - inner edge of the east margin
+     - 159
+     - 188
+   * - overflow after global routing
+     - 0
+     - 0
+   * - tightest area
+     - 115% of what detailed routing can fill, in the west margin
+     - 115% of what detailed routing can fill, in the west margin
+
+The 12.96 um fallback was therefore not needed and was not run.
 
 Size
 ~~~~
@@ -636,47 +706,45 @@ Test), which keeps hold repair small.
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The top's tree reaches the tile pins in about 214 ps at SS and the tile adds a
+The top's tree reaches the tile pins in about 190 ps at SS and the tile adds a
 mean of 228 ps, against the plan's 250 ps and 300 ps. The tile's insertion
 and skew are written into its Liberty views as the minimum and maximum
 insertion of its clock pin.
 
-.. list-table:: Clock of the routed macro
+.. list-table:: Clock of the routed macro, release 1.1 (``release_1_1``)
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-     - Run
    * - top tree, ``clk`` pin to tile ``clk`` pins
-     - 198 to 201 ps
-     - 155 to 157 ps
-     - 129 to 132 ps
-     - ``release_2``
+     - 187 to 193 ps
+     - 145 to 150 ps
+     - 121 to 126 ps
    * - neighbour skew at the tile ``clk`` pins
-     - 2.8 ps
-     - 2.7 ps
-     - 2.5 ps
-     - ``release_2``
-   * - tile insertion, ``clk`` pin to registers (views)
+     - 5.1 ps
+     - 4.2 ps
+     - 3.6 ps
+   * - tile insertion, ``clk`` pin to registers (views, ``tile_route_2``)
      - 192 to 235 ps, mean 228 ps
      - 147 to 175 ps
      - 121 to 143 ps
-     - ``tile_route_2``
-   * - macro insertion, latest register arrival
-     - 440.3 ps
-     - 334.3 ps
-     - 274.8 ps
-     - ``release_2``
+   * - macro insertion, earliest to latest register arrival
+     - 395.4 to 430.6 ps
+     - 302.6 to 326.0 ps
+     - 245.8 to 267.4 ps
    * - macro skew, latest less earliest register arrival
-     - 32.9 ps
-     - 29.7 ps
-     - 29.4 ps
-     - ``signoff_3``
+     - 35.3 ps
+     - 23.4 ps
+     - 21.7 ps
 
-The latest arrival leaves 155 ps of the 595 ps at SS. Inside the tile the
-skew is 28.9 ps at SS, by sign-off (``tile_route_2``).
+The latest arrival leaves 164 ps of the 595 ps at SS. Inside the tile the
+skew is 28.9 ps at SS, by sign-off (``tile_route_2``). On the 1.0 outline the
+macro's insertion was 440.3, 334.3 and 274.8 ps, its skew 32.9, 29.7 and
+29.4 ps and the neighbour skew 2.8, 2.7 and 2.5 ps (``release_1_0b``). In 1.1 the
+tile pins spread over 6 ps at SS instead of 3 ps. We have not traced that to
+a cause, and it stays well inside the 10 ps neighbour bound.
 
 Port budgets
 ~~~~~~~~~~~~
