@@ -15,10 +15,10 @@ the synthesized and final netlists from three random start states and from all
 ones. A project check is named by its make target and script under
 ``checks/``.
 
-``release_1_0b`` is the clean ``make signoff`` of release 1.0, at commit
-cf6f447 with the release bars. Every named bench run, project check and
+``release_1_1`` is the clean ``make signoff`` of release 1.1, at commit
+88765b3 with the release bars. Every named bench run, project check and
 sign-off check ran in that one call and passed, and both levels gave SIGNOFF
-PASS. Where a test is weaker than the
+PASS. The same held for release 1.0 in ``release_1_0b`` (cf6f447). Where a test is weaker than the
 finding, the row says so.
 
 First review
@@ -48,7 +48,7 @@ First review
        ``+test=overrun`` (``test_overrun``) sends 49 beats in every 56 cycles,
        so every second segment of a tile ends 55 cycles or less after the last
        accepted one and must be dropped.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R2
      - With ``h0 = h1 = 63``, tail taps at 30, six older decisions at +3, the
        transition -3 to -3 and ``x = 127``, the format gives BM 35 but a tail
@@ -65,7 +65,7 @@ First review
        case cannot arise with these taps, because no survivor holds six older
        +3 decisions (the 3 to 3 metric saturates first and ties go to the
        lower index).
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R3
      - At the full rate the next forward pass leads the backward pass by about
        two cycles. With one write stage and no prefetch the tail store entry is
@@ -80,7 +80,7 @@ First review
        with the store direction held fixed. Every bench run is held to them,
        and ``+test=workload`` keeps every tile at the full rate, where the
        metric store has zero slack.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R4
      - One beat too fast (49 beats in 56 cycles), each tile drops every second
        segment. A drop looks like an input gap at the east pins, so from then
@@ -93,7 +93,7 @@ First review
        the segment's fixed delay with ``err_overrun`` high. The flag must not
        rise without a drop or fall before reset, and the run fails if nothing
        is dropped.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R5
      - A tap write is in tile 6's chain register at reset. Tiles 0 to 5 have it
        and tiles 6 to 15 do not, so segments run on different taps by tile.
@@ -111,7 +111,7 @@ First review
        write sets the main tap alone, so a tile that kept the lost write
        still shows it in its other taps. An RTL copy that keeps the write in
        tile 5 alone fails the run (``bench_cases``).
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R6
      - A fifth of a lane is 0.738 beats a cycle. At 13 tiles the macro sustains
        0.696, so every tile drops every second segment.
@@ -121,7 +121,7 @@ First review
      - Integration notes, section Rate and instances per lane, and
        ``+test=workload`` at 16 tiles (768 symbols per 56 cycles). The bench
        and the build have 16 tiles only, so no run covers 12 to 15 tiles.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R7
      - Views written by default fold the tile's clock path of about 300 ps into
        the check arcs, where the top's 5% derate does not reach. The hop from
@@ -137,7 +137,7 @@ First review
        functional and the shift mode, scan pins included in shift. Widest
        gaps 1.6 ps and 1.2 ps for the tile's views, 2.7 ps and 2.1 ps for the
        macro's. It failed at 10.9 ps in ``release_1``.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R8
      - At FF the chain hop from tile 7 to tile 8 has about 310 ps of clock not
        shared on each side if the paths part at the root. OCV, hold uncertainty
@@ -153,7 +153,7 @@ First review
        ``make check-clock`` (``checks/clock_insertion.tcl``) holds neighbour
        skew to 10 ps at FF. Worst hold at FF 57.1 ps between tiles and
        28.2 ps from the input stage to tile 0, neighbour skew 2.5 ps.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R9
      - One point source a bump at 50 um a rail gives about 1.7% drop at
        1 W/mm\ :sup:`2`, over the top's 1.5% share.
@@ -164,7 +164,7 @@ First review
        ``signoff/mlse_top.bumps.toml`` as sources and the limits at 0.5% in the
        tile and 1.5% in the top. 0.19% in the tile and 1.28% on the worse rail
        of the top.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R10
      - Holding ``scan_en`` by case analysis in both modes leaves its port and
        tree untimed, and sign-off rejects an inserted enable that keeps one
@@ -178,7 +178,7 @@ First review
        hold over both modes at FF 8.9 ps on the macro and 10.3 ps on the
        tile. The first routed macro failed hold in shift by 45.6 ps at SS
        (``top_route_1``).
-     - ``release_1_0b``
+     - ``release_1_1``
    * - R11
      - Planned cell counts of 60,000 and 20,000 would pass a tile of up to
        90,000 synthesized cells.
@@ -190,9 +190,9 @@ First review
      - ``make check-utilization`` (``checks/utilization.tcl``) holds the tile's
        cells to 60% of its fixed outline within 2 points. The
        ``die_area_um2`` goals of the locked limits hold both outlines, and
-       both passed in ``release_1_0b``. Nothing holds the top's own cells
+       both passed in ``release_1_0b`` and ``release_1_1``. Nothing holds the top's own cells
        below the 30,000 synthesized cells that sign-off allows.
-     - ``release_1_0b``
+     - ``release_1_1``
 
 Second review
 -------------
@@ -218,7 +218,7 @@ Second review
        every 56 cycles and writes a new ``h0``, sometimes with ``h1``, in each
        of the eight free slots, so every tile loads new forward taps while its
        backward pass runs.
-     - ``release_1_0b``
+     - ``release_1_1``
    * - S2
      - The output budget of 555 ps does not say which clock edge it counts
        from. Against the clock pin, the macro's insertion of up to 595 ps would
@@ -232,8 +232,8 @@ Second review
        delays of ``constraints/mlse_top.func.sdc`` and
        ``constraints/mlse_top.shift.sdc`` counted from the mean register
        arrival. Its clock item holds the port registers within 30 ps of that
-       mean at every corner. They were within 19.6 ps in ``release_1_0b``.
-     - ``release_1_0b``
+       mean at every corner. They were within 14.3 ps in ``release_1_1``.
+     - ``release_1_1``
    * - S3
      - Derates in the views are either missing on the check arcs or applied
        twice on the output arcs.
@@ -243,7 +243,7 @@ Second review
        flat slack are compared at all three corners.
      - ``make check-liberty`` at SS, TT and FF in both modes, as for R7, with
        the same widest gaps.
-     - ``release_1_0b``
+     - ``release_1_1``
 
 Review of the array
 -------------------
@@ -271,13 +271,13 @@ showed one fault that the plan had not stated.
      - No change to the macro, whose south pins the plan fixes. The
        integration notes give a channel of 8.64 um under each instance, for
        all 134 nets on the chip's M4 and M6 at half the tracks, so the column
-       pitch is 168.48 um.
+       pitch is 164.16 um in release 1.1 (168.48 um in 1.0).
      - ``make array-trial`` (``checks/array_trial.tcl``) places five instances
        from the hand-off folder at that pitch and requires every south pin
        free from below. ``make array-trial-bad`` runs it at abutment, where
        it must fail on the south pins (``array_trial``). No run has routed
        the chip's wires in the channel.
-     - ``release_1_0b``
+     - ``release_1_1``
 
 
 Review of the compact outline

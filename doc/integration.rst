@@ -4,7 +4,7 @@ Bedrock-MLSE integration notes
 ``mlse_top`` is a hard macro of 810.432 x 155.520 um holding 16 tiles, closed
 at 900 MHz at SS. One instance takes a fifth of a 53.125 GBd lane on its west
 edge and returns two LLRs a symbol on its east edge, 140 cycles after a
-segment's last sample beat (``release_1_0``). The chip arrays it from the files
+segment's last sample beat (``release_1_1``). The chip arrays it from the files
 that ``make handoff`` collects. Ports, beat formats and the reset sequence are
 given in the interface description, and these notes add what the chip needs
 around them.
@@ -12,7 +12,7 @@ around them.
 Pins
 ----
 
-.. list-table:: Pins of the macro in the hand-off LEF (``release_1_0``)
+.. list-table:: Pins of the macro in the hand-off LEF (``release_1_1``)
    :header-rows: 1
 
    * - Edge
@@ -91,7 +91,7 @@ but every south pin of the upper four facing the instance below, and fails.
 
 The macro needs no halo of its own. Every shape of the routed macro, supply
 straps and pins included, lies inside its outline (``top_route_3``), and the
-M9 straps stop 0.531 um short of the north and south edges (``release_1_0``).
+M9 straps stop 0.531 um short of the north and south edges (``release_1_1``).
 
 The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
 outline, apart from the pins. The chip routes no signal and no wire of its own
@@ -105,7 +105,7 @@ Rate and instances per lane
 The lane demux gives each instance a continuous stream of its own. The macro
 keeps up with any input in which sample beats ``n`` and ``n + 3*TILES`` are at
 least 56 cycles apart. At 16 tiles that is 48 beats in any 56 cycles, or 768
-symbols, which the sustained testbench run delivers (``release_1_0``). A fifth
+symbols, which the sustained testbench run delivers (``release_1_1``). A fifth
 of a 53.125 GBd lane is 10.625 GSym/s, or 0.738 beats a cycle at 900 MHz.
 
 .. list-table::
@@ -171,10 +171,10 @@ insertion minimum and maximum as tables over the slew at the pin.
      - FF
      - Run
    * - insertion that OpenSTA reads from the views, minimum to maximum
-     - 390.2 to 442.7 ps
-     - 294.4 to 336.0 ps
-     - 237.6 to 276.6 ps
-     - ``array_trial``
+     - 378.2 to 433.0 ps
+     - 290.8 to 327.6 ps
+     - 237.6 to 269.2 ps
+     - ``release_1_1``
    * - earliest register arrival, flat
      - 395.4 ps
      - 302.6 ps
@@ -191,10 +191,10 @@ insertion minimum and maximum as tables over the slew at the pin.
      - 21.7 ps
      - ``release_1_1``
    * - mean arrival at the top level's own registers
-     - 420.7 ps
-     - 315.8 ps
-     - 255.1 ps
-     - ``release_1_0``
+     - 412.8 ps
+     - 309.7 ps
+     - 249.8 ps
+     - ``release_1_1``
 
 Insertion and skew stay within the specification's 595 ps and 100 ps at every
 corner. The port budgets (445 ps input delay, 555 ps output delay) count from
@@ -202,8 +202,8 @@ the mean clock arrival at the top level's own registers, as sign-off defines
 it, and not from the ``clk`` pin. Once the chip has balanced ``clk`` to the
 insertion, that edge is the clock of the demux and decoder registers, and the
 macro's insertion does not eat into the budgets. The port registers lie within
-19.6 ps of the mean (``release_1_0``). The hand-off SDC names one register near
-the mean at every corner (``output_llr_q[18]`` in ``release_1_0``) as the
+14.3 ps of the mean (``release_1_1``). The hand-off SDC names one register near
+the mean at every corner (``input_data_q[35]`` in ``release_1_1``) as the
 reference pin of every port delay, so that it needs no script of ours. The
 budgets assume a BUFx4 driving each input and 10 fF on each output. The views
 are written with no driving cell on ``clk``. Time the macro with a
@@ -307,7 +307,8 @@ The power grid stage writes the feed points from the straps as built.
      - ``release_1_1``
 
 The macro draws 120.6 mW at TT on the workload, 118.1 mW of it in the tiles
-(``release_1_0``). That is about 0.86 W/mm\ :sup:`2`, and twenty instances draw
+(``release_1_1``), without glitch power. That is about 0.96 W/mm\ :sup:`2` on
+the 1.1 outline, and twenty instances draw
 about 2.4 W.
 
 Reset and taps
@@ -331,7 +332,7 @@ The macro has ``4*TILES + 1`` chains, 65 at 16 tiles. Chain ``c`` of tile
 chain uses bit 64. Every scan flop shifts through its inverting output, so a
 chain of odd length returns its input inverted.
 
-.. list-table:: Chains, traced by the scan shift simulation (``release_1_0``)
+.. list-table:: Chains, traced by the scan shift simulation (``release_1_1``)
    :header-rows: 1
 
    * - Chain
@@ -364,7 +365,7 @@ Hand-off files
 --------------
 
 ``make handoff`` collects the views in ``build/handoff``, 18 files with a
-manifest, and a checksum list that covers both (``release_1_0``).
+manifest, and a checksum list that covers both (``release_1_1``).
 
 .. list-table::
    :header-rows: 1

@@ -613,7 +613,11 @@ Size
      - 18,503
      - 1,165
      - 297,213
-   * - placed cells, routed (no fill or taps)
+   * - placed cells, routed (no fill or taps), release 1.1
+     - 21,634
+     - 3,222
+     - 349,366
+   * - placed cells, routed, release 1.0
      - 21,634
      - 3,045
      - 349,189
@@ -623,8 +627,10 @@ Size
      - 107,908
 
 Every count is sign-off's (``synth_cells``, ``placed_cells`` and
-``registers`` of each level's report in ``signoff_3``, commit 72d42b0), and
-the macro column adds sixteen tiles to the top.
+``registers`` of each level's report in ``signoff_3``, commit 72d42b0, and
+for the 1.1 top in ``release_1_1``), and the macro column adds sixteen tiles to
+the top. The 1.1 top places 177 more cells than 1.0. We did not break the
+difference down by kind of cell.
 
 The requirements estimate about 490,000 placed cells. The tile came to about
 21,600 placed cells against the 30,000 estimated, and 16 is the most tiles
@@ -870,13 +876,21 @@ The integration notes give the bump model in full.
      - 0.19%
      - 0.5%
      - ``tile_route_2`` (commit 6f98232)
-   * - ``mlse_top``, tiles included
+   * - ``mlse_top``, tiles included, release 1.0
      - 120.6 mW (0.86 W/mm\ :sup:`2`)
-     - 1.15% VDD, 1.28% VSS
+     - 1.12% VDD, 1.28% VSS
      - 1.5%
-     - ``top_signoff_1``
+     - ``release_1_0b``
+   * - ``mlse_top``, tiles included, release 1.1
+     - 120.6 mW (0.96 W/mm\ :sup:`2`)
+     - 1.40% VDD, 0.72% VSS
+     - 1.5%
+     - ``release_1_1``
 
-The two levels add to about 1.47% on the worse rail, against 2%.
+Power leaves out glitch power, because the activity comes from a simulation
+without cell delays. The two levels add to about 1.59% on the worse rail of
+1.1, against 2%. The top's VDD drop keeps 0.10% of its share in hand, and
+the mesh was not strengthened (``compact_1``).
 
 Test
 ----

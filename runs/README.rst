@@ -74,5 +74,16 @@ Each run that decided something has a record of its own:
      - release 1.0 on the corrected die-area bound: SIGNOFF PASS on both
        levels, the lock compared, the figures unchanged
      - cf6f447
+   * - ``compact_1``
+     - the 1.1 outline (1.08 um channels, 10.80 um strip) judged at global
+       routing against 1.0, with no overflow, then routed clean
+     - f35d19c
+   * - ``signoff_4``
+     - the 1.1 macro's figures written to ``signoff.csv`` in a run of its own
+     - f35d19c
+   * - ``release_1_1``
+     - release 1.1 on the compact outline: SIGNOFF PASS on both levels, 1.0
+       and 1.1 figures side by side
+     - 88765b3
 
 The pictures are drawn from the placed and routed DEF of each level.

@@ -59,9 +59,11 @@ violation::
     [INFO DRT-0199]   Number of violations = 0.
     [INFO RCX-0910] Routed: setup slack 166.333, total 0.000, hold slack 11.841, pins at or over limits 0.
 
-The chain hops at the final stage, flat with the tiles' own netlists, held
-+63.0 ps at FF between tiles and +38.1 ps from the input stage to tile 0
-(1.0: +57.1 and +28.2 ps).
+The flow's own hop table at the final stage read +63.0 ps of hold at FF
+between tiles and +38.1 ps from the input stage to tile 0. The flat timing
+check on sign-off's parasitics, which gave the 1.0 figures, later read +60.3
+and +36.0 ps on this layout (1.0: +57.1 and +28.2 ps), so the shorter channel
+did not cost hop hold.
 
 The sign-off command's ir check on this layout gave 1.40% on VDD and 0.72% on
 VSS, against 1.12% and 1.28% in 1.0 and the top's share of 1.5%. The worst
@@ -87,12 +89,12 @@ strengthened, and VDD keeps 0.10% of the share in hand.
    * - router violations
      - 0
      - 0
-   * - worst chain hop, hold at FF
+   * - worst chain hop, flat, hold at FF
      - 57.1 ps
-     - 63.0 ps
-   * - input stage to tile 0, hold at FF
+     - 60.3 ps
+   * - input stage to tile 0, flat, hold at FF
      - 28.2 ps
-     - 38.1 ps
+     - 36.0 ps
    * - static IR drop, VDD / VSS
      - 1.12% / 1.28%
      - 1.40% / 0.72%

@@ -26,3 +26,8 @@ release_1_0,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,release 1.0: clean make sign
 release_1_0,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF FAIL on the die-area goal alone; every own check and the array trial pass
 release_1_0b,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,release 1.0: clean make signoff at cf6f447 on the release bars with the lock compared: SIGNOFF PASS
 release_1_0b,mlse_top,sign-off,150.0,0,8.9,0,0,411,SIGNOFF PASS on the corrected die-area bound; every own check and the array trial pass
+compact_1,mlse_top,global route,73.6,0,-4.2,0,,,1.1 floorplan (die 126038 um2) at the first global route before repair; 1.0 outline by the same scripts: 77.0 ps setup and no overflow
+compact_1,mlse_top,eco,166.3,0,11.2,0,0,,1.1 macro routed with no violation; flow's own timing after the ECO stage
+signoff_4,mlse_top,sign-off,153.3,0,11.5,0,0,420,1.1 macro with --record: SIGNOFF PASS; tile rows kept from release 1.0
+release_1_1,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,release 1.1: clean make signoff at 88765b3 on the release bars; tile figures equal to release 1.0: SIGNOFF PASS
+release_1_1,mlse_top,sign-off,153.3,0,11.5,0,0,420,SIGNOFF PASS on the compact outline (126038 um2); every own check and the array trial pass

@@ -3,7 +3,8 @@
 Bedrock-MLSE is the sequence detector of our 400G PAM4 receiver. It is a
 four-state reduced-state max-log BCJR that cancels six older post-cursor taps
 along each survivor and returns two Gray bit LLRs per symbol. It is hardened in
-the ASAP7 PDK as the arrayable macro `mlse_top` (875.232 x 159.840 um), made of
+the ASAP7 PDK as the arrayable macro `mlse_top` (810.432 x 155.520 um in
+release 1.1), made of
 16 copies of the hardened tile `mlse_tile` and a strip of top control, at
 900 MHz at SS. The design is described in the
 [specification](doc/specification.rst), its ports in the
@@ -15,46 +16,50 @@ the ASAP7 PDK as the arrayable macro `mlse_top` (875.232 x 159.840 um), made of
 
 ## Results
 
-Every figure comes from the clean `make signoff` run of release 1.0, recorded
-in `runs/release_1_0b.rst`, on commit cf6f447, unless another run is named. The
-earlier clean runs `runs/signoff_3.rst` (72d42b0) and `runs/release_1_0.rst`
-(8caa8b4) gave the same figures.
+Every figure comes from the clean `make signoff` run of release 1.1, recorded
+in `runs/release_1_1.rst`, on commit 88765b3, unless another run is named. The
+release 1.0 figures are given beside them in that record and in
+`runs/release_1_0b.rst` (cf6f447).
 
 | Target | Limit | Measured |
 |---|---|---|
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile, 28 checks, release bars |
 | Macro sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_top, 30 checks, release bars |
-| Setup at SS, 0.63 V, 100 C, 1.111 ns | slack at least 0 | tile +64.3 ps; macro +150.0 ps by views, +60.8 ps flat |
-| Hold at SS and FF, both modes | slack at least 0 | tile +10.3 ps at FF; macro +8.9 ps at FF by views, +10.3 ps flat |
-| Chain hops, flat, hold at FF | slack at least 0 | +57.1 ps between tiles, +28.2 ps input stage to tile 0 |
+| Setup at SS, 0.63 V, 100 C, 1.111 ns | slack at least 0 | tile +64.3 ps; macro +153.3 ps by views, +60.8 ps flat |
+| Hold at SS and FF, both modes | slack at least 0 | tile +10.3 ps at FF; macro +11.5 ps at FF by views, +10.3 ps flat |
+| Chain hops, flat, hold at FF | slack at least 0 | +60.3 ps between tiles, +36.0 ps input stage to tile 0 |
 | Throughput | 768 symbols per 56 cycles | 768 |
 | Latency | constant, at most 160 cycles | 140, spread 0 in every run |
-| Clock insertion | at most 595 ps | 440.3 ps SS, 334.3 ps TT, 274.8 ps FF |
-| Clock skew across the macro | at most 100 ps | 32.9 ps SS, 29.7 ps TT, 29.4 ps FF |
-| Neighbour skew at tile clock pins | at most 10 ps at FF | 2.5 ps FF |
-| Input and output delay | 445 ps and 555 ps outside | met at every corner, port registers within 19.6 ps of the mean arrival |
+| Clock insertion | at most 595 ps | 430.6 ps SS, 326.0 ps TT, 267.4 ps FF |
+| Clock skew across the macro | at most 100 ps | 35.3 ps SS, 23.4 ps TT, 21.7 ps FF |
+| Neighbour skew at tile clock pins | at most 10 ps at FF | 3.6 ps FF |
+| Input and output delay | 445 ps and 555 ps outside | met at every corner, port registers within 14.3 ps of the mean arrival |
 | SLVT share | at most 25% of cells | 1.8% (tile and macro) |
-| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.19%, macro 1.28% |
+| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.19%; macro 1.40% VDD, 0.72% VSS |
 | Power at TT, sustained workload | none | tile 7.38 mW, macro 120.6 mW, both without glitch power (activity from a run without cell delays) |
 | Tile starting utilization | 60% | 59.5% at the floorplan, 65.4% routed |
-| Outline, fixed at RTL freeze | tile at most 6,928.5 um2, macro at most 139,897.1 um2 | tile 48.600 x 142.560 um = 6,928.4 um2; macro 875.232 x 159.840 um = 139,897.08 um2 |
-| Liberty views against flat timing | within 10 ps | widest gap 1.6 ps (tile), 2.7 ps (macro), SS, TT and FF, both modes |
+| Outline | tile at most 6,928.5 um2; macro at most 139,897.1 um2 (lock), 130,000 um2 (release 1.1) | tile 48.600 x 142.560 um = 6,928.4 um2; macro 810.432 x 155.520 um = 126,038.4 um2 (1.0: 139,897.08 um2) |
+| Liberty views against flat timing | within 10 ps | widest gap 1.7 ps (tile), 2.7 ps (macro), SS, TT and FF, both modes |
 | Tile cells | planned 60,000 at most | 18,503 synthesized, 21,634 placed |
-| Top cells | planned 20,000 at most | 1,165 synthesized, 3,045 placed |
-| Macro cells | about 490,000 placed | 349,189 placed, 297,213 synthesized (open, see below) |
+| Top cells | planned 20,000 at most | 1,165 synthesized, 3,222 placed |
+| Macro cells | about 490,000 placed | 349,366 placed, 297,213 synthesized (open, see below) |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn |
-| Array of five from the hand-off folder | straight buses, views readable, port budgets met | pass at a pitch of 168.48 um; worst slack through the views +212.6 ps setup at SS, +27.6 ps hold at FF (`runs/array_trial.rst`) |
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met | pass at a pitch of 164.16 um; worst slack through the views +216.4 ps setup at SS, +16.6 ps hold at FF |
 
 ## Release
 
-Release 1.0 is commit cf6f447, built and checked in one clean `make signoff`
+Release 1.1 is commit 88765b3, built and checked in one clean `make signoff`
 on the release bars in the project's own checkout, with the lock compared
-(`runs/release_1_0b.rst`). Both levels give SIGNOFF PASS, and every check of
-the project's own passes in the same call, the array trial included. The
-hand-off folder names that commit, the run and both verdicts in `MANIFEST`.
-The first release run, `release_1_0` at 8caa8b4, failed the macro on a locked
-die-area bound 0.08 um2 under the frozen outline. The bound is now 139,897.1
-um2.
+(`runs/release_1_1.rst`). It keeps the RTL and the tile of 1.0 and moves the
+macro to a compact outline: 1.08 um channels, a 10.80 um control strip and
+810.432 x 155.520 um, 9.9% less area than 1.0. Both levels give SIGNOFF PASS,
+and every check of the project's own passes in the same call, the array trial
+included. `make signoff` on main builds 1.1.
+
+Release 1.0 is commit cf6f447 (`runs/release_1_0b.rst`), on the outline fixed
+at RTL freeze, 875.232 x 159.840 um. Checking out that commit and running
+`make signoff` builds it again. Each hand-off folder names its commit, its run
+and both verdicts in `MANIFEST`.
 
 ## Status
 
@@ -65,28 +70,35 @@ Closed:
 - synthesis, placement, clock trees, routing, ECO and GDS of both levels, and
   the hand-off folder (`make handoff`) with its manifest;
 - the whole sign-off of the tile and of the macro on the release bars, flat
-  timing of the routed macro with every chain hop, clock insertion
-  and skew, SLVT share, utilization, pin match, scan shift through every
-  chain, the Liberty agreement in both modes, and the array trial.
+  timing of the routed macro with every chain hop, clock insertion and skew,
+  SLVT share, utilization, pin match, the floorplan's grid, pitch and margins,
+  scan shift through every chain, the Liberty agreement in both modes, and
+  the array trial;
+- the compact outline of release 1.1, at 126,038 um2 against its 130,000 um2
+  target.
 
 Open:
 
-- the size: 349,189 placed cells against the "about 490,000" of the
+- the size: 349,366 placed cells against the "about 490,000" of the
   requirements. Every unit and flop array is at full size, 16 is the most
   tiles allowed, and no logic is added to reach a size (`signoff/pending`);
-- the control strip is 15.12 um high, and the specification's derivation
-  (section Strip height) gives 10.80 um. A lower strip is a later area job;
+- the macro's VDD drop is 1.40% against the top's 1.5% share. The mesh was
+  not strengthened for 1.1 (`runs/compact_1.rst`);
 - the macro cannot be stacked at abutment, because its south pins face the
   instance below. The integration notes give a channel of 8.64 um under each
   instance, sized by track count and not routed;
-- DRC is judged on the windows that the sign-off command draws (282 of 1,408
+- DRC is judged on the windows that the sign-off command draws (263 of 1,312
   at the macro), and ASAP7 has no LVS deck, so LVS traces metal to pins only;
 - the power figures leave out glitch power, and IR drop is static with ideal
   supplies at the bumps;
-- the sign-off command's RTL comparison of the tile leaves 48 of 20,475
-  compare points on random cycles. The project's own proof of the same final
-  netlist (`make equiv-tile-final`) passes, at the tile's outputs rather than
-  point by point. The release record lists every such bound of the run.
+- the sign-off command's RTL comparison of the tile leaves some of its
+  20,475 compare points on random cycles (48 in `release_1_0b`). The
+  project's own proof of the same final netlist (`make equiv-tile-final`)
+  passes, at the tile's outputs rather than point by point. Each release
+  record lists every such bound of its run;
+- the locked die-area bound of the macro is still 1.0's 139,897.1 um2, which
+  1.1 meets with room. The lock is to take the 1.1 outline after this
+  release.
 
 ## Build and test
 
@@ -109,6 +121,8 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make synth-tile`, `make synth-top` | synthesis of the tile, and of the top with the tile as a black box |
 | `make tile` | tile from synthesis to routing, GDS, its views and its picture |
 | `make top` | macro from floorplan to GDS with the tile's views, and its picture |
+| `make groute-top` | the macro's routing stage stopped after global routing, to judge a floorplan |
+| `make equiv-tile-final` | equivalence of the routed tile's final netlist with the RTL, outside CI |
 | `make views-top` | the macro's abstract and its Liberty view at each corner |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in one folder, with a manifest and checksums |
 | `make array-trial` | the hand-off folder checked, and five instances placed and timed from it alone |
