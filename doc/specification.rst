@@ -1003,8 +1003,10 @@ RTL freeze
 The RTL is frozen at commit a5e5b0f, its last change, which drives the forward
 loop's segment start from one flop per predecessor state. From then on an RTL
 change needs a reason from a report, a review or a failing test, and its
-commit names that reason. The tile and macro outlines given under Floorplan
-are fixed with the RTL.
+commit names that reason. The tile outline given under Floorplan is fixed
+with the RTL. The macro outline fixed with the RTL is release 1.0's, and
+release 1.1 replaces it with the compact outline of Macro size, with the RTL
+and the tile unchanged.
 
 Coverage and mutants run in CI on every landing from the freeze on, through
 the sign-off command's coverage and mutant groups on both levels. The bench
