@@ -56,4 +56,4 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-max = 139897.1
+max = 126038.4
