@@ -3,7 +3,8 @@ set rows 5
 set corners {SS TT FF}
 
 # TARGETS
-# The outside shares of the port budgets and the chip's margins, in ps
+# The period, the outside shares of the port budgets and the chip's margins, in ps
+set period 1000.0
 set input_budget 445.0
 set output_budget 555.0
 set setup_uncertainty 33.0
@@ -377,7 +378,7 @@ puts $stream "module array_context (clk);\n  input clk;\n  mlse_top macro (.clk(
 close $stream
 read_verilog array_context.v
 link_design array_context
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set insertion {}
 foreach corner $corners {
@@ -435,7 +436,7 @@ read_verilog array_chip.v
 link_design array_chip
 
 # CHIP CONSTRAINTS
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]

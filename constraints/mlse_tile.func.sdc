@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -31,15 +31,15 @@ set outside [at_mean_arrival clk]
 # SAMPLE AND LLR CHAINS, WEST INPUTS
 # The chain registers sit at the west pins, so the hop into a tile is mostly
 # spent in the neighbour, which launches at its own west edge and crosses its
-# whole width. The west budget (1111 - 800 ps) and the east one (1111 - 311 ps)
+# whole width. The west budget (1000 - 720 ps) and the east one (1000 - 280 ps)
 # add up to one period, and the hold budgets (30 ps either side) likewise meet.
 set west [get_ports {sample_in_* llr_in_*}]
-set_input_delay {*}$outside -max 800 $west
+set_input_delay {*}$outside -max 720 $west
 set_input_delay {*}$outside -min 30 $west
 
 # SAMPLE AND LLR CHAINS, EAST OUTPUTS
 set east [get_ports {sample_out_* llr_out_*}]
-set_output_delay {*}$outside -max 311 $east
+set_output_delay {*}$outside -max 280 $east
 set_output_delay {*}$outside -min -30 $east
 
 # CONTROL, SOUTH EDGE

@@ -36,9 +36,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # this period, and it is the same as in functional mode.
 set west [get_ports {sample_in_* llr_in_*}]
 set east [get_ports {sample_out_* llr_out_*}]
-set_input_delay {*}$outside -max 800 $west
+set_input_delay {*}$outside -max 720 $west
 set_input_delay {*}$outside -min 30 $west
-set_output_delay {*}$outside -max 311 $east
+set_output_delay {*}$outside -max 280 $east
 set_output_delay {*}$outside -min -30 $east
 
 # CONTROL, SOUTH EDGE

@@ -25,22 +25,22 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # leave early. The two budgets add up to one period, and their hold sides meet.
 [[timing.port]]
 name = "sample_in_*"
-input_ns = [0.03, 0.8]
+input_ns = [0.03, 0.72]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "llr_in_*"
-input_ns = [0.03, 0.8]
+input_ns = [0.03, 0.72]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sample_out_*"
-output_ns = [-0.03, 0.311]
+output_ns = [-0.03, 0.28]
 load_ff = 10
 
 [[timing.port]]
 name = "llr_out_*"
-output_ns = [-0.03, 0.311]
+output_ns = [-0.03, 0.28]
 load_ff = 10
 
 [[timing.port]]

@@ -35,14 +35,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.60
+# The outline was sized that way at RTL freeze and is fixed since. A later
+# netlist must still start within a point of 60% in it, or the freeze's
+# sizing no longer holds.
 set margin 1.08
-set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {ceil(sqrt($core_area / 3.0) / 0.216) * 0.216}]
-set die_height [expr {ceil((3.0 * $core_width + 2 * $margin) / 2.16) * 2.16}]
-set die_width [expr {$core_width + 2 * $margin}]
-puts [format "outline: %d flops, cell area with scan %.1f um2, die %.3f x %.3f um" \
-    $flop_count $cell_area $die_width $die_height]
+set die_width 48.600
+set die_height 142.560
+set utilization [expr {$cell_area / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]
+puts [format "outline: %d flops, cell area with scan %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+    $flop_count $cell_area $die_width $die_height [expr {100.0 * $utilization}]]
+if {abs($utilization - 0.60) > 0.01} {
+    error "starting utilization of [format %.1f [expr {100.0 * $utilization}]]% is more than a point from 60% in the fixed outline"
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

@@ -9,7 +9,7 @@ read_db $env(OUT)/2_pdn.odb
 set block [ord::get_db_block]
 
 # The top's scan_en reaches flops along the whole strip, over 900 um, which
-# a 1.111 ns cycle need not carry. It is held by case analysis here, and its
+# a 1.000 ns cycle need not carry. It is held by case analysis here, and its
 # tree is timed at the shift period by sign-off.
 set ::scan_enable_free 0
 read_sdc $env(SDC_FUNC)

@@ -1,0 +1,66 @@
+# DESIGN
+foreach lib $::env(LIBS_SS) {
+    read_liberty $lib
+}
+read_db $::env(DATABASE)
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM)/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# PATH CLASSES
+# Each class is named by its endpoints, and where two classes end on the same
+# registers, by its startpoints too. The forward step's two halves meet at the
+# G registers, so the ACS half is read at the metric registers alone and the
+# tail half from the survivor history into G.
+proc register_pins {pattern} {
+    return [get_pins -quiet $pattern]
+}
+
+set classes [list \
+    forward_tail    [register_pins {u_forward_acs.history_q*/CLK u_forward_acs.tail_valid_q*/CLK u_forward_acs.tail_q*/CLK}] [register_pins u_forward_acs.g_q*/D] \
+    forward_acs     {} [register_pins u_forward_acs.alpha_q*/D] \
+    forward_g       {} [register_pins u_forward_acs.g_q*/D] \
+    forward_other   {} [register_pins {u_forward_acs.history_q*/D u_forward_acs.tail_q*/D u_forward_acs.tail_valid_q*/D u_forward_acs.start_q*/D}] \
+    backward_step   {} [register_pins u_backward_acs.*/D] \
+    llr_unit        {} [register_pins u_llr_unit.*/D] \
+    store_reads     [register_pins {u_metric_store.*/CLK u_tail_store.*/CLK u_sample_store.*/CLK}] {} \
+    chain_in        [get_ports {sample_in_* llr_in_*}] {} \
+    chain_out       {} [get_ports {sample_out_* llr_out_*}] \
+]
+
+set out [open $::env(REPORT).txt w]
+puts $out [format "%-14s %10s %10s %10s" class worst_ps endpoints failing]
+foreach {name from to} $classes {
+    set arguments {}
+    if {[llength $from]} {
+        lappend arguments -from $from
+    }
+    if {[llength $to]} {
+        lappend arguments -to $to
+    }
+    set paths [find_timing_paths -path_delay max {*}$arguments -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set count [llength $paths]
+    set failing 0
+    set worst ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+            incr failing
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        puts $out [format "%-14s %10s %10d %10d" $name none 0 0]
+        continue
+    }
+    puts $out [format "%-14s %10.1f %10d %10d" $name $worst $count $failing]
+    report_checks -path_delay max {*}$arguments -group_path_count 3 -fields {slew cap fanout} > $::env(REPORT).$name.txt
+}
+close $out
