@@ -25,7 +25,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 # 2.00 um above the die's south edge.
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 0.81
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.60 -spacing 2.40 -pitch 8.00 -offset 1.46
+add_pdn_stripe -grid top -layer M8 -width 1.80 -spacing 0.90 -pitch 5.40 -offset 1.46
 add_pdn_stripe -grid top -layer M9 -width 1.60 -spacing 2.40 -pitch 8.00 -offset 2.00
 
 # Vias between M6 and M7 and between M8 and M9 get a wider cut pitch, since
@@ -38,8 +38,15 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILE STRAPS
+# Over each tile the M6 mesh is twice as dense as the top's, so that every
+# M5 strap of the tile meets a strap of its own rail every 2.7 um. The pairs
+# are centred on the tile's middle, where sign-off's drop analysis feeds the
+# whole tile's current, so that neither rail's nearest strap lies farther
+# from that point than the other's.
 define_pdn_grid -macro -cells mlse_tile -name tiles -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_stripe -grid tiles -layer M6 -width 0.544 -spacing 0.806 -pitch 2.70 -offset 0.405 -nets {VDD VSS}
 add_pdn_connect -grid tiles -layers {M5 M6}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
