@@ -338,3 +338,91 @@ through.
      - The sign-off command's ir check of the 1.1 macro, on the sources that
        the power stage writes to ``signoff/mlse_top.bumps.toml``.
      - ``release_1_1``
+
+
+Review of the speed grade
+-------------------------
+
+Release 1.2 closes the design at 1.000 ns. The plan for it was reviewed from
+the requirements, the whole plan, the locked limits and the built design of
+release 1.1 (specification, constraints, forward step RTL, bench, design and
+sign-off files, run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 29 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Last pass
+   * - S1
+     - The alpha endpoints of the forward step at SS and 1.000 ns. The plan's
+       changes for the ACS half (both differences at once, saturation from
+       the high bits, an all-pairs compare) are already in the 1.1 RTL, so the
+       margin it counted on does not exist.
+     - serious
+     - The ACS half was measured alone on the routed 1.1 tile at 1.000 ns
+       (-41.3 ps) before any RTL work. Closed by the RTL alone, that would have
+       meant a period of about 1.042 ns, over the 1.0326 ns of a quarter
+       lane. The unchanged RTL, synthesized and repaired
+       against 1.000 ns, then closed with both halves positive, so no RTL
+       change was made and the look-ahead was not built.
+     - ``flow/tile/path_classes.tcl`` on the trial layouts (``speed_trial``),
+       then the sign-off command's slack check on the 1.000 ns tile.
+     - ``signoff_5``
+   * - S2
+     - The design files keep ``period_ns`` and ``target_ns`` at 1.111, so
+       sign-off runs the workload at 1.111 ns, fails the power check against
+       a 1.000 ns constraint and judges IR drop at 900 MHz activity.
+     - serious
+     - Both SDCs and both design files moved to 1.000 ns in one commit, and
+       both levels' rows of ``runs/signoff.csv`` were written again.
+     - The sign-off command's power check, which reports the workload's
+       clock and the mode's period (tile: 8.267 mW, both at 1 ns).
+     - ``signoff_5``
+   * - S3
+     - The plan widened or re-pitched M8 and M9, but the M9 straps are the
+       macro's only supply pins, so the LEF and integration notes would
+       change. The worst point is mid-tile, so the drop sits in M6, M7 and
+       the vias to the tiles' M5.
+     - serious
+     - M9 and the bump model stay. M6 over each tile is doubled and centred
+       on the tile's middle, and M8 is 1.8 um every 5.4 um, planned to at most
+       1.35% on VDD. Tried first with the power and IR checks alone in
+       scratch copies (``mesh_1``: 0.98% VDD, 0.79% VSS).
+     - The sign-off command's ir check of the 1.000 ns macro, and ``make
+       check-pins`` against the committed pin order.
+     - ``signoff_6``
+   * - S4
+     - The plan gave 555 and 445 ps as left inside at 1.000 ns. The right
+       figures are 522 ps (1,000 - 445 - 33) on inputs and 412 ps
+       (1,000 - 555 - 33) on outputs, and the output register sits 39 to
+       76 um from the ``out_*`` pins.
+     - minor
+     - The specification's port budget table gives 522 and 412 ps, and the
+       port paths are measured, not assumed.
+     - The sign-off command's slack check at SS on the macro's port paths,
+       and ``make array-trial`` on five instances at 1.000 ns.
+     - ``signoff_6``
+   * - S5
+     - Flops added for a carried partial tail or a look-ahead lengthen the scan
+       chains and change ``scan_out`` in shift mode, and the Liberty views
+       change with the netlist.
+     - minor
+     - The drop-in is stated for functional mode. No flop was added, so the
+       chains keep 6,715 flops a tile. The integration notes say which views
+       changed.
+     - ``make check-scan-shift`` through every chain, and ``make
+       array-trial`` on the new hand-off.
+     - ``signoff_6``
+   * - S6
+     - The lock held release 1.0's macro bound of 139,897.1 um2 while the plan
+       called both outlines locked.
+     - minor
+     - The locked limits now bound the macro at 126,038.4 um2, copied into
+       the project, and ``signoff lock`` passes.
+     - The sign-off command's goals and lock checks in every macro run.
+     - ``signoff_6``

@@ -8,7 +8,9 @@ states, where the state is the previous symbol. Each survivor cancels the six
 older post-cursor taps from its own decisions.
 
 We harden it in the ASAP7 PDK as one arrayable macro, ``mlse_top``, closed at
-900 MHz (1.111 ns) at SS, 0.63 V and 100 C. The macro holds ``TILES`` copies of
+1.000 GHz (1.000 ns) at SS, 0.63 V and 100 C. This is the speed grade of
+release 1.2. Release 1.1 is the same design closed at 900 MHz (1.111 ns), the
+longest period the specification allows. The macro holds ``TILES`` copies of
 one hardened tile, ``mlse_tile``, and a strip of top control. ``TILES`` is 16 and
 may be set from 12 to 16. There are no SRAM macros. Every store is a flop array.
 
@@ -25,7 +27,7 @@ the interface description, and are not repeated here.
    * - Tiles
      - 16 (12 to 16 allowed)
    * - Clock
-     - ``clk``, 1.111 ns in functional mode, 10 ns in scan shift
+     - ``clk``, 1.000 ns in functional mode (1.111 ns in release 1.1), 10 ns in scan shift
    * - Reset
      - ``rst_n``, active low, synchronous to ``clk``
    * - Corners
@@ -385,7 +387,11 @@ aspect of 1:3::
 Heights are whole multiples of 2.16 um, where the 0.270 um rows and the
 0.048 um M4 tracks meet again, so that every tile copy keeps its pins on the
 top's tracks. The frozen RTL synthesizes to 18,503 cells with 6,715 flops and
-``A = 3,878 um2``, which gives the outline below. It is fixed at RTL freeze.
+``A = 3,878 um2``, which gives the outline below. It is fixed at RTL freeze,
+and the floorplan script now sets it directly. A later netlist must still
+start within one point of 60% in it. Synthesized at 1.000 ns the same RTL
+has ``A = 3,905 um2``, 59.9% of the core, which the old formula would have
+rounded up to a 48.816 um width.
 
 .. list-table:: Tile outline
    :header-rows: 1
@@ -772,12 +778,15 @@ tighter of 5% of the period and 30 ps). On the routed macro they are within
      - Basis
    * - input to first register
      - 445
-     - 633, less setup time
-     - 1,111 - 445 - 33
+     - 522, less setup time
+     - 1,000 - 445 - 33
    * - last register to output
      - 555
-     - 523
-     - 1,111 - 555 - 33
+     - 412
+     - 1,000 - 555 - 33
+
+The outside shares are the same in every grade. At 1.111 ns the inside
+shares were 633 ps (less setup) and 523 ps.
 
 The tile's budgets follow the chain hop. The chain registers sit at the west
 pins, so most of a hop is spent in the launching tile, which crosses its whole
@@ -792,21 +801,25 @@ and the hold budgets of 30 ps on either side meet likewise.
      - Outside, min (ps)
      - Inside (ps)
    * - ``sample_in_*``, ``llr_in_*``
-     - 800
+     - 720
      - 30
-     - 278, less setup time
+     - 247, less setup time
    * - ``sample_out_*``, ``llr_out_*``
-     - 311
+     - 280
      - -30
-     - 767
+     - 687
    * - ``rst_n``, ``tile_index``, ``scan_en``, ``scan_in``
      - 500
      - 0
-     - 578, less setup time
+     - 467, less setup time
    * - ``overrun``, ``scan_out``
      - 500
      - 0
-     - 578
+     - 467
+
+The chain budgets were 800 and 311 ps at 1.111 ns. For 1.000 ns both are
+scaled with the period (720 and 280 ps), so they still add up to one period
+and each side keeps its share of it. The south budgets stay at 500 ps.
 
 Chain hop
 ~~~~~~~~~
@@ -889,8 +902,35 @@ The integration notes give the bump model in full.
 
 Power leaves out glitch power, because the activity comes from a simulation
 without cell delays. The two levels add to about 1.59% on the worse rail of
-1.1, against 2%. The top's VDD drop keeps 0.10% of its share in hand, and
-the mesh was not strengthened (``compact_1``).
+1.1, against 2%. In 1.1 the top's VDD drop kept 0.10% of its share in hand,
+with the mesh of 1.0 (``compact_1``).
+
+Top mesh at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, so at 1.000 ns the macro draws about
+135 mW (1.1: 120.6 mW) and each tile 8.27 mW. On the 1.1 grid the top's VDD
+drop then reads 1.57%, over its share (run ``mesh_1``). The worst point is
+the middle of a tile, where sign-off's analysis takes the tile's current
+into the grid. From there the current runs along the tile's 0.12 um M5
+straps, about 3.9 ohm per um, to the nearest M6 strap of its rail, so the
+drop follows that distance. On the 1.1 grid the nearest VDD
+strap was 2.43 um away and the nearest VSS strap 0.27 um, which is why VDD
+read twice the drop of VSS.
+
+The M9 straps are the macro's supply pins and the bump model lands on them,
+so they stay. We plan the top's drop at 1.35% at most and change two layers:
+
+* Over each tile the M6 mesh is doubled, a strap of each rail every 2.7 um
+  instead of 5.4 um, which doubles the M5 to M6 and M6 to M7 via arrays with
+  it. The pairs are centred on the tile's middle, so both rails' nearest
+  straps lie 0.675 um from it.
+* M8 straps are 1.8 um wide every 5.4 um (1.1: 1.6 um every 8 um), a third of
+  the layer for each rail instead of a fifth.
+
+In scratch copies with the power and IR checks alone, this grid read 0.98% on
+VDD and 0.79% on VSS (``mesh_1``). The tile row's M6 carries no signal of the
+top, and M8 carries only power, so neither change costs routing.
 
 Test
 ----
@@ -963,6 +1003,106 @@ Budgets
    * - IR drop
      - 0.5% tile, 1.5% top
      - 2% per rail in total
+
+Speed grade
+-----------
+
+Release 1.2 closes the same RTL at 1.000 ns. The chip splits each 53.125 GBd
+lane across instances, and the macro delivers 768 symbols every 56 cycles,
+13.714 symbols a cycle. A quarter lane is 13.281 GSym/s, so four instances
+serve a lane when::
+
+   period <= 13.714 / 13.281 GHz = 1.0326 ns
+
+At 1.111 ns the macro delivers 12.34 GSym/s, less than a quarter lane, and the
+chip needs five instances a lane. At 1.000 ns it delivers 13.71 GSym/s, 3.3%
+above a quarter lane. The specification's 1.111 ns is the longest period
+allowed and stays in the limits, and 1.000 ns is the grade's own target. It is
+set in both levels' constraints and both design files, because sign-off runs
+the testbench and the power workload at the design file's period. Uncertainty
+(33 and 8 ps), the 5% derates and the 10 ns shift period are unchanged.
+
+The grade is a drop-in for release 1.1 in functional mode. Pins, pin order,
+supply pins and both outlines are the same, and so is the behaviour at the
+ports, cycle by cycle, with a latency of 140 cycles. The RTL is unchanged,
+so the scan chains keep their lengths. The Liberty views change with the
+netlist.
+
+Path classes
+~~~~~~~~~~~~
+
+A register-to-register path has the period less 33 ps of uncertainty, its
+setup time and the clock variation that OCV puts on its unshared clock path.
+The table gives each class of the tile at 1.000 ns on the routed tile of
+release 1.1, which was closed at 1.111 ns, and on the tile closed at 1.000 ns.
+Slacks are at SS with propagated clocks on the layout tool's extraction (run
+``speed_trial``), and the tile's sign-off figure is given below the table.
+
+.. list-table:: Tile path classes at 1.000 ns, worst setup slack
+   :header-rows: 1
+
+   * - Class
+     - Path
+     - 1.1 tile
+     - 1.2 tile
+   * - forward step, tail half
+     - survivor bit, eight-operand tail sum, ``h1`` term, saturation, select into G
+     - -59.7 ps (39 of 40 endpoints failing)
+     - +32.7 ps
+   * - forward step, ACS half
+     - start bypass, ``|P - G|``, all-pairs compare, decode, select into alpha
+     - -41.3 ps (23 of 32)
+     - +48.6 ps
+   * - other forward registers
+     - survivor history and start select
+     - -35.4 ps (31 of 49)
+     - +46.7 ps
+   * - backward step
+     - beta recursion
+     - +22.4 ps
+     - +82.7 ps
+   * - LLR unit
+     - alpha plus beta, bit minima, saturation
+     - +92.2 ps
+     - +153.2 ps
+   * - store reads
+     - metric, tail and sample stores to their readers
+     - +66.5 ps
+     - +88.4 ps
+   * - chain hop, west inputs
+     - ``sample_in_*`` and ``llr_in_*`` to the chain registers, 720 ps outside
+     - +297.2 ps
+     - +284.7 ps
+   * - chain hop, east outputs
+     - chain registers to ``sample_out_*`` and ``llr_out_*``, 280 ps outside
+     - +132.3 ps
+     - +146.4 ps
+
+The forward step's two halves meet at the same select, and on the 1.1 tile
+they needed about 60 and 41 ps. With both classes synthesized, placed and
+repaired against 1.000 ns, the tile closed with no RTL change: timing-driven
+repair took SLVT from 1.8% to 4.0% of cells and the tile from 21,634 to
+21,922 cells. Sign-off reads the tile at +45.6 ps of setup and +9.7 ps of
+hold (run ``signoff_5``). The carried partial tail and the branch-metric
+look-ahead that the plan held in reserve were therefore not built, and no
+fallback period was needed.
+
+The chain budgets of the tile are split as under Port budgets. The macro's
+port paths keep the outside shares, which leaves 522 ps, less setup time, from
+the west pins to the input stage and 412 ps from the output stage to the east
+pins. The output register sits mostly under tile 15, 39 to 76 um from the
+``out_*`` pins, so those paths are measured at SS in every top run and in
+the array trial.
+
+Held from release 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+Every other target stays as in 1.1: hold at FF, insertion at most 595 ps,
+macro skew at most 100 ps, neighbour skew at the tile clock pins at most
+10 ps at FF, SLVT at most 25% of cells, IR drop at most 0.5% in the tile and
+1.5% in the top, Liberty views within 10 ps of flat timing, and clean DRC
+and routing. The top's VDD drop, which would exceed its share at 1.000 ns on
+the 1.1 grid, is brought back by the mesh described under Power.
 
 Verification
 ------------

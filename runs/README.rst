@@ -85,5 +85,16 @@ Each run that decided something has a record of its own:
      - release 1.1 on the compact outline: SIGNOFF PASS on both levels, 1.0
        and 1.1 figures side by side
      - 88765b3
+   * - ``speed_trial``
+     - the 1.1 tile at 1.000 ns by path class; the unchanged RTL closes when
+       synthesized and repaired for 1.000 ns, so no RTL change
+     - 4f392f9, 85f44bb
+   * - ``signoff_5``
+     - the 1.000 ns tile's figures written to ``signoff.csv``, SIGNOFF PASS
+     - 85f44bb
+   * - ``mesh_1``
+     - the top's M6 over the tiles doubled and centred, and M8 denser, for
+       the VDD drop at 1.000 ns
+     - 85f44bb with each variant
 
 The pictures are drawn from the placed and routed DEF of each level.

@@ -31,3 +31,8 @@ compact_1,mlse_top,eco,166.3,0,11.2,0,0,,1.1 macro routed with no violation; flo
 signoff_4,mlse_top,sign-off,153.3,0,11.5,0,0,420,1.1 macro with --record: SIGNOFF PASS; tile rows kept from release 1.0
 release_1_1,mlse_tile,sign-off,64.3,0,10.3,0,0,4228,release 1.1: clean make signoff at 88765b3 on the release bars; tile figures equal to release 1.0: SIGNOFF PASS
 release_1_1,mlse_top,sign-off,153.3,0,11.5,0,0,420,SIGNOFF PASS on the compact outline (126038 um2); every own check and the array trial pass
+speed_trial,mlse_tile,routed (1.1 tile at 1.000 ns),-59.7,,,,,4228,1.1 routed tile timed at 1.000 ns; ACS half alone -41.3 ps; router extraction
+speed_trial,mlse_tile,detailed placement,45.3,0,9.6,,,4116,1.1 RTL synthesized and placed at 1.000 ns; ideal clock
+speed_trial,mlse_tile,eco,32.7,0,25.7,0,0,4303,1.1 RTL through the tile flow at 1.000 ns; router extraction; 4.0% SLVT
+signoff_5,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,1.000 ns tile with --record: SIGNOFF PASS
+mesh_1,mlse_top,eco,,,,,,,top IR at 1.000 ns: 1.1 grid 1.567% VDD; M6 doubled and centred over tiles with M8 1.8 um every 5.4 um: 0.984% VDD 0.785% VSS
