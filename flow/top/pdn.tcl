@@ -42,8 +42,9 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # M5 strap of the tile meets a strap of its own rail every 2.7 um. The pairs
 # are centred on the tile's middle, where sign-off's drop analysis feeds the
 # whole tile's current, so that neither rail's nearest strap lies farther
-# from that point than the other's.
-define_pdn_grid -macro -cells mlse_tile -name tiles -voltage_domains CORE -halo {0 0 0 0}
+# from that point than the other's. The halo covers the channels, so that the
+# top's M6 leaves no stub there whose via to M7 would crowd the tile's own.
+define_pdn_grid -macro -cells mlse_tile -name tiles -voltage_domains CORE -halo {0.54 0 0.54 0}
 add_pdn_stripe -grid tiles -layer M6 -width 0.544 -spacing 0.806 -pitch 2.70 -offset 0.405 -nets {VDD VSS}
 add_pdn_connect -grid tiles -layers {M5 M6}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
