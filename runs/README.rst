@@ -96,5 +96,9 @@ Each run that decided something has a record of its own:
      - the top's M6 over the tiles doubled and centred, and M8 denser, for
        the VDD drop at 1.000 ns
      - 85f44bb with each variant
+   * - ``signoff_6``
+     - the 1.000 ns macro's figures written to ``signoff.csv``, after the
+       tiles' grid was given a halo over the channels for V6 spacing
+     - this record's commit
 
 The pictures are drawn from the placed and routed DEF of each level.

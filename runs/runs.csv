@@ -36,3 +36,5 @@ speed_trial,mlse_tile,detailed placement,45.3,0,9.6,,,4116,1.1 RTL synthesized a
 speed_trial,mlse_tile,eco,32.7,0,25.7,0,0,4303,1.1 RTL through the tile flow at 1.000 ns; router extraction; 4.0% SLVT
 signoff_5,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,1.000 ns tile with --record: SIGNOFF PASS
 mesh_1,mlse_top,eco,,,,,,,top IR at 1.000 ns: 1.1 grid 1.567% VDD; M6 doubled and centred over tiles with M8 1.8 um every 5.4 um: 0.984% VDD 0.785% VSS
+signoff_6,mlse_top,sign-off,,,,0,266,,1.000 ns macro with the denser grid: DRC fails on V6 spacing in the channels (266 markers on the windows drawn)
+signoff_6,mlse_top,sign-off,81.6,0,11.5,0,0,422,1.000 ns macro with --record after the grid's halo covers the channels: SIGNOFF PASS; IR 0.98% VDD 0.79% VSS

@@ -17,16 +17,16 @@ mlse_tile,wire_length_um,157493
 mlse_top,bench_latency_cycles,140
 mlse_top,bench_latency_spread_cycles,0
 mlse_top,bench_symbols_per_56_cycles,768
-mlse_top,cell_area_um2,419.802
+mlse_top,cell_area_um2,421.624
 mlse_top,core_area_um2,8315.03
 mlse_top,die_area_um2,126038
 mlse_top,excepted_endpoints,0
 mlse_top,exceptions,1
-mlse_top,hold_slack_ns,0.01153
+mlse_top,hold_slack_ns,0.011488
 mlse_top,latency_change_between_runs,0
-mlse_top,period_ns,1.111
-mlse_top,power_mw,120.632
-mlse_top,setup_slack_ns,0.153299
+mlse_top,period_ns,1
+mlse_top,power_mw,135
+mlse_top,setup_slack_ns,0.081629
 mlse_top,synth_cells,1165
 mlse_top,timed_endpoints,13182
-mlse_top,wire_length_um,78479.2
+mlse_top,wire_length_um,78621.3
