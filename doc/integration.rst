@@ -2,7 +2,7 @@ Bedrock-MLSE integration notes
 ==============================
 
 ``mlse_top`` is a hard macro of 810.432 x 155.520 um holding 16 tiles, closed
-at 900 MHz at SS. One instance takes a fifth of a 53.125 GBd lane on its west
+at 1.000 GHz at SS in release 1.2 and at 900 MHz in release 1.1. One instance takes a fifth of a 53.125 GBd lane on its west
 edge and returns two LLRs a symbol on its east edge, 140 cycles after a
 segment's last sample beat (``release_1_1``). The chip arrays it from the files
 that ``make handoff`` collects. Ports, beat formats and the reset sequence are
@@ -107,6 +107,7 @@ keeps up with any input in which sample beats ``n`` and ``n + 3*TILES`` are at
 least 56 cycles apart. At 16 tiles that is 48 beats in any 56 cycles, or 768
 symbols, which the sustained testbench run delivers (``release_1_1``). A fifth
 of a 53.125 GBd lane is 10.625 GSym/s, or 0.738 beats a cycle at 900 MHz.
+The table is for the 900 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,24 @@ of a 53.125 GBd lane is 10.625 GSym/s, or 0.738 beats a cycle at 900 MHz.
 Five instances a lane need 14 tiles or more, and at 12 or 13 tiles the chip
 must use six a lane. The built macro has 16 tiles, so the die holds twenty
 instances for four lanes.
+
+At 1.000 GHz (release 1.2) the 16 tiles sustain 0.857 beats a cycle, 13.71
+GSym/s, and a quarter lane needs 13.28 GSym/s, 0.830 beats a cycle. The chip
+may then split each lane across four instances, with 3.3% margin, and the
+die holds sixteen. Fifteen tiles (0.804) would not serve a quarter lane. Fed
+a fifth of a lane, the 1.000 GHz macro has 29% margin.
+
+Speed grades
+~~~~~~~~~~~~
+
+Releases 1.1 and 1.2 are the same RTL and the same macro in functional mode:
+pins, supply pins, pin order, outline, latency and the LLRs at the ports
+cycle by cycle. No flop was added, so each tile still has 6,715 scan flops
+in four chains, but the chains are stitched by location, so their split and
+order follow the new placement (see Scan). The layouts differ, so the GDS, LEF, Liberty views, netlists,
+SPEF and SDC of 1.2 replace those of 1.1 as one folder, and the chip times
+1.2 at 1.000 ns with the same port budgets. The top's power mesh inside the
+macro is denser in 1.2, which the chip does not see.
 
 A segment that breaks the spacing rule is dropped. Its three LLR beats still
 leave in their own slot at the normal latency, with ``out_valid`` high and

@@ -754,9 +754,22 @@ insertion of its clock pin.
 The latest arrival leaves 164 ps of the 595 ps at SS. Inside the tile the
 skew is 28.9 ps at SS, by sign-off (``tile_route_2``). On the 1.0 outline the
 macro's insertion was 440.3, 334.3 and 274.8 ps, its skew 32.9, 29.7 and
-29.4 ps and the neighbour skew 2.8, 2.7 and 2.5 ps (``release_1_0b``). In 1.1 the
-tile pins spread over 6 ps at SS instead of 3 ps. We have not traced that to
-a cause, and it stays well inside the 10 ps neighbour bound.
+29.4 ps and the neighbour skew 2.8, 2.7 and 2.5 ps (``release_1_0b``).
+
+In 1.1 the neighbour skew rose to 5.1 ps at SS. All of it sits between tiles 7
+and 8, the one pair whose clock paths part at the root: the west half of the
+trunk reaches its tiles about 5 ps after the east half, while every other
+pair differs by at most 3 ps, as in 1.0 (tiles 3 and 4). Both halves have the
+same cells and wire lengths (199.5 um from each half buffer), but the west
+half's nets carry more wire capacitance for the same length (24.5 against
+21.4 fF on the half nets, 11.6 against 10.8 fF on the quarter nets next to the
+centre), and pair buffer 3 drives one register tap more than pair buffer 4.
+Each level adds 0.2 to 1.2 ps to the west half, and since tiles 7 and 8 share
+only the root, the sum shows between them. The west nets' extra capacitance
+is most likely coupling to the strip's signal wires beside the trunk, which
+we did not change. We read this on layouts rebuilt from the 1.0 and 1.1
+commits with the flow's extraction, which give the same neighbour skew as
+their sign-off runs (run ``neighbour_skew``).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -99,6 +99,10 @@ Each run that decided something has a record of its own:
    * - ``signoff_6``
      - the 1.000 ns macro's figures written to ``signoff.csv``, after the
        tiles' grid was given a halo over the channels for V6 spacing
-     - this record's commit
+     - 3d6396a
+   * - ``neighbour_skew``
+     - the 1.1 neighbour skew sits between tiles 7 and 8, from the trunk's
+       west half carrying more wire capacitance
+     - cf6f447 and 4f392f9, rebuilt
 
 The pictures are drawn from the placed and routed DEF of each level.
