@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # CONTENT STAMPS
@@ -152,6 +152,14 @@ signoff-tile: $(TILE_VIEWS)
 
 timing-tile: $(TILE_DIR)/3_place_detail.odb
 	$(call pnr_stage,timing)
+
+# Worst setup slack and failing endpoints by path class of the routed tile,
+# on the router's extraction, into build/tile/path_classes.txt.
+path-classes-tile: $(TILE_DIR)/6_final.odb
+	cd $(TILE_DIR) && DATABASE=6_final.odb SPEF=mlse_tile.router.spef REPORT=path_classes SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc \
+	$(PNR_RUN) -log path_classes.log $(CURDIR)/flow/tile/path_classes.tcl >path_classes.out 2>&1 \
+	|| { tail -20 path_classes.log; exit 1; }
+	cat $(TILE_DIR)/path_classes.txt
 
 picture-tile: $(TILE_DIR)/3_place_detail.odb
 	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=3_place_detail.def PICTURE=$(CURDIR)/runs/mlse_tile_placed.png \

@@ -15,10 +15,11 @@ the synthesized and final netlists from three random start states and from all
 ones. A project check is named by its make target and script under
 ``checks/``.
 
-``release_1_1`` is the clean ``make signoff`` of release 1.1, at commit
-88765b3 with the release bars. Every named bench run, project check and
+``release_1_2`` is the clean ``make signoff`` of release 1.2, at commit
+130742a with the release bars. Every named bench run, project check and
 sign-off check ran in that one call and passed, and both levels gave SIGNOFF
-PASS. The same held for release 1.0 in ``release_1_0b`` (cf6f447). Where a test is weaker than the
+PASS. The same held for release 1.1 in ``release_1_1`` (88765b3) and for
+release 1.0 in ``release_1_0b`` (cf6f447). Where a test is weaker than the
 finding, the row says so.
 
 First review
@@ -48,7 +49,7 @@ First review
        ``+test=overrun`` (``test_overrun``) sends 49 beats in every 56 cycles,
        so every second segment of a tile ends 55 cycles or less after the last
        accepted one and must be dropped.
-     - ``release_1_1``
+     - ``release_1_2``
    * - R2
      - With ``h0 = h1 = 63``, tail taps at 30, six older decisions at +3, the
        transition -3 to -3 and ``x = 127``, the format gives BM 35 but a tail
@@ -65,7 +66,7 @@ First review
        case cannot arise with these taps, because no survivor holds six older
        +3 decisions (the 3 to 3 metric saturates first and ties go to the
        lower index).
-     - ``release_1_1``
+     - ``release_1_2``
    * - R3
      - At the full rate the next forward pass leads the backward pass by about
        two cycles. With one write stage and no prefetch the tail store entry is
@@ -80,7 +81,7 @@ First review
        with the store direction held fixed. Every bench run is held to them,
        and ``+test=workload`` keeps every tile at the full rate, where the
        metric store has zero slack.
-     - ``release_1_1``
+     - ``release_1_2``
    * - R4
      - One beat too fast (49 beats in 56 cycles), each tile drops every second
        segment. A drop looks like an input gap at the east pins, so from then
@@ -93,7 +94,7 @@ First review
        the segment's fixed delay with ``err_overrun`` high. The flag must not
        rise without a drop or fall before reset, and the run fails if nothing
        is dropped.
-     - ``release_1_1``
+     - ``release_1_2``
    * - R5
      - A tap write is in tile 6's chain register at reset. Tiles 0 to 5 have it
        and tiles 6 to 15 do not, so segments run on different taps by tile.
@@ -111,7 +112,7 @@ First review
        write sets the main tap alone, so a tile that kept the lost write
        still shows it in its other taps. An RTL copy that keeps the write in
        tile 5 alone fails the run (``bench_cases``).
-     - ``release_1_1``
+     - ``release_1_2``
    * - R6
      - A fifth of a lane is 0.738 beats a cycle. At 13 tiles the macro sustains
        0.696, so every tile drops every second segment.
@@ -121,7 +122,7 @@ First review
      - Integration notes, section Rate and instances per lane, and
        ``+test=workload`` at 16 tiles (768 symbols per 56 cycles). The bench
        and the build have 16 tiles only, so no run covers 12 to 15 tiles.
-     - ``release_1_1``
+     - ``release_1_2``
    * - R7
      - Views written by default fold the tile's clock path of about 300 ps into
        the check arcs, where the top's 5% derate does not reach. The hop from
@@ -137,7 +138,7 @@ First review
        functional and the shift mode, scan pins included in shift. Widest
        gaps 1.6 ps and 1.2 ps for the tile's views, 2.7 ps and 2.1 ps for the
        macro's. It failed at 10.9 ps in ``release_1``.
-     - ``release_1_1``
+     - ``release_1_2``
    * - R8
      - At FF the chain hop from tile 7 to tile 8 has about 310 ps of clock not
        shared on each side if the paths part at the root. OCV, hold uncertainty
@@ -153,7 +154,7 @@ First review
        ``make check-clock`` (``checks/clock_insertion.tcl``) holds neighbour
        skew to 10 ps at FF. Worst hold at FF 57.1 ps between tiles and
        28.2 ps from the input stage to tile 0, neighbour skew 2.5 ps.
-     - ``release_1_1``
+     - ``release_1_2``
    * - R9
      - One point source a bump at 50 um a rail gives about 1.7% drop at
        1 W/mm\ :sup:`2`, over the top's 1.5% share.
@@ -164,7 +165,7 @@ First review
        ``signoff/mlse_top.bumps.toml`` as sources and the limits at 0.5% in the
        tile and 1.5% in the top. 0.19% in the tile and 1.28% on the worse rail
        of the top.
-     - ``release_1_1``
+     - ``release_1_2``
    * - R10
      - Holding ``scan_en`` by case analysis in both modes leaves its port and
        tree untimed, and sign-off rejects an inserted enable that keeps one
@@ -178,7 +179,7 @@ First review
        hold over both modes at FF 8.9 ps on the macro and 10.3 ps on the
        tile. The first routed macro failed hold in shift by 45.6 ps at SS
        (``top_route_1``).
-     - ``release_1_1``
+     - ``release_1_2``
    * - R11
      - Planned cell counts of 60,000 and 20,000 would pass a tile of up to
        90,000 synthesized cells.
@@ -190,9 +191,9 @@ First review
      - ``make check-utilization`` (``checks/utilization.tcl``) holds the tile's
        cells to 60% of its fixed outline within 2 points. The
        ``die_area_um2`` goals of the locked limits hold both outlines, and
-       both passed in ``release_1_0b`` and ``release_1_1``. Nothing holds the top's own cells
+       both passed in ``release_1_0b``, ``release_1_1`` and ``release_1_2``. Nothing holds the top's own cells
        below the 30,000 synthesized cells that sign-off allows.
-     - ``release_1_1``
+     - ``release_1_2``
 
 Second review
 -------------
@@ -207,7 +208,7 @@ Second review
      - Fix, or reason for none
      - Test or run
      - Last pass
-   * - S1
+   * - R12
      - At the full rate the tile's next segment starts its forward pass, and
        takes its own main tap, while the backward pass of the current segment
        still forms ``P`` with ``h0``.
@@ -218,8 +219,8 @@ Second review
        every 56 cycles and writes a new ``h0``, sometimes with ``h1``, in each
        of the eight free slots, so every tile loads new forward taps while its
        backward pass runs.
-     - ``release_1_1``
-   * - S2
+     - ``release_1_2``
+   * - R13
      - The output budget of 555 ps does not say which clock edge it counts
        from. Against the clock pin, the macro's insertion of up to 595 ps would
        eat the whole budget.
@@ -232,9 +233,9 @@ Second review
        delays of ``constraints/mlse_top.func.sdc`` and
        ``constraints/mlse_top.shift.sdc`` counted from the mean register
        arrival. Its clock item holds the port registers within 30 ps of that
-       mean at every corner. They were within 14.3 ps in ``release_1_1``.
-     - ``release_1_1``
-   * - S3
+       mean at every corner. They were within 6.7 ps in ``release_1_2``.
+     - ``release_1_2``
+   * - R14
      - Derates in the views are either missing on the check arcs or applied
        twice on the output arcs.
      - serious
@@ -243,7 +244,7 @@ Second review
        flat slack are compared at all three corners.
      - ``make check-liberty`` at SS, TT and FF in both modes, as for R7, with
        the same widest gaps.
-     - ``release_1_1``
+     - ``release_1_2``
 
 Review of the array
 -------------------
@@ -277,7 +278,7 @@ showed one fault that the plan had not stated.
        free from below. ``make array-trial-bad`` runs it at abutment, where
        it must fail on the south pins (``array_trial``). No run has routed
        the chip's wires in the channel.
-     - ``release_1_1``
+     - ``release_1_2``
 
 
 Review of the compact outline
@@ -313,7 +314,7 @@ through.
        (``selftest_floorplan_grid``, ``selftest_floorplan_pitch``).
        ``make check-pins`` matches the routed macro's chain pins with the
        tiles'.
-     - ``release_1_1``
+     - ``release_1_2``
    * - C2
      - The 1.0 width formula, 2 x 8.208 + 15 x 54 + 48.6, gives 875.016 um and
        not the built 875.232 um. The script rounded the width up, so the
@@ -325,7 +326,7 @@ through.
        releases.
      - ``make check-floorplan-top`` reports both margins and fails on one
        under 8.208 um (``selftest_floorplan_margin``).
-     - ``release_1_1``
+     - ``release_1_2``
    * - C3
      - The tile row is 8.7% denser and the smaller outline holds fewer bumps.
        The VSS pads at 150 um of 1.0 would overhang a 155.52 um edge, and
@@ -337,7 +338,7 @@ through.
        under the share, and the mesh was not strengthened (``compact_1``).
      - The sign-off command's ir check of the 1.1 macro, on the sources that
        the power stage writes to ``signoff/mlse_top.bumps.toml``.
-     - ``release_1_1``
+     - ``release_1_2``
 
 
 Review of the speed grade
@@ -372,7 +373,7 @@ sign-off files, run records).
        change was made and the look-ahead was not built.
      - ``flow/tile/path_classes.tcl`` on the trial layouts (``speed_trial``),
        then the sign-off command's slack check on the 1.000 ns tile.
-     - ``signoff_5``
+     - ``release_1_2``
    * - S2
      - The design files keep ``period_ns`` and ``target_ns`` at 1.111, so
        sign-off runs the workload at 1.111 ns, fails the power check against
@@ -382,7 +383,7 @@ sign-off files, run records).
        both levels' rows of ``runs/signoff.csv`` were written again.
      - The sign-off command's power check, which reports the workload's
        clock and the mode's period (tile: 8.267 mW, both at 1 ns).
-     - ``signoff_5``
+     - ``release_1_2``
    * - S3
      - The plan widened or re-pitched M8 and M9, but the M9 straps are the
        macro's only supply pins, so the LEF and integration notes would
@@ -395,7 +396,7 @@ sign-off files, run records).
        scratch copies (``mesh_1``: 0.98% VDD, 0.79% VSS).
      - The sign-off command's ir check of the 1.000 ns macro, and ``make
        check-pins`` against the committed pin order.
-     - ``signoff_6``
+     - ``release_1_2``
    * - S4
      - The plan gave 555 and 445 ps as left inside at 1.000 ns. The right
        figures are 522 ps (1,000 - 445 - 33) on inputs and 412 ps
@@ -406,7 +407,7 @@ sign-off files, run records).
        port paths are measured, not assumed.
      - The sign-off command's slack check at SS on the macro's port paths,
        and ``make array-trial`` on five instances at 1.000 ns.
-     - ``signoff_6``
+     - ``release_1_2``
    * - S5
      - Flops added for a carried partial tail or a look-ahead lengthen the scan
        chains and change ``scan_out`` in shift mode, and the Liberty views
@@ -417,7 +418,7 @@ sign-off files, run records).
        changed.
      - ``make check-scan-shift`` through every chain, and ``make
        array-trial`` on the new hand-off.
-     - ``signoff_6``
+     - ``release_1_2``
    * - S6
      - The lock held release 1.0's macro bound of 139,897.1 um2 while the plan
        called both outlines locked.
@@ -425,4 +426,4 @@ sign-off files, run records).
      - The locked limits now bound the macro at 126,038.4 um2, copied into
        the project, and ``signoff lock`` passes.
      - The sign-off command's goals and lock checks in every macro run.
-     - ``signoff_6``
+     - ``release_1_2``

@@ -4,7 +4,7 @@ Bedrock-MLSE integration notes
 ``mlse_top`` is a hard macro of 810.432 x 155.520 um holding 16 tiles, closed
 at 1.000 GHz at SS in release 1.2 and at 900 MHz in release 1.1. One instance takes a fifth of a 53.125 GBd lane on its west
 edge and returns two LLRs a symbol on its east edge, 140 cycles after a
-segment's last sample beat (``release_1_1``). The chip arrays it from the files
+segment's last sample beat (``release_1_2``). The chip arrays it from the files
 that ``make handoff`` collects. Ports, beat formats and the reset sequence are
 given in the interface description, and these notes add what the chip needs
 around them.
@@ -12,7 +12,7 @@ around them.
 Pins
 ----
 
-.. list-table:: Pins of the macro in the hand-off LEF (``release_1_1``)
+.. list-table:: Pins of the macro in the hand-off LEF (``release_1_2``, the same as ``release_1_1``)
    :header-rows: 1
 
    * - Edge
@@ -91,7 +91,7 @@ but every south pin of the upper four facing the instance below, and fails.
 
 The macro needs no halo of its own. Every shape of the routed macro, supply
 straps and pins included, lies inside its outline (``top_route_3``), and the
-M9 straps stop 0.531 um short of the north and south edges (``release_1_1``).
+M9 straps stop 0.531 um short of the north and south edges (``release_1_2``).
 
 The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
 outline, apart from the pins. The chip routes no signal and no wire of its own
@@ -105,7 +105,7 @@ Rate and instances per lane
 The lane demux gives each instance a continuous stream of its own. The macro
 keeps up with any input in which sample beats ``n`` and ``n + 3*TILES`` are at
 least 56 cycles apart. At 16 tiles that is 48 beats in any 56 cycles, or 768
-symbols, which the sustained testbench run delivers (``release_1_1``). A fifth
+symbols, which the sustained testbench run delivers (``release_1_2``). A fifth
 of a 53.125 GBd lane is 10.625 GSym/s, or 0.738 beats a cycle at 900 MHz.
 The table is for the 900 MHz grade.
 
@@ -190,30 +190,30 @@ insertion minimum and maximum as tables over the slew at the pin.
      - FF
      - Run
    * - insertion that OpenSTA reads from the views, minimum to maximum
-     - 378.2 to 433.0 ps
-     - 290.8 to 327.6 ps
-     - 237.6 to 269.2 ps
-     - ``release_1_1``
+     - 376.8 to 422.2 ps
+     - 285.0 to 319.7 ps
+     - 232.3 to 262.0 ps
+     - ``release_1_2``
    * - earliest register arrival, flat
-     - 395.4 ps
-     - 302.6 ps
-     - 245.8 ps
-     - ``release_1_1``
+     - 395.2 ps
+     - 297.3 ps
+     - 239.5 ps
+     - ``release_1_2``
    * - latest register arrival, flat
-     - 430.6 ps
-     - 326.0 ps
-     - 267.4 ps
-     - ``release_1_1``
+     - 418.6 ps
+     - 317.3 ps
+     - 260.5 ps
+     - ``release_1_2``
    * - skew over the macro's 107,908 registers, flat
-     - 35.3 ps
      - 23.4 ps
-     - 21.7 ps
-     - ``release_1_1``
+     - 20.0 ps
+     - 21.0 ps
+     - ``release_1_2``
    * - mean arrival at the top level's own registers
-     - 412.8 ps
-     - 309.7 ps
-     - 249.8 ps
-     - ``release_1_1``
+     - 409.1 ps
+     - 305.7 ps
+     - 246.1 ps
+     - ``release_1_2``
 
 Insertion and skew stay within the specification's 595 ps and 100 ps at every
 corner. The port budgets (445 ps input delay, 555 ps output delay) count from
@@ -221,8 +221,8 @@ the mean clock arrival at the top level's own registers, as sign-off defines
 it, and not from the ``clk`` pin. Once the chip has balanced ``clk`` to the
 insertion, that edge is the clock of the demux and decoder registers, and the
 macro's insertion does not eat into the budgets. The port registers lie within
-14.3 ps of the mean (``release_1_1``). The hand-off SDC names one register near
-the mean at every corner (``input_data_q[35]`` in ``release_1_1``) as the
+6.7 ps of the mean (``release_1_2``). The hand-off SDC names one register near
+the mean at every corner (``tag_data_q[121]`` in ``release_1_2``) as the
 reference pin of every port delay, so that it needs no script of ours. The
 budgets assume a BUFx4 driving each input and 10 fF on each output. The views
 are written with no driving cell on ``clk``. Time the macro with a
@@ -269,16 +269,16 @@ sign-off's parasitics at each corner.
      - Run
    * - ``mlse_top``
      - 325 port paths
-     - -2.2 and 1.9 ps
-     - -2.7 and 2.3 ps
-     - -2.4 and 2.1 ps
-     - ``release_1_1``
+     - -1.9 and -1.0 ps
+     - -1.6 and 1.1 ps
+     - -1.3 and -0.9 ps
+     - ``release_1_2``
    * - ``mlse_tile``
      - 10,231 tile boundary paths
-     - -1.7 and 1.3 ps
-     - -1.6 and 0.9 ps
-     - -0.8 and -0.8 ps
-     - ``release_1_1``
+     - -1.8 and 1.3 ps
+     - -1.3 and 0.7 ps
+     - -0.7 and -1.0 ps
+     - ``release_1_2``
 
 Power
 -----
@@ -309,26 +309,28 @@ The power grid stage writes the feed points from the straps as built.
      - VSS
      - Run
    * - macro, under the bump model (share 1.5%)
-     - 1.40% (9.79 mV)
-     - 0.72% (5.06 mV)
-     - ``release_1_1``
+     - 0.98% (6.89 mV)
+     - 0.79% (5.51 mV)
+     - ``release_1_2``
    * - tile (share 0.5%)
-     - 0.19% (1.34 mV)
-     - 0.19% (1.31 mV)
-     - ``release_1_1``
+     - 0.20% (1.37 mV)
+     - 0.23% (1.59 mV)
+     - ``release_1_2``
    * - both levels
-     - 1.59%
-     - 0.91%
-     - ``release_1_1``
+     - 1.18%
+     - 1.02%
+     - ``release_1_2``
    * - left of the 2% for the chip's grid
-     - 0.41% (2.9 mV)
-     - 1.09% (7.6 mV)
-     - ``release_1_1``
+     - 0.82% (5.7 mV)
+     - 0.98% (6.9 mV)
+     - ``release_1_2``
 
-The macro draws 120.6 mW at TT on the workload, 118.1 mW of it in the tiles
-(``release_1_1``), without glitch power. That is about 0.96 W/mm\ :sup:`2` on
-the 1.1 outline, and twenty instances draw
-about 2.4 W.
+The macro draws 135.0 mW at TT on the workload at 1.000 GHz, 132.3 mW of it in
+the tiles (``release_1_2``), without glitch power, and 120.6 mW at 900 MHz
+(``release_1_1``). That is about 1.07 W/mm\ :sup:`2` at 1.000 GHz, so sixteen
+instances, four a lane, draw about 2.2 W, and twenty at 900 MHz about 2.4 W.
+In release 1.1 the macro's drop was 1.40% on VDD and 0.72% on VSS. The mesh
+inside the macro is denser in 1.2, with the same bump model.
 
 Reset and taps
 --------------
@@ -351,31 +353,32 @@ The macro has ``4*TILES + 1`` chains, 65 at 16 tiles. Chain ``c`` of tile
 chain uses bit 64. Every scan flop shifts through its inverting output, so a
 chain of odd length returns its input inverted.
 
-.. list-table:: Chains, traced by the scan shift simulation (``release_1_1``)
+.. list-table:: Chains, traced by the scan shift simulation (``release_1_2``)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Output
    * - ``4t``
-     - 1,685
+     - 1,709
      - inverted
    * - ``4t + 1``
-     - 1,680
+     - 1,696
      - not inverted
    * - ``4t + 2``
-     - 1,683
-     - inverted
+     - 1,682
+     - not inverted
    * - ``4t + 3``
-     - 1,667
-     - inverted
+     - 1,628
+     - not inverted
    * - 64 (top)
      - 468
      - not inverted
 
+In release 1.1 the tile's chains held 1,685, 1,680, 1,683 and 1,667 flops.
 Scan shift runs at 100 MHz, with ``scan_en`` timed as an input in the shift
 mode's constraints. With all 65 chains shifting together the longest takes
-1,685 cycles, so a load takes 16.9 us. ``scan_en`` is held at 0 in functional
+1,709 cycles, so a load takes 17.1 us. ``scan_en`` is held at 0 in functional
 mode and is also the test enable of every clock gate. The chains are stitched
 in the layout, and the RTL ties ``scan_out`` low, so only the delivered
 netlist gives the chain order.
@@ -384,7 +387,7 @@ Hand-off files
 --------------
 
 ``make handoff`` collects the views in ``build/handoff``, 18 files with a
-manifest, and a checksum list that covers both (``release_1_1``).
+manifest, and a checksum list that covers both (``release_1_2``).
 
 .. list-table::
    :header-rows: 1

@@ -406,8 +406,8 @@ rounded up to a 48.816 um width.
      - 46.440 x 140.400 um
      - 6,520.2 um2
 
-The routed tile fills 65% of its core, by sign-off (``tile_route_2``, commit
-6f98232).
+The routed tile fills 66.0% of its core at 1.000 ns, by sign-off
+(``release_1_2``), and filled 65.4% at 1.111 ns (``release_1_1``).
 
 Macro size
 ~~~~~~~~~~
@@ -615,7 +615,15 @@ Size
      - ``mlse_tile``
      - ``mlse_top`` (own cells)
      - Macro at 16 tiles
-   * - synthesized cells
+   * - synthesized cells, release 1.2 (1.000 ns)
+     - 18,808
+     - 1,165
+     - 302,093
+   * - placed cells, routed (no fill or taps), release 1.2
+     - 21,922
+     - 3,444
+     - 354,196
+   * - synthesized cells, releases 1.0 and 1.1
      - 18,503
      - 1,165
      - 297,213
@@ -634,8 +642,8 @@ Size
 
 Every count is sign-off's (``synth_cells``, ``placed_cells`` and
 ``registers`` of each level's report in ``signoff_3``, commit 72d42b0, and
-for the 1.1 top in ``release_1_1``), and the macro column adds sixteen tiles to
-the top. The 1.1 top places 177 more cells than 1.0. We did not break the
+for the 1.1 top in ``release_1_1``, for 1.2 in ``release_1_2``), and the
+macro column adds sixteen tiles to the top. The 1.1 top places 177 more cells than 1.0. We did not break the
 difference down by kind of cell.
 
 The requirements estimate about 490,000 placed cells. The tile came to about
@@ -673,9 +681,9 @@ forward loop) and stays at or under 25% of cells. Insertion to any register
 must be at most 595 ps and skew across the macro at most 100 ps, at every
 corner, so that the chip can balance twenty instances.
 
-Figures in this section come from the routed tile (run ``tile_route_2``,
-commit 6f98232) and the routed macro built on it (run ``top_route_2``, commit
-88cf8fa). The first top runs are in ``top_cts_1`` (commit 88cf8fa).
+Figures in this section come from release 1.2 (run ``release_1_2``, commit
+130742a) unless another run is named. The first top runs are in ``top_cts_1``
+(commit 88cf8fa).
 
 Macro tree
 ~~~~~~~~~~
@@ -723,7 +731,7 @@ mean of 228 ps, against the plan's 250 ps and 300 ps. The tile's insertion
 and skew are written into its Liberty views as the minimum and maximum
 insertion of its clock pin.
 
-.. list-table:: Clock of the routed macro, release 1.1 (``release_1_1``)
+.. list-table:: Clock of the routed macro, release 1.2 (``release_1_2``)
    :header-rows: 1
 
    * - Figure
@@ -731,28 +739,30 @@ insertion of its clock pin.
      - TT
      - FF
    * - top tree, ``clk`` pin to tile ``clk`` pins
-     - 187 to 193 ps
-     - 145 to 150 ps
-     - 121 to 126 ps
+     - 195 to 202 ps
+     - 151 to 156 ps
+     - 126 to 131 ps
    * - neighbour skew at the tile ``clk`` pins
-     - 5.1 ps
-     - 4.2 ps
-     - 3.6 ps
-   * - tile insertion, ``clk`` pin to registers (views, ``tile_route_2``)
-     - 192 to 235 ps, mean 228 ps
-     - 147 to 175 ps
-     - 121 to 143 ps
+     - 5.7 ps
+     - 4.5 ps
+     - 3.9 ps
+   * - tile clock, ``clk`` pin to registers, mean (sign-off, ``signoff_5``)
+     - 218 ps
+     - 162 ps
+     - 130 ps
    * - macro insertion, earliest to latest register arrival
-     - 395.4 to 430.6 ps
-     - 302.6 to 326.0 ps
-     - 245.8 to 267.4 ps
+     - 395.2 to 418.6 ps
+     - 297.3 to 317.3 ps
+     - 239.5 to 260.5 ps
    * - macro skew, latest less earliest register arrival
-     - 35.3 ps
      - 23.4 ps
-     - 21.7 ps
+     - 20.0 ps
+     - 21.0 ps
 
-The latest arrival leaves 164 ps of the 595 ps at SS. Inside the tile the
-skew is 28.9 ps at SS, by sign-off (``tile_route_2``). On the 1.0 outline the
+The latest arrival leaves 176 ps of the 595 ps at SS. Inside the tile the
+skew is 16.5 ps at SS, by sign-off (``signoff_5``). Release 1.1 had a macro
+insertion of 430.6, 326.0 and 267.4 ps, a skew of 35.3, 23.4 and 21.7 ps and a
+neighbour skew of 5.1, 4.2 and 3.6 ps (``release_1_1``). On the 1.0 outline the
 macro's insertion was 440.3, 334.3 and 274.8 ps, its skew 32.9, 29.7 and
 29.4 ps and the neighbour skew 2.8, 2.7 and 2.5 ps (``release_1_0b``).
 
@@ -769,7 +779,9 @@ only the root, the sum shows between them. The west nets' extra capacitance
 is most likely coupling to the strip's signal wires beside the trunk, which
 we did not change. We read this on layouts rebuilt from the 1.0 and 1.1
 commits with the flow's extraction, which give the same neighbour skew as
-their sign-off runs (run ``neighbour_skew``).
+their sign-off runs (run ``neighbour_skew``). In 1.2 the same pair carries
+5.7 ps at SS and 3.9 ps at FF, and every other pair at most 1.6 ps
+(``release_1_2``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -851,7 +863,8 @@ run.
 On the routed macro (``top_route_2``) the neighbour skew is 1.1 ps at FF. The
 worst hold at FF between tiles is +58.6 ps on the LLR hop from tile 7 to tile
 8, whose clock paths part at the root, and +41.1 ps on the sample hop from the
-input stage into tile 0.
+input stage into tile 0. In release 1.2 the same hops read +42.1 and +29.6 ps
+at FF (``release_1_2``).
 
 Timing views
 ~~~~~~~~~~~~
@@ -873,7 +886,9 @@ chains, the tile's views agree with flat timing within 4.6 ps on every hop at
 SS and FF (``tile_route_2``). On the routed macro of ``top_route_2`` the
 project's agreement script passes at SS, TT and FF: the tile's views within
 1.7 ps on 10,231 boundary paths and the macro's views within 2.2 ps on 325
-port paths (commit d9a3c58, which has no run record).
+port paths (commit d9a3c58, which has no run record). In release 1.2 the
+widest gaps are 1.8 ps for the tile's views and 1.9 ps for the macro's, in
+both modes (``release_1_2``).
 
 Power
 -----
@@ -912,10 +927,20 @@ The integration notes give the bump model in full.
      - 1.40% VDD, 0.72% VSS
      - 1.5%
      - ``release_1_1``
+   * - ``mlse_tile`` at 1.000 ns
+     - 8.27 mW
+     - 0.20% VDD, 0.23% VSS
+     - 0.5%
+     - ``release_1_2``
+   * - ``mlse_top``, tiles included, release 1.2
+     - 135.0 mW (1.07 W/mm\ :sup:`2`)
+     - 0.98% VDD, 0.79% VSS
+     - 1.5%
+     - ``release_1_2``
 
 Power leaves out glitch power, because the activity comes from a simulation
 without cell delays. The two levels add to about 1.59% on the worse rail of
-1.1, against 2%. In 1.1 the top's VDD drop kept 0.10% of its share in hand,
+1.1 and 1.18% in 1.2, against 2%. In 1.1 the top's VDD drop kept 0.10% of its share in hand,
 with the mesh of 1.0 (``compact_1``).
 
 Top mesh at 1.000 ns
@@ -942,7 +967,10 @@ so they stay. We plan the top's drop at 1.35% at most and change two layers:
   the layer for each rail instead of a fifth.
 
 In scratch copies with the power and IR checks alone, this grid read 0.98% on
-VDD and 0.79% on VSS (``mesh_1``). The tile row's M6 carries no signal of the
+VDD and 0.79% on VSS (``mesh_1``), and the release read the same
+(``release_1_2``). The grid of the tiles also has a 0.54 um halo to the west
+and east, which covers the channels, so that the top's M6 leaves no stub
+there whose via arrays would crowd the tiles' (``signoff_6``). The tile row's M6 carries no signal of the
 top, and M8 carries only power, so neither change costs routing.
 
 Test
@@ -978,8 +1006,8 @@ Budgets
      - Budget
      - Basis
    * - period
-     - 1.111 ns
-     - 900 MHz at SS, 0.63 V, 100 C
+     - 1.000 ns (1.111 ns in release 1.1)
+     - 1.000 GHz at SS, 0.63 V, 100 C; the specification allows at most 1.111 ns
    * - uncertainty
      - 33 ps setup, 8 ps hold
      - requirements
@@ -987,13 +1015,13 @@ Budgets
      - 5% early and late
      - requirements
    * - forward loop
-     - about 850 ps of logic and clock to output
+     - about 850 ps of logic and clock to output at 1.111 ns; at 1.000 ns see Speed grade
      - subtract, absolute value and saturate, add, compare, select
    * - input
-     - 445 ps outside, 633 ps inside less setup
+     - 445 ps outside, 522 ps inside less setup
      - adjacent demux
    * - output
-     - 555 ps outside, 523 ps inside
+     - 555 ps outside, 412 ps inside
      - FEC decoder
    * - clock insertion
      - 595 ps, planned 250 top and 300 tile, built about 214 and 228 at SS
@@ -1005,7 +1033,7 @@ Budgets
      - 160 cycles, 140 by the RTL
      - schedule
    * - tile cells
-     - limit 60,000 planned, 18,503 synthesized, 21,634 placed
+     - limit 60,000 planned, 18,808 synthesized, 21,922 placed (1.1: 18,503 and 21,634)
      - size
    * - top cells
      - limit 20,000 planned, 1,165 synthesized, 3,045 placed

@@ -104,5 +104,9 @@ Each run that decided something has a record of its own:
      - the 1.1 neighbour skew sits between tiles 7 and 8, from the trunk's
        west half carrying more wire capacitance
      - cf6f447 and 4f392f9, rebuilt
+   * - ``release_1_2``
+     - release 1.2 at 1.000 ns: SIGNOFF PASS on both levels, 1.1 and 1.2
+       figures side by side
+     - 130742a
 
 The pictures are drawn from the placed and routed DEF of each level.

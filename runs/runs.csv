@@ -38,3 +38,5 @@ signoff_5,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,1.000 ns tile with --record: SI
 mesh_1,mlse_top,eco,,,,,,,top IR at 1.000 ns: 1.1 grid 1.567% VDD; M6 doubled and centred over tiles with M8 1.8 um every 5.4 um: 0.984% VDD 0.785% VSS
 signoff_6,mlse_top,sign-off,,,,0,266,,1.000 ns macro with the denser grid: DRC fails on V6 spacing in the channels (266 markers on the windows drawn)
 signoff_6,mlse_top,sign-off,81.6,0,11.5,0,0,422,1.000 ns macro with --record after the grid's halo covers the channels: SIGNOFF PASS; IR 0.98% VDD 0.79% VSS
+release_1_2,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,release 1.2: clean make signoff at 130742a at 1.000 ns on the release bars; record 17 of 17: SIGNOFF PASS
+release_1_2,mlse_top,sign-off,81.6,0,11.5,0,0,422,SIGNOFF PASS at 1.000 ns; record 18 of 18; IR 0.98% VDD; flat setup +40.9 hold +9.8; every own check and the array trial pass

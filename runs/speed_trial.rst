@@ -120,7 +120,11 @@ turned that into a 48.816 um width, off the frozen outline, the tile die-area
 goal and the top's tile pitch (the top's floorplan stopped on its grid
 check). The script now sets the frozen 48.600 x 142.560 um outline and stops
 if the starting utilization in it is more than a point from 60%. It was
-59.9%.
+59.9%. The stop was seen once, on a copy of the netlist with 400 flops
+added::
+
+    outline: 7115 flops, cell area with scan 4051.1 um2, die 48.600 x 142.560 um, utilization 62.1%
+    Error: floorplan.tcl, 49 starting utilization of 62.1% is more than a point from 60% in the fixed outline
 
 Not checked here: hold at FF (the sign-off run covers it), and the
 backward step, LLR unit and store reads were not changed, since all had
