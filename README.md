@@ -125,6 +125,7 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make tile` | tile from synthesis to routing, GDS, its views and its picture |
 | `make top` | macro from floorplan to GDS with the tile's views, and its picture |
 | `make groute-top` | the macro's routing stage stopped after global routing, to judge a floorplan |
+| `make path-classes-tile` | worst setup slack and failing endpoints of the routed tile by path class |
 | `make equiv-tile-final` | equivalence of the routed tile's final netlist with the RTL, outside CI |
 | `make views-top` | the macro's abstract and its Liberty view at each corner |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in one folder, with a manifest and checksums |
