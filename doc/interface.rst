@@ -22,7 +22,7 @@ Macro ports
      - in
      - 1
      - south
-     - compute clock, 900 MHz, 100 MHz in scan shift
+     - compute clock, 1.000 GHz (900 MHz in release 1.1), 100 MHz in scan shift
    * - ``rst_n``
      - in
      - 1

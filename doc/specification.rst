@@ -235,21 +235,26 @@ least 56 cycles apart, which is ``3*TILES`` beats in 56 cycles.
      - Beats per cycle
      - Symbols per 56 cycles
      - GSym/s at 900 MHz
+     - GSym/s at 1.000 GHz
    * - 16
      - 0.857
      - 768
      - 12.34
+     - 13.71
    * - 14
      - 0.750
      - 672
      - 10.80
+     - 12.00
    * - 12
      - 0.643
      - 576
      - 9.26
+     - 10.29
 
-A fifth of a lane is 10.625 GSym/s, or 0.738 beats a cycle, so five instances per
-lane need 14 tiles or more (1.6% margin at 14).
+A fifth of a lane is 10.625 GSym/s, or 0.738 beats a cycle at 900 MHz, so five
+instances per lane need 14 tiles or more (1.6% margin at 14). At 1.000 GHz a
+quarter lane, 13.28 GSym/s, needs all 16 tiles (see Speed grade).
 
 A segment that breaks the rule is dropped. The tile still inserts its three
 beats in the segment's own slot, with ``out_valid`` high and every LLR at 0, so
