@@ -56,6 +56,10 @@ strap 0.675 um from the feed point. The denser M8 took another 0.09 points
 off VDD and 0.27 off VSS. We took the last row, which meets the 1.35% planned
 for VDD with both rails under 1%.
 
+The first record run on this grid then failed DRC on V6 spacing in the
+channels, which a halo on the tiles' grid cured (``signoff_6``). The drop
+stayed at 0.98% on VDD and 0.79% on VSS there and in ``release_1_2``.
+
 The change keeps the M9 straps, the supply pins and the bump model of 1.1.
 M6 over the tiles carries no signal of the top, so the denser straps cost
 no routing. M8 carries only power. The release run gives the drop of the
