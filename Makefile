@@ -275,4 +275,5 @@ FORCE:
 .DELETE_ON_ERROR:
 
 -include flow/top/top.mk
+-include flow/eco.mk
 -include checks/checks.mk

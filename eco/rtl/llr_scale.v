@@ -1,0 +1,89 @@
+// Selectable scale of the two bit LLRs, with the segment's copies of its code.
+module llr_scale (
+  input  wire        clk,
+  input  wire        reset_n,
+  input  wire        config_write,
+  input  wire [2:0]  config_scale,   // beat bits 66:64, {code, write enable}
+  input  wire        capture,        // first beat of a segment
+  input  wire        load_forward,
+  input  wire        load_backward,
+  input  wire        load_llr,       // cycle before the segment's first reversal write
+  input  wire [11:0] llr_in,
+  output wire [11:0] llr_out
+);
+
+  // CODE COPIES
+  // Each copy follows its segment as the taps do. The LLR copy loads before
+  // the first reversal write, because at the full rate the next segment loads
+  // its backward copy while this segment's writes are still running.
+  reg [1:0] pending_q;
+  reg [1:0] captured_q;
+  reg [1:0] forward_q;
+  reg [1:0] backward_q;
+  reg [1:0] llr_q;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      pending_q <= 2'd0;
+    end
+    else if (config_write && config_scale[0]) begin
+      pending_q <= config_scale[2:1];
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      captured_q <= 2'd0;
+    end
+    else if (capture) begin
+      captured_q <= pending_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      forward_q <= 2'd0;
+    end
+    else if (load_forward) begin
+      forward_q <= captured_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      backward_q <= 2'd0;
+    end
+    else if (load_backward) begin
+      backward_q <= forward_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      llr_q <= 2'd0;
+    end
+    else if (load_llr) begin
+      llr_q <= backward_q;
+    end
+  end
+
+  // SCALER
+  // Codes 0 to 3 multiply by 8, 7, 6 and 5 eighths, rounding the magnitude to
+  // nearest with ties away from zero. Inputs are saturated to +/-31, so the
+  // magnitude fits in five bits.
+  wire [3:0] factor = 4'd8 - {2'b00, llr_q};
+
+  genvar b;
+
+  generate
+    for (b = 0; b < 2; b = b + 1) begin : gen_llr
+      wire [5:0] value = llr_in[6*b +: 6];
+      wire       negative = value[5];
+      wire [5:0] absolute = negative ? 6'd0 - value : value;
+      wire [8:0] product = absolute[4:0] * factor + 9'd4;
+      wire [5:0] magnitude = {1'b0, product[7:3]};
+      assign llr_out[6*b +: 6] = negative ? 6'd0 - magnitude : magnitude;
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,86 @@
+include = "signoff/mlse_tile.limits.toml"
+design = "designs/mlse_tile_eco.json"
+
+[files]
+synth = "build/eco/synth/mlse_tile/netlist.v"
+def = "build/tile_eco/final.def"
+gds = "build/tile_eco/mlse_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement, and the RTL ties the scan outputs low"
+
+# Port budgets of the tile. The chain hop spends most of its period in the
+# launching neighbour, so the west inputs arrive late and the east outputs
+# leave early. The two budgets add up to one period, and their hold sides meet.
+[[timing.port]]
+name = "sample_in_*"
+input_ns = [0.03, 0.72]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "llr_in_*"
+input_ns = [0.03, 0.72]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sample_out_*"
+output_ns = [-0.03, 0.28]
+load_ff = 10
+
+[[timing.port]]
+name = "llr_out_*"
+output_ns = [-0.03, 0.28]
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tile_index*"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "overrun"
+output_ns = [0.0, 0.5]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.5]
+load_ff = 10
+
+# RELEASE 1.3 ECO
+# The scale is added to the routed 1.2 tile, which stays as it was but for
+# the new cells and the nets that they touch.
+[frozen]
+start = "build/tile/final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the LLR scale is a functional ECO on the routed release 1.2 tile"
