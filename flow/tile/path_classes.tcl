@@ -16,7 +16,8 @@ if {[info exists ::env(SPEF)]} {
 # Each class is named by its endpoints, and where two classes end on the same
 # registers, by its startpoints too. The forward step's two halves meet at the
 # G registers, so the ACS half is read at the metric registers alone and the
-# tail half from the survivor history into G.
+# tail half from the survivor history into G. The reversal writes run from
+# the LLR minima through the subtraction and saturation to every entry.
 proc register_pins {pattern} {
     return [get_pins -quiet $pattern]
 }
@@ -28,6 +29,7 @@ set classes [list \
     forward_other   {} [register_pins {u_forward_acs.history_q*/D u_forward_acs.tail_q*/D u_forward_acs.tail_valid_q*/D u_forward_acs.start_q*/D}] \
     backward_step   {} [register_pins u_backward_acs.*/D] \
     llr_unit        {} [register_pins u_llr_unit.*/D] \
+    reversal_write  [register_pins u_llr_unit.*/CLK] [register_pins u_reversal_buffer.*/D] \
     store_reads     [register_pins {u_metric_store.*/CLK u_tail_store.*/CLK u_sample_store.*/CLK}] {} \
     chain_in        [get_ports {sample_in_* llr_in_*}] {} \
     chain_out       {} [get_ports {sample_out_* llr_out_*}] \
