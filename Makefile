@@ -276,4 +276,5 @@ FORCE:
 
 -include flow/top/top.mk
 -include flow/eco.mk
+-include flow/top_eco.mk
 -include checks/checks.mk
