@@ -1111,6 +1111,10 @@ Slacks are at SS with propagated clocks on the layout tool's extraction (run
      - alpha plus beta, bit minima, saturation
      - +92.2 ps
      - +153.2 ps
+   * - reversal writes
+     - LLR minima, subtraction and saturation into every reversal buffer entry
+     - not measured
+     - +149.7 ps (run ``reversal_trial``)
    * - store reads
      - metric, tail and sample stores to their readers
      - +66.5 ps
@@ -1149,6 +1153,130 @@ macro skew at most 100 ps, neighbour skew at the tile clock pins at most
 1.5% in the top, Liberty views within 10 ps of flat timing, and clean DRC
 and routing. The top's VDD drop, which would exceed its share at 1.000 ns on
 the 1.1 grid, is brought back by the mesh described under Power.
+
+LLR scale
+---------
+
+Release 1.3 adds a selectable scale on both bit LLRs. Max-log BCJR overstates
+its LLRs, and soft-decision FEC decoders commonly take max-log LLRs scaled by
+a factor near 0.75. The scale is written in-band like the taps, in the upper
+half of a configuration beat, which release 1.2 ignored.
+
+.. list-table:: Scale field of a configuration beat
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 64
+     - write enable of the scale code
+   * - 66:65
+     - scale code
+   * - 127:67
+     - ignored
+
+Reset sets the code to 0 in the same cycle as it sets the taps to their
+default. A beat with bit 64 low leaves the code as it is, whatever its tap
+mask writes. Code ``c`` scales by ``k = 8 - c`` eighths, and each saturated LLR
+``x`` (-31 to +31) leaves as::
+
+   y = sign(x) * floor((|x| * k + 4) / 8)
+
+which rounds to nearest, with ties away from zero, and is symmetric.
+
+.. list-table:: Scale codes
+   :header-rows: 1
+
+   * - Code
+     - ``k``
+     - Factor
+     - ``|x| = 31`` leaves as
+   * - 0
+     - 8
+     - 1 (the LLRs of release 1.2)
+     - 31
+   * - 1
+     - 7
+     - 0.875
+     - 27
+   * - 2
+     - 6
+     - 0.75
+     - 23
+   * - 3
+     - 5
+     - 0.625
+     - 19
+
+The code follows its segment by the rule of the taps. Segment ``k`` uses the
+code as it stands after every configuration beat that comes before sample beat
+``3k`` in stream order. A dropped segment still leaves LLRs of 0.
+
+Code copies
+~~~~~~~~~~~
+
+Each tile keeps five copies of the code, two bits each, with a synchronous
+reset to 0. Cycles are counted from ``L``, the cycle in which the segment's last
+beat is in the tile's chain register, as in the schedule under Latency.
+
+.. list-table:: Copies of the scale code in a tile
+   :header-rows: 1
+
+   * - Copy
+     - Loaded from
+     - Loaded at
+     - Reason
+   * - pending
+     - the configuration beat in the chain register, with bit 64 set
+     - that cycle
+     - as the pending taps
+   * - captured
+     - pending
+     - the segment's own beat 0
+     - as the captured taps
+   * - forward
+     - captured
+     - ``L+1``, with the forward ``h0``
+     - the next segment's beat 0 can come at ``L+45``
+   * - backward
+     - forward
+     - ``L+57``, with the backward ``h0``
+     - the next segment loads its forward copy in the same cycle at the full rate
+   * - LLR
+     - backward
+     - ``L+69``, the cycle before the first reversal write
+     - the next segment loads its backward copy at ``L+113``, while this segment writes until ``L+117``
+
+The LLR copy is loaded in the cycle in which the LLR unit takes ``t = 55``, so
+that the write of ``t = 55`` at ``L+70`` already uses it. The previous segment of
+the tile wrote its last entry at ``L+61`` at the full rate, so the load cannot
+cut into it. At any input rate below the full rate the next backward copy comes
+after the last write, and only the full rate shows this overlap.
+
+Scaler
+~~~~~~
+
+The scaler sits between the LLR unit's saturation and the reversal buffer's
+write data, on the twelve LLR nets, and is combinational. Each scaled bit is a
+function of the six bits of its LLR and the two bits of the LLR copy. A
+register after the scaler would move the last write of a segment (``t = 8``,
+``L+117``) into the cycle in which beat 0 is read for insertion (``L+118``), so
+the latency would grow. With the scaler combinational the latency stays at
+``124 + TILES`` cycles.
+
+The path that the scaler lengthens, from the LLR unit's minimum registers
+through the subtraction and saturation to the 576 reversal buffer entries, is
+the reversal write class of the path-class table. On the routed 1.2 tile at
+1.000 ns it has +149.7 ps of setup slack at SS over 576 endpoints (run
+``reversal_trial``), against +45.6 ps for the tile as a whole. The scaler is
+therefore built from plain cells, and its synthesis is given the late arrival
+of the LLR bits, so that it maps the code as a select on precomputed products.
+
+The change is a functional ECO on the routed 1.2 tile. The 1.2 RTL, model,
+testbench and scripts are unchanged, and the change is a patch applied to a
+copy. The ECO adds the ``llr_scale`` unit (the five copies and the scaler) and
+a load strobe of the sequencer, and the top is unchanged. The interface
+description gives what software sees, and the integration notes what changes
+for the chip.
 
 Verification
 ------------

@@ -89,6 +89,10 @@ Each run that decided something has a record of its own:
      - the 1.1 tile at 1.000 ns by path class; the unchanged RTL closes when
        synthesized and repaired for 1.000 ns, so no RTL change
      - 4f392f9, 85f44bb
+   * - ``reversal_trial``
+     - the reversal writes of the routed 1.2 tile at 1.000 ns leave +149.7 ps
+       for the LLR scaler, which stays combinational
+     - 2f26c9a on the tile of 9b7239a
    * - ``signoff_5``
      - the 1.000 ns tile's figures written to ``signoff.csv``, SIGNOFF PASS
      - 85f44bb

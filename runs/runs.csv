@@ -40,3 +40,4 @@ signoff_6,mlse_top,sign-off,,,,0,266,,1.000 ns macro with the denser grid: DRC f
 signoff_6,mlse_top,sign-off,81.6,0,11.5,0,0,422,1.000 ns macro with --record after the grid's halo covers the channels: SIGNOFF PASS; IR 0.98% VDD 0.79% VSS
 release_1_2,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,release 1.2: clean make signoff at 130742a at 1.000 ns on the release bars; record 17 of 17: SIGNOFF PASS
 release_1_2,mlse_top,sign-off,81.6,0,11.5,0,0,422,SIGNOFF PASS at 1.000 ns; record 18 of 18; IR 0.98% VDD; flat setup +40.9 hold +9.8; every own check and the array trial pass
+reversal_trial,mlse_tile,routed (path classes),149.7,0,,,,,reversal writes of the routed 1.2 tile at 1.000 ns SS: 576 endpoints; room for the LLR scaler
