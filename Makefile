@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-bench-tile-eco ci-bench-top-eco ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # CONTENT STAMPS
@@ -200,7 +200,8 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks check-selftest
+CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-bench-tile-eco ci-bench-top-eco \
+           ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \
@@ -217,6 +218,11 @@ ci:
 # its placement).
 ci-bench-tile ci-bench-top: ci-bench-%:
 	$(SIGNOFF) run signoff/mlse_$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_$*
+
+# The same groups on release 1.3, whose RTL, model and bench are the patched
+# copies.
+ci-bench-tile-eco ci-bench-top-eco: ci-bench-%-eco: eco-sources
+	$(SIGNOFF) run signoff/mlse_$*_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_$*_eco
 
 ci-early-tile: $(TILE_DIR)/2_place_global.odb
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_DIR)/2_place_global.def --out $(CI_DIR)/early_tile
