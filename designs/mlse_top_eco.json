@@ -33,7 +33,11 @@
       "+test=saturation",
       "+test=overrun",
       "+test=reset",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=scale",
+      "+test=scale_overlap",
+      "+test=scale_hold",
+      "+test=scale_reset"
     ]
   },
   "spec": "doc/specification.rst",
