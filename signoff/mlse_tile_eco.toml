@@ -84,3 +84,36 @@ load_ff = 10
 start = "build/tile/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the LLR scale is a functional ECO on the routed release 1.2 tile"
+
+# SCALE FAULTS
+# Each build puts one fault into the patched RTL of the copy, and the scale
+# run named under fails must catch it.
+[[fault]]
+name = "llr_load_late"
+build = "make eco-sources && sh tests/cases/eco_faults.sh llr_load_late build/eco/src"
+fails = "bench:run/test=scale_overlap"
+
+[[fault]]
+name = "llr_load_late_after_reset"
+build = "make eco-sources && sh tests/cases/eco_faults.sh llr_load_late build/eco/src"
+fails = "bench:run/test=scale_reset"
+
+[[fault]]
+name = "llr_copy_removed"
+build = "make eco-sources && sh tests/cases/eco_faults.sh llr_copy_removed build/eco/src"
+fails = "bench:run/test=scale_overlap"
+
+[[fault]]
+name = "enable_ignored"
+build = "make eco-sources && sh tests/cases/eco_faults.sh enable_ignored build/eco/src"
+fails = "bench:run/test=scale_hold"
+
+[[fault]]
+name = "reset_code_one"
+build = "make eco-sources && sh tests/cases/eco_faults.sh reset_code_one build/eco/src"
+fails = "bench:run/test=scale_reset"
+
+[[fault]]
+name = "tie_toward_zero"
+build = "make eco-sources && sh tests/cases/eco_faults.sh tie_toward_zero build/eco/src"
+fails = "bench:run/test=scale"
