@@ -126,7 +126,11 @@ every tile under a mask.
      - ``h6``
    * - 63:57
      - ``h7``
-   * - 127:64
+   * - 64
+     - scale write enable (release 1.3)
+   * - 66:65
+     - scale code (release 1.3)
+   * - 127:67
      - ignored
 
 Tap ``i`` is ``in_data[8+7i+6 : 8+7i]``, 7-bit two's complement. A tap whose mask
@@ -136,6 +140,15 @@ tap at 0.
 Segment ``k`` (sample beats ``3k`` to ``3k+3``) uses the taps as they stand after
 every configuration beat that comes before sample beat ``3k`` in stream order. A
 write therefore takes effect at the first segment whose first beat follows it.
+
+In release 1.3 a beat with bit 64 high also writes the LLR scale code from
+bits 66:65, and a beat with bit 64 low leaves the code as it is, while its mask
+still writes taps. The code follows the segments by the same rule as the taps
+and returns to 0 with them at reset. Code 0, 1, 2 and 3 keeps 8, 7, 6 and 5
+eighths of both LLRs of every decided symbol, as given in the specification's
+section "LLR scale", and code 0 gives the LLRs of release 1.2. The 1.2
+interface called bits 127:64 ignored, so software that sets bit 64 gets
+scaled LLRs from a 1.3 macro.
 
 LLR beat
 --------
@@ -223,11 +236,11 @@ beat of segment ``k`` is beat ``3k``, which is also the last beat of segment
      - Test
    * - configuration beat in the cycle before beat ``3k``
      - used from segment ``k`` on, in every tile
-     - ``config``
+     - ``config``, ``scale``
    * - configuration beat in the cycle after beat ``3k``, or later in segment ``k``
      - not used by segment ``k``, which keeps the taps it took at its first
        beat. Segment ``k+1`` is the first to use it.
-     - ``config``
+     - ``config``, ``scale``
    * - configuration beat inside segment ``k`` when segment ``k`` is dropped
      - kept, as in a segment that is accepted. Every tile uses it from segment
        ``k+1`` on, and the dropped segment's beats are erasures either way.
@@ -242,15 +255,15 @@ beat of segment ``k`` is beat ``3k``, which is also the last beat of segment
      - lost in every tile, whichever tiles it has reached, because every tap set
        returns to the default at the end of ``c+2``. Every earlier write is lost
        in the same way.
-     - ``reset``
+     - ``reset``, ``scale_reset``
    * - beat on the west pins in cycle ``c``
      - ignored. A sample beat is not numbered and a configuration beat writes
        nothing.
-     - ``reset``
+     - ``reset``, ``scale_reset``
    * - sample beat in the first cycle with ``rst_n`` high
      - accepted as sample beat 0, which starts segment 0 in tile 0 on the default
        taps. A configuration beat in that cycle is used from segment 0.
-     - ``reset``
+     - ``reset``, ``scale_reset``
    * - overrun against an insertion
      - the dropped segment's erasure beats take its own slot, which is always
        free because the last beats of two segments are at least three cycles
@@ -269,7 +282,8 @@ run compares each LLR with the model. Where the outcome does not show in the
 segment of the event itself, as with a lost write, the run sends segments after
 it whose LLRs differ between the two possible tap sets. Each run prints the
 cases it reached on its ``cases:`` line, and the ``config``, ``overrun`` and
-``reset`` runs fail if one of their own cases did not occur.
+``reset`` runs fail if one of their own cases did not occur. The scale runs of
+release 1.3 do the same on their ``scale:`` line.
 
 Tile ports
 ----------

@@ -25,8 +25,9 @@ Each run that decided something has a record of its own:
      - timing repair after placement with a 40 ps margin
      - f027123
    * - ``mutants``
-     - two new bench tests, and why the remaining survivors change no output
-     - d6fbd40
+     - two new bench tests, and why the remaining survivors change no output;
+       release 1.3 on the patched RTL, no survivor in the scale
+     - d6fbd40, 1.3 at ab90625
    * - ``tile_route_1``
      - scan chains stitched again by clock leaf after the tree
      - 6f98232
@@ -61,8 +62,9 @@ Each run that decided something has a record of its own:
      - 72d42b0
    * - ``bench_cases``
      - bench steps for requests that meet on one resource, and for a write
-       that one tile keeps through reset
-     - a5e5b0f RTL, bench of this record's commit
+       that one tile keeps through reset; the four scale runs of release
+       1.3, each failing on a fault it targets
+     - a5e5b0f RTL, bench of this record's commit; 1.3 at ab90625 and af4585b
    * - ``array_trial``
      - five instances from the hand-off folder need a channel under each
      - hand-off of ``signoff_3``

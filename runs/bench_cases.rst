@@ -110,3 +110,143 @@ committed bench (``signoff run ... --only lock,design,bench,coverage,mutants``,
 
 The survivors are the same as in ``mutants``. The bench was not run on the
 netlists here. The sign-off runs do that in ``gatesim``.
+
+Release 1.3: the LLR scale
+--------------------------
+
+The patched model and bench of release 1.3 are ``eco/model.patch`` and
+``eco/tb.patch``, which make applies to the copy in ``build/eco/src``. The
+locked model and bench stay as they are. Every 1.2 run keeps its stimulus,
+with bit 64 of each configuration beat at 0 and bits 127:65 random, so those
+runs now also send writes with bit 64 low and a random code field. Idle
+cycles keep random upper bits, because a beat with ``in_valid`` low must not
+write a code, and configuration beats in a reset cycle keep bit 64 low except
+in ``scale_reset``. The model scales each segment by the code that stands before its
+first beat, and the bench compares every LLR with it, symbols 8 and 55
+included.
+
+Four runs are added to both ECO design files. Each prints a ``scale:`` line
+and fails if one of its own cases did not occur. A case counts only where a
+wrong code would change an LLR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Reached in ``bench_eco_tile``
+   * - ``scale``
+     - every code against the model, six rounds of 16 segments each in a
+       random order of codes, channel and uniform samples, and a code write
+       in the cycle before one segment start and in the cycle after the next
+     - codes 0 to 3 on 110, 107, 105 and 109 segments, every code at +31 and
+       -31 (3,664 or more each), ties for codes 1 to 3 of both signs (148 or
+       more each), 17 writes before a start and 16 after
+   * - ``scale_overlap``
+     - exactly 48 sample beats in every 56 cycles for 24 periods (the run
+       checks that beats ``n`` and ``n + 48`` are 56 cycles apart) and a
+       code write in each of the 8 free cycles
+     - 1,104 beat pairs at 56 cycles, 367 segment pairs ``k`` and ``k + 16``
+       of which none share a code, 382 symbols 55 and 367 symbols 8 that a
+       stale code would change
+   * - ``scale_hold``
+     - writes with bit 64 low and a code unlike the one in force, between
+       segments at the rule's limit, some of them writing taps by the mask
+     - 32 such writes, 6 of them moving taps
+   * - ``scale_reset``
+     - reset at a different place in full-rate traffic with a nonzero code,
+       a code write still on the chain (every third round) or in the reset
+       cycle (every fourth), then segment 0 on a code written in the first
+       cycle after reset, or traffic on code 0 and a code written later
+     - 5 writes lost at reset, 4 in a reset cycle, 306 beats on code 0 that
+       the old code would change, 6 first segments whose symbol 55 differs
+       from code 0
+
+In ``scale_overlap`` the pattern of sample beats repeats every 56 cycles, so
+segments ``k`` and ``k + 16`` start at the same place in two successive
+periods. The last write before each comes from the same free slot, or from
+the last slot of the period before, and every slot moves its code on by 1 to
+3 from one period to the next. Eight writes that each add 1 would move the
+code by 8 a period, which is no change modulo 4. At any lower rate the next
+segment of a tile loads its backward copy after this segment's last LLR
+write, and a design without the LLR copy passes.
+
+Faults
+~~~~~~
+
+``tests/cases/eco_faults.sh FAULT DIR`` puts one fault into a copy of the
+patched RTL and refuses a copy in which its line is not found exactly once.
+The sign-off configuration of the tile ECO names each fault with the run that
+must catch it, and the sign-off command's fault check builds each copy and
+runs the whole bench on it (``signoff run signoff/mlse_tile_eco.toml -j 4
+--only faults``, run ``faults_eco_tile``, commit af4585b). It passed 6 of 6
+items in 194 s, and every run passed on the clean copy. The table gives the
+misses of each run on each fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Made by
+     - Runs that fail (misses)
+     - Runs that pass
+   * - LLR copy loaded one cycle late, at the first reversal write
+     - ``llr_load_late``
+     - ``scale`` 386, ``scale_overlap`` 382, ``scale_hold`` 256,
+       ``scale_reset`` 240
+     - the seven 1.2 runs, which write no code
+   * - LLR copy removed, scaler on the backward copy
+     - ``llr_copy_removed``
+     - ``scale`` 363, ``scale_overlap`` 367, ``scale_hold`` 240,
+       ``scale_reset`` 236
+     - the seven 1.2 runs
+   * - bit 64 ignored
+     - ``enable_ignored``
+     - the seven 1.2 runs (239 to 2,008), ``scale_hold`` 1,110
+     - ``scale``, ``scale_overlap``, ``scale_reset``, which write with bit
+       64 high
+   * - code 1 at reset
+     - ``reset_code_one``
+     - the seven 1.2 runs (304 to 2,539), ``scale_overlap`` 3,
+       ``scale_reset`` 306
+     - ``scale`` and ``scale_hold``, which write a code before their first
+       segment
+   * - ties rounded toward zero
+     - ``tie_toward_zero``
+     - ``scale`` 535, ``scale_hold`` 6
+     - every other run, whose LLRs sit on the rails
+
+The first miss is where the fault should show. With the late load it is
+symbol 55 of segment 1 in ``scale_overlap`` and symbol 55 of segment 0
+after reset in ``scale_reset``. Without the LLR copy it is symbols 8 to 11,
+which are written after the tile's next segment has loaded its backward
+copy. ``scale``, ``scale_hold`` and ``scale_reset`` send beats at the rule's
+limit for long stretches, which is why they catch the two copy faults as
+well. The count of exposed symbols that each run prints matches its misses
+on those faults (382 and 367 in ``scale_overlap``).
+
+Figures
+~~~~~~~
+
+The sign-off command's bench, coverage and mutant groups on the patched RTL
+with the patched bench (``signoff run signoff/mlse_tile_eco.toml -j 4 --only
+lock,design,bench,coverage,mutants``, run ``bench_eco_tile``, commit
+ab90625):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Coverage, lines and branches
+     - Mutants killed, all and control
+   * - ``mlse_tile`` with the scale
+     - 11 of 11 runs pass, 5.6 s of simulation
+     - 302 of 302 and 176 of 176
+     - 30 of 30 and 17 of 20
+
+The bench figures are unchanged: 768 symbols per 56 cycles and a latency of
+140 cycles with no spread. The survivors are given under release 1.3 in the
+``mutants`` record. The macro ECO has no sign-off configuration yet, so the
+bench did not run under a ``mlse_top`` configuration, although every run
+simulates the whole macro. Gate-level runs were not made.

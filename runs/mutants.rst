@@ -67,3 +67,94 @@ tile's proof ran out of time, so the reasons are written here:
 After the new tests the top-level draw catches 29 of 30 and 16 of 20, and the
 tile-level draw 30 of 30 and 17 of 20. The control figures cannot rise further
 on these draws, because every control survivor left is one of those above.
+
+Release 1.3
+-----------
+
+Mutants and coverage now run on the patched RTL of release 1.3 with the
+patched bench, from ``build/eco/src`` (``signoff run
+signoff/mlse_tile_eco.toml -j 4 --only lock,design,bench,coverage,mutants``,
+run ``bench_eco_tile``, commit ab90625). Coverage was 302 of 302 lines and
+176 of 176 branches. The draw caught 30 of 30 mutants over all modules and 17
+of 20 in control logic, with one control mutant proved equivalent and one set
+aside by the command's rule for unused reads.
+
+Four mutants fell in the new ``llr_scale`` module, and all were caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 2
+     - constant bit in the absolute value of the LSB LLR
+     - ``random``
+   * - 23
+     - sign of the MSB LLR inverted at the output
+     - ``random``
+   * - 93
+     - forward copy never loaded
+     - ``scale_overlap``
+   * - 111
+     - code written whatever bit 64 holds
+     - ``random``, whose writes keep bit 64 low with a random code
+
+The three survivors are in 1.2 logic that the patch does not touch, and they
+are the survivors of the 1.2 tile draw under new numbers. None changes an
+output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - 1.2 survivor with the same reason
+   * - 92
+     - tail entry 26 written whenever the slot is 26
+     - tile 92
+   * - 98
+     - forward index not reset
+     - tile 97
+   * - 109
+     - backward index reset to 16
+     - tile 108
+
+Because that draw met only four mutants in the new module, we drew twice more
+with other seeds (``--only mutants --seed 2`` and ``--seed 3``, runs
+``mutants_eco_tile_seed2`` and ``mutants_eco_tile_seed3``, same commit). Seed
+2 caught 29 of 30 and 20 of 20, seed 3 caught 28 of 30 and 19 of 20. Every
+mutant in ``llr_scale`` was caught: bit 1 of the captured copy stuck at 0,
+the LLR copy's load inverted and the forward copy's reset inverted, each by
+``scale_overlap``, and the configuration write stuck at 0 or with its valid
+inverted, by ``random``. No mutant fell on the sequencer's new load strobe in
+any of the three draws, and the faults in the bench record cover it instead.
+The survivors of these draws are again in unchanged 1.2 logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Why no output changes
+   * - seed 2, 25
+     - backward index reset to 4
+     - as tile 108: a new segment loads 63 before use
+   * - seed 3, 5
+     - one bit of the tripled tail taps reset to 1
+     - The register is loaded from the captured taps in the cycle before
+       the first forward step of every segment, so its reset value never
+       reaches a step.
+   * - seed 3, 29
+     - forward result valid stuck at 1
+     - An idle result index is 0 after reset or 56 after a pass. Index 0
+       writes nothing, and 56 addresses metric slot 48 or 63 and no tail
+       slot, none of which exists.
+   * - seed 3, 94
+     - tail write enable stuck at 1
+     - Outside indexes 8 to 54 the tail slot is 47 or above, and the store
+       has 47 entries.
+
+The command's proof did not decide these, so the reasons above are our own
+reading of the RTL, as for 1.2. The bars pass in all three draws, and no
+survivor asked for a new test.
