@@ -249,4 +249,6 @@ The bench figures are unchanged: 768 symbols per 56 cycles and a latency of
 140 cycles with no spread. The survivors are given under release 1.3 in the
 ``mutants`` record. The macro ECO has no sign-off configuration yet, so the
 bench did not run under a ``mlse_top`` configuration, although every run
-simulates the whole macro. Gate-level runs were not made.
+simulates the whole macro. The eleven runs also pass in the four-state
+simulator on the same sources, with a behavioural model of the clock gate
+cell, outside sign-off. Gate-level runs were not made.
