@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: eco_faults.sh FAULT DIR
 set -eu
 
 fault=$1
