@@ -13,6 +13,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Layout session running one Tcl script of flow/ and exiting
 PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# The router's own line when global routing ends with overflow
+PNR_CONGESTION_FAILURE = GRT-0116] Global routing finished with congestion
+
 # Four-state simulator (compile and run at once) and its Verilator front end
 SIM_THREADS ?= $(THREADS)
 SIM_RUN      = $(SIM) sim --threads $(SIM_THREADS)
