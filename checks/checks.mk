@@ -259,13 +259,37 @@ define trial_copy
 	cp -r $(HANDOFF_DIR) $(TRIAL_DIR)/$(1)/handoff
 endef
 
-.PHONY: array-trial array-trial-bad
+.PHONY: array-trial array-trial-bad array-column
 
 array-trial: CHECK_DIR = $(TRIAL_DIR)/good
 array-trial:
 	$(call trial_copy,good)
 	$(call run_check,handoff_folder,$(PYTHON_EXE) checks/handoff_folder.py $(TRIAL_DIR)/good/handoff,HANDOFF PASS)
 	$(call run_check,array_trial,$(call trial_run,good),ARRAY TRIAL PASS)
+	@$(MAKE) --no-print-directory array-column
+
+# ROUTED COLUMN
+# Another copy of the folder, arrayed five high at the channel of the
+# integration notes, with a pin of the column for every macro pin, routed by
+# the router on M2 to M7. It passes on the router's verdicts alone. The
+# column's wires, merged with the macro's GDS by the macro's own merge
+# script, then go through the kit's DRC deck on windows over the channels
+# and the bus ends, and its markers are reported, not judged. A channel far
+# too narrow must fail in global routing.
+COLUMN_CHANNEL ?= 8.64
+COLUMN_TOO_NARROW = 1.08
+DRC_DECK = $(PLATFORM)/drc/asap7.lydrc
+column_run = (cd $(TRIAL_DIR)/$(1) && CHANNEL=$(2) $(KIT_ENV) $(CHECK_PNR) $(CURDIR)/checks/array_column.tcl)
+COLUMN_GDS_ENV = DEF=column.def GDS=column.gds TOP=mlse_column CELL_LEFS= CELL_GDS= \
+                 TILE_LEF=handoff/mlse_top.lef TILE_GDS=handoff/mlse_top.gds
+
+array-column: CHECK_DIR = $(TRIAL_DIR)/column
+array-column:
+	$(call trial_copy,column)
+	$(call run_check,array_column,$(call column_run,column,$(COLUMN_CHANNEL)),ARRAY COLUMN PASS)
+	$(call run_check,column_gds,(cd $(TRIAL_DIR)/column && $(COLUMN_GDS_ENV) $(PYTHON_EXE) $(CURDIR)/flow/top/gds.py),wrote column.gds)
+	$(call run_check,column_drc,(cd $(TRIAL_DIR)/column && $(PYTHON_EXE) $(CURDIR)/checks/column_drc.py \
+	column.gds column_windows.txt $(DRC_DECK)),COLUMN DRC REPORTED)
 
 array-trial-bad: CHECK_DIR = $(TRIAL_DIR)/bad
 array-trial-bad:
@@ -276,3 +300,5 @@ array-trial-bad:
 	$(call expect_failure,array_trial,$(call trial_run,bad),straight bus: in_data\[64\] of row_0 lies 0.048 um north of its pin-order offset)
 	$(call trial_copy,abutted)
 	$(call expect_failure,array_trial_abutted,(cd $(TRIAL_DIR)/abutted && CHANNEL=0 $(CHECK_PNR) $(CURDIR)/checks/array_trial.tcl),south pin clk of row_0 faces row_1 obstruction)
+	$(call trial_copy,narrow)
+	$(call expect_failure,array_column_narrow,$(call column_run,narrow,$(COLUMN_TOO_NARROW)),$(PNR_CONGESTION_FAILURE))
