@@ -179,7 +179,7 @@ puts "nets: [dict size $bus_nets] on straight buses, [llength [join $channel_net
 # ROUTING
 file delete -force column_congestion.rpt column_route_drc.rpt
 set_routing_layers -signal $bottom_layer-$top_layer
-global_route -guide_file column.guide -congestion_report_file column_congestion.rpt {*}$::tool_options(global_route)
+global_route -guide_file column.guide -congestion_report_file column_congestion.rpt -verbose {*}$::tool_options(global_route)
 detailed_route -output_drc column_route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 write_db column.odb
 write_def column.def
