@@ -276,8 +276,9 @@ showed one fault that the plan had not stated.
      - ``make array-trial`` (``checks/array_trial.tcl``) places five instances
        from the hand-off folder at that pitch and requires every south pin
        free from below. ``make array-trial-bad`` runs it at abutment, where
-       it must fail on the south pins (``array_trial``). No run has routed
-       the chip's wires in the channel.
+       it must fail on the south pins (``array_trial``). ``make
+       array-trial`` also routes the chip's wires of the column in that
+       channel, on a quarter of its tracks (``array_column``).
      - ``release_1_2``
 
 

@@ -77,9 +77,7 @@ and M6 tracks (0.048 and 0.064 um pitch)::
 
 The column pitch is then 155.520 + 8.640 = 164.160 um, and a column of five
 with its channels is 820.8 um high (842.4 um in release 1.0). The north edge has no pins and may touch
-the channel of the instance above. The channel is an estimate of ours. No run
-has routed the chip's wires in it, and a chip that shares ``clk``, ``rst_n``
-and ``scan_en`` across a column or takes fewer scan chains out needs less.
+the channel of the instance above.
 
 ``make array-trial`` places five instances from the hand-off folder at this
 pitch. It finds every south pin free from below, no pin or obstruction of one
@@ -88,6 +86,49 @@ line at the west edge and every ``out_*`` pin on one at the east edge, and
 each pin at its pin-order offset in every row (``array_trial``). At
 abutment, the same trial finds the five instances' shapes clear of each other
 but every south pin of the upper four facing the instance below, and fails.
+
+The router confirms the channel. ``make array-trial`` also routes a
+column of five from the hand-off folder alone, with a pin of the column for
+every macro pin. Each ``in_*`` and ``out_*`` pin goes on a straight M4 wire
+to the column's west or east edge, and the 134 south nets of each instance
+run through the channel under it to the west edge, all on M2 to M7. At
+8.64 um the column routes with no overflow, no router violation and no open,
+every bus is one straight wire, and the longest south net is 790 um. Where
+all 134 nets of an instance run side by side, they take a quarter of the
+channel's horizontal tracks (``array_column``):
+
+.. list-table:: South nets against the tracks of the 8.64 um channel, the most of the five channels on each layer
+   :header-rows: 1
+
+   * - Layer
+     - Tracks
+     - South nets
+     - Use
+   * - M2
+     - 223
+     - 50
+     - 22%
+   * - M4
+     - 180
+     - 54
+     - 30%
+   * - M6
+     - 135
+     - 38
+     - 28%
+   * - all
+     - 538
+     - 134
+     - 25%
+
+The channel comes in steps of the 2.16 um grid, each with about 135
+horizontal tracks on M2, M4 and M6. Routed a step at a time, 4.32 um is the
+narrowest channel that routes, at half the tracks, and 2.16 um overflows in
+global routing. We keep 8.64 um, so that the chip's own wires along the
+channel (``clk``, ``rst_n`` and ``scan_en`` to the five instances, and its
+grid) have room beside the 134 nets. A chip that needs the height can stack
+at 4.32 um, a pitch of 159.840 um, and one that shares ``clk``, ``rst_n`` and
+``scan_en`` across a column or takes fewer scan chains out needs less.
 
 The macro needs no halo of its own. Every shape of the routed macro, supply
 straps and pins included, lies inside its outline (``top_route_3``), and the
@@ -422,13 +463,21 @@ manifest, and a checksum list that covers both (``release_1_2``).
 ``make array-trial`` tries the folder as the chip team gets it. A script reads
 nothing but the hand-off folder, places five instances as one lane's column,
 and times the ports of one instance through the views. Its record is
-``array_trial``.
+``array_trial``. A second script routes the chip's wires to every pin of the
+column and runs the kit's DRC deck on them, and its record is
+``array_column``.
 
 Not checked
 -----------
 
-* No run has routed the chip's wires to the macro's pins, so the channel along
-  the south edge is not sized.
+* The routed column ends at its own edges. The chip's clock tree and its
+  timing to the ``clk`` pins, scan compression, the timing of the chip's
+  wires and the chip's power grid are not part of it.
+* The kit's DRC deck marks every M5 to M6 via of the chip's wires, as it
+  does the macro's own (rule V5.M6.AUX.2), and a few short parallel runs of
+  M4 on adjacent tracks (M4.S.5), a rule that the technology LEF does not
+  give the router. The markers are counted in ``array_column`` and not
+  judged.
 * IR drop was run with the bumps where the model puts them. A chip bump grid
   at another offset from the macro's origin was not run.
 * DRC is judged on the windows that sign-off draws, and ASAP7 has no LVS deck,

@@ -108,5 +108,10 @@ Each run that decided something has a record of its own:
      - release 1.2 at 1.000 ns: SIGNOFF PASS on both levels, 1.1 and 1.2
        figures side by side
      - 130742a
+   * - ``array_column``
+     - a column of five routes from the hand-off folder at the 8.64 um
+       channel, on a quarter of its tracks, and down to 4.32 um; 2.16 um
+       overflows, so the integration notes keep 8.64 um (run ``column_1``)
+     - 133b472, hand-off of ``base12``
 
 The pictures are drawn from the placed and routed DEF of each level.

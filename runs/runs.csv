@@ -40,3 +40,6 @@ signoff_6,mlse_top,sign-off,,,,0,266,,1.000 ns macro with the denser grid: DRC f
 signoff_6,mlse_top,sign-off,81.6,0,11.5,0,0,422,1.000 ns macro with --record after the grid's halo covers the channels: SIGNOFF PASS; IR 0.98% VDD 0.79% VSS
 release_1_2,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,release 1.2: clean make signoff at 130742a at 1.000 ns on the release bars; record 17 of 17: SIGNOFF PASS
 release_1_2,mlse_top,sign-off,81.6,0,11.5,0,0,422,SIGNOFF PASS at 1.000 ns; record 18 of 18; IR 0.98% VDD; flat setup +40.9 hold +9.8; every own check and the array trial pass
+column_1,mlse_column,detailed route,,,,0,0,,five mlse_top from the base12 hand-off with an 8.64 um channel: 2285 nets; no wiring fault; 134 of 538 channel tracks; deck markers reported not judged (852 in the chip's wires; 834 of them V5.M6.AUX.2)
+column_1_4p32,mlse_column,detailed route,,,,0,0,,the same with a 4.32 um channel: 134 of 268 channel tracks; narrowest channel that routes
+column_1_2p16,mlse_column,global route,,,,1434,,,the same with a 2.16 um channel: global routing ends with overflow on 1434 gcell edges

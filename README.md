@@ -43,7 +43,7 @@ release 1.1 figures are given beside them in that record and in
 | Top cells | planned 20,000 at most | 1,165 synthesized, 3,444 placed |
 | Macro cells | about 490,000 placed | 354,196 placed (open, see below) |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn |
-| Array of five from the hand-off folder | straight buses, views readable, port budgets met | pass at a pitch of 164.16 um; worst slack through the views +105.1 ps setup at SS, +29.0 ps hold at FF |
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um; worst slack through the views +105.1 ps setup at SS, +29.0 ps hold at FF; column routed with no overflow, violation or open, 25% of the channel's tracks (`runs/array_column.rst`) |
 
 ## Release
 
@@ -87,8 +87,12 @@ Open:
   requirements. Every unit and flop array is at full size, 16 is the most
   tiles allowed, and no logic is added to reach a size (`signoff/pending`);
 - the macro cannot be stacked at abutment, because its south pins face the
-  instance below. The integration notes give a channel of 8.64 um under each
-  instance, sized by track count and not routed;
+  instance below. The 8.64 um channel under each instance is now routed
+  (closed): a column of five routes from the hand-off folder with no
+  overflow, violation or open, and 4.32 um is the narrowest channel that
+  routes (`runs/array_column.rst`). What remains is the chip's side, outside
+  the trial: its clock tree and timing to the `clk` pins, scan compression,
+  the timing of its wires and its power grid;
 - DRC is judged on the windows that the sign-off command draws (263 of 1,312
   at the macro), and ASAP7 has no LVS deck, so LVS traces metal to pins only;
 - the power figures leave out glitch power, and IR drop is static with ideal
@@ -129,8 +133,8 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make equiv-tile-final` | equivalence of the routed tile's final netlist with the RTL, outside CI |
 | `make views-top` | the macro's abstract and its Liberty view at each corner |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in one folder, with a manifest and checksums |
-| `make array-trial` | the hand-off folder checked, and five instances placed and timed from it alone |
-| `make array-trial-bad` | the same two scripts on a bad folder and at abutment, where they must fail |
+| `make array-trial` | the hand-off folder checked, and five instances placed, timed and routed from it alone |
+| `make array-trial-bad` | the same scripts on a bad folder, at abutment and in a channel far too narrow, where they must fail |
 | `make timing-top-flat` | flat timing of the routed macro with every tile copy |
 | `make checks` | pin match, floorplan targets, four-state reset, scan shift, utilization and SLVT share |
 | `make checks-routed` | the above, plus flat timing, clock insertion and skew, and Liberty agreement |
