@@ -41,7 +41,8 @@ Run ``column_1`` used the scripts of 133b472 and the hand-off folder of the
 run ``base12`` (its MANIFEST names commit 9b7239a and SIGNOFF PASS on both
 levels). That folder's GDS and LEF files are identical to those of
 ``release_1_2``, and only its SPEF files differ, which the column does not
-read.
+read. An earlier run of the same routing on the ``release_1_2`` folder gave
+the same figures at 8.64, 6.48 and 4.32 um.
 
 Results
 -------
