@@ -79,11 +79,21 @@ load_ff = 10
 
 # RELEASE 1.3 ECO
 # The scale is added to the routed 1.2 tile, which stays as it was but for
-# the new cells and the nets that they touch.
+# the new cells and the nets that they touch. The new flops are new sinks of
+# the clock tree. The ECO's timing repair gave the buffers and inverters of
+# the LLR trees that the scaler now drives larger cells, and moved those that
+# no longer fit in place.
 [frozen]
 start = "build/tile/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the LLR scale is a functional ECO on the routed release 1.2 tile"
+except = [
+    "u_llr_scale.*",
+    "rebuffer741", "rebuffer745", "rebuffer757", "rebuffer771", "rebuffer772", "rebuffer773",
+    "rebuffer774", "rebuffer784", "rebuffer788", "rebuffer793", "rebuffer794", "rebuffer1402",
+    "rebuffer1403", "rebuffer1636", "rebuffer1845", "rebuffer1846", "rebuffer2653", "rebuffer2654",
+    "rebuffer2656", "rebuffer2802", "rebuffer2803",
+]
+reason = "the LLR scale is a functional ECO on the routed release 1.2 tile; its ten code flops u_llr_scale.* are new sinks of the ungated clock tree, and the rebuffer cells are buffers and inverters of the LLR fanout trees behind the scaler, which the ECO's timing repair resized to make up the scaler's delay and which no longer fit in their sites"
 
 # SCALE FAULTS
 # Each build puts one fault into the patched RTL of the copy, and the scale
@@ -117,3 +127,29 @@ fails = "bench:run/test=scale_reset"
 name = "tie_toward_zero"
 build = "make eco-sources && sh tests/cases/eco_faults.sh tie_toward_zero build/eco/src"
 fails = "bench:run/test=scale"
+
+# Bounds on the ECO from its trial run (tile_eco_1): the 311 synthesized
+# cells and up to 1.5 times the 74 cells of its timing repair; no 1.2 cell
+# removed; at most the 40 tree cells that the repair may change resized or
+# moved; and at most 600 nets of the ECO's own routed again, with the
+# neighbours that the router moves to make way, 0.8 for each in the trial
+# (401 for 499).
+[[goal]]
+figure = "cells_added"
+max = 430
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 40
+
+[[goal]]
+figure = "cells_moved"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
