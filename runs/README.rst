@@ -119,5 +119,11 @@ Each run that decided something has a record of its own:
        channel, on a quarter of its tracks, and down to 4.32 um; 2.16 um
        overflows, so the integration notes keep 8.64 um (run ``column_1``)
      - 133b472, hand-off of ``base12``
+   * - ``tile_eco_1``
+     - the LLR scale as an ECO on the routed 1.2 tile: the scaler selects
+       among every LLR value scaled at the current code, the 40 buffers and
+       inverters of the moved LLR trees take larger cells, and the frozen
+       check's exceptions and the ECO's bounds come from this run
+     - f5b3ec5 on the tile of ``base12``
 
 The pictures are drawn from the placed and routed DEF of each level.

@@ -44,3 +44,5 @@ reversal_trial,mlse_tile,routed (path classes),149.7,0,,,,,reversal writes of th
 column_1,mlse_column,detailed route,,,,0,0,,five mlse_top from the base12 hand-off with an 8.64 um channel: 2285 nets; no wiring fault; 134 of 538 channel tracks; deck markers reported not judged (852 in the chip's wires; 834 of them V5.M6.AUX.2)
 column_1_4p32,mlse_column,detailed route,,,,0,0,,the same with a 4.32 um channel: 134 of 268 channel tracks; narrowest channel that routes
 column_1_2p16,mlse_column,global route,,,,1434,,,the same with a 2.16 um channel: global routing ends with overflow on 1434 gcell edges
+tile_eco_1,mlse_tile_eco,eco (router extraction),31.1,0,10.2,0,0,4311,LLR scale on the routed 1.2 tile: 385 cells added; 40 LLR tree cells resized; reversal writes +149.7 to +31.1
+tile_eco_1,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,SIGNOFF PASS with --record; bench 14 of 14 on the patched bench; frozen with 31 exceptions; own proof EQUIVALENT

@@ -14,6 +14,21 @@ mlse_tile,setup_slack_ns,0.045626
 mlse_tile,synth_cells,18808
 mlse_tile,timed_endpoints,34744
 mlse_tile,wire_length_um,157493
+mlse_tile_eco,bench_latency_cycles,140
+mlse_tile_eco,bench_latency_spread_cycles,0
+mlse_tile_eco,bench_symbols_per_56_cycles,768
+mlse_tile_eco,cell_area_um2,4311.25
+mlse_tile_eco,core_area_um2,6520.18
+mlse_tile_eco,die_area_um2,6928.42
+mlse_tile_eco,excepted_endpoints,0
+mlse_tile_eco,exceptions,1
+mlse_tile_eco,hold_slack_ns,0.009745
+mlse_tile_eco,period_ns,1
+mlse_tile_eco,power_mw,8.4394
+mlse_tile_eco,setup_slack_ns,0.045546
+mlse_tile_eco,synth_cells,19169
+mlse_tile_eco,timed_endpoints,34794
+mlse_tile_eco,wire_length_um,162234
 mlse_top,bench_latency_cycles,140
 mlse_top,bench_latency_spread_cycles,0
 mlse_top,bench_symbols_per_56_cycles,768
