@@ -83,20 +83,64 @@ as the taps' are, and no 1.2 clock gate has one of their enables, so each
 hangs on the nearest leaf of the ungated tree, stands by that leaf's nearest
 flop, and follows it in its chain:
 
-=================  ====================  =====  ========  ====================================
-Flops              Leaf                  Chain  Position  Behind
-=================  ====================  =====  ========  ====================================
-``llr_q[1]``       ``clknet_leaf_25_clk``  0    1194      ``u_tile_sequencer.back_llr_t_q[4]``
-``llr_q[0]``       ``clknet_leaf_25_clk``  0    1197      ``u_tap_control.forward_h0_q[4]``
-``pending_q[0]``   ``clknet_leaf_32_clk``  1    402       ``u_tap_control.captured_q[26]``
-``captured_q[1]``  ``clknet_leaf_32_clk``  1    409       ``u_tap_control.captured_q[27]``
-``captured_q[0]``  ``clknet_leaf_32_clk``  1    414       ``u_tap_control.tail_taps_q[13]``
-``pending_q[1]``   ``clknet_leaf_32_clk``  1    415       ``captured_q[0]``
-``forward_q[0]``   ``clknet_leaf_39_clk``  1    448       ``u_tap_control.tail_taps_q[12]``
-``forward_q[1]``   ``clknet_leaf_39_clk``  1    449       ``forward_q[0]``
-``backward_q[0]``  ``clknet_leaf_39_clk``  1    457       ``u_tap_control.tail_taps_triple_q[8]``
-``backward_q[1]``  ``clknet_leaf_39_clk``  1    459       ``u_tap_control.tail_taps_q[6]``
-=================  ====================  =====  ========  ====================================
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Leaf
+     - Chain
+     - Position
+     - Behind
+   * - ``llr_q[1]``
+     - ``clknet_leaf_25_clk``
+     - 0
+     - 1194
+     - ``u_tile_sequencer.back_llr_t_q[4]``
+   * - ``llr_q[0]``
+     - ``clknet_leaf_25_clk``
+     - 0
+     - 1197
+     - ``u_tap_control.forward_h0_q[4]``
+   * - ``pending_q[0]``
+     - ``clknet_leaf_32_clk``
+     - 1
+     - 402
+     - ``u_tap_control.captured_q[26]``
+   * - ``captured_q[1]``
+     - ``clknet_leaf_32_clk``
+     - 1
+     - 409
+     - ``u_tap_control.captured_q[27]``
+   * - ``captured_q[0]``
+     - ``clknet_leaf_32_clk``
+     - 1
+     - 414
+     - ``u_tap_control.tail_taps_q[13]``
+   * - ``pending_q[1]``
+     - ``clknet_leaf_32_clk``
+     - 1
+     - 415
+     - ``captured_q[0]``
+   * - ``forward_q[0]``
+     - ``clknet_leaf_39_clk``
+     - 1
+     - 448
+     - ``u_tap_control.tail_taps_q[12]``
+   * - ``forward_q[1]``
+     - ``clknet_leaf_39_clk``
+     - 1
+     - 449
+     - ``forward_q[0]``
+   * - ``backward_q[0]``
+     - ``clknet_leaf_39_clk``
+     - 1
+     - 457
+     - ``u_tap_control.tail_taps_triple_q[8]``
+   * - ``backward_q[1]``
+     - ``clknet_leaf_39_clk``
+     - 1
+     - 459
+     - ``u_tap_control.tail_taps_q[6]``
 
 The chains hold 1,711, 1,704, 1,682 and 1,628 flops (1,709, 1,696, 1,682 and
 1,628 in 1.2). ``make check-scan-shift-tile-eco`` shifted them through the
