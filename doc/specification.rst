@@ -1267,9 +1267,54 @@ The path that the scaler lengthens, from the LLR unit's minimum registers
 through the subtraction and saturation to the 576 reversal buffer entries, is
 the reversal write class of the path-class table. On the routed 1.2 tile at
 1.000 ns it has +149.7 ps of setup slack at SS over 576 endpoints (run
-``reversal_trial``), against +45.6 ps for the tile as a whole. The scaler is
-therefore built from plain cells, and its synthesis is given the late arrival
-of the LLR bits, so that it maps the code as a select on precomputed products.
+``reversal_trial``), against +45.6 ps for the tile as a whole. That figure is
+the worst single path, and it overstates the room. Each scaled bit depends on
+all six bits of its LLR, so the latest LLR bit of a word meets the slowest
+fanout tree of that word: bit 4 leaves its saturation gate at 867 ps and the
+tree of bit 2 needs its input by 963 ps, which leaves 96 ps for the scaler
+and its wires.
+
+The scaler is therefore written as a select. The 64 scaled values are formed
+from the LLR copy alone, which is a register, and each LLR selects its own,
+so synthesis puts four levels behind the late LLR bits where the rule
+written out as arithmetic gave three carry chains (about 350 ps). The scaler
+still takes about 150 ps, so the ECO also gives the 40 buffers and inverters
+of the LLR fanout trees larger SLVT cells. The reversal writes then leave
++31.1 ps, and the tile +45.5 ps (run ``tile_eco_1``).
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's own bounds are set from its trial run (``tile_eco_1``) and held by
+the sign-off command's frozen figures in the tile ECO's configuration.
+
+.. list-table:: Bounds of the tile ECO
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Bound
+     - Derivation
+   * - cells added
+     - 385
+     - 430
+     - 311 synthesized with the scale logic, and 1.5 times the 74 of the timing repair
+   * - cells removed
+     - 0
+     - 0
+     - the ECO removes no 1.2 cell
+   * - cells resized
+     - 40
+     - 40
+     - only the buffers and inverters of the LLR fanout trees may change
+   * - cells moved
+     - 21
+     - 40
+     - the same 40 cells
+   * - nets rerouted
+     - 900
+     - 1,100
+     - at most 600 nets of the ECO's own, and the router moved 0.8 neighbouring nets for each (401 for 499)
 
 The change is a functional ECO on the routed 1.2 tile. The 1.2 RTL, model,
 testbench and scripts are unchanged, and the change is a patch applied to a
