@@ -54,7 +54,11 @@ endif
 # signoff) or with the flow's own (FLAT_SOURCE = flow). FLAT_SOURCE = placed
 # estimates parasitics on the placed levels with ideal clocks, which serves to
 # try the checks out and is never a sign-off result. A missing file fails.
+# FLAT_TILE_RUN and FLAT_TOP_RUN name other report folders than the levels'
+# own, for an ECO's runs.
 SIGNOFF_DIR = $(BUILD)/signoff
+FLAT_TILE_RUN ?= $(SIGNOFF_DIR)/mlse_tile
+FLAT_TOP_RUN ?= $(SIGNOFF_DIR)/mlse_top
 TILE_FINAL_DEF ?= $(TILE_DIR)/final.def
 TOP_FINAL_DEF ?= $(TOP_DIR)/final.def
 FLAT_SOURCE ?= signoff
@@ -73,9 +77,9 @@ FLOW_TILE_SPEF = $(TILE_DIR)/mlse_tile.spef
 FLOW_TOP_SPEF = $(TOP_DIR)/final.spef
 flat_spef = $(if $(filter tile,$(1)),$(FLOW_TILE_SPEF),$(FLOW_TOP_SPEF))
 else
-FLAT_TILE_NETLIST = $(SIGNOFF_DIR)/mlse_tile/layout/final.v
-FLAT_TOP_NETLIST = $(SIGNOFF_DIR)/mlse_top/layout/final.v
-flat_spef = $(SIGNOFF_DIR)/mlse_$(1)/parasitics/$(2).spef
+FLAT_TILE_NETLIST = $(FLAT_TILE_RUN)/layout/final.v
+FLAT_TOP_NETLIST = $(FLAT_TOP_RUN)/layout/final.v
+flat_spef = $(if $(filter tile,$(1)),$(FLAT_TILE_RUN),$(FLAT_TOP_RUN))/parasitics/$(2).spef
 endif
 TILE_VIEW = $(TILE_DIR)/mlse_tile_$(1).lib
 
