@@ -103,6 +103,15 @@ if "MANIFEST" in present:
         "signoff mlse_tile": r"signoff mlse_tile SIGNOFF (PASS|OPEN|FAIL) mlse_tile\b.*",
         "signoff mlse_top": r"signoff mlse_top SIGNOFF (PASS|OPEN|FAIL) mlse_top\b.*",
     }
+    # A release built by an ECO names itself and the ECO, and carries the
+    # verdicts of both ECO levels besides those of the levels it started from.
+    if "release" in entries or "eco" in entries:
+        patterns.update({
+            "release": r"release \d+\.\d+",
+            "eco": r"eco \S.*",
+            "signoff mlse_tile_eco": r"signoff mlse_tile_eco SIGNOFF (PASS|OPEN|FAIL) mlse_tile_eco\b.*",
+            "signoff mlse_top_eco": r"signoff mlse_top_eco SIGNOFF (PASS|OPEN|FAIL) mlse_top_eco\b.*",
+        })
     for key, pattern in patterns.items():
         if key not in entries:
             problems.append(f"no {key} line")
@@ -114,7 +123,7 @@ if "MANIFEST" in present:
 
     # The verdicts are the sign-off command's to judge. The folder only has to
     # name them, and a level that is not signed off is shown here.
-    for key in ("signoff mlse_tile", "signoff mlse_top"):
+    for key in [key for key in patterns if key.startswith("signoff ")]:
         if key in entries and " SIGNOFF PASS " not in entries[key]:
             print(f"note  MANIFEST: {key.split()[1]} is not signed off: {entries[key]}")
 else:

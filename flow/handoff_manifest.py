@@ -1,16 +1,27 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import subprocess
-import sys
 
-manifest_path, run_name = sys.argv[1], sys.argv[2]
-reports = sys.argv[3:]
+parser = argparse.ArgumentParser()
+parser.add_argument("manifest")
+parser.add_argument("run")
+parser.add_argument("reports", nargs="+")
+parser.add_argument("--release", help="release of an ECO hand-off, such as 1.3")
+parser.add_argument("--eco", help="the ECO that the release is built by")
+arguments = parser.parse_args()
+manifest_path, run_name, reports = arguments.manifest, arguments.run, arguments.reports
 
 commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
 changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"],
                          capture_output=True, text=True, check=True).stdout.strip()
 
-lines = ["design mlse_top", "commit " + commit + (" modified" if changes else ""), "run " + run_name]
+lines = ["design mlse_top"]
+if arguments.release:
+    lines.append("release " + arguments.release)
+if arguments.eco:
+    lines.append("eco " + arguments.eco)
+lines += ["commit " + commit + (" modified" if changes else ""), "run " + run_name]
 
 # VERDICTS
 # Each level's verdict is written as its sign-off run gave it, with the items
