@@ -124,13 +124,15 @@ signoff-top-eco: $(TOP_ECO_DIR)/mlse_top.gds $(TOP_ECO_DIR)/final_openroad.odb
 # starting utilization are those of the 1.2 tile, which the frozen checks
 # hold, and the placed-stage checks read the final layouts. The 1.2 stage
 # files that those checks name as prerequisites are taken as made (-o),
-# because the ECO checks read none of them.
+# because the ECO checks read none of them. CHECKS_ECO names other checks
+# to run so, such as check-flat-timing-func-TT.
 CHECK_ECO_DIR = $(BUILD)/checks_eco
 TILE_ECO_RUN ?= $(SIGNOFF_DIR)/mlse_tile_eco
 TOP_ECO_RUN ?= $(SIGNOFF_DIR)/mlse_top_eco
+CHECKS_ECO ?= checks-routed
 
 checks-eco: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory checks-routed CHECK_DIR=$(CHECK_ECO_DIR) \
+	$(MAKE) --no-print-directory $(CHECKS_ECO) CHECK_DIR=$(CHECK_ECO_DIR) \
 	    -o $(TILE_DIR)/2_place_global.odb -o $(TOP_DIR)/3_place.odb \
 	    RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" TILE_LEF_BUILT=$(TILE_ECO_LEF) \
 	    TILE_PLACED_DEF=$(TILE_ECO_DIR)/final.def TOP_PLACED_DEF=$(TOP_ECO_DIR)/final.def \
