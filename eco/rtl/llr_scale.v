@@ -70,19 +70,27 @@ module llr_scale (
   // SCALER
   // Codes 0 to 3 multiply by 8, 7, 6 and 5 eighths, rounding the magnitude to
   // nearest with ties away from zero. Inputs are saturated to +/-31, so the
-  // magnitude fits in five bits.
+  // magnitude fits in five bits. Every LLR value is scaled at the current
+  // code, from the code copy alone, and each LLR then selects its own. The
+  // LLR bits arrive late, and a select on them is far shallower than the
+  // carry chains of the rule behind them.
   wire [3:0] factor = 4'd8 - {2'b00, llr_q};
+  wire [5:0] scaled [0:63];
 
+  genvar v;
   genvar b;
 
   generate
-    for (b = 0; b < 2; b = b + 1) begin : gen_llr
-      wire [5:0] value = llr_in[6*b +: 6];
+    for (v = 0; v < 64; v = v + 1) begin : gen_value
+      wire [5:0] value = v;
       wire       negative = value[5];
       wire [5:0] absolute = negative ? 6'd0 - value : value;
       wire [8:0] product = absolute[4:0] * factor + 9'd4;
       wire [5:0] magnitude = {1'b0, product[7:3]};
-      assign llr_out[6*b +: 6] = negative ? 6'd0 - magnitude : magnitude;
+      assign scaled[v] = negative ? 6'd0 - magnitude : magnitude;
+    end
+    for (b = 0; b < 2; b = b + 1) begin : gen_llr
+      assign llr_out[6*b +: 6] = scaled[llr_in[6*b +: 6]];
     end
   endgenerate
 
