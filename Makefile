@@ -253,7 +253,8 @@ model-check:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and
 # then on the macro (which needs the tile's run), then the own checks on the
-# routed levels, the hand-off views and the array trial on them. A level that
+# routed levels, the hand-off views and the array trial on them. Release 1.2
+# comes first, then the release 1.3 ECO levels on its routed databases. A level that
 # does not give SIGNOFF PASS fails the target at its end, after the hand-off
 # has been built from the routed databases, so that one call shows every miss.
 # A release starts from an empty build/ with SIGNOFF_ARGS=--release and names
@@ -270,6 +271,7 @@ signoff:
 	    python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
 	        $(BUILD)/signoff/$$level/report.json || failed="$$failed $$level"; \
 	done; \
+	$(MAKE) --no-print-directory eco-levels || failed="$$failed release-1.3"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every level signed off, every own check passed"
 

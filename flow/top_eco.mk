@@ -113,7 +113,7 @@ top-eco: $(TOP_ECO_DIR)/mlse_top.gds views-top-eco timing-top-eco-flat
 # The whole run in its default report folder, after the ECO'd tile's own
 # run, which its levels check reads.
 signoff-top-eco: $(TOP_ECO_DIR)/mlse_top.gds $(TOP_ECO_DIR)/final_openroad.odb
-	$(SIGNOFF) run signoff/mlse_top_eco.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run signoff/mlse_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # OWN CHECKS
 # The routed checks of 1.2, run again on the ECO'd tile, the macro ECO and
@@ -189,7 +189,7 @@ eco-levels:
 	$(MAKE) --no-print-directory tile-eco top-eco || exit 1; \
 	$(MAKE) --no-print-directory signoff-tile-eco || failed="$$failed mlse_tile_eco"; \
 	$(MAKE) --no-print-directory signoff-top-eco || failed="$$failed mlse_top_eco"; \
-	$(MAKE) --no-print-directory checks-eco handoff-eco array-trial-eco handoff-eco-bad || exit 1; \
+	$(MAKE) --no-print-directory checks-eco equiv-tile-eco path-classes-tile-eco handoff-eco array-trial-eco handoff-eco-bad || exit 1; \
 	for run in $(TILE_ECO_RUN) $(TOP_ECO_RUN); do \
 	    level=$$(basename $$run); \
 	    case " $$failed " in *" $$level "*) continue;; esac; \
