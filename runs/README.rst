@@ -125,5 +125,10 @@ Each run that decided something has a record of its own:
        inverters of the moved LLR trees take larger cells, and the frozen
        check's exceptions and the ECO's bounds come from this run
      - f5b3ec5 on the tile of ``base12``
+   * - ``top_eco_1``
+     - the macro ECO of release 1.3: the 1.2 macro with the ECO'd tile, a
+       database of OpenROAD's for sign-off because the DEF equals its frozen
+       start, SIGNOFF PASS with the frozen check showing no change
+     - 7ffbc76 and the tile ECO's build
 
 The pictures are drawn from the placed and routed DEF of each level.

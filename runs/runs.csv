@@ -46,3 +46,5 @@ column_1_4p32,mlse_column,detailed route,,,,0,0,,the same with a 4.32 um channel
 column_1_2p16,mlse_column,global route,,,,1434,,,the same with a 2.16 um channel: global routing ends with overflow on 1434 gcell edges
 tile_eco_1,mlse_tile_eco,eco (router extraction),31.1,0,10.2,0,0,4311,LLR scale on the routed 1.2 tile: 385 cells added; 40 LLR tree cells resized; reversal writes +149.7 to +31.1
 tile_eco_1,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,SIGNOFF PASS with --record; bench 14 of 14 on the patched bench; frozen with 31 exceptions; own proof EQUIVALENT
+top_eco_1,mlse_top,sign-off (frozen),,,,,,,macro ECO DEF equals the 1.2 final.def byte for byte and frozen refuses it; sign-off then reads an OpenROAD database of it with the ECO'd tile's abstract: 23 of 23 with no change
+top_eco_1,mlse_top,sign-off,81.6,0,11.5,0,0,422,macro ECO of release 1.3 on the ECO'd tile: SIGNOFF PASS with --record; flat setup +40.2 hold +9.8; IR 1.00% VDD; own checks and the 1.3 hand-off and array trial pass
