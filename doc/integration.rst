@@ -460,6 +460,15 @@ manifest, and a checksum list that covers both (``release_1_2``).
      - the commit and the run that built the folder, and the verdict of the
        sign-off run of each level
 
+Release 1.3 is handed over the same way. ``make handoff-eco`` collects the
+same 18 files in ``build/handoff_eco`` from the ECO'd tile and the macro ECO,
+and its manifest adds the release, the ECO and the verdicts of the two ECO
+runs to those of the 1.2 levels it started from. The macro's pins, pin order,
+outline, supply straps and abstract are those of 1.2, so a chip that arrays
+1.2 takes 1.3 in the same place. The GDS, the Liberty views, the netlists and
+the SPEF change with the tile, and so do the tile's chain lengths
+(``top_eco_1``). ``make array-trial-eco`` runs the array trial on that folder.
+
 ``make array-trial`` tries the folder as the chip team gets it. A script reads
 nothing but the hand-off folder, places five instances as one lane's column,
 and times the ports of one instance through the views. Its record is
