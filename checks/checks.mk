@@ -108,8 +108,10 @@ $(CHECK_LIB_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 # PIN MATCH
 # The tile's own abstract and the placed macro; a stand-in abstract is not
 # accepted here.
+PINS_TILE_LEF ?= $(TILE_LEF_BUILT)
+
 check-pins: $(TOP_DIR)/3_place.odb
-	$(call run_check,pins,$(KIT_ENV) TILE_LEF=$(TILE_LEF_BUILT) TOP_DEF=$(TOP_PLACED_DEF) \
+	$(call run_check,pins,$(KIT_ENV) TILE_LEF=$(PINS_TILE_LEF) TOP_DEF=$(TOP_PLACED_DEF) \
 	$(CHECK_OPENROAD) checks/pin_match.tcl,PIN MATCH PASS)
 
 # FLOORPLAN AND SCAN TARGETS

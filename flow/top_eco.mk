@@ -134,7 +134,7 @@ CHECKS_ECO ?= checks-routed
 checks-eco: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory $(CHECKS_ECO) CHECK_DIR=$(CHECK_ECO_DIR) \
 	    -o $(TILE_DIR)/2_place_global.odb -o $(TOP_DIR)/3_place.odb \
-	    RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" TILE_LEF_BUILT=$(TILE_ECO_LEF) \
+	    RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" PINS_TILE_LEF=$(TILE_ECO_LEF) TOP_TILE_LEF=$(TILE_ECO_LEF) \
 	    TILE_PLACED_DEF=$(TILE_ECO_DIR)/final.def TOP_PLACED_DEF=$(TOP_ECO_DIR)/final.def \
 	    TILE_FINAL_DEF=$(TILE_ECO_DIR)/final.def TOP_FINAL_DEF=$(TOP_ECO_DIR)/final.def \
 	    SCAN_TILE_NETLIST=$(TILE_ECO_DIR)/final.v SCAN_TOP_NETLIST=$(TOP_ECO_DIR)/final.v \
