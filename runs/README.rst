@@ -129,6 +129,7 @@ Each run that decided something has a record of its own:
      - the macro ECO of release 1.3: the 1.2 macro with the ECO'd tile, a
        database of OpenROAD's for sign-off because the DEF equals its frozen
        start, SIGNOFF PASS with the frozen check showing no change
-     - 7ffbc76 and the tile ECO's build
+     - 7ffbc76 for sign-off and e6ace68 for the own checks, with the
+       tile ECO's build
 
 The pictures are drawn from the placed and routed DEF of each level.
