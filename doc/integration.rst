@@ -386,6 +386,24 @@ flight is lost, so the chip must write the channel's taps again after every
 reset, ahead of the first sample beat that should use them. Until the first
 reset after power-up the state of the macro is undefined.
 
+LLR scale (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 scales both bit LLRs by 8, 7, 6 or 5 eighths, chosen by a code in
+bits 66:65 of a configuration beat and written when bit 64 is set. Reset sets
+the code to 0, which gives the LLRs of release 1.2 exactly. The code follows
+the segments as the taps do, so a write applies from the first segment that
+starts after it, in every tile, and the chip writes it again after every
+reset, with the taps. The interface description gives the field and the
+rounding.
+
+Release 1.2 ignored bits 127:64 of a configuration beat. Software that leaves
+them at 0 sees no change with 1.3 until it writes a code. Software that writes
+bit 64 as 1, for instance by filling the upper half with other data, gets
+scaled LLRs from 1.3, so 1.3 is not a drop-in for it. Latency, throughput,
+pins and timing budgets are unchanged.
+
+
 Scan
 ----
 
