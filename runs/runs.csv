@@ -48,3 +48,4 @@ tile_eco_1,mlse_tile_eco,eco (router extraction),31.1,0,10.2,0,0,4311,LLR scale 
 tile_eco_1,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,SIGNOFF PASS with --record; bench 14 of 14 on the patched bench; frozen with 31 exceptions; own proof EQUIVALENT
 top_eco_1,mlse_top,sign-off (frozen),,,,,,,macro ECO DEF equals the 1.2 final.def byte for byte and frozen refuses it; sign-off then reads an OpenROAD database of it with the ECO'd tile's abstract: 23 of 23 with no change
 top_eco_1,mlse_top,sign-off,81.6,0,11.5,0,0,422,macro ECO of release 1.3 on the ECO'd tile: SIGNOFF PASS with --record; flat setup +40.2 hold +9.8; IR 1.00% VDD; own checks and the 1.3 hand-off and array trial pass
+top_eco_2,mlse_top,sign-off,81.6,0,11.5,0,0,422,make eco-levels in one call: both ECO levels SIGNOFF PASS with the record compared (17 of 17 and 18 of 18); tile ECO rebuilt byte for byte; own checks and the 1.3 hand-off and array trial pass

@@ -94,6 +94,27 @@ The whole run, with the ECO'd tile's run PASS in its ``report`` folder::
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS mlse_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
+One call
+--------
+
+Once the tile ECO's targets had joined this branch, ``make eco-levels
+THREADS=4 SIGNOFF_JOBS=4 RUN=top_eco_2`` ran every 1.3 step in one call on the
+same 1.2 build, in 83 minutes. The 1.2 tile's last stage was named as made
+(``-o``), because ``tools/tools.mk``, which the 1.2 synthesis stamp sums,
+had gained a line since that build and would have rebuilt the 1.2 tile
+first. The call rebuilt the
+ECO'd tile byte for byte as the copy above (``final.def``, ``final.v`` and
+GDS), and both runs compared their figures with the record::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS mlse_tile_eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mlse_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    make eco-levels: both ECO levels signed off, every own check passed
+
+The macro's figures equal those of the first whole run, and the tile ECO's own
+proof in the same call ended ``Verdict: EQUIVALENT (exit 0)``.
+
 Figures
 -------
 
@@ -176,13 +197,9 @@ PASS, and the routed column of the array trial passed on it too.
 Not checked
 -----------
 
-- ``make eco-levels`` was not run as one call. This branch does not hold the
-  tile ECO's targets (``tile-eco``, ``signoff-tile-eco``), so the ECO'd tile
-  and its PASS run were copied from the tile ECO's build, and each later step
-  was run by its own target.
-- The record check was not compared. The whole run wrote its 16 figures with
-  ``--record``, and the next whole run compares them.
-- The run was on the project bars, not ``--release``.
+- ``make signoff`` was not run. The 1.2 levels came from a build of 9b7239a,
+  and ``eco-levels`` ran on it.
+- The runs were on the project bars, not ``--release``.
 - The sign-off command's notes are those of ``release_1_2``. DRC ran on 263 of
   the macro's 1,312 windows, ir is static with ideal supplies at the bump model,
   and lvs traces metal and vias to the tile's pins without looking inside.
