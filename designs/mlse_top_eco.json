@@ -37,7 +37,8 @@
       "+test=scale",
       "+test=scale_overlap",
       "+test=scale_hold",
-      "+test=scale_reset"
+      "+test=scale_reset",
+      "+test=scale_values"
     ]
   },
   "spec": "doc/specification.rst",
