@@ -26,8 +26,9 @@ Each run that decided something has a record of its own:
      - f027123
    * - ``mutants``
      - two new bench tests, and why the remaining survivors change no output;
-       release 1.3 on the patched RTL, no survivor in the scale
-     - d6fbd40, 1.3 at ab90625
+       release 1.3 on the patched RTL, and the macro's scaler survivor,
+       which changes no output
+     - d6fbd40, 1.3 at ab90625 and 8dd9c00
    * - ``tile_route_1``
      - scan chains stitched again by clock leaf after the tree
      - 6f98232
@@ -62,9 +63,10 @@ Each run that decided something has a record of its own:
      - 72d42b0
    * - ``bench_cases``
      - bench steps for requests that meet on one resource, and for a write
-       that one tile keeps through reset; the four scale runs of release
+       that one tile keeps through reset; the five scale runs of release
        1.3, each failing on a fault it targets
-     - a5e5b0f RTL, bench of this record's commit; 1.3 at ab90625 and af4585b
+     - a5e5b0f RTL, bench of this record's commit; 1.3 at ab90625, af4585b
+       and 8dd9c00
    * - ``array_trial``
      - five instances from the hand-off folder need a channel under each
      - hand-off of ``signoff_3``

@@ -125,7 +125,7 @@ in ``scale_reset``. The model scales each segment by the code that stands before
 first beat, and the bench compares every LLR with it, symbols 8 and 55
 included.
 
-Four runs are added to both ECO design files. Each prints a ``scale:`` line
+Five runs are added to both ECO design files. Each prints a ``scale:`` line
 and fails if one of its own cases did not occur. A case counts only where a
 wrong code would change an LLR.
 
@@ -161,6 +161,34 @@ wrong code would change an LLR.
      - 5 writes lost at reset, 4 in a reset cycle, 306 beats on code 0 that
        the old code would change, 6 first segments whose symbol 55 differs
        from code 0
+   * - ``scale_values``
+     - every tile delivers every LLR value from -31 to +31 in both LLRs at
+       every code, and the run names the tile, code, LLR and values it
+       missed
+     - 8,064 of 8,064 cases in 192 segments and 857 cycles
+
+Every run now prints a ``values:`` line with the cases of tile, code, LLR
+and unscaled value that left the east pins as the model expects. An LLR
+that differs there does not count, so a wrong table entry shows both as a
+miss and as a value never delivered. The ``scale_values`` run was added for
+a survivor of the macro's mutant draw (see the ``mutants`` record). At the
+macro a scaler mutant sits in one tile, while the other runs spread their
+LLRs over few values. ``scale`` reaches 4,792 of the 8,064 cases and the
+other runs 64 to 2,016.
+
+The run writes the main tap alone, with every other tap at 0. Each branch
+metric then depends on its own sample and state only, so the LLRs of a
+symbol are a function of its sample. The bench takes that function from the
+model, one segment of a repeated sample for each of the 256 values, and aims
+every sample at a value that the tile deciding it still lacks at its
+segment's code. A main tap of 16 to 21 gives every MSB value and the even
+LSB values. The odd negative LSB values need a main tap of 62 or 63, where
+the sample lies near an inner level and both outer levels are past the
+branch metric's limit of 63. The run takes one main tap from each range and
+goes through the four codes in random order under each, 16 segments a
+round, until every tile has been sent every value. ``+rounds=N`` caps the
+rounds on each code and tap. It is 8 by default, and the run needs two
+under the first tap and one under the second.
 
 In ``scale_overlap`` the pattern of sample beats repeats every 56 cycles, so
 segments ``k`` and ``k + 16`` start at the same place in two successive
@@ -225,6 +253,36 @@ limit for long stretches, which is why they catch the two copy faults as
 well. The count of exposed symbols that each run prints matches its misses
 on those faults (382 and 367 in ``scale_overlap``).
 
+The value check of ``scale_values`` was shown to fail twice. With the run cut
+to one round on each code and tap (``+test=scale_values +rounds=1``, 128
+segments), the sign-off build of the bench reached 7,725 of 8,064 cases and
+failed with 64 misses, for instance::
+
+    MISS cycle 633: tile 0 code 1: LSB LLR never delivered 8 10 11 26 31
+
+On scratch copies of the patched RTL with one table bit of tile 3 stuck at
+0, the simulator ran all twelve runs. Tile 3 was picked by a tile-input
+condition added to each copy, and neither copy is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table bit stuck at 0
+     - Runs that fail (misses)
+     - Runs that pass
+   * - bit 1 of the entry of -3, which gives -4 for -2 at codes 2 and 3
+     - ``scale_values`` (7 LLR misses and 4 values never delivered)
+     - the eleven other runs
+   * - bit 3 of the entry of -19, which gives -27 for -19 at code 0 and
+       -25 for -17 at code 1
+     - ``config`` 1, ``saturation`` 13, ``random`` 1, ``scale`` 2,
+       ``scale_values`` 8 (4 LLR misses and 4 values never delivered)
+     - the seven other runs
+   * - bit 3 of the entry of -14 (survivor 18 of the macro draw)
+     - none
+     - all twelve, ``scale_values`` with 8,064 of 8,064 cases, because the
+       bit is 0 at every code
+
 Figures
 ~~~~~~~
 
@@ -252,3 +310,22 @@ bench did not run under a ``mlse_top`` configuration, although every run
 simulates the whole macro. The eleven runs also pass in the four-state
 simulator on the same sources, with a behavioural model of the clock gate
 cell, outside sign-off. Gate-level runs were not made.
+
+With ``scale_values`` the bench has twelve runs, the most the sign-off
+command allows. The bench group passed at both levels on commit 8dd9c00
+(``signoff run ... -j 4 --only lock,design,bench``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Bench
+   * - ``mlse_tile`` with the scale
+     - ``bench_tile``
+     - 12 of 12 runs pass, 6.5 s of simulation
+   * - ``mlse_top`` with the scale
+     - ``bench_top``
+     - 12 of 12 runs pass, 9.0 s of simulation
+
+Coverage and gate-level runs were not repeated for the new run.

@@ -158,3 +158,72 @@ The survivors of these draws are again in unchanged 1.2 logic:
 The command's proof did not decide these, so the reasons above are our own
 reading of the RTL, as for 1.2. The bars pass in all three draws, and no
 survivor asked for a new test.
+
+Release 1.3 macro
+~~~~~~~~~~~~~~~~~
+
+The draw on the macro ECO configuration left survivor 18, bit 3 of one
+entry of the scaler's value table in tile 3 stuck at 0
+(``gen_tile[3].u_tile.u_llr_scale.scaled[81]``, the negation in
+``llr_scale.v`` line 90). At the tile level every scaler mutant sits in tile
+0, but at the macro a mutant sits in one tile only, and the older runs
+spread their LLRs over few values. ``scale`` delivers 4,792 of the 8,064
+cases of tile, code, LLR and value, and the other runs 64 to 2,016.
+
+The bench got the ``scale_values`` run, described in the ``bench_cases``
+record. Every tile must deliver every LLR value from -31 to +31 in both LLRs
+at every code, and the run fails with the tile, code, LLR and values that did
+not leave the east pins as the model expects. It passes at both levels with
+8,064 of 8,064 cases in 857 cycles.
+
+The new draw still leaves survivor 18, and the new run cannot catch it,
+because the mutant changes no output. In the command's netlist the mutated
+bit belongs to the entry of -14 (its ``$sub`` takes the magnitude of
+``14 * factor + 4``). At codes 0 to 3 that entry holds -14, -12, -11 and -9,
+which are 110010, 110100, 110101 and 110111 in six bits, and bit 3 is 0 in
+each. The command tried no proof, since the macro is too large for it. As a
+check we forced that bit to 0 in tile 3 of a scratch copy of the patched RTL
+and ran all twelve runs in the simulator. All of them passed, and
+``scale_values`` delivered -14 at every code from tile 3. The copy is not
+kept.
+
+The same run does catch a table fault that changes an output. In another
+scratch copy, bit 1 of the entry of -3 stuck at 0 in tile 3 turns -2 into -4
+at codes 2 and 3. Every older run passed on it, and ``scale_values`` failed
+with 7 LLR misses and four lines such as::
+
+    MISS cycle 857: tile 3 code 2: MSB LLR never delivered -3
+
+The new draw (``signoff run signoff/mlse_top_eco.toml -j 4 --only mutants``,
+run ``mutants_top``, commit 8dd9c00) drew the same mutants. ``scale_values``
+was the first run to catch mutant 20 (the forward copy of tile 14 loaded in
+every cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - before the new run (``top_eco_1``)
+     - 28 of 30
+     - 16 of 20
+     - 18, 26, 90, 95, 102, 106
+   * - ``mutants_top``
+     - 28 of 30
+     - 16 of 20
+     - 18, 26, 90, 95, 102, 106
+
+Survivor 18 changes no output, for the reason above. Survivors 26, 90, 95,
+102 and 106 are in unchanged 1.2 logic and are the 1.2 macro survivors 23,
+90, 95, 102 and 106 of the table above, in tiles 14, 12, 7, 13 and 11.
+
+The tile's draw with the new run (``signoff run signoff/mlse_tile_eco.toml
+-j 4 --only mutants``, run ``mutants_tile``, same commit) caught 30 of 30
+mutants over all modules and 17 of 20 in control logic, with one control
+mutant proved equivalent and one set aside. Three mutants fell in
+``llr_scale``, and all were caught: bit 3 of the entry of -29 stuck at 0 and
+the forward copy never loaded, first by ``scale_values``, and the code
+written whatever bit 64 holds, by ``random``. The survivors are 92, 98 and
+109, the same as in the first 1.3 draw above.
