@@ -15,7 +15,10 @@ the synthesized and final netlists from three random start states and from all
 ones. A project check is named by its make target and script under
 ``checks/``.
 
-``release_1_2`` is the clean ``make signoff`` of release 1.2, at commit
+``release_1_3`` is the clean ``make signoff`` of release 1.3, at commit
+e485a7e with the release bars, which built and signed off release 1.2 and
+then the 1.3 ECO levels in one call, with the patched bench of 1.3 on the ECO
+configurations. ``release_1_2`` is the clean ``make signoff`` of release 1.2, at commit
 130742a with the release bars. Every named bench run, project check and
 sign-off check ran in that one call and passed, and both levels gave SIGNOFF
 PASS. The same held for release 1.1 in ``release_1_1`` (88765b3) and for
@@ -428,3 +431,108 @@ sign-off files, run records).
        the project, and ``signoff lock`` passes.
      - The sign-off command's goals and lock checks in every macro run.
      - ``release_1_2``
+
+
+Review of the LLR scale ECO and the routed column
+-------------------------------------------------
+
+Release 1.3 adds the LLR scale as a functional ECO on the routed release 1.2
+databases, and the array trial routes the column from the hand-off folder.
+Both plans were reviewed from the requirements, the whole plan, the earlier
+reviews, the locked limits and the built design of release 1.2
+(specification, interface, RTL of the tap, sequencer, LLR and reversal units,
+bench, sign-off files, run records, and the sign-off command's help on frozen
+designs, equivalence and ECOs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 29 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Last pass
+   * - E1
+     - The plan loaded the LLR copy of the code at the first reversal write
+       (``L+70``), so it holds the new code only from ``L+71`` and the
+       ``t = 55`` entry is scaled with the previous segment's code. With
+       segment 0 at code 0 and code 3 written before sample beat 48, symbol
+       823 of segment 16 with an LLR of +31 leaves as 31, not 19. After every
+       reset the first segment's ``t = 55`` LLR takes code 0.
+     - serious
+     - The LLR copy loads from the backward copy at ``L+69``, the cycle in
+       which the LLR unit takes ``t = 55`` (the sequencer's ``llr_load``).
+     - Bench runs ``+test=scale_overlap`` and ``+test=scale_reset`` of the
+       patched bench, which compare every LLR with the model, ``t = 55``
+       included. Each fails on a copy of the RTL with the load moved to
+       ``L+70`` (``tests/cases/eco_faults.sh``).
+     - ``release_1_3``
+   * - E2
+     - One beat a cycle carries 48 sample and 16 configuration beats in 64
+       cycles, so a planned full-rate test with a write per segment spaces
+       sample beats ``n`` and ``n + 48`` 64 cycles apart. The next backward
+       copy then changes after the last write, and a design with no LLR copy
+       passes, as does a mutant that holds the copy's enable at 1.
+     - serious
+     - The overlap run sends exactly 48 sample beats in every 56 cycles, and
+       the bench checks that spacing. Configuration beats in the free cycles
+       write codes so that a tile's segments ``k`` and ``k + 16`` differ.
+     - ``+test=scale_overlap``, which fails on copies without the LLR copy
+       and with its load held, and the mutant run on the patched RTL.
+     - ``release_1_3``
+   * - E3
+     - At the tile, the placement comparison covers only the start's cells,
+       so an ``except`` entry for new clock sinks under placement names no
+       change and fails. At the top nothing changes, and a frozen start that
+       is the final layout itself is refused. A timing fix that re-buffers
+       the LLR fanout removes 1.2 cells, which kept placement rejects.
+     - serious
+     - The tile ECO also keeps the clock tree, with the new sinks under
+       ``except`` and a reason. The macro ECO writes a database of its own
+       with the ECO'd tile's abstract and names the routed 1.2 macro as its
+       start. Any removed 1.2 cell is listed with its reason.
+     - The sign-off command's frozen check in ``signoff/mlse_tile_eco.toml``
+       and ``signoff/mlse_top_eco.toml``.
+     - ``release_1_3``
+   * - E4
+     - The scaler's margin was quoted from the LLR class (+153.2 ps), which
+       ends at the LLR unit's minimum registers. The path the scaler
+       lengthens runs on to the 576 reversal buffer entries and was in no
+       class.
+     - minor
+     - A reversal write class, timed on the routed 1.2 tile at 1.000 ns
+       before the scaler's form was chosen: +149.7 ps (``reversal_trial``).
+     - ``make path-classes-tile`` on both tiles, and the sign-off command's
+       slack check on the ECO'd tile.
+     - ``release_1_3``
+   * - E5
+     - Resynthesis keeps register names but not gate or net names, and each
+       LLR bit reaches its 48 entries through buffers and inverters, so the
+       enables and LLR nets may not exist by name. A rerouted-net bound from
+       the patch alone is exceeded, because the router moves neighbouring
+       wires. A macro ECO on the 1.2 design file runs the 1.2 tile RTL, and
+       the locked bench's random upper bits write random codes.
+     - minor
+     - The ECO's own logic decodes its enables from kept registers, and each
+       LLR bit is cut at its saturation gate with its whole tree moved to the
+       scaler. The ECO's targets come from a trial ECO run. The macro ECO
+       has a design file of its own with the patched RTL, model and bench.
+     - The ECO's run record and its frozen figures, and the bench runs of
+       ``signoff/mlse_top_eco.toml``.
+     - ``release_1_3``
+   * - E6
+     - The array trial places five instances but routes no chip wire, so the
+       channel under each instance is sized by track count alone. The kit's
+       DRC deck may not pass on windows that take in the macro's edge, where
+       stock blocks break some of its rules.
+     - minor
+     - The trial routes the column from the hand-off folder: straight buses
+       to the column's edges and every south net through its channel, on M2
+       to M7. The pass rule is the router's (no overflow, violation or open).
+       The deck's markers on the channel windows are reported by rule, those
+       in chip wires apart from those at the macro's edge, and no project
+       script judges them.
+     - ``make array-trial`` and ``make array-trial-bad``.
+     - ``release_1_3``

@@ -133,5 +133,10 @@ Each run that decided something has a record of its own:
        start, SIGNOFF PASS with the frozen check showing no change
      - 7ffbc76 for sign-off and e6ace68 for the own checks, with the
        tile ECO's build
+   * - ``release_1_3``
+     - release 1.3: one clean ``make signoff`` on the release bars builds 1.2
+       and the LLR scale ECO on it, SIGNOFF PASS at all four configurations,
+       every own check, both hand-offs and array trials pass
+     - e485a7e
 
 The pictures are drawn from the placed and routed DEF of each level.

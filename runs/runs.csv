@@ -49,3 +49,7 @@ tile_eco_1,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,SIGNOFF PASS with --record
 top_eco_1,mlse_top,sign-off (frozen),,,,,,,macro ECO DEF equals the 1.2 final.def byte for byte and frozen refuses it; sign-off then reads an OpenROAD database of it with the ECO'd tile's abstract: 23 of 23 with no change
 top_eco_1,mlse_top,sign-off,81.6,0,11.5,0,0,422,macro ECO of release 1.3 on the ECO'd tile: SIGNOFF PASS with --record; flat setup +40.2 hold +9.8; IR 1.00% VDD; own checks and the 1.3 hand-off and array trial pass
 top_eco_2,mlse_top,sign-off,81.6,0,11.5,0,0,422,make eco-levels in one call: both ECO levels SIGNOFF PASS with the record compared (17 of 17 and 18 of 18); tile ECO rebuilt byte for byte; own checks and the 1.3 hand-off and array trial pass
+release_1_3,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,release 1.3 run: release 1.2 tile rebuilt in the same call: SIGNOFF PASS on the release bars
+release_1_3,mlse_top,sign-off,81.6,0,11.5,0,0,422,release 1.3 run: release 1.2 macro: SIGNOFF PASS; flat setup +40.9 hold +9.8
+release_1_3,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,release 1.3: tile ECO SIGNOFF PASS on the release bars; 385 cells added; reversal writes +31.1; own equivalence proof EQUIVALENT
+release_1_3,mlse_top_eco,sign-off,81.6,0,11.5,0,0,422,release 1.3: macro ECO SIGNOFF PASS on the release bars; flat setup +40.2 hold +9.8; IR 1.00% VDD; hand-off and routed array trial pass

@@ -5,7 +5,9 @@ four-state reduced-state max-log BCJR that cancels six older post-cursor taps
 along each survivor and returns two Gray bit LLRs per symbol. It is hardened in
 the ASAP7 PDK as the arrayable macro `mlse_top` (810.432 x 155.520 um), made
 of 16 copies of the hardened tile `mlse_tile` and a strip of top control, at
-1.000 GHz at SS in release 1.2 and at 900 MHz in release 1.1. The design is described in the
+1.000 GHz at SS in releases 1.3 and 1.2 and at 900 MHz in release 1.1.
+Release 1.3 adds a selectable scale on the LLRs, as a functional ECO on the
+routed 1.2 design. The design is described in the
 [specification](doc/specification.rst), its ports in the
 [interface description](doc/interface.rst), arraying in the
 [integration notes](doc/integration.rst), and the review of the plan in the
@@ -15,53 +17,61 @@ of 16 copies of the hardened tile `mlse_tile` and a strip of top control, at
 
 ## Results
 
-Every figure comes from the clean `make signoff` run of release 1.2, recorded
-in `runs/release_1_2.rst`, on commit 130742a, unless another run is named. The
-release 1.1 figures are given beside them in that record and in
-`runs/release_1_1.rst` (88765b3).
+Every figure comes from the clean `make signoff` run of release 1.3, recorded
+in `runs/release_1_3.rst`, on commit e485a7e, unless another run is named. That
+one call built release 1.2 at both levels and then the 1.3 ECO on it, and
+signed off all four configurations. The table gives the 1.3 figures, and the
+record gives 1.2 beside them.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile, 28 checks, release bars |
-| Macro sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_top, 30 checks, release bars |
-| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +45.6 ps; macro +81.6 ps by views, +40.9 ps flat |
+| Sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS mlse_tile_eco (30 checks) and mlse_top_eco (30 checks), release bars |
+| Sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS mlse_tile (28 checks) and mlse_top (30 checks), release bars |
+| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +45.5 ps; macro +81.6 ps by views, +40.2 ps flat |
 | Hold at SS and FF, both modes | slack at least 0 | tile +9.7 ps at FF; macro +11.5 ps at FF by views, +9.8 ps flat |
-| Chain hops, flat, hold at FF | slack at least 0 | +42.1 ps between tiles, +29.6 ps input stage to tile 0 |
+| Chain hops, flat, hold at FF | slack at least 0 | +42.1 ps between tiles, +29.5 ps input stage to tile 0 |
 | Throughput | 768 symbols per 56 cycles | 768, 13.71 GSym/s at 1.000 ns |
 | Latency | constant, at most 160 cycles | 140, spread 0 in every run |
-| Clock insertion | at most 595 ps | 418.6 ps SS, 317.3 ps TT, 260.5 ps FF |
-| Clock skew across the macro | at most 100 ps | 23.4 ps SS, 20.0 ps TT, 21.0 ps FF |
+| Clock insertion | at most 595 ps | 418.7 ps SS, 317.4 ps TT, 260.5 ps FF |
+| Clock skew across the macro | at most 100 ps | 22.3 ps SS, 18.7 ps TT, 21.1 ps FF |
 | Neighbour skew at tile clock pins | at most 10 ps at FF | 3.9 ps FF |
-| Input and output delay | 445 ps and 555 ps outside | met at every corner, port registers within 6.7 ps of the mean arrival |
-| SLVT share | at most 25% of cells | 4.0% tile, 3.9% macro |
-| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.23%; macro 0.98% VDD, 0.79% VSS |
-| Power at TT, sustained workload | none | tile 8.27 mW, macro 135.0 mW (9.84 pJ a symbol), both without glitch power (activity from a run without cell delays) |
-| Tile starting utilization | 60% | 59.9% at the floorplan, 66.0% routed |
+| Input and output delay | 445 ps and 555 ps outside | met at every corner |
+| SLVT share | at most 25% of cells | 5.4% tile, 5.3% macro |
+| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.21%; macro 1.00% VDD, 0.80% VSS |
+| Power at TT, sustained workload | none | tile 8.44 mW, macro 137.8 mW (10.04 pJ a symbol), both without glitch power (activity from a run without cell delays) |
+| Tile starting utilization | 60% | 59.9% at the floorplan, 66.7% routed after the ECO |
 | Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um = 6,928.4 um2; macro 810.432 x 155.520 um = 126,038.4 um2 |
 | Liberty views against flat timing | within 10 ps | widest gap 1.8 ps (tile), 1.9 ps (macro), SS, TT and FF, both modes |
-| Tile cells | planned 60,000 at most | 18,808 synthesized, 21,922 placed |
+| Tile cells | planned 60,000 at most | 19,169 synthesized, 22,307 placed (the ECO added 385) |
 | Top cells | planned 20,000 at most | 1,165 synthesized, 3,444 placed |
-| Macro cells | about 490,000 placed | 354,196 placed (open, see below) |
+| Macro cells | about 490,000 placed | 360,356 placed (open, see below) |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn |
-| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um; worst slack through the views +105.1 ps setup at SS, +29.0 ps hold at FF; column routed with no overflow, violation or open, 25% of the channel's tracks (`runs/array_column.rst`) |
+| Tile ECO | the specification's bounds | 385 cells added (at most 430), 0 removed, 40 resized, 21 moved, 900 nets rerouted (at most 1,100) |
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass on both hand-off folders at a pitch of 164.16 um; 1.3 worst slack through the views +106.2 ps setup at SS, +29.0 ps hold at FF; column routed with no overflow, violation or open, 25% of the channel's tracks (`runs/array_column.rst`) |
 
 ## Release
 
-Release 1.2 is commit 130742a, the 1.000 GHz speed grade, built and checked in
-one clean `make signoff` on the release bars in the project's own checkout,
-with the lock and the record compared (`runs/release_1_2.rst`). It is a
-drop-in for 1.1 in functional mode: the same RTL, pins, supply pins, pin
-order, outlines and behaviour at the ports. At 1.000 ns one instance carries
-13.71 GSym/s, enough for a quarter lane. Both levels give SIGNOFF PASS, and
-every check of the project's own passes in the same call, the array trial
-included. `make signoff` on main builds 1.2.
+Release 1.3 is commit e485a7e, built and checked in one clean `make signoff`
+on the release bars from an empty `build/` (`runs/release_1_3.rst`). It adds
+a selectable scale of 8, 7, 6 or 5 eighths on both bit LLRs, written in-band
+in bits 66:64 of a configuration beat. It is a functional ECO on the routed
+release 1.2 databases: the 1.2 RTL, model, testbench and scripts are
+unchanged, the change is a patch in `eco/` that make applies to a copy, and a
+script adds the new logic to the routed 1.2 tile. Pins, pin order, outlines
+and timing budgets are those of 1.2. Code 0, the reset value, gives the 1.2
+LLRs exactly, but software that writes bit 64 of a configuration beat as 1
+gets scaled LLRs, so 1.3 is not a drop-in for it (integration notes, section
+LLR scale). `make signoff` on main builds 1.2 and then 1.3, and the hand-off
+folders of both (`build/handoff`, `build/handoff_eco`) name their runs and
+verdicts in `MANIFEST`.
 
-Release 1.1 is commit 88765b3 (`runs/release_1_1.rst`), the 900 MHz grade on
-the compact outline, and release 1.0 is commit cf6f447
-(`runs/release_1_0b.rst`), on the outline fixed at RTL freeze, 875.232 x
-159.840 um. Checking out either commit and running `make signoff` builds it
-again. Each hand-off folder names its commit, its run and both verdicts in
-`MANIFEST`.
+Release 1.2 is the 1.000 GHz speed grade without the scale. Its commit
+130742a (`runs/release_1_2.rst`) builds it alone, and main builds it too, as
+the first half of `make signoff`. Release 1.1 is commit 88765b3
+(`runs/release_1_1.rst`), the 900 MHz grade on the compact outline, and
+release 1.0 is commit cf6f447 (`runs/release_1_0b.rst`), on the outline fixed
+at RTL freeze, 875.232 x 159.840 um. Checking out any of these commits and
+running `make signoff` builds that release again.
 
 ## Status
 
@@ -79,11 +89,19 @@ Closed:
 - the compact outline of release 1.1, now the locked bound of the macro;
 - the 1.000 GHz grade of release 1.2, with the top's mesh strengthened over
   the tiles so that the VDD drop fell from 1.57% to 0.98% of the 1.5% share
-  (`runs/mesh_1.rst`).
+  (`runs/mesh_1.rst`);
+- the LLR scale of release 1.3 as a functional ECO on the routed 1.2
+  databases: the patch in `eco/`, the patched model and bench with the
+  scale's own runs, mutants and coverage on the patched RTL, the tile ECO
+  script with its frozen check and bounds, the macro ECO, the project's own
+  equivalence proof of the ECO'd tile, and sign-off of both ECO levels
+  (`runs/tile_eco_1.rst`, `runs/top_eco_1.rst`, `runs/release_1_3.rst`);
+- the routed column of the array trial: five instances from the hand-off
+  folder with every chip wire routed (`runs/array_column.rst`).
 
 Open:
 
-- the size: 354,196 placed cells against the "about 490,000" of the
+- the size: 360,356 placed cells in 1.3 (354,196 in 1.2) against the "about 490,000" of the
   requirements. Every unit and flop array is at full size, 16 is the most
   tiles allowed, and no logic is added to reach a size (`signoff/pending`);
 - the macro cannot be stacked at abutment, because its south pins face the
@@ -101,7 +119,15 @@ Open:
 - the sign-off command's RTL comparison of the tile leaves some of its
   20,475 compare points on random cycles (40 in `release_1_2`). The
   project's own proof of the same final netlist (`make equiv-tile-final`)
-  passes, at the tile's outputs rather than point by point;
+  passes, at the tile's outputs rather than point by point, and so does its
+  proof of the ECO'd tile against the patched RTL (`make equiv-tile-eco`,
+  `release_1_3`);
+- the macro's mutant draw on 1.3 leaves one survivor in the scaler (tile 3),
+  a table bit that is 0 at every code and so changes no output; the sign-off
+  command did not prove it, the macro being too large for its proof
+  (`runs/mutants.rst`);
+- the tile ECO slowed the forward step's ACS half by 8.8 ps, though none of
+  its cells changed, through wires that the router moved; not traced;
 - the neighbour skew between tiles 7 and 8 (5.7 ps at SS, 3.9 ps at FF) comes
   from the trunk's west half carrying more wire capacitance than its east
   half (`runs/neighbour_skew.rst`). It is within the 10 ps bound and was not
@@ -112,13 +138,17 @@ Open:
 `make ci` is the test that CI runs. It takes the tile through global placement
 and proves that netlist equal to the RTL, and shows the same proof failing on a
 copy with one gate of the forward loop changed. It checks the reference model,
-runs the sign-off command's bench, coverage and mutant groups at both levels,
+runs the sign-off command's bench, coverage and mutant groups at both levels
+of both releases (1.3 on the patched RTL and bench),
 runs the early sign-off on both placed levels, and runs the project's checks on
 the placed layouts and on their bad inputs.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off on the tile and then on the macro, runs the project's checks on
 the routed levels, builds the hand-off folder and runs the array trial. It
+then does the same for release 1.3: the tile ECO and the macro ECO on the
+routed 1.2 databases, their sign-off, the project's checks and equivalence
+proof on them, the 1.3 hand-off folder and its array trial. It
 fails at its end if a level did not give SIGNOFF PASS, and its failures are
 the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 `RUN`. Other main targets:
@@ -140,6 +170,11 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make checks-routed` | the above, plus flat timing, clock insertion and skew, and Liberty agreement |
 | `make check-selftest` | each of the project's checks on a bad input, where it must fail |
 | `make signoff-tile`, `make signoff-top` | the whole sign-off run on one level |
+| `make eco-sources` | the release 1.3 RTL, model and bench: copies with the patches of `eco/` applied, in `build/eco/src` |
+| `make tile-eco`, `make top-eco` | the release 1.3 ECO on the routed 1.2 tile, and the macro with the ECO'd tile, to their views |
+| `make signoff-tile-eco`, `make signoff-top-eco` | the whole sign-off run on one ECO level |
+| `make equiv-tile-eco` | equivalence of the ECO'd tile's final netlist with the patched RTL |
+| `make checks-eco`, `make handoff-eco`, `make array-trial-eco` | the project's checks, the hand-off folder and the array trial of release 1.3 |
 | `make model-check` | self-check of the reference model |
 
 Build output goes under `build/`, which is never committed.
