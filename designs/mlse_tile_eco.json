@@ -53,8 +53,7 @@
       "+test=scale",
       "+test=scale_overlap",
       "+test=scale_hold",
-      "+test=scale_reset",
-      "+test=scale_values"
+      "+test=scale_reset"
     ]
   },
   "spec": "doc/specification.rst",

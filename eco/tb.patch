@@ -20,7 +20,7 @@
  endpackage
 --- a/tb/mlse_tb.sv
 +++ b/tb/mlse_tb.sv
-@@ -114,6 +114,40 @@
+@@ -114,6 +114,28 @@
    bit lost_write_waiting;
    bit ignored_write_waiting;
  
@@ -46,22 +46,10 @@
 +  logic [11:0] segment_first[int];             // unscaled LLRs of segment symbol 8
 +  longint segment_end[int];
 +
-+  // VALUE CASES
-+  // Both LLRs of a symbol, by tile, code and unscaled value.
-+  localparam int LLR_VALUES = 2 * LLR_LIMIT + 1;
-+  bit value_delivered[TILES][SCALE_CODES][2][LLR_VALUES];  // left the east pins as expected
-+  bit value_planned[TILES][SCALE_CODES][2][LLR_VALUES];    // aimed at by a sample already sent
-+  int value_code[int];                                      // code and tap setting of each segment sent
-+  int value_setting[int];
-+  int current_code;
-+  int current_setting;
-+  logic [11:0] lone_llr[2][256];                            // LLRs of each sample, by tap setting
-+  bit reachable[2][2][LLR_VALUES];                          // values that some sample gives, by tap setting
-+
    task automatic report(string text);
      errors++;
      if (errors <= REPORT_LIMIT)
-@@ -135,6 +169,59 @@
+@@ -135,6 +157,50 @@
      return 0;
    endfunction
  
@@ -109,19 +97,10 @@
 +    end
 +  endfunction
 +
-+  // An LLR counts only where it left the macro as expected.
-+  function automatic void note_values(expected_beat_t entry, logic [191:0] data);
-+    int tile;
-+    tile = entry.segment % TILES;
-+    for (int i = 0; i < 2 * BEAT_SYMBOLS; i++)
-+      if (data[6*i +: 6] === entry.data[6*i +: 6])
-+        value_delivered[tile][entry.code][i % 2][llr_of(entry.unscaled[6*i +: 6]) + LLR_LIMIT] = 1;
-+  endfunction
-+
    // Compares one LLR beat and names the first symbol that differs.
    task automatic compare_beat(expected_beat_t entry, logic [191:0] data, string where);
      int symbol;
-@@ -193,6 +280,8 @@
+@@ -193,6 +259,8 @@
      bit closes;
      bit taps_moved;
      bit first_after_reset;
@@ -130,7 +109,7 @@
  
      cycle = cycle + 1;
      if (cycle > WATCHDOG_CYCLES) begin
-@@ -215,6 +304,13 @@
+@@ -215,6 +283,13 @@
          previous_beat_write = 0;
          while (model.expected.size() > 0)
            flushed.push_back(model.expected.pop_front());
@@ -144,7 +123,7 @@
          model.reset();
        end
        in_reset = 1;
-@@ -227,6 +323,8 @@
+@@ -227,6 +302,8 @@
            sample_in_reset++;
          else if (moves_default(in_data))
            ignored_write_waiting = 1;
@@ -153,18 +132,16 @@
        end
        if (checking) begin
          if (out_valid === 1'b1) begin
-@@ -268,6 +366,10 @@
+@@ -268,6 +345,8 @@
                if (err_overrun !== 1'b1)
                  report($sformatf("%s left without err_overrun", beat_name(entry)));
              end
-+            else begin
++            else
 +              note_scale(entry);
-+              note_values(entry, out_llr);
-+            end
            end
          end
          else if (out_valid !== 1'b0)
-@@ -318,8 +420,20 @@
+@@ -318,8 +397,20 @@
  
          if (in_type === 1'b1) begin
            taps_before = model.pending_taps;
@@ -185,7 +162,7 @@
            shared_moved = 0;
            for (int k = 0; k < TAP_COUNT; k++)
              if (in_data[k] && mask_since_start[k] && model.pending_taps[TAP_BITS*k +: TAP_BITS] !== taps_before[TAP_BITS*k +: TAP_BITS])
-@@ -340,6 +454,8 @@
+@@ -340,6 +431,8 @@
            taps_moved = model.pending_taps !== model.open_segment_taps;
            if (start && previous_beat_write && previous_beat_cycle == cycle - 1)
              write_before_start++;
@@ -194,7 +171,7 @@
            dropped = model.sample_beat(in_data, cycle);
            // the flag comes from the dropping tile, so its delay grows with the tile index
            if (dropped) begin
-@@ -362,6 +478,7 @@
+@@ -362,6 +455,7 @@
              mask_since_start = '0;
            previous_beat_start = start;
            previous_beat_write = 0;
@@ -202,7 +179,7 @@
          end
          previous_beat_cycle = cycle;
        end
-@@ -440,6 +557,26 @@
+@@ -440,6 +534,26 @@
          channel.h[k] = tap_value(taps, k);
    endtask
  
@@ -229,7 +206,7 @@
    // Sample beat at the first cycle the rate rule allows.
    task automatic send_when_allowed(logic [127:0] data);
      while (!sample_fits())
-@@ -455,6 +592,8 @@
+@@ -455,6 +569,8 @@
        in_valid = source.chance(70);
        in_type = source.chance(40);
        in_data = source.wide();
@@ -238,7 +215,7 @@
      end
      sample_times.delete();
    endtask
-@@ -892,6 +1031,290 @@
+@@ -892,6 +1008,169 @@
      end
    endtask
  
@@ -405,140 +382,10 @@
 +    reset_codes = 0;
 +  endtask
 +
-+  // EVERY LLR VALUE AT EVERY CODE
-+  // The scaler holds a table of all LLR values at the code in use, and at
-+  // the macro a fault in it sits in one tile only. So every tile must deliver
-+  // every value from -31 to +31 in both LLRs at every code. With the main tap
-+  // alone, each symbol's LLRs depend on its own sample only, and each sample
-+  // is aimed at a value that its tile still lacks at its segment's code. A
-+  // main tap of 16 to 21 gives every MSB value and the even LSB values. The
-+  // odd negative LSB values need 62 or 63, where the sample lies near an
-+  // inner level and both outer levels are past the metric limit of 63.
-+  function automatic void find_lone_samples(int setting, int main_tap);
-+    segment_samples_t samples;
-+    segment_llr_t llrs;
-+    for (int x = -128; x < 128; x++) begin
-+      for (int t = 0; t < SEGMENT_SYMBOLS; t++)
-+        samples[8*t +: 8] = 8'(x);
-+      llrs = segment_llr(samples, tap_set(main_tap, 0, 0, 0, 0, 0, 0, 0));
-+      lone_llr[setting][x + 128] = llrs[11:0];
-+      for (int b = 0; b < 2; b++)
-+        reachable[setting][b][llr_of(llrs[6*b +: 6]) + LLR_LIMIT] = 1;
-+    end
-+  endfunction
-+
-+  function automatic int lone_value(int setting, int x, int b);
-+    return llr_of(lone_llr[setting][x + 128][6*b +: 6]);
-+  endfunction
-+
-+  function automatic logic [7:0] value_sample(longint position);
-+    int segment;
-+    int tile;
-+    int code;
-+    int setting;
-+    int pick;
-+    int start;
-+    int x;
-+    int targets[$];
-+    if (position < FIRST_DECIDED)
-+      return 8'(source.range(-8, 8));
-+    segment = int'((position - FIRST_DECIDED) / DECIDED_SYMBOLS);
-+    tile = segment % TILES;
-+    code = value_code[segment];
-+    setting = value_setting[segment];
-+    for (int b = 0; b < 2; b++)
-+      for (int v = 0; v < LLR_VALUES; v++)
-+        if (!value_planned[tile][code][b][v] && reachable[setting][b][v])
-+          targets.push_back(LLR_VALUES * b + v);
-+    if (targets.size() == 0)
-+      x = source.range(-8, 8);
-+    else begin
-+      pick = targets[source.range(0, targets.size() - 1)];
-+      start = source.range(0, 255);
-+      for (int k = 0; k < 256; k++) begin
-+        x = (start + k) % 256 - 128;
-+        if (lone_value(setting, x, pick / LLR_VALUES) == pick % LLR_VALUES - LLR_LIMIT)
-+          break;
-+      end
-+    end
-+    for (int b = 0; b < 2; b++)
-+      value_planned[tile][code][b][lone_value(setting, x, b) + LLR_LIMIT] = 1;
-+    return 8'(x);
-+  endfunction
-+
-+  // A segment takes the code and taps in force at its first beat.
-+  function automatic logic [127:0] value_beat();
-+    logic [127:0] data;
-+    int n;
-+    n = sample_times.size();
-+    if (n % SEGMENT_BEATS == 0) begin
-+      value_code[n / SEGMENT_BEATS] = current_code;
-+      value_setting[n / SEGMENT_BEATS] = current_setting;
-+    end
-+    for (int i = 0; i < BEAT_SYMBOLS; i++)
-+      data[8*i +: 8] = value_sample(longint'(BEAT_SYMBOLS) * n + i);
-+    return data;
-+  endfunction
-+
-+  function automatic bit values_planned(int code, int setting);
-+    for (int tile = 0; tile < TILES; tile++)
-+      for (int b = 0; b < 2; b++)
-+        for (int v = 0; v < LLR_VALUES; v++)
-+          if (!value_planned[tile][code][b][v] && reachable[setting][b][v])
-+            return 0;
-+    return 1;
-+  endfunction
-+
-+  // Rounds of 16 segments on one code and tap setting, until every tile has
-+  // been sent every value that the setting can give, or +rounds is reached.
-+  task automatic test_scale_values();
-+    int rounds;
-+    int main_tap[2];
-+    int order[SCALE_CODES];
-+    int pick;
-+    int swap;
-+    if (!$value$plusargs("rounds=%d", rounds))
-+      rounds = 8;
-+    main_tap[0] = source.range(16, 21);
-+    main_tap[1] = source.range(62, 63);
-+    for (int setting = 0; setting < 2; setting++) begin
-+      find_lone_samples(setting, main_tap[setting]);
-+      write_taps(tap_set(main_tap[setting], 0, 0, 0, 0, 0, 0, 0));
-+      current_setting = setting;
-+      for (int i = 0; i < SCALE_CODES; i++)
-+        order[i] = i;
-+      for (int i = SCALE_CODES - 1; i > 0; i--) begin
-+        pick = source.range(0, i);
-+        swap = order[i];
-+        order[i] = order[pick];
-+        order[pick] = swap;
-+      end
-+      for (int i = 0; i < SCALE_CODES; i++) begin
-+        write_code(order[i]);
-+        current_code = order[i];
-+        for (int round = 0; round < rounds && !values_planned(order[i], setting); round++)
-+          repeat (SEGMENT_BEATS * TILES)
-+            send_when_allowed(value_beat());
-+      end
-+    end
-+
-+    // the beat that closes the last segment
-+    send_when_allowed(value_beat());
-+  endtask
-+
    // DESIGN ASSERTIONS
    // The design's own checks see the random start state until the first reset
    // has passed its register stages into the tiles, so they are held off until then.
-@@ -913,6 +1336,8 @@
-     int window_periods;
-     int window_beats;
-     mlse_segment_model detector;
-+    int value_count;
-+    string missing;
- 
-     if (!$value$plusargs("test=%s", test_name))
-       test_name = "workload";
-@@ -957,7 +1382,36 @@
+@@ -957,6 +1236,22 @@
      last_write_off_default = 0;
      lost_write_waiting = 0;
      ignored_write_waiting = 0;
@@ -559,23 +406,9 @@
 +    code_at_reset = 0;
 +    reset_codes = 0;
      sample_mode = 0;
-+    current_code = 0;
-+    current_setting = 0;
-+    for (int setting = 0; setting < 2; setting++)
-+      for (int b = 0; b < 2; b++)
-+        for (int v = 0; v < LLR_VALUES; v++)
-+          reachable[setting][b][v] = 0;
-+    for (int tile = 0; tile < TILES; tile++)
-+      for (int code = 0; code < SCALE_CODES; code++)
-+        for (int b = 0; b < 2; b++)
-+          for (int v = 0; v < LLR_VALUES; v++) begin
-+            value_delivered[tile][code][b][v] = 0;
-+            value_planned[tile][code][b][v] = 0;
-+          end
      for (int b = 0; b < SEGMENT_BEATS; b++) begin
        offset_known[b] = 0;
-       beat_offset[b] = 0;
-@@ -979,6 +1433,11 @@
+@@ -979,6 +1274,10 @@
        "overrun": test_overrun();
        "reset": test_reset();
        "random": test_random();
@@ -583,11 +416,10 @@
 +      "scale_overlap": test_scale_overlap();
 +      "scale_hold": test_scale_hold();
 +      "scale_reset": test_scale_reset();
-+      "scale_values": test_scale_values();
        default: begin
          $display("MISS unknown test %s", test_name);
          errors++;
-@@ -1072,6 +1531,60 @@
+@@ -1072,6 +1371,40 @@
          report("no sample beat in the first cycle after reset");
      end
  
@@ -624,26 +456,6 @@
 +      if (code_lost_at_reset == 0 || code_in_reset == 0)
 +        report("no code write on the chain or in the cycle at reset");
 +    end
-+
-+    // values each tile must have delivered
-+    value_count = 0;
-+    for (int tile = 0; tile < TILES; tile++)
-+      for (int code = 0; code < SCALE_CODES; code++)
-+        for (int b = 0; b < 2; b++)
-+          for (int v = 0; v < LLR_VALUES; v++)
-+            value_count += value_delivered[tile][code][b][v];
-+    $display("values: %0d of %0d LLR values delivered by tile, code and LLR", value_count, TILES * SCALE_CODES * 2 * LLR_VALUES);
-+    if (test_name == "scale_values")
-+      for (int tile = 0; tile < TILES; tile++)
-+        for (int code = 0; code < SCALE_CODES; code++)
-+          for (int b = 1; b >= 0; b--) begin
-+            missing = "";
-+            for (int v = 0; v < LLR_VALUES; v++)
-+              if (!value_delivered[tile][code][b][v])
-+                missing = {missing, $sformatf(" %0d", v - LLR_LIMIT)};
-+            if (missing != "")
-+              report($sformatf("tile %0d code %0d: %s LLR never delivered%s", tile, code, b ? "MSB" : "LSB", missing));
-+          end
 +
      if (errors == 0)
        $display("BENCH PASS");

@@ -311,6 +311,14 @@ simulates the whole macro. The eleven runs also pass in the four-state
 simulator on the same sources, with a behavioural model of the clock gate
 cell, outside sign-off. Gate-level runs were not made.
 
+The ``scale_values`` run was taken out of the patched bench again after
+release 1.3. Its code made the simulator's build of the bench far slower (the
+bench group of the tile ECO in CI took 485 s against 43 s without it, and the
+mutant builds slowed alike), which put CI well over its 20 minute aim. The
+figures above are those of commit 8dd9c00. Without the run, the bench misses
+a scaler table fault that changes an output in one tile only, such as the
+entry of -3 in tile 3 above; this stays listed as a weakness of the bench.
+
 With ``scale_values`` the bench has twelve runs, the most the sign-off
 command allows. The bench group passed at both levels on commit 8dd9c00
 (``signoff run ... -j 4 --only lock,design,bench``):

@@ -215,6 +215,10 @@ every cycle).
      - 16 of 20
      - 18, 26, 90, 95, 102, 106
 
+The run was later taken out of the bench again, for CI time (see the
+``bench_cases`` record), so the bench as it stands is the one of the first
+draw.
+
 Survivor 18 changes no output, for the reason above. Survivors 26, 90, 95,
 102 and 106 are in unchanged 1.2 logic and are the 1.2 macro survivors 23,
 90, 95, 102 and 106 of the table above, in tiles 14, 12, 7, 13 and 11.

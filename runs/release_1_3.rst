@@ -181,8 +181,12 @@ What was not run or not met
   code, so the mutant changes no output. The sign-off command did not try a
   proof, because the macro is too large for it. The bench run
   ``scale_values``, which has every tile deliver every LLR value at every
-  code, was added after this run (commit 8dd9c00, record in
-  ``runs/mutants.rst``), so this run does not include it.
+  code, was written after this run (commit 8dd9c00, records in
+  ``runs/mutants.rst`` and ``runs/bench_cases.rst``). It does not catch
+  survivor 18, and it was taken out again because it made CI's bench builds
+  several times slower, so the bench is the one of this run. A scaler table
+  fault that changes an output in one tile only, which that run caught,
+  is not caught by the bench.
 * Flat timing at TT and the path classes of the 1.2 tile are not part of
   ``make signoff`` and were taken from ``top_eco_1`` and ``reversal_trial``.
 * DRC is judged on the windows that sign-off draws, LVS traces metal to pins

@@ -125,7 +125,10 @@ Open:
 - the macro's mutant draw on 1.3 leaves one survivor in the scaler (tile 3),
   a table bit that is 0 at every code and so changes no output; the sign-off
   command did not prove it, the macro being too large for its proof
-  (`runs/mutants.rst`);
+  (`runs/mutants.rst`). A scaler table fault that changes an output in a
+  single tile is not caught at the macro: the run written for it
+  (`scale_values`) was taken out again because it made CI's bench builds
+  several times slower (`runs/bench_cases.rst`);
 - the tile ECO slowed the forward step's ACS half by 8.8 ps, though none of
   its cells changed, through wires that the router moved; not traced;
 - the neighbour skew between tiles 7 and 8 (5.7 ps at SS, 3.9 ps at FF) comes
