@@ -286,3 +286,5 @@ FORCE:
 -include flow/eco.mk
 -include flow/top_eco.mk
 -include checks/checks.mk
+-include flow/power/power.mk
+-include flow/power/operating_points.mk
