@@ -481,7 +481,9 @@ manifest, and a checksum list that covers both (``release_1_2``).
 Release 1.3 is handed over the same way. ``make handoff-eco`` collects the
 same 18 files in ``build/handoff_eco`` from the ECO'd tile and the macro ECO,
 and its manifest adds the release, the ECO and the verdicts of the two ECO
-runs to those of the 1.2 levels it started from. The macro's pins, pin order,
+runs to those of the 1.2 levels it started from. Release 1.3.1 changes only
+the bench, so its folder holds the layout of 1.3 and its manifest names
+1.3.1. The macro's pins, pin order,
 outline, supply straps and abstract are those of 1.2, so a chip that arrays
 1.2 takes 1.3 in the same place. The GDS, the Liberty views, the netlists and
 the SPEF change with the tile, and so do the tile's chain lengths

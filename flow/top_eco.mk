@@ -149,17 +149,18 @@ HANDOFF_ECO_DIR = $(BUILD)/handoff_eco
 HANDOFF_ECO_FILES = $(subst $(TOP_DIR)/,$(TOP_ECO_DIR)/,$(subst $(TILE_DIR)/,$(TILE_ECO_DIR)/,$(HANDOFF_FILES)))
 SIGNOFF_ECO_REPORTS = $(SIGNOFF_REPORTS) $(TILE_ECO_RUN)/report.json $(TOP_ECO_RUN)/report.json
 ECO_NAME = the tile's LLR scale ECO on release 1.2
+ECO_RELEASE = 1.3.1
 
 handoff-eco: $(foreach file,$(HANDOFF_ECO_FILES),$(call handoff_source,$(file)))
 	$(call need,$(SIGNOFF_ECO_REPORTS),run the four sign-off runs first)
 	rm -rf $(HANDOFF_ECO_DIR).new
 	mkdir -p $(HANDOFF_ECO_DIR).new
 	$(foreach file,$(HANDOFF_ECO_FILES),cp $(call handoff_source,$(file)) $(HANDOFF_ECO_DIR).new/$(call handoff_name,$(file)) &&) true
-	python3 flow/handoff_manifest.py --release 1.3 --eco "$(ECO_NAME)" $(HANDOFF_ECO_DIR).new/MANIFEST $(RUN) $(SIGNOFF_ECO_REPORTS)
+	python3 flow/handoff_manifest.py --release $(ECO_RELEASE) --eco "$(ECO_NAME)" $(HANDOFF_ECO_DIR).new/MANIFEST $(RUN) $(SIGNOFF_ECO_REPORTS)
 	cd $(HANDOFF_ECO_DIR).new && sha256sum MANIFEST $(sort $(foreach file,$(HANDOFF_ECO_FILES),$(call handoff_name,$(file)))) >SHA256SUMS
 	rm -rf $(HANDOFF_ECO_DIR)
 	mv $(HANDOFF_ECO_DIR).new $(HANDOFF_ECO_DIR)
-	@echo "hand-off 1.3: $(words $(HANDOFF_ECO_FILES)) files and MANIFEST in $(HANDOFF_ECO_DIR), checksums in SHA256SUMS"
+	@echo "hand-off $(ECO_RELEASE): $(words $(HANDOFF_ECO_FILES)) files and MANIFEST in $(HANDOFF_ECO_DIR), checksums in SHA256SUMS"
 
 # ARRAY TRIAL
 # The 1.2 trial on the 1.3 folder. A copy of that folder whose manifest
