@@ -107,7 +107,7 @@ if "MANIFEST" in present:
     # verdicts of both ECO levels besides those of the levels it started from.
     if "release" in entries or "eco" in entries:
         patterns.update({
-            "release": r"release \d+\.\d+",
+            "release": r"release \d+(\.\d+)+",
             "eco": r"eco \S.*",
             "signoff mlse_tile_eco": r"signoff mlse_tile_eco SIGNOFF (PASS|OPEN|FAIL) mlse_tile_eco\b.*",
             "signoff mlse_top_eco": r"signoff mlse_top_eco SIGNOFF (PASS|OPEN|FAIL) mlse_top_eco\b.*",
