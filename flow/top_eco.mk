@@ -201,3 +201,83 @@ eco-levels:
 
 clean-top-eco:
 	rm -rf $(TOP_ECO_DIR)
+
+# TIMING SHIFTS OF THE ECO
+# The worst path of a class of the tile, and the flat macro's worst output
+# path, in release 1.2 and in the ECO. Each worst path is timed again along
+# the other layout's pins and edges, so that both are set side by side stage
+# by stage, and the routed wires and parasitics of the nets on the paths are
+# compared between the two layouts. Tile paths are timed as the path classes
+# are (SS, the router's extraction), flat paths as the flat timing check
+# times them (sign-off's netlists and parasitics at SS). SHIFT_FROM names a
+# finished build folder that holds both releases, which is only read.
+SHIFT_FROM ?= $(BUILD)
+SHIFT_DIR = $(BUILD)/shifts
+SHIFT_CLASS_TO ?= u_forward_acs.alpha_q*/D
+SHIFT_TILE_SPEF ?= mlse_tile.router.spef
+SHIFT_FLAT_TO ?= out_*
+
+shift_tile = LEVEL=tile LIBS="$(LIBS_SS)" SDC=$(CURDIR)/constraints/mlse_tile.func.sdc TO='$(SHIFT_CLASS_TO)' \
+             DATABASE=$(SHIFT_FROM)/$(1)/6_final.odb SPEF=$(SHIFT_FROM)/$(1)/$(SHIFT_TILE_SPEF)
+shift_flat = LEVEL=macro REFERENCE=1 MODE=func CORNER=SS CLOCKS=propagated LIBS="$(call corner_libs,SS)" TO='$(SHIFT_FLAT_TO)' \
+             SDC=constraints/mlse_top.func.sdc \
+             TILE_NETLIST=$(SHIFT_FROM)/signoff/$(1)/layout/final.v TILE_SPEF=$(SHIFT_FROM)/signoff/$(1)/parasitics/SS.spef \
+             TOP_NETLIST=$(SHIFT_FROM)/signoff/$(2)/layout/final.v TOP_SPEF=$(SHIFT_FROM)/signoff/$(2)/parasitics/SS.spef
+trace_run = $(1) OUT=$(SHIFT_DIR)/$(2) PINS=$(3) $(CHECK_PNR) checks/path_trace.tcl >$(SHIFT_DIR)/$(2).log 2>&1 \
+            || { grep -v '^\[INFO' $(SHIFT_DIR)/$(2).log | tail -20; exit 1; }
+
+# Worst paths of both layouts, each again on the other layout, the tables,
+# and the path nets of both worst paths.
+define trace_pair
+	$(call trace_run,$(2),$(1)_1_2,)
+	$(call trace_run,$(3),$(1)_1_3,)
+	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_2.txt --pins $(SHIFT_DIR)/$(1)_1_2.pins --nets $(SHIFT_DIR)/$(1)_1_2.nets $(4)
+	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_3.txt --pins $(SHIFT_DIR)/$(1)_1_3.pins --nets $(SHIFT_DIR)/$(1)_1_3.nets $(4)
+	$(call trace_run,$(2),$(1)_1_3_path_on_1_2,$(SHIFT_DIR)/$(1)_1_3.pins)
+	$(call trace_run,$(3),$(1)_1_2_path_on_1_3,$(SHIFT_DIR)/$(1)_1_2.pins)
+	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_3_path_on_1_2.txt $(SHIFT_DIR)/$(1)_1_3.txt >$(SHIFT_DIR)/$(1)_1_3_path.rst
+	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_2.txt $(SHIFT_DIR)/$(1)_1_2_path_on_1_3.txt >$(SHIFT_DIR)/$(1)_1_2_path.rst
+	sort -u $(SHIFT_DIR)/$(1)_1_2.nets $(SHIFT_DIR)/$(1)_1_3.nets >$(SHIFT_DIR)/$(1).nets
+endef
+
+trace-shifts:
+	@mkdir -p $(SHIFT_DIR)
+	$(MAKE) --no-print-directory $(CHECK_LIBS)
+	$(call trace_pair,forward_acs,$(call shift_tile,tile),$(call shift_tile,tile_eco),)
+	python3 checks/net_compare.py --census --nets $(SHIFT_DIR)/forward_acs.nets \
+	    --before $(SHIFT_FROM)/tile/final.def $(SHIFT_FROM)/tile/$(SHIFT_TILE_SPEF) \
+	    --after $(SHIFT_FROM)/tile_eco/final.def $(SHIFT_FROM)/tile_eco/$(SHIFT_TILE_SPEF) >$(SHIFT_DIR)/forward_acs_nets.tsv
+	python3 checks/path_table.py $(SHIFT_DIR)/forward_acs_1_3_path_on_1_2.txt $(SHIFT_DIR)/forward_acs_1_3.txt \
+	    --changes $(SHIFT_DIR)/forward_acs_nets.tsv >$(SHIFT_DIR)/forward_acs_1_3_changes.rst
+	python3 checks/path_table.py $(SHIFT_DIR)/forward_acs_1_2.txt $(SHIFT_DIR)/forward_acs_1_2_path_on_1_3.txt \
+	    --changes $(SHIFT_DIR)/forward_acs_nets.tsv >$(SHIFT_DIR)/forward_acs_1_2_changes.rst
+	$(call trace_pair,flat_outputs,$(call shift_flat,mlse_tile,mlse_top),$(call shift_flat,mlse_tile_eco,mlse_top_eco),)
+	@echo "trace-shifts: tables and net comparisons in $(SHIFT_DIR)"
+
+# The tile ECO run again on the 1.2 tile by its own script, with the layout
+# written after each detailed route, and the nets of the forward paths
+# compared route by route. It must end on the ECO's own layout, byte for
+# byte, or the routes it shows are not those of the release.
+SHIFT_ROUNDS_DIR = $(SHIFT_DIR)/eco_rounds
+
+trace-shifts-eco-rounds:
+	@test -s $(SHIFT_DIR)/forward_acs.nets || { echo "run make trace-shifts first"; exit 1; }
+	rm -rf $(SHIFT_ROUNDS_DIR)
+	mkdir -p $(SHIFT_ROUNDS_DIR)
+	cd $(SHIFT_ROUNDS_DIR) && DESIGN=mlse_tile OUT=$(CURDIR)/$(SHIFT_ROUNDS_DIR) START=$(SHIFT_FROM)/tile/6_final.odb \
+	    REGISTERS=$(SHIFT_FROM)/synth/mlse_tile/registers.txt ECO_NETLIST=$(SHIFT_FROM)/tile_eco/logic/netlist.v \
+	    SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc SDC_SHIFT=$(CURDIR)/constraints/mlse_tile.shift.sdc \
+	    ECO_SCRIPT=$(CURDIR)/flow/tile_eco/eco.tcl $(ECO_PNR_RUN) $(CURDIR)/checks/eco_rounds.tcl >eco.log 2>&1 \
+	    || { tail -30 $(SHIFT_ROUNDS_DIR)/eco.log; exit 1; }
+	cmp $(SHIFT_ROUNDS_DIR)/5_3_eco.def $(SHIFT_FROM)/tile_eco/5_3_eco.def
+	previous=$(SHIFT_FROM)/tile/final.def; \
+	for route in $$(ls $(SHIFT_ROUNDS_DIR)/route_*.def | sort -V); do \
+	    echo "== $$(basename $$previous) to $$(basename $$route)"; \
+	    python3 checks/net_compare.py --census --nets $(SHIFT_DIR)/forward_acs.nets \
+	        --before $$previous $(SHIFT_FROM)/tile/$(SHIFT_TILE_SPEF) --after $$route $(SHIFT_FROM)/tile/$(SHIFT_TILE_SPEF) \
+	        | awk -F '\t' '$$1 == "census" || ($$2 != "same wires" && $$1 != "net") {print $$1, $$2, $$3, "to", $$4}' || exit 1; \
+	    previous=$$route; \
+	done >$(SHIFT_DIR)/forward_acs_rounds.txt
+	cat $(SHIFT_DIR)/forward_acs_rounds.txt
+
+.PHONY: trace-shifts trace-shifts-eco-rounds
