@@ -1,4 +1,5 @@
 import argparse
+import difflib
 import re
 import sys
 
@@ -107,42 +108,58 @@ def stages(rows):
 
 
 # TABLES
+def simple_table(title, heads, rows):
+    """rst simple table under a table directive, one line a row."""
+    widths = [max(len(str(row[index])) for row in [heads] + rows) for index in range(len(heads))]
+    border = "   " + "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return ("   " + "  ".join(str(value).ljust(width) for value, width in zip(row, widths))).rstrip()
+
+    return "\n".join([f".. table:: {title}", "", border, line(heads), border] + [line(row) for row in rows] + [border])
+
+
+def short_cell(name):
+    return name.replace("_ASAP7_75t_", "_")
+
+
 def cell(value, digits=1):
     return "" if value is None else f"{value:.{digits}f}"
 
 
 def pair_table(title, before, after, labels):
-    """rst list-table of the stages of one section in both layouts, by pin."""
-    after_by_name = {}
-    for stage in after:
-        after_by_name.setdefault(stage["key"], stage)
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
+    """The stages of one section in both layouts, matched by pin in path
+    order. Stages on one side only (a clock branch to another register)
+    stand where they fall."""
     heads = ["Pin", "Cell"]
     for label in labels:
-        heads += [f"{label} wire", f"{label} cell", f"{label} slew", f"{label} load", f"{label} arrival"]
+        heads += [f"{label} wire", "cell", "slew", "load", "arrival"]
     heads.append("Change")
-    lines.append("   * - " + "\n     - ".join(heads))
-    used = set()
-    for stage in before:
-        other = after_by_name.get(stage["key"])
-        used.add(stage["key"])
-        lines.append("   * - " + "\n     - ".join(row_cells(stage, other)))
-    for stage in after:
-        if stage["key"] not in used:
-            lines.append("   * - " + "\n     - ".join(row_cells(None, stage)))
-    return "\n".join(lines)
+    rows = []
+    matcher = difflib.SequenceMatcher(None, [stage["key"] for stage in before], [stage["key"] for stage in after],
+                                      autojunk=False)
+    for kind, first, last, other_first, other_last in matcher.get_opcodes():
+        if kind == "equal":
+            for stage, other in zip(before[first:last], after[other_first:other_last]):
+                rows.append(row_cells(stage, other))
+            continue
+        for stage in before[first:last]:
+            rows.append(row_cells(stage, None))
+        for stage in after[other_first:other_last]:
+            rows.append(row_cells(None, stage))
+    return simple_table(title, heads, rows)
 
 
 def stage_name(stage):
     name = stage["name"]
     if stage.get("edge"):
         name = f"{name} {stage['edge']}"
-    return f"``{name}``" if "/" in name or stage.get("edge") else name
+    return name
 
 
 def row_cells(before, after):
     shown = before or after
-    cells = [stage_name(shown), shown.get("cell", "")]
+    cells = [stage_name(shown), short_cell(shown.get("cell", ""))]
     for stage in (before, after):
         if stage is None:
             cells += ["", "", "", "", "absent"]
@@ -173,10 +190,9 @@ def changes_table(title, before, after, facts, labels, threshold):
     """Stages whose wire and cell delay changed by the threshold or more, with
     the net that each drives in both layouts."""
     after_by_name = {stage["key"]: stage for stage in after}
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    heads = ["Stage", "Change, ps", "Load", "Net driven", "Net", f"Net {labels[0]}, fF", f"Net {labels[1]}, fF",
+    heads = ["Stage", "Change", "Load, fF", "Net driven", "Net", f"{labels[0]}, fF", f"{labels[1]}, fF",
              f"Wires {labels[0]}, um", f"Wires {labels[1]}, um"]
-    lines.append("   * - " + "\n     - ".join(heads))
+    rows = []
     total = 0.0
     for stage in before:
         other = after_by_name.get(stage["key"])
@@ -190,17 +206,15 @@ def changes_table(title, before, after, facts, labels, threshold):
         load = ""
         if stage.get("load") is not None and other.get("load") is not None:
             load = f"{stage['load']:.2f} to {other['load']:.2f}"
-        lines.append("   * - " + "\n     - ".join([
-            stage_name(stage), f"{change:+.1f}", load, f"``{stage['net']}``" if stage.get("net") else "",
-            fact.get("fate", ""), fact.get("cap_before_fF", ""), fact.get("cap_after_fF", ""),
-            fact.get("wires_before_um", ""), fact.get("wires_after_um", "")]))
-    lines.append("   * - all stages\n     - " + f"{total:+.1f}" + "\n     - \n     - \n     - \n     - \n     - \n     - \n     - ")
-    return "\n".join(lines)
+        rows.append([stage_name(stage), f"{change:+.1f}", load, stage.get("net", ""), fact.get("fate", ""),
+                     fact.get("cap_before_fF", ""), fact.get("cap_after_fF", ""),
+                     fact.get("wires_before_um", ""), fact.get("wires_after_um", "")])
+    rows.append(["all stages", f"{total:+.1f}", "", "", "", "", "", "", ""])
+    return simple_table(title, heads, rows)
 
 
 def summary_table(title, reports, labels):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
-    lines.append("   * - " + "\n     - ".join(["Figure", *labels, "Change"]))
+    rows = []
 
     def figures(report):
         launch = report["launch"]
@@ -240,8 +254,8 @@ def summary_table(title, reports, labels):
             row.append("")
         if all(value[name] is None for value in values):
             continue
-        lines.append("   * - " + "\n     - ".join(row))
-    return "\n".join(lines)
+        rows.append(row)
+    return simple_table(title, ["Figure", *labels, "Change"], rows)
 
 
 # PIN AND NET LISTS

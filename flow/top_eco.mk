@@ -235,8 +235,10 @@ define trace_pair
 	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_3.txt --pins $(SHIFT_DIR)/$(1)_1_3.pins --nets $(SHIFT_DIR)/$(1)_1_3.nets $(4)
 	$(call trace_run,$(2),$(1)_1_3_path_on_1_2,$(SHIFT_DIR)/$(1)_1_3.pins)
 	$(call trace_run,$(3),$(1)_1_2_path_on_1_3,$(SHIFT_DIR)/$(1)_1_2.pins)
-	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_3_path_on_1_2.txt $(SHIFT_DIR)/$(1)_1_3.txt >$(SHIFT_DIR)/$(1)_1_3_path.rst
-	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_2.txt $(SHIFT_DIR)/$(1)_1_2_path_on_1_3.txt >$(SHIFT_DIR)/$(1)_1_2_path.rst
+	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_3_path_on_1_2.txt $(SHIFT_DIR)/$(1)_1_3.txt \
+	    --title "$(1), worst path of 1.3" >$(SHIFT_DIR)/$(1)_1_3_path.rst
+	python3 checks/path_table.py $(SHIFT_DIR)/$(1)_1_2.txt $(SHIFT_DIR)/$(1)_1_2_path_on_1_3.txt \
+	    --title "$(1), worst path of 1.2" >$(SHIFT_DIR)/$(1)_1_2_path.rst
 	sort -u $(SHIFT_DIR)/$(1)_1_2.nets $(SHIFT_DIR)/$(1)_1_3.nets >$(SHIFT_DIR)/$(1).nets
 endef
 
@@ -248,9 +250,9 @@ trace-shifts:
 	    --before $(SHIFT_FROM)/tile/final.def $(SHIFT_FROM)/tile/$(SHIFT_TILE_SPEF) \
 	    --after $(SHIFT_FROM)/tile_eco/final.def $(SHIFT_FROM)/tile_eco/$(SHIFT_TILE_SPEF) >$(SHIFT_DIR)/forward_acs_nets.tsv
 	python3 checks/path_table.py $(SHIFT_DIR)/forward_acs_1_3_path_on_1_2.txt $(SHIFT_DIR)/forward_acs_1_3.txt \
-	    --changes $(SHIFT_DIR)/forward_acs_nets.tsv >$(SHIFT_DIR)/forward_acs_1_3_changes.rst
+	    --changes $(SHIFT_DIR)/forward_acs_nets.tsv --title "forward_acs, worst path of 1.3" >$(SHIFT_DIR)/forward_acs_1_3_changes.rst
 	python3 checks/path_table.py $(SHIFT_DIR)/forward_acs_1_2.txt $(SHIFT_DIR)/forward_acs_1_2_path_on_1_3.txt \
-	    --changes $(SHIFT_DIR)/forward_acs_nets.tsv >$(SHIFT_DIR)/forward_acs_1_2_changes.rst
+	    --changes $(SHIFT_DIR)/forward_acs_nets.tsv --title "forward_acs, worst path of 1.2" >$(SHIFT_DIR)/forward_acs_1_2_changes.rst
 	$(call trace_pair,flat_outputs,$(call shift_flat,mlse_tile,mlse_top),$(call shift_flat,mlse_tile_eco,mlse_top_eco),)
 	@echo "trace-shifts: tables and net comparisons in $(SHIFT_DIR)"
 
