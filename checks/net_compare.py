@@ -148,7 +148,33 @@ def fate(before, after):
     return "moved by the router"
 
 
+def rounds(paths):
+    """For the nets that the router moved between the first and the last
+    layout, the step in which each changed, and the first such step."""
+    layouts = [read_def(path) for path in paths]
+    first_cells, first_nets = layouts[0]
+    last_cells, last_nets = layouts[-1]
+    CHANGED_CELLS.clear()
+    CHANGED_CELLS.update(name for name, cell in first_cells.items()
+                         if name in last_cells and last_cells[name] != cell)
+    moved = [name for name in first_nets
+             if name in last_nets and fate(first_nets[name], last_nets[name]) == "moved by the router"]
+    print(f"moved by the router from {paths[0]} to {paths[-1]}: {len(moved)}")
+    print("step\tchanged in it\tfirst changed in it")
+    for step in range(1, len(layouts)):
+        changed = first = 0
+        for name in moved:
+            steps = [index for index in range(1, len(layouts))
+                     if layouts[index][1][name]["segments"] != layouts[index - 1][1][name]["segments"]]
+            changed += step in steps
+            first += bool(steps) and steps[0] == step
+        print(f"{paths[step]}\t{changed}\t{first}")
+
+
 def main():
+    if len(sys.argv) > 2 and sys.argv[1] == "--rounds":
+        rounds(sys.argv[2:])
+        return 0
     parser = argparse.ArgumentParser(description="Routed wires and parasitics of the same nets in two layouts")
     parser.add_argument("--before", nargs=2, metavar=("DEF", "SPEF"), required=True)
     parser.add_argument("--after", nargs=2, metavar=("DEF", "SPEF"), required=True)

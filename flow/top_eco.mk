@@ -280,6 +280,8 @@ trace-shifts-eco-rounds:
 	        | awk -F '\t' '$$1 == "census" || ($$2 != "same wires" && $$1 != "net") {print $$1, $$2, $$3, "to", $$4}' || exit 1; \
 	    previous=$$route; \
 	done >$(SHIFT_DIR)/forward_acs_rounds.txt
+	python3 checks/net_compare.py --rounds $(SHIFT_FROM)/tile/final.def $$(ls $(SHIFT_ROUNDS_DIR)/route_*.def | sort -V) \
+	    >>$(SHIFT_DIR)/forward_acs_rounds.txt
 	cat $(SHIFT_DIR)/forward_acs_rounds.txt
 
 .PHONY: trace-shifts trace-shifts-eco-rounds
