@@ -1323,6 +1323,19 @@ a load strobe of the sequencer, and the top is unchanged. The interface
 description gives what software sees, and the integration notes what changes
 for the chip.
 
+The router also moves wires of release 1.2 that the ECO does not edit. In
+release 1.3 the detailed router moved 407 such nets while it cleared the
+faults between the new wires and the old ones, most of them in its first
+route and in the second repair round. The scaler and its repair buffers were
+drawn between the LLR unit and the reversal buffer, which is the west side of
+the forward step, and 176 of the 385 added cells stand among the forward
+step's cells. The forward step's start-bypass path lost 17.1 ps that way, on
+nets that the ECO never named, and it became the worst path of the ACS half
+(run ``timing_shifts_1_3``). A later ECO on this tile should keep its added
+cells and repair buffers out of the forward step's area, or hold the forward
+step's nets while it routes, and it should time the forward classes before
+it is accepted. Neither has been tried.
+
 Verification
 ------------
 
