@@ -237,9 +237,8 @@ moved by the router, same pins and cells   407
 =========================================  ======
 
 The nets that differ add up to the 900 that the frozen check counts as
-rerouted. The ECO's
-log counts 499 nets that it destroyed and routed again, and these counts put
-493 of them in the first three rows. Six of the ECO's nets therefore came
+rerouted. The ECO's log counts 499 nets that it destroyed and routed again,
+and these counts put 493 of them in the first three rows. Six of the ECO's nets therefore came
 back on the same tracks, or were counted otherwise, which we did not resolve
 net by net. The six moved nets of the path are among the 407: none lost a
 pin, and none lies on a changed cell.
@@ -297,11 +296,11 @@ the start-bypass path goes from +65.8 to +50.0 ps (-15.8) and the class from
 +56.6 to +50.0 ps. The tile's sign-off setup figure (+45.6 and +45.5 ps) is
 set by the tail half and is not moved by this class.
 
-This loss could have been avoided. A later ECO on this tile can keep its
-added cells and its repair buffers out of the forward step's area, or hold
-the forward step's nets while it routes, and time the forward classes before
-the ECO is accepted. Neither was tried here. The specification's ECO
-targets now say so.
+A later ECO on this tile can avoid this loss by keeping its added cells and
+its repair buffers out of the forward step's area, or by holding the forward
+step's nets while it routes, and it should time the forward classes before it
+is accepted. Neither way was tried here, so this is our reading of the cause,
+not a result. The specification's ECO targets now say so.
 
 Flat output paths of the macro
 ------------------------------
@@ -404,9 +403,9 @@ same pick is the likely cause. We did not trace them.
 Another shift, seen on the way
 ------------------------------
 
-The sample hops between tiles lost about 24 ps of setup and gained about
-16 ps of hold in the same flat runs (``release_1_3`` does not list them, since the
-hops keep over 500 ps). We timed the worst one, from tile 0's
+The sample hops between tiles lost about 24 ps of setup at SS and gained
+about 16 ps of hold in the same flat runs, and keep over 560 ps of setup. We
+timed the worst one, from tile 0's
 ``u_sample_chain.valid_q`` to tile 1's data clock gate, with
 ``checks/path_trace.tcl``: +589.3 ps on 1.2 and +565.0 ps on 1.3, of which
 +16.9 ps is the register's own clock-to-output. The ECO's logic reads
@@ -415,8 +414,7 @@ and ``reset_q`` from their QN outputs, and those nets gained the scaler's
 pins and wires (``valid_q``: 8.64 to 12.50 fF of load, ``data_q[65]``: 0.16 to
 4.89 fF of net). The ECO reads kept registers so that a resynthesis keeps
 their names (the design review, finding E5). A buffer at each tap would take
-most of that load off the chain registers. It was not tried, and the hops
-keep over 560 ps.
+most of that load off the chain registers. It was not tried.
 
 Before and after
 ----------------
