@@ -326,6 +326,38 @@ The whole change is on the capture side:
    slack                                                 105.5   116.4   +10.9
    ====================================================  ======  ======  ======
 
+The launch clock and data stages, equal in both layouts:
+
+.. table:: flat_outputs, worst path of 1.3, launch clock and data
+
+   ===============================================  =========  ========  ====  =====  =====  =======  ========  ====  =====  =====  =======  ======
+   Pin                                              Cell       1.2 wire  cell  slew   load   arrival  1.3 wire  cell  slew   load   arrival  Change
+   ===============================================  =========  ========  ====  =====  =====  =======  ========  ====  =====  =====  =======  ======
+   clock clk (rise edge)                                                 0.0                 0.0                0.0                 0.0
+   clock source latency                                                  0.0                 0.0                0.0                 0.0
+   clk ^                                            in                   4.0   15.7   2.36   4.0                4.0   15.7   2.36   4.0
+   clock_root/A > Y ^                               BUFx16f_L  0.2       27.1  30.2   26.17  31.2     0.2       27.1  30.2   26.17  31.2
+   clock_half1_repeat/A > Y ^                       BUFx16f_L  12.0      31.3  18.1   13.26  74.5     12.0      31.3  18.1   13.26  74.5
+   clock_half1/A > Y ^                              BUFx16f_L  9.9       32.8  31.4   26.60  117.2    9.9       32.8  31.4   26.60  117.2
+   clock_quarter3/A > Y ^                           BUFx12f_L  10.4      29.4  20.9   12.59  157.0    10.4      29.4  20.9   12.59  157.0
+   clock_pair7/A > Y ^                              BUFx8_L    3.3       39.4  41.0   19.37  199.7    3.3       39.4  41.0   19.37  199.7
+   clock_tap_registers_7/A > Y ^                    BUFx4_L    1.8       34.6  12.1   0.57   236.1    1.8       34.6  12.1   0.57   236.1
+   clock_tap_registers_7_delay1004/A > Y ^          BUFx4_L    0.1       25.7  11.1   0.54   261.8    0.1       25.7  11.1   0.54   261.8
+   clock_tap_registers_7_delay1006/A > Y ^          BUFx4_L    0.0       25.5  11.2   0.61   287.3    0.0       25.5  11.2   0.61   287.3
+   clock_tap_registers_7_delay1008/A > Y ^          BUFx4_L    0.1       25.6  11.3   0.61   312.9    0.1       25.6  11.3   0.61   312.9
+   clock_tap_registers_7_delay1010/A > Y ^          BUFx4_L    0.1       25.5  11.2   0.59   338.5    0.1       25.5  11.2   0.59   338.5
+   clock_tap_registers_7_delay1012/A > Y ^          BUFx4_L    0.1       34.1  27.6   6.17   372.6    0.1       34.1  27.6   6.17   372.6
+   clkbuf_0_clock_tap_registers_7_out/A > Y ^       BUFx12f_L  2.7       28.6  26.0   17.50  403.9    2.7       28.6  26.0   17.50  403.9
+   clkbuf_leaf_2_clock_tap_registers_7_out/A > Y ^  BUFx12f_L  2.2       30.3  28.7   20.66  436.5    2.2       30.3  28.7   20.66  436.5
+   output_llr_q[20]$_SDFF_PP0_/CLK > QN v           SDFHx1_L   2.4       69.2  33.6   1.65   508.1    2.4       69.2  33.6   1.65   508.1
+   _06271_/A > Y ^                                  INVx1_L    0.1       36.2  57.6   4.26   544.4    0.1       36.2  57.6   4.26   544.4
+   output560/A > Y ^                                BUFx2_L    1.3       31.4  14.9   1.30   577.0    1.3       31.4  14.9   1.30   577.0
+   load_slew1726/A > Y ^                            BUFx2_L    0.2       23.3  14.4   1.53   600.5    0.2       23.3  14.4   1.53   600.5
+   load_slew1897/A > Y ^                            BUFx2_L    0.2       22.1  12.5   1.21   622.9    0.2       22.1  12.5   1.21   622.9
+   load_slew2091/A > Y ^                            BUFx3_L    0.2       48.5  100.1  21.90  671.6    0.2       48.5  100.1  21.90  671.6
+   out_llr[20] ^                                    out        15.2            107.5         686.8    15.2            107.5         686.8
+   ===============================================  =========  ========  ====  =====  =====  =======  ========  ====  =====  =====  =======  ======
+
 The output delay of 555 ps counts from the clock arrival at a reference
 register, which the sign-off command's constraint helper, sourced by
 ``constraints/mlse_top.func.sdc``, picks as the register whose arrival is
