@@ -215,7 +215,54 @@
      end
      sample_times.delete();
    endtask
-@@ -892,6 +1008,169 @@
+@@ -545,10 +661,45 @@
+           idle_cycle();
+   endtask
+ 
++  // Lower rates for power figures: +beats=R sample beats per period (a real
++  // number up to 48), +periods=N loaded periods and +idle_periods=N periods
++  // without a sample beat before the drain. Period p carries round((p + 1) R)
++  // - round(p R) beats on the first slots of one pattern, so beat n + 48 still
++  // comes at least 56 cycles after beat n, and R = 48 repeats the full-rate run.
++  real workload_rate;
++
+   task automatic test_workload();
++    logic [RULE_CYCLES-1:0] pattern;
++    int periods;
++    int idle_periods;
++    int beats;
++    int placed;
++    if (!$value$plusargs("beats=%f", workload_rate))
++      workload_rate = RULE_BEATS;
++    if (!$value$plusargs("periods=%d", periods))
++      periods = 36;
++    if (!$value$plusargs("idle_periods=%d", idle_periods))
++      idle_periods = 0;
++    if (workload_rate < 0.0 || workload_rate > RULE_BEATS || periods < 0 || idle_periods < 0)
++      report($sformatf("workload rate %f over %0d periods and %0d idle periods is outside the rate rule",
++        workload_rate, periods, idle_periods));
+     sample_mode = 0;
+     write_taps(channel_taps());
+-    run_workload(36, 0);
++    pattern = period_pattern(RULE_BEATS);
++    for (int p = 0; p < periods; p++) begin
++      beats = $rtoi($floor((p + 1) * workload_rate + 0.5)) - $rtoi($floor(p * workload_rate + 0.5));
++      placed = 0;
++      for (int slot = 0; slot < RULE_CYCLES; slot++)
++        if (pattern[slot] && placed < beats) begin
++          send_samples(next_samples());
++          placed++;
++        end
++        else
++          idle_cycle();
++    end
++    idle_cycles(idle_periods * RULE_CYCLES);
++    $display("workload: %0.3f sample beats per %0d cycles over %0d periods, then %0d idle periods",
++      workload_rate, RULE_CYCLES, periods, idle_periods);
+   endtask
+ 
+   // GAPS, BURSTS AND TRICKLE
+@@ -892,6 +1043,169 @@
      end
    endtask
  
@@ -385,7 +432,7 @@
    // DESIGN ASSERTIONS
    // The design's own checks see the random start state until the first reset
    // has passed its register stages into the tiles, so they are held off until then.
-@@ -957,6 +1236,22 @@
+@@ -957,6 +1271,22 @@
      last_write_off_default = 0;
      lost_write_waiting = 0;
      ignored_write_waiting = 0;
@@ -408,7 +455,7 @@
      sample_mode = 0;
      for (int b = 0; b < SEGMENT_BEATS; b++) begin
        offset_known[b] = 0;
-@@ -979,6 +1274,10 @@
+@@ -979,6 +1309,10 @@
        "overrun": test_overrun();
        "reset": test_reset();
        "random": test_random();
@@ -419,7 +466,25 @@
        default: begin
          $display("MISS unknown test %s", test_name);
          errors++;
-@@ -1072,6 +1371,40 @@
+@@ -991,7 +1325,7 @@
+     #(half_period / 2.0);
+     if (model.expected.size() != 0)
+       report($sformatf("%0d beats still expected at the end", model.expected.size()));
+-    if (latency_count == 0)
++    if (latency_count == 0 && (test_name != "workload" || accepted_total > 0))
+       report("no segment left the macro");
+ 
+     // FIGURES
+@@ -1017,7 +1351,7 @@
+       symbols_per_period = (window_periods > 0) ? BEAT_SYMBOLS * window_beats / window_periods : 0;
+       $display("steady window cycles %0d to %0d, %0d beats", window_start, window_end, window_beats);
+       $display("FIGURE symbols_per_56_cycles %0d", symbols_per_period);
+-      if (symbols_per_period != BEAT_SYMBOLS * RULE_BEATS)
++      if (workload_rate == RULE_BEATS && symbols_per_period != BEAT_SYMBOLS * RULE_BEATS)
+         report($sformatf("%0d symbols per 56 cycles at the full rate", symbols_per_period));
+     end
+     if (test_name == "overrun" && drops_total == 0)
+@@ -1072,6 +1406,40 @@
          report("no sample beat in the first cycle after reset");
      end
  

@@ -199,6 +199,81 @@ code by 8 a period, which is no change modulo 4. At any lower rate the next
 segment of a tile loads its backward copy after this segment's last LLR
 write, and a design without the LLR copy passes.
 
+Workload at lower rates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``workload`` run of the patched bench takes three plusargs for power
+figures below the full rate. They are meant for runs outside sign-off, and
+the design files do not use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+beats=R``
+     - 48
+     - sample beats per 56-cycle period, a real number from 0 to 48; period
+       ``p`` carries ``round((p + 1) R) - round(p R)`` beats
+   * - ``+periods=N``
+     - 36
+     - periods with sample beats
+   * - ``+idle_periods=N``
+     - 0
+     - periods of 56 cycles without a sample beat after those, before the
+       run drains
+
+The beats of a period take the first slots of the one random pattern that
+the full-rate run draws, so beat ``n + 48`` never comes sooner than 56 cycles
+after beat ``n``. At the defaults the run draws and sends exactly what it did
+before. The throughput check (768 symbols per 56 cycles) applies at 48 beats
+only. Every other check holds at any rate, and at 0 beats the run expects no
+segment. The watchdog ends a run at 40,000 cycles, which is about 700
+periods with the drain.
+
+We ran the patched bench as the sign-off command built it for the tile
+ECO (11 of 11 runs pass) with the plusargs added by hand, at a period of
+1.000 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Segments accepted
+     - Symbols per 56 cycles
+     - Result
+   * - none
+     - 575
+     - 768
+     - BENCH PASS
+   * - ``+beats=46.48``
+     - 557
+     - 743
+     - BENCH PASS
+   * - ``+beats=24``
+     - 287
+     - 384
+     - BENCH PASS
+   * - ``+beats=24 +periods=20 +idle_periods=4``
+     - 159
+     - 384
+     - BENCH PASS, 1,527 cycles
+   * - ``+beats=0``
+     - 0
+     - none
+     - BENCH PASS
+   * - ``+beats=60``
+     - 575
+     - 768
+     - BENCH FAIL, the rate is refused
+
+With no plusarg the run sends the same stimulus as before. On scratch
+copies of the bench before and after the change, a hash of every input
+taken at the clock edge and the random generator's final state were equal
+(``5677715bf694cb78`` and ``2445b3fa50feac57``). Power was not measured at
+these rates here.
+
 Faults
 ~~~~~~
 
