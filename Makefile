@@ -200,7 +200,7 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check ci-bench-tile ci-bench-top ci-bench-tile-eco ci-bench-top-eco \
+CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check check-scale-table ci-bench-tile ci-bench-top ci-bench-tile-eco ci-bench-top-eco \
            ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:

@@ -24,7 +24,9 @@
       "build/eco/src/tb/mlse_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/scale_table.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -37,7 +39,8 @@
       "+test=scale",
       "+test=scale_overlap",
       "+test=scale_hold",
-      "+test=scale_reset"
+      "+test=scale_reset",
+      "+test=scale_table"
     ]
   },
   "spec": "doc/specification.rst",

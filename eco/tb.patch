@@ -1,6 +1,6 @@
 --- a/tb/mlse_tb_pkg.sv
 +++ b/tb/mlse_tb_pkg.sv
-@@ -115,9 +115,15 @@
+@@ -115,9 +115,62 @@
      return data;
    endfunction
  
@@ -11,16 +11,63 @@
    function automatic logic [127:0] config_data(logic [7:0] mask, tap_set_t taps, logic [63:0] filler);
 -    return {filler, taps, mask};
 +    return {filler[63:1], 1'b0, taps, mask};
-+  endfunction
-+
-+  function automatic logic [127:0] scale_data(logic [7:0] mask, tap_set_t taps, bit enable, int code, logic [63:0] filler);
-+    return {filler[63:3], 2'(code), enable, taps, mask};
    endfunction
  
++  function automatic logic [127:0] scale_data(logic [7:0] mask, tap_set_t taps, bit enable, int code, logic [63:0] filler);
++    return {filler[63:3], 2'(code), enable, taps, mask};
++  endfunction
++
++  // LLR VALUES BY TILE, CODE AND LLR
++  // A value counts once an LLR with that unscaled value has left the macro as
++  // the model expects it, so a wrong table entry shows as a value never
++  // delivered. Index (tile * SCALE_CODES + code) * 2 + 1 holds the MSB LLR.
++  localparam int LLR_VALUES = 2 * LLR_LIMIT + 1;
++
++  class value_table;
++    int cells;
++    logic [LLR_VALUES-1:0] delivered[];
++
++    function new(int tiles);
++      cells = tiles * SCALE_CODES * 2;
++      delivered = new[cells];
++      foreach (delivered[index])
++        delivered[index] = '0;
++    endfunction
++
++    function void note(int tile, int code, logic [191:0] unscaled, logic [191:0] expected, logic [191:0] seen);
++      int index;
++      int value;
++      for (int i = 0; i < 2 * BEAT_SYMBOLS; i++)
++        if (seen[6*i +: 6] === expected[6*i +: 6]) begin
++          index = (tile * SCALE_CODES + code) * 2 + i % 2;
++          value = llr_of(unscaled[6*i +: 6]) + LLR_LIMIT;
++          delivered[index] = delivered[index] | (LLR_VALUES'(1) << value);
++        end
++    endfunction
++
++    function int count();
++      int total;
++      total = 0;
++      foreach (delivered[index])
++        total += $countones(delivered[index]);
++      return total;
++    endfunction
++
++    // Values of one index never delivered, as a list of signed numbers.
++    function string missing(int index);
++      string text;
++      text = "";
++      for (int v = 0; v < LLR_VALUES; v++)
++        if (delivered[index][v] !== 1'b1)
++          text = {text, $sformatf(" %0d", v - LLR_LIMIT)};
++      return text;
++    endfunction
++  endclass
++
  endpackage
 --- a/tb/mlse_tb.sv
 +++ b/tb/mlse_tb.sv
-@@ -114,6 +114,28 @@
+@@ -114,6 +114,29 @@
    bit lost_write_waiting;
    bit ignored_write_waiting;
  
@@ -45,11 +92,12 @@
 +  int segment_code[int];                       // accepted segments since reset, by segment
 +  logic [11:0] segment_first[int];             // unscaled LLRs of segment symbol 8
 +  longint segment_end[int];
++  value_table values;
 +
    task automatic report(string text);
      errors++;
      if (errors <= REPORT_LIMIT)
-@@ -135,6 +157,50 @@
+@@ -135,6 +158,50 @@
      return 0;
    endfunction
  
@@ -100,7 +148,7 @@
    // Compares one LLR beat and names the first symbol that differs.
    task automatic compare_beat(expected_beat_t entry, logic [191:0] data, string where);
      int symbol;
-@@ -193,6 +259,8 @@
+@@ -193,6 +260,8 @@
      bit closes;
      bit taps_moved;
      bit first_after_reset;
@@ -109,7 +157,7 @@
  
      cycle = cycle + 1;
      if (cycle > WATCHDOG_CYCLES) begin
-@@ -215,6 +283,13 @@
+@@ -215,6 +284,13 @@
          previous_beat_write = 0;
          while (model.expected.size() > 0)
            flushed.push_back(model.expected.pop_front());
@@ -123,7 +171,7 @@
          model.reset();
        end
        in_reset = 1;
-@@ -227,6 +302,8 @@
+@@ -227,6 +303,8 @@
            sample_in_reset++;
          else if (moves_default(in_data))
            ignored_write_waiting = 1;
@@ -132,16 +180,18 @@
        end
        if (checking) begin
          if (out_valid === 1'b1) begin
-@@ -268,6 +345,8 @@
+@@ -268,6 +346,10 @@
                if (err_overrun !== 1'b1)
                  report($sformatf("%s left without err_overrun", beat_name(entry)));
              end
-+            else
++            else begin
 +              note_scale(entry);
++              values.note(entry.segment % TILES, entry.code, entry.unscaled, entry.data, out_llr);
++            end
            end
          end
          else if (out_valid !== 1'b0)
-@@ -318,8 +397,20 @@
+@@ -318,8 +400,20 @@
  
          if (in_type === 1'b1) begin
            taps_before = model.pending_taps;
@@ -162,7 +212,7 @@
            shared_moved = 0;
            for (int k = 0; k < TAP_COUNT; k++)
              if (in_data[k] && mask_since_start[k] && model.pending_taps[TAP_BITS*k +: TAP_BITS] !== taps_before[TAP_BITS*k +: TAP_BITS])
-@@ -340,6 +431,8 @@
+@@ -340,6 +434,8 @@
            taps_moved = model.pending_taps !== model.open_segment_taps;
            if (start && previous_beat_write && previous_beat_cycle == cycle - 1)
              write_before_start++;
@@ -171,7 +221,7 @@
            dropped = model.sample_beat(in_data, cycle);
            // the flag comes from the dropping tile, so its delay grows with the tile index
            if (dropped) begin
-@@ -362,6 +455,7 @@
+@@ -362,6 +458,7 @@
              mask_since_start = '0;
            previous_beat_start = start;
            previous_beat_write = 0;
@@ -179,7 +229,22 @@
          end
          previous_beat_cycle = cycle;
        end
-@@ -440,6 +534,26 @@
+@@ -427,6 +524,14 @@
+     in_data = config_data(mask, taps, source.next());
+   endtask
+ 
++  task automatic send_config_beat(logic [127:0] data);
++    @(negedge clk);
++    rst_n = 1'b1;
++    in_valid = 1'b1;
++    in_type = 1'b1;
++    in_data = data;
++  endtask
++
+   // Sets the channel to the written taps, so that the samples stay meaningful.
+   task automatic write_taps(tap_set_t taps);
+     send_config(8'hFF, taps);
+@@ -440,6 +545,26 @@
          channel.h[k] = tap_value(taps, k);
    endtask
  
@@ -206,7 +271,7 @@
    // Sample beat at the first cycle the rate rule allows.
    task automatic send_when_allowed(logic [127:0] data);
      while (!sample_fits())
-@@ -455,6 +569,8 @@
+@@ -455,6 +580,8 @@
        in_valid = source.chance(70);
        in_type = source.chance(40);
        in_data = source.wide();
@@ -215,7 +280,7 @@
      end
      sample_times.delete();
    endtask
-@@ -545,10 +661,45 @@
+@@ -545,10 +672,45 @@
            idle_cycle();
    endtask
  
@@ -262,7 +327,7 @@
    endtask
  
    // GAPS, BURSTS AND TRICKLE
-@@ -892,6 +1043,169 @@
+@@ -892,6 +1054,205 @@
      end
    endtask
  
@@ -429,10 +494,55 @@
 +    reset_codes = 0;
 +  endtask
 +
++  // EVERY LLR VALUE AT EVERY CODE
++  // Each tile holds its own table of the scaled values, so every tile must
++  // deliver every LLR value from -31 to +31 in both LLRs at every code. The
++  // samples and writes are a stream that the model planned ahead of the run
++  // (tests/cases/scale_table.hex), one record a line: kind (0 sample beat, 1
++  // configuration beat, F end) and the beat. +records=N stops after N records.
++  localparam int STREAM_LIMIT = 2048;
++  localparam logic [3:0] STREAM_UNREAD = 4'hE;
++  logic [131:0] stream[STREAM_LIMIT];
++
++  task automatic test_scale_table();
++    string file;
++    int records;
++    int n;
++    if (!$value$plusargs("stream=%s", file))
++      file = "tests/cases/scale_table.hex";
++    if (!$value$plusargs("records=%d", records) || records > STREAM_LIMIT)
++      records = STREAM_LIMIT;
++    for (n = 0; n < STREAM_LIMIT; n++)
++      stream[n] = {STREAM_UNREAD, 128'd0};
++    $readmemh(file, stream);
++    for (n = 0; n < records; n++) begin
++      if (stream[n][131:128] === 4'h0)
++        send_when_allowed(stream[n][127:0]);
++      else if (stream[n][131:128] === 4'h1)
++        send_config_beat(stream[n][127:0]);
++      else
++        break;
++    end
++    if (n < records && stream[n][131:128] !== 4'hF)
++      report($sformatf("record %0d of %s is neither a beat nor the end", n, file));
++    else if (n == STREAM_LIMIT)
++      report($sformatf("%s has no end record in its first %0d", file, STREAM_LIMIT));
++    $display("stream %s: %0d records sent", file, n);
++  endtask
++
    // DESIGN ASSERTIONS
    // The design's own checks see the random start state until the first reset
    // has passed its register stages into the tiles, so they are held off until then.
-@@ -957,6 +1271,22 @@
+@@ -913,6 +1274,8 @@
+     int window_periods;
+     int window_beats;
+     mlse_segment_model detector;
++    string missing;
++    int values_missed;
+ 
+     if (!$value$plusargs("test=%s", test_name))
+       test_name = "workload";
+@@ -957,6 +1320,23 @@
      last_write_off_default = 0;
      lost_write_waiting = 0;
      ignored_write_waiting = 0;
@@ -452,10 +562,11 @@
 +    last_code_cycle = 0;
 +    code_at_reset = 0;
 +    reset_codes = 0;
++    values = new(TILES);
      sample_mode = 0;
      for (int b = 0; b < SEGMENT_BEATS; b++) begin
        offset_known[b] = 0;
-@@ -979,6 +1309,10 @@
+@@ -979,6 +1359,11 @@
        "overrun": test_overrun();
        "reset": test_reset();
        "random": test_random();
@@ -463,10 +574,11 @@
 +      "scale_overlap": test_scale_overlap();
 +      "scale_hold": test_scale_hold();
 +      "scale_reset": test_scale_reset();
++      "scale_table": test_scale_table();
        default: begin
          $display("MISS unknown test %s", test_name);
          errors++;
-@@ -991,7 +1325,7 @@
+@@ -991,7 +1376,7 @@
      #(half_period / 2.0);
      if (model.expected.size() != 0)
        report($sformatf("%0d beats still expected at the end", model.expected.size()));
@@ -475,7 +587,7 @@
        report("no segment left the macro");
  
      // FIGURES
-@@ -1017,7 +1351,7 @@
+@@ -1017,7 +1402,7 @@
        symbols_per_period = (window_periods > 0) ? BEAT_SYMBOLS * window_beats / window_periods : 0;
        $display("steady window cycles %0d to %0d, %0d beats", window_start, window_end, window_beats);
        $display("FIGURE symbols_per_56_cycles %0d", symbols_per_period);
@@ -484,7 +596,7 @@
          report($sformatf("%0d symbols per 56 cycles at the full rate", symbols_per_period));
      end
      if (test_name == "overrun" && drops_total == 0)
-@@ -1072,6 +1406,40 @@
+@@ -1072,6 +1457,55 @@
          report("no sample beat in the first cycle after reset");
      end
  
@@ -520,6 +632,21 @@
 +        report("no segment on code 0 after reset that the old code would change");
 +      if (code_lost_at_reset == 0 || code_in_reset == 0)
 +        report("no code write on the chain or in the cycle at reset");
++    end
++
++    // values each tile must have delivered
++    $display("values: %0d of %0d LLR values delivered by tile, code and LLR", values.count(), values.cells * LLR_VALUES);
++    if (test_name == "scale_table") begin
++      values_missed = 0;
++      for (int index = 0; index < values.cells; index++) begin
++        missing = values.missing(index);
++        if (missing != "") begin
++          $display("MISS tile %0d code %0d: %s LLR never delivered%s", index / (2 * SCALE_CODES), (index / 2) % SCALE_CODES,
++            (index % 2 == 1) ? "MSB" : "LSB", missing);
++          values_missed++;
++        end
++      end
++      errors += values_missed;
 +    end
 +
      if (errors == 0)

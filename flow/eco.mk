@@ -20,6 +20,33 @@ eco-sources: $(ECO_SRC)/applied
 
 .PHONY: eco-sources
 
+# SCALE TABLE STREAM
+# The samples and writes of the bench's scale_table run are planned with the
+# patched model ahead of the run and committed. scale-table writes the file
+# again, and check-scale-table fails if the committed file differs from what
+# the generator writes now.
+SCALE_TABLE = tests/cases/scale_table.hex
+SCALE_TABLE_DIR = $(BUILD)/scale_table
+SCALE_TABLE_SOURCES = $(ECO_SRC)/model/mlse_model.sv tests/cases/scale_table_stream.sv
+scale_table_stream = $(SIM_RUN) --top scale_table_stream $(SCALE_TABLE_SOURCES) +out=$(1) >$(SCALE_TABLE_DIR)/generate.log 2>&1 \
+                     || { tail -20 $(SCALE_TABLE_DIR)/generate.log; exit 1; }
+
+scale-table check-scale-table: SIM_THREADS = 1
+
+scale-table: $(ECO_SRC)/applied
+	@mkdir -p $(SCALE_TABLE_DIR)
+	$(call scale_table_stream,$(SCALE_TABLE))
+
+check-scale-table: $(ECO_SRC)/applied
+	@mkdir -p $(SCALE_TABLE_DIR)
+	rm -f $(SCALE_TABLE_DIR)/scale_table.hex
+	$(call scale_table_stream,$(SCALE_TABLE_DIR)/scale_table.hex)
+	@cmp $(SCALE_TABLE) $(SCALE_TABLE_DIR)/scale_table.hex \
+	|| { echo "$(SCALE_TABLE) differs from its generator's output (make scale-table writes it)"; exit 1; }
+	@echo "$(SCALE_TABLE) equals its generator's output"
+
+.PHONY: scale-table check-scale-table
+
 # SYNTHESIS OF THE PATCHED RTL
 # The whole patched tile, with the script and settings of the 1.2 tile. The
 # equivalence check of the ECO configuration takes it as the resynthesized
