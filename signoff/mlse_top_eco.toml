@@ -43,3 +43,18 @@ start = "build/top/final.def"
 keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the LLR scale is a functional ECO inside the tile, so the routed 1.2 macro takes the ECO'd tile as it stands"
+
+# SCALE TABLE FAULTS
+# One bit of one entry of the scaler's value table stuck at 0 in tile 3
+# alone. The other runs spread their LLRs over too few values in each tile,
+# so scale_table, in which every tile delivers every value at every code,
+# must catch each.
+[[fault]]
+name = "table_minus_3_tile_3"
+build = "make eco-sources && sh tests/cases/eco_faults.sh table_minus_3_tile_3 build/eco/src"
+fails = "bench:run/test=scale_table"
+
+[[fault]]
+name = "table_minus_19_tile_3"
+build = "make eco-sources && sh tests/cases/eco_faults.sh table_minus_19_tile_3 build/eco/src"
+fails = "bench:run/test=scale_table"
