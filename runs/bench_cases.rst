@@ -392,7 +392,8 @@ bench group of the tile ECO in CI took 485 s against 43 s without it, and the
 mutant builds slowed alike), which put CI well over its 20 minute aim. The
 figures above are those of commit 8dd9c00. Without the run, the bench misses
 a scaler table fault that changes an output in one tile only, such as the
-entry of -3 in tile 3 above; this stays listed as a weakness of the bench.
+entry of -3 in tile 3 above. Release 1.3.1 closes that gap again with the
+``scale_table`` run (below).
 
 With ``scale_values`` the bench has twelve runs, the most the sign-off
 command allows. The bench group passed at both levels on commit 8dd9c00
@@ -412,3 +413,204 @@ command allows. The bench group passed at both levels on commit 8dd9c00
      - 12 of 12 runs pass, 9.0 s of simulation
 
 Coverage and gate-level runs were not repeated for the new run.
+
+Release 1.3.1: the value run without the slow build
+---------------------------------------------------
+
+Cause of the slow build
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command builds the bench in Verilator and compiles the C++ at
+``-O1`` with 4 jobs. We built the ``scale_values`` bench of commit 8dd9c00
+that way in a scratch copy (``eco/tb.patch`` of 8dd9c00 on the current
+sources, ``signoff run signoff/mlse_tile_eco.toml -j 4 --only design,bench``,
+run ``slow_old``), and measured Verilator with ``--stats`` and each compiler
+call with a timer (``make -j 2`` on a copy of the same C++).
+
+Verilator unrolls a loop whose bounds are constants and whose body is
+short. The run's final value report was four such loops (16 tiles, 4 codes,
+2 LLRs, 63 values), so the 8,064 tests and string joins came out as one
+straight C++ function of 33,928 lines (2.1 MB, an ``_eval_initial`` function
+in ``Vbench___024root__14.cpp``). The command compiles only long coroutines
+without optimisation, and this function is not one, so the compiler spent
+315 s of a 329 s build on that file alone. The planning functions
+(``values_planned`` and ``value_sample``), inlined into the test's
+coroutine, added about 2,000 unrolled tests more, but that coroutine is set
+aside and took 8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Unrolled iterations
+     - Verilator
+     - C++
+     - Slowest file
+     - Bench group
+   * - 11 runs, before ``scale_values``
+     - 1,596
+     - 12.0 s
+     - 23.1 MB
+     - not timed
+     - 31 s (``rate_bench``)
+   * - 12 runs, ``scale_values`` (8dd9c00)
+     - 29,800
+     - 20.5 s
+     - 29.8 MB
+     - 315 s, ``Vbench___024root__14.cpp``
+     - 313 s (``slow_old``)
+   * - 12 runs, ``scale_table``
+     - 1,693
+     - 14.6 s
+     - 23.2 MB
+     - 9 s, ``Vbench_vm_classes_3.cpp``
+     - 34 s (``table_bench1``)
+
+Bench group times are the sign-off command's, at 4 jobs on a shared machine.
+The simulation itself was never the cost: the twelve runs of 8dd9c00 took
+7.3 s. CI's 485 s against 43 s (8 jobs, clean clone) is the same effect.
+
+The scale_table run
+~~~~~~~~~~~~~~~~~~~
+
+``scale_table`` checks what ``scale_values`` checked: every tile delivers
+every LLR value from -31 to +31 in both LLRs at every code, as the model
+expects it, and the run prints one ``MISS`` line for each tile, code and
+LLR with the values never delivered. The planning now happens before the
+run. ``tests/cases/scale_table_stream.sv`` runs the patched model in the
+simulator and writes the stream of sample and configuration beats to
+``tests/cases/scale_table.hex``, whose first line names the generator. The
+design files list the file under the bench's ``data`` and the run reads it
+with ``$readmemh``. ``make scale-table`` writes it again, and ``make
+check-scale-table``, a CI step, fails unless the committed file equals the
+generator's output (0.2 s).
+
+The idea is that of ``scale_values``. Every tap but the main one is 0, so
+the LLRs of a symbol are a function of its sample, and the generator aims
+each sample at a value that the tile deciding it still lacks at the
+segment's code. A main tap of 63 gives every MSB value and the LSB values
+from -31 to +2, and a main tap of 18 gives every value but the odd negative
+LSB values from -29 to -1. The stream takes one round of 16 segments at each
+code under the first, then one under the second, 128 segments and 396
+records with the end record, and the generator stops with an error if its plan misses a
+case. The bench checks nothing of the plan: a value counts only when it has
+left the east pins as the model expects it.
+
+The value report is a class method with a loop over a run-time count, so
+Verilator does not unroll it. ``+records=N`` stops the stream after N
+records, and ``+stream=FILE`` reads another file. A missing file fails the
+build in sign-off (``$readmem file not found``), and a file without its end
+record fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Bench
+     - Coverage, lines and branches
+     - Mutants killed, all and control
+   * - ``mlse_tile`` with the scale
+     - ``mutants_tile_table``
+     - 12 of 12 runs pass, 7.9 s of simulation, ``scale_table`` 8,064 of
+       8,064 in 633 cycles
+     - 302 of 302 and 176 of 176
+     - 30 of 30 and 17 of 20
+   * - ``mlse_top`` with the scale
+     - ``mutants_top_table``
+     - 12 of 12 runs pass, 7.7 s of simulation
+     - 349 of 349 and 198 of 198
+     - 28 of 30 and 16 of 20
+
+Both runs are ``signoff run ... -j 4 --only
+lock,design,bench,coverage,mutants`` on commit 800ef7d. The draws are given
+in the ``mutants`` record.
+
+The value check was shown to fail on a shortened stream. With the last 15
+records left out (``+test=scale_table +records=380``, the bench binary of
+``table_bench1`` run by hand), the last five segments of the last round
+were not sent, and the run failed::
+
+    values: 7842 of 8064 LLR values delivered by tile, code and LLR
+    MISS tile 11 code 2: LSB LLR never delivered 3 4 5 6 7 8 9 10 11 12 ...
+    MISS tile 11 code 2: MSB LLR never delivered -21 -18 -16 -15 -14 -8 -7 -5 6 9 11 13 17 20 23
+    ...
+    MISS tile 15 code 2: MSB LLR never delivered -19 -16 -14 -12 -9 -8 -4 -2 5 7 10 13 15 18 21
+    10 misses
+    BENCH FAIL
+
+With 200 records it failed with 128 such lines, one for every tile, code
+and LLR. The file check was shown to fail once, on a copy of the file with
+one digit changed (``make check-scale-table
+SCALE_TABLE=build/scale_table/bad.hex``)::
+
+    build/scale_table/bad.hex differs from its generator's output (make scale-table writes it)
+
+Faults at the macro
+~~~~~~~~~~~~~~~~~~~
+
+The two table faults of the earlier scratch copies are now ``[[fault]]``
+entries of ``signoff/mlse_top_eco.toml``. ``tests/cases/eco_faults.sh``
+builds each by bringing the tile's ``tile_index`` into the scaler of the
+copy and masking one bit of one table entry in tile 3 alone. The fault
+check (``signoff run signoff/mlse_top_eco.toml -j 4 --only faults``, run
+``faults_top_table``, commit 800ef7d) passed 2 of 2 items in 113 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Made by
+     - Runs that fail (misses)
+     - Runs that pass
+   * - bit 1 of the entry of -3 stuck at 0 in tile 3
+     - ``table_minus_3_tile_3``
+     - ``scale_table`` 8 (4 LLR misses, -3 never delivered at codes 2 and
+       3 in either LLR)
+     - the eleven other runs
+   * - bit 3 of the entry of -19 stuck at 0 in tile 3
+     - ``table_minus_19_tile_3``
+     - ``config`` 2, ``saturation`` 13, ``scale`` 1, ``scale_table`` 6 (2
+       LLR misses, -19 never delivered at codes 0 and 1 in either LLR)
+     - the eight other runs
+
+The entry of -14 in tile 3 (survivor 18) still changes no output, and
+``scale_table`` delivers -14 at every code from tile 3.
+
+``eco_faults.sh`` now applies each fault as one or more line swaps, each of
+which must match exactly once. The six faults of the tile ECO were built
+with it again (``signoff run signoff/mlse_tile_eco.toml -j 4 --only
+faults``, run ``faults_tile_table``, commit 800ef7d) and passed 6 of 6
+items in 238 s.
+
+CI's groups
+~~~~~~~~~~~
+
+The groups that CI runs on the ECO levels, at 8 jobs on commit 800ef7d,
+one level after the other on a lightly loaded machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Wall time
+     - Bench, coverage, mutants
+   * - ``mlse_tile`` with the scale
+     - ``final_tile_j8``
+     - 136 s
+     - 37 s, 38 s, 135 s, every group passing
+   * - ``mlse_top`` with the scale
+     - ``final_top_j8``
+     - 382 s
+     - 39 s, 45 s, 379 s, every group passing, survivors 18, 26, 90, 95,
+       102 and 106
+
+Not run
+~~~~~~~
+
+The new run was not run on the netlists (``gatesim``) or in the four-state
+simulator, and the generator was run only in the four-state simulator.
+CI itself was not run here, so its time by group on a clean clone is
+not measured. The rate plusargs of ``workload``
+were not tried at the macro configuration, only with the tile ECO's build.

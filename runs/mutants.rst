@@ -231,3 +231,47 @@ mutant proved equivalent and one set aside. Three mutants fell in
 the forward copy never loaded, first by ``scale_values``, and the code
 written whatever bit 64 holds, by ``random``. The survivors are 92, 98 and
 109, the same as in the first 1.3 draw above.
+
+Release 1.3.1
+~~~~~~~~~~~~~
+
+The bench got the ``scale_table`` run, which checks what ``scale_values``
+checked from a stream planned ahead of the run (see the ``bench_cases``
+record). We drew again at both levels with it (``signoff run ... -j 4
+--only lock,design,bench,coverage,mutants``, commit 800ef7d). Both draws
+met the same mutants as the draws with ``scale_values`` (``mutants_top``
+and ``mutants_tile``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All
+     - Control
+     - Survivors
+   * - ``mlse_top`` with the scale
+     - ``mutants_top_table``
+     - 28 of 30
+     - 16 of 20
+     - 18, 26, 90, 95, 102, 106
+   * - ``mlse_tile`` with the scale
+     - ``mutants_tile_table``
+     - 30 of 30
+     - 17 of 20, one proved equivalent and one set aside
+     - 92, 98, 109
+
+The command names the first run that failed on each caught mutant, and
+``scale_table`` is named for 33 of the 44 caught at the macro and 32 of the
+47 at the tile, the rest by ``random``, ``config``, ``gaps`` and
+``overrun``. At the macro that includes the table bit of tile 0 (mutant 1),
+a product bit of the table in tile 5 (29) and the forward copy of tile 14
+loaded in every cycle (20). At the tile the three mutants in ``llr_scale``
+(a table bit, the forward copy never loaded and the code written whatever
+bit 64 holds) are all named as caught by ``scale_table``.
+
+Survivor 18 stays, for the reason given above: bit 3 of the entry of -14 is
+0 at every code, so the mutant changes no output, and ``scale_table``
+delivers -14 at every code from tile 3. The command tried no proof at the
+macro. The other survivors are those of the earlier draws, with the same
+reasons.
