@@ -27,8 +27,8 @@ Each run that decided something has a record of its own:
    * - ``mutants``
      - two new bench tests, and why the remaining survivors change no output;
        release 1.3 on the patched RTL, and the macro's scaler survivor,
-       which changes no output
-     - d6fbd40, 1.3 at ab90625 and 8dd9c00
+       which changes no output; the new draws of 1.3.1 with ``scale_table``
+     - d6fbd40, 1.3 at ab90625 and 8dd9c00, 1.3.1 at 800ef7d
    * - ``tile_route_1``
      - scan chains stitched again by clock leaf after the tree
      - 6f98232
@@ -64,9 +64,12 @@ Each run that decided something has a record of its own:
    * - ``bench_cases``
      - bench steps for requests that meet on one resource, and for a write
        that one tile keeps through reset; the five scale runs of release
-       1.3, each failing on a fault it targets
+       1.3, each failing on a fault it targets; the slow build of
+       ``scale_values`` traced to unrolled report loops, and ``scale_table``
+       on a stream planned with the model, catching both one-tile table
+       faults at the macro (1.3.1)
      - a5e5b0f RTL, bench of this record's commit; 1.3 at ab90625, af4585b
-       and 8dd9c00
+       and 8dd9c00; 1.3.1 at 1112847, 800ef7d and db7435b
    * - ``array_trial``
      - five instances from the hand-off folder need a channel under each
      - hand-off of ``signoff_3``
@@ -138,5 +141,12 @@ Each run that decided something has a record of its own:
        and the LLR scale ECO on it, SIGNOFF PASS at all four configurations,
        every own check, both hand-offs and array trials pass
      - e485a7e
+   * - ``timing_shifts_1_3``
+     - the ACS half's 8.8 ps in release 1.3 is its start-bypass path losing
+       17.1 ps on wires that the detailed router moved around the scaler,
+       which the ECO placed among the forward step's cells; the flat
+       outputs' 10.9 ps is a new port reference register (10.6 ps more
+       pessimism credit), not a change of the layout
+     - 133fd02
 
 The pictures are drawn from the placed and routed DEF of each level.

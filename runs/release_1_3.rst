@@ -132,8 +132,8 @@ for both releases in ``top_eco_1`` (+192.0 ps setup, +17.2 ps hold, both).
 The scaler costs the reversal writes 118.6 ps, and the tile's worst path is
 still the forward step's tail half. The ACS half lost 8.8 ps though none of
 its cells changed; the router moved wires near it when it routed the ECO's
-nets, and we did not trace it further. The flat output paths of the macro
-gained 10.9 ps, also not traced. Power rose by 0.17 mW a tile, most of it in
+nets. The flat output paths of the macro gained 10.9 ps. Both were traced
+after this release, in ``timing_shifts_1_3``. Power rose by 0.17 mW a tile, most of it in
 the scaler's combinational logic, and the macro's VDD drop by 0.02 points.
 
 The ECO's own figures

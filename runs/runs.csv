@@ -53,3 +53,5 @@ release_1_3,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,release 1.3 run: release 1.2 
 release_1_3,mlse_top,sign-off,81.6,0,11.5,0,0,422,release 1.3 run: release 1.2 macro: SIGNOFF PASS; flat setup +40.9 hold +9.8
 release_1_3,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,release 1.3: tile ECO SIGNOFF PASS on the release bars; 385 cells added; reversal writes +31.1; own equivalence proof EQUIVALENT
 release_1_3,mlse_top_eco,sign-off,81.6,0,11.5,0,0,422,release 1.3: macro ECO SIGNOFF PASS on the release bars; flat setup +40.2 hold +9.8; IR 1.00% VDD; hand-off and routed array trial pass
+mutants_tile_table,mlse_tile_eco,bench,,,,,,,scale_table run; mutants 30/30 17/20; bench coverage and mutant groups at -j 8 in 136 s (commit 800ef7d)
+mutants_top_table,mlse_top_eco,bench,,,,,,,scale_table run; mutants 28/30 16/20; faults 2/2 (tile 3 table entries of -3 and -19); groups at -j 8 in 382 s (commit 800ef7d)

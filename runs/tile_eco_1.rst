@@ -204,7 +204,7 @@ Timing and sign-off
 
 The forward classes lost about 9 ps although no cell of theirs changed. Their
 worst paths now start at ``u_forward_acs.start_q[0]``, and the difference is
-in wires that the router moved to make way. We did not trace it further.
+in wires that the router moved to make way (traced in ``timing_shifts_1_3``).
 
 The whole sign-off of ``mlse_tile_eco`` (``make signoff-tile-eco``, -j 4, 21
 minutes, in ``build/signoff/mlse_tile_eco``) passed every check but ``record``, which has no row for the new

@@ -189,7 +189,8 @@ was run for both releases with ``check-flat-timing-func-TT``.
 
 Slack by views at the macro did not change at any corner. Flat, the output
 paths read 10.9 ps more setup slack at SS, and the rest moved by under 3 ps;
-we did not trace the output paths' gain further. The macro's power rose by 2.8
+the output paths' gain is a new port reference register, not a change of
+the layout (traced in ``timing_shifts_1_3``). The macro's power rose by 2.8
 mW, 16 tiles at 0.17 mW each, and the VDD drop with it by 0.02 points. The 1.3
 hand-off folder names release 1.3, the ECO and four verdicts, all SIGNOFF
 PASS, and the routed column of the array trial passed on it too.
