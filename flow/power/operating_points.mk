@@ -162,6 +162,17 @@ $(POINTS_DIR)/points.tsv: $(POINTS_RESULTS) flow/power/points_table.py
 
 power-points: $(POINTS_DIR)/points.tsv
 
-.PHONY: power-points
+# Tile 0 by unit, with the mapping of cells to units that the tile's own
+# power tables write (make power-tile).
+POINTS_UNIT_MAP ?= $(BUILD)/power/tile/signoff/mapping.csv
+
+$(POINTS_DIR)/units.tsv: $(POINTS_RESULTS) flow/power/points_units.py
+	$(call points_inputs,$(POINTS_UNIT_MAP))
+	python3 flow/power/points_units.py --mapping $(POINTS_UNIT_MAP) --output $@ \
+	    $(foreach point,signoff $(POINTS),--point $(point)=$(POINTS_DIR)/$(point))
+
+power-points-units: $(POINTS_DIR)/units.tsv
+
+.PHONY: power-points power-points-units
 .SECONDARY: $(foreach point,signoff $(POINTS),$(addprefix $(POINTS_DIR)/$(point)/,tile_start.saif tile_end.saif top_start.saif \
     top_end.saif tiles/activity.done top/activity.txt top/groups.txt $(foreach index,$(TILE_INDICES),tiles/$(index)/groups.txt)))
