@@ -137,7 +137,7 @@ $(POINTS_DIR)/%/groups.txt: $(POINTS_DIR)/$$(dir $$*)activity.done flow/power/po
 	$(call points_inputs,$(POINTS_TILE_DEF) $(POINTS_TILE_SPEF))
 	cd $(@D) && LIBS="$(POINTS_LIBS)" TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS)" \
 	    DEF=$(CURDIR)/$(POINTS_TILE_DEF) SPEF=$(CURDIR)/$(POINTS_TILE_SPEF) SDC=$(CURDIR)/constraints/mlse_tile.func.sdc \
-	    ACTIVITY=activity.txt OUT=. $(POINTS_POWER) || { tail -20 power.log; exit 1; }
+	    ACTIVITY=activity.txt OUT=. PORT_LOAD_OFF=1 $(POINTS_POWER) || { tail -20 power.log; exit 1; }
 	grep -q "^ANNOTATED" $(@D)/power.log
 
 $(POINTS_DIR)/%/top/groups.txt: $(POINTS_DIR)/%/top/activity.txt flow/power/point_power.tcl

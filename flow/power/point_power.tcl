@@ -54,3 +54,11 @@ close $file
 # REPORTS
 report_power -digits 6 > $::env(OUT)/groups.txt
 report_power -instances [get_cells *] -digits 6 > $::env(OUT)/instances.txt
+
+# A tile's own figure carries the port load of its SDC on every output. The
+# second report takes it off, because at the top the nets that a tile drives
+# are counted on their own.
+if {[info exists ::env(PORT_LOAD_OFF)]} {
+    set_load 0 [all_outputs]
+    report_power -digits 6 > $::env(OUT)/groups_unloaded.txt
+}
