@@ -138,7 +138,7 @@ $(POINTS_DIR)/%/groups.txt: $(POINTS_DIR)/$$(dir $$*)activity.done flow/power/po
 	cd $(@D) && LIBS="$(POINTS_LIBS)" TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS)" \
 	    DEF=$(CURDIR)/$(POINTS_TILE_DEF) SPEF=$(CURDIR)/$(POINTS_TILE_SPEF) SDC=$(CURDIR)/constraints/mlse_tile.func.sdc \
 	    ACTIVITY=activity.txt OUT=. PORT_LOAD_OFF=1 $(POINTS_POWER) || { tail -20 power.log; exit 1; }
-	grep -q "^ANNOTATED" $(@D)/power.log
+	grep -q "^ANNOTATED .* nets_without_activity 0$$" $(@D)/power.log || { grep ^ANNOTATED $(@D)/power.log; exit 1; }
 
 $(POINTS_DIR)/%/top/groups.txt: $(POINTS_DIR)/%/top/activity.txt flow/power/point_power.tcl
 	$(call points_inputs,$(POINTS_TOP_DEF) $(POINTS_TOP_SPEF) $(POINTS_TILE_LIB) $(POINTS_TILE_LEF))
@@ -146,7 +146,7 @@ $(POINTS_DIR)/%/top/groups.txt: $(POINTS_DIR)/%/top/activity.txt flow/power/poin
 	    LEFS="$(CELL_LEFS) $(CURDIR)/$(POINTS_TILE_LEF)" \
 	    DEF=$(CURDIR)/$(POINTS_TOP_DEF) SPEF=$(CURDIR)/$(POINTS_TOP_SPEF) SDC=$(CURDIR)/constraints/mlse_top.func.sdc \
 	    ACTIVITY=activity.txt OUT=. $(POINTS_POWER) || { tail -20 power.log; exit 1; }
-	grep -q "^ANNOTATED" $(@D)/power.log
+	grep -q "^ANNOTATED .* nets_without_activity 0$$" $(@D)/power.log || { grep ^ANNOTATED $(@D)/power.log; exit 1; }
 
 $(POINTS_DIR)/%/top/parts.tsv: $(POINTS_DIR)/%/top/groups.txt flow/power/top_parts.py
 	python3 flow/power/top_parts.py --netlist $(POINTS_TOP_NETLIST) --lef $(CELL_LEFS) $(POINTS_TILE_LEF) \
