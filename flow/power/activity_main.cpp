@@ -56,7 +56,7 @@ int main(int argc, char** argv) {
     }
 
     const uint64_t end = cut ? until : context->time();
-    saif.dump(end);
+    if (cut) saif.dump(end);
     saif.close();
     bench->final();
     std::printf("ACTIVITY %s end_ns %.3f %s\n", file.c_str(), end / ticks_per_ns, cut ? "cut" : "finished");
