@@ -84,7 +84,7 @@ points_comma := ,
 points_space := $() $()
 POINTS_SCOPES_tile = $(subst $(points_space),$(points_comma),$(foreach index,$(TILE_INDICES),mlse_tb.dut.gen_tile[$(index)].u_tile))
 POINTS_SCOPES_top = mlse_tb.dut
-point_run = $(POINTS_DIR)/$(1)_bench/bench +verilator+seed+$(POINTS_SEED) +test=workload +period_ns=1 \
+point_run = $(POINTS_DIR)/$(1)_bench/bench +verilator+seed+$(POINTS_SEED) +seed=$(POINTS_SEED) +test=workload +period_ns=1 \
     +beats=$(point_beats_$(2)) +idle_periods=$(or $(point_idle_periods_$(2)),0) '+scopes=$(POINTS_SCOPES_$(1))'
 point_saif = $(if $(point_window_$(2)), \
     $(call point_run,$(1),$(2)) +saif=$(@D)/$(1)_start.saif +until_ns=$(word 1,$(point_window_$(2))) >$(@D)/$(1)_start.log 2>&1 && \
