@@ -9,3 +9,6 @@ POWER_SIM_SDF = -sdf max:$(1)=$(2)
 
 # Netlist runs: the cell models' registers start at 0, and a timing check that fails is reported and counted
 POWER_SIM_NETLIST = -initreg 0 --violations warn
+
+# Top module of a run, given its name
+POWER_SIM_TOP = --top $(1)
