@@ -12,3 +12,6 @@ POWER_SIM_NETLIST = -initreg 0 --violations warn
 
 # Top module of a run, given its name
 POWER_SIM_TOP = --top $(1)
+
+# A netlist run without cell or wire delays: the models' specify blocks are left out
+POWER_SIM_ZERO_DELAY = -nospecify
