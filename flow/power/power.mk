@@ -74,6 +74,7 @@ $(REPLAY_DIR)/zero.vcd: $(REPLAY_DIR)/trace.txt $(REPLAY_DIR)/cells.v flow/power
 	@grep -q 'REPLAY .* 0 output bits differ' $(REPLAY_DIR)/zero.log || { tail -20 $(REPLAY_DIR)/zero.log; exit 1; }
 
 # Power of the window, with all transitions and with the settled values alone.
+# The tables of the settled run give the clock gating of the steady window.
 REPLAY_START = $(REPLAY_FIRST).5
 REPLAY_END = $(shell echo $$(($(REPLAY_LAST) + 1))).5
 
@@ -89,5 +90,6 @@ power-glitch: $(REPLAY_DIR)/timed.vcd $(REPLAY_DIR)/zero.vcd
 	    $(POWER_TOOL) flow/power/tile_power.tcl >$(POWER_DIR)/$$kind/power.log 2>&1 || { tail -20 $(POWER_DIR)/$$kind/power.log; exit 1; }; \
 	    grep -q 'UNANNOTATED PINS 0$$' $(POWER_DIR)/$$kind/power.log || { grep UNANNOTATED $(POWER_DIR)/$$kind/power.log; exit 1; }; \
 	done
+	python3 flow/power/tile_tables.py $(POWER_DIR)/settled - >$(POWER_DIR)/settled/tables.txt
 	python3 flow/power/glitch_tables.py $(POWER_DIR)/signoff/mapping.csv $(POWER_DIR)/signoff/pins.tsv $(REPLAY_DIR)/activity_nets.csv \
 	    $(POWER_DIR)/timed $(POWER_DIR)/settled $$(($(REPLAY_LAST) + 1 - $(REPLAY_FIRST))) $(REPLAY_DIR)/zero_nets.csv

@@ -339,6 +339,24 @@ def main(folder, report_file, signoff_table):
                           f"{sum(row['leaf_w'] * row['idle'] for row in rows) * 1e3:.5f}",
                           f"{sum(row['sequential_w'] for row in rows) * 1e3:.5f}"])
 
+    # Clock power by unit: each gate and the buffers below it count to the
+    # gate's unit, the buffers above every gate to the root tree.
+    with open(f"{folder}/clock_units.csv", "w") as handle:
+        out = csv.writer(handle)
+        out.writerow(["unit", "flops", "behind_gate", "root_clock", "gates", "gates_and_buffers_mw",
+                      "flop_clock_gated_mw", "flop_clock_root_mw", "idle_flop_clock_mw", "idle_leaf_mw"])
+        for name in UNITS[:14]:
+            flops = [row for row in flop_rows.values() if row["unit"] == name]
+            own_gates = [row for row in gate_rows if row["unit"] == name]
+            out.writerow([name, len(flops), sum(1 for row in flops if row["gate"]), sum(1 for row in flops if not row["gate"]),
+                          len(own_gates), f"{sum(row['gate_w'] + row['buffers_w'] for row in own_gates) * 1e3:.4f}",
+                          f"{sum(row['clock_w'] for row in flops if row['gate']) * 1e3:.4f}",
+                          f"{sum(row['clock_w'] for row in flops if not row['gate']) * 1e3:.4f}",
+                          f"{sum(row['clock_w'] * row['idle'] for row in flops) * 1e3:.4f}",
+                          f"{sum(row['leaf_w'] * row['idle'] for row in flops) * 1e3:.4f}"])
+        root = [name for name, gate in clock_cells.items() if gate is None and kinds[name] != "clock_gate"]
+        out.writerow(["root tree", "", "", "", "", f"{sum(sum(power[name].values()) for name in root) * 1e3:.4f}", "", "", "", ""])
+
     print(f"cells {sum(cell_count.values())}, registers {len(registers)}, clock gates {len(gates)}, "
           f"clock cells {len(clock_cells)}")
     for name in UNITS:
