@@ -580,11 +580,17 @@ The routed netlist replayed tile 0's ports with the TT delays of its layout
 and with none. In both runs all 1,344 cycles of outputs equal the recorded
 RTL outputs, and the settled changes of the timed run equal the transitions
 of the run without delays on all 23,895 nets. The simulator annotated all
-22,308 cells and every cell delay of the SDF, and reported one timing check,
+22,307 cells and every cell delay of the SDF, and reported one timing check,
 a setup check 65 ps after time 0, before reset and long before the window::
 
     REPLAY cycles 448 to 1791 dumped, 1344 cycles compared, 0 output bits differ
     NETS 23895, settled changes differ from the run without delays on 0
+
+Both checks were seen to fail on a bad input. A trace with one output bit
+changed in cycle 500 gave ``1 output bits differ``, which stops the make
+rule, and the timed run's transitions given in place of the run without
+delays gave ``settled changes differ from the run without delays on 9421``
+and exit 1.
 
 .. list-table:: Tile 0 over 1,344 cycles at the full rate, with and without delays (estimate)
    :header-rows: 1

@@ -2,10 +2,6 @@ import csv
 import sys
 from collections import defaultdict
 
-# Toggles and power of the replayed tile by unit, with every transition of
-# the timed run and with the settled value of each cycle alone. A net counts
-# to the unit of the cell that drives it.
-
 UNITS = ["sample_chain", "tap_control", "sample_store", "branch_precompute", "forward_acs",
          "metric_store", "tail_store", "backward_acs", "llr_unit", "llr_scale", "reversal_buffer",
          "llr_chain", "tile_sequencer", "mlse_tile", "scan_enable", "clock_gates", "clock_tree"]
@@ -33,6 +29,7 @@ def main(mapping_file, pins_file, nets_file, timed_folder, settled_folder, windo
     zero = {row["net"]: int(row["timed_toggles"]) for row in read(zero_file)}
     differing = [row["net"] for row in nets if zero.get(row["net"]) != int(row["settled_toggles"])]
     print(f"NETS {len(nets)}, settled changes differ from the run without delays on {len(differing)}")
+    # A net counts to the unit of the cell that drives it.
     toggles = defaultdict(lambda: [0, 0, 0])
     for row in nets:
         name = driver_unit.get(row["net"], "ports")

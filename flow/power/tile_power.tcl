@@ -1,6 +1,3 @@
-# Sign-off's power step, repeated cell by cell and written out with the
-# netlist's connections, so that the tables can be cut by unit and by class.
-
 # DESIGN AT TT
 suppress_message STA 1212
 foreach lib $::env(POWER_LIBS) { read_liberty $lib }

@@ -1,4 +1,4 @@
-# Cell and wire delays of the routed tile at TT, for the timed replay.
+# DESIGN AT TT
 suppress_message STA 1212
 foreach lib $::env(POWER_LIBS) { read_liberty $lib }
 read_db $::env(DATABASE)

@@ -4,10 +4,6 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-# Tile power by unit and class, and the clock gating tables, from the cell and
-# pin tables that tile_power.tcl writes. Fails when a cell cannot be mapped, a
-# pin lacks activity, or the cells do not add up to sign-off's tile figure.
-
 UNITS = ["sample_chain", "tap_control", "sample_store", "branch_precompute", "forward_acs",
          "metric_store", "tail_store", "backward_acs", "llr_unit", "llr_scale", "reversal_buffer",
          "llr_chain", "tile_sequencer", "mlse_tile", "scan_enable", "clock_gates", "clock_tree"]

@@ -3,10 +3,6 @@ import re
 import sys
 from collections import defaultdict
 
-# Toggle counts of every net of the replayed tile in the window, from a dump
-# of the timed run, and the pin activity that the power script applies: once
-# with every transition, once with the settled value of each cycle alone.
-
 UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 
 
