@@ -334,9 +334,9 @@ groups land in the neighbour of their RTL module:
 
 - The reversal buffer's beat read multiplexer is reached from the buffer's
   entries and from the sequencer's beat counter, so it counts by what it
-  reaches, the LLR chain register. Most of the 770 cells that
-  ``llr_chain`` takes by that rule are this multiplexer and the chain's own
-  insert multiplexer.
+  reaches, the LLR chain register. Of the 770 cells that ``llr_chain``
+  takes by that rule, 576 are reached from the buffer's entries: this
+  multiplexer and the chain's insert multiplexer behind it.
 - The decode of the store write slots and of the gate enables is reached
   only from the sequencer's registers, so it counts to ``tile_sequencer``,
   while the RTL writes the enables in each store.
