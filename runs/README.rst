@@ -141,6 +141,17 @@ Each run that decided something has a record of its own:
        and the LLR scale ECO on it, SIGNOFF PASS at all four configurations,
        every own check, both hand-offs and array trials pass
      - e485a7e
+   * - ``release_1_3_1``
+     - release 1.3.1: the layout of 1.3 with the ``scale_table`` bench, one
+       clean ``make signoff`` on the release bars, SIGNOFF PASS at all four
+       configurations with both scaler table faults caught; layouts, views
+       and figures equal to 1.3's
+     - 257b554
+   * - ``power_1_3``
+     - the power of release 1.3 by unit and class, clock gating, a glitch
+       estimate from a timed replay, four operating points, the macro by
+       part, and candidate measures for a power-recovery spin
+     - e485a7e build, scripts at the record's commit
    * - ``timing_shifts_1_3``
      - the ACS half's 8.8 ps in release 1.3 is its start-bypass path losing
        17.1 ps on wires that the detailed router moved around the scaler,

@@ -55,3 +55,8 @@ release_1_3,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,release 1.3: tile ECO SIG
 release_1_3,mlse_top_eco,sign-off,81.6,0,11.5,0,0,422,release 1.3: macro ECO SIGNOFF PASS on the release bars; flat setup +40.2 hold +9.8; IR 1.00% VDD; hand-off and routed array trial pass
 mutants_tile_table,mlse_tile_eco,bench,,,,,,,scale_table run; mutants 30/30 17/20; bench coverage and mutant groups at -j 8 in 136 s (commit 800ef7d)
 mutants_top_table,mlse_top_eco,bench,,,,,,,scale_table run; mutants 28/30 16/20; faults 2/2 (tile 3 table entries of -3 and -19); groups at -j 8 in 382 s (commit 800ef7d)
+release_1_3_1,mlse_tile,sign-off,45.6,0,9.7,0,0,4265,release 1.3.1 run: release 1.2 tile rebuilt in the same call: SIGNOFF PASS on the release bars; layout equal to release_1_3
+release_1_3_1,mlse_top,sign-off,81.6,0,11.5,0,0,422,release 1.3.1 run: release 1.2 macro: SIGNOFF PASS; layout equal to release_1_3
+release_1_3_1,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,release 1.3.1: tile ECO SIGNOFF PASS on the release bars with the scale_table bench; DEF GDS netlist and views equal to release_1_3
+release_1_3_1,mlse_top_eco,sign-off,81.6,0,11.5,0,0,422,release 1.3.1: macro ECO SIGNOFF PASS on the release bars; both tile 3 scaler table faults caught; hand-off and routed array trial pass
+power_1_3_points,mlse_top_eco,power,,,,,,,operating points at TT (zero-delay estimates) on the release_1_3 build: full rate 145.2 mW and 10.59 pJ a symbol on the check's basis; feed 46.48 beats 142.3 mW; half rate 84.8 mW; idle 23.5 mW; tile 0 8.90/8.72/5.18/1.41 mW

@@ -5,9 +5,10 @@ four-state reduced-state max-log BCJR that cancels six older post-cursor taps
 along each survivor and returns two Gray bit LLRs per symbol. It is hardened in
 the ASAP7 PDK as the arrayable macro `mlse_top` (810.432 x 155.520 um), made
 of 16 copies of the hardened tile `mlse_tile` and a strip of top control, at
-1.000 GHz at SS in releases 1.3 and 1.2 and at 900 MHz in release 1.1.
-Release 1.3 adds a selectable scale on the LLRs, as a functional ECO on the
-routed 1.2 design. The design is described in the
+1.000 GHz at SS in releases 1.3.1, 1.3 and 1.2 and at 900 MHz in release
+1.1. Release 1.3 adds a selectable scale on the LLRs, as a functional ECO on
+the routed 1.2 design, and release 1.3.1 is its layout with a bench that
+covers the scale in every tile. The design is described in the
 [specification](doc/specification.rst), its ports in the
 [interface description](doc/interface.rst), arraying in the
 [integration notes](doc/integration.rst), and the review of the plan in the
@@ -17,15 +18,17 @@ routed 1.2 design. The design is described in the
 
 ## Results
 
-Every figure comes from the clean `make signoff` run of release 1.3, recorded
-in `runs/release_1_3.rst`, on commit e485a7e, unless another run is named. That
-one call built release 1.2 at both levels and then the 1.3 ECO on it, and
-signed off all four configurations. The table gives the 1.3 figures, and the
-record gives 1.2 beside them.
+Every figure comes from the clean `make signoff` run of release 1.3.1,
+recorded in `runs/release_1_3_1.rst`, on commit 257b554, unless another run is
+named. That one call built release 1.2 at both levels and then the ECO on it,
+and signed off all four configurations. Its layouts, views and sign-off
+figures equal those of the release 1.3 run (`runs/release_1_3.rst`, commit
+e485a7e) byte for byte and figure for figure, and that record gives 1.2
+beside them.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Sign-off, release 1.3 | SIGNOFF PASS | SIGNOFF PASS mlse_tile_eco (30 checks) and mlse_top_eco (30 checks), release bars |
+| Sign-off, release 1.3.1 | SIGNOFF PASS | SIGNOFF PASS mlse_tile_eco (30 checks) and mlse_top_eco (32 checks, the scaler faults included), release bars |
 | Sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS mlse_tile (28 checks) and mlse_top (30 checks), release bars |
 | Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +45.5 ps; macro +81.6 ps by views, +40.2 ps flat |
 | Hold at SS and FF, both modes | slack at least 0 | tile +9.7 ps at FF; macro +11.5 ps at FF by views, +9.8 ps flat |
@@ -38,7 +41,7 @@ record gives 1.2 beside them.
 | Input and output delay | 445 ps and 555 ps outside | met at every corner |
 | SLVT share | at most 25% of cells | 5.4% tile, 5.3% macro |
 | Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.21%; macro 1.00% VDD, 0.80% VSS |
-| Power at TT, sustained workload | none | tile 8.44 mW, macro 137.8 mW (10.04 pJ a symbol), both without glitch power (activity from a run without cell delays) |
+| Power at TT, sustained workload | none | tile 8.44 mW, macro 137.8 mW (10.04 pJ a symbol at 13.71 GSym/s), both without glitch power (activity from a run without cell delays); by unit, clock gating, glitches and operating points in `runs/power_1_3.rst` |
 | Tile starting utilization | 60% | 59.9% at the floorplan, 66.7% routed after the ECO |
 | Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um = 6,928.4 um2; macro 810.432 x 155.520 um = 126,038.4 um2 |
 | Liberty views against flat timing | within 10 ps | widest gap 1.8 ps (tile), 1.9 ps (macro), SS, TT and FF, both modes |
@@ -51,8 +54,13 @@ record gives 1.2 beside them.
 
 ## Release
 
-Release 1.3 is commit e485a7e, built and checked in one clean `make signoff`
-on the release bars from an empty `build/` (`runs/release_1_3.rst`). It adds
+Release 1.3.1 is commit 257b554, built and checked in one clean `make
+signoff` on the release bars from an empty `build/`
+(`runs/release_1_3_1.rst`). It is release 1.3 with a bench that catches a
+fault of the LLR scaler in a single tile; its layout and hand-off views are
+those of 1.3, and its hand-off `MANIFEST` names 1.3.1.
+
+Release 1.3 is commit e485a7e (`runs/release_1_3.rst`). It adds
 a selectable scale of 8, 7, 6 or 5 eighths on both bit LLRs, written in-band
 in bits 66:64 of a configuration beat. It is a functional ECO on the routed
 release 1.2 databases: the 1.2 RTL, model, testbench and scripts are
@@ -97,7 +105,25 @@ Closed:
   equivalence proof of the ECO'd tile, and sign-off of both ECO levels
   (`runs/tile_eco_1.rst`, `runs/top_eco_1.rst`, `runs/release_1_3.rst`);
 - the routed column of the array trial: five instances from the hand-off
-  folder with every chip wire routed (`runs/array_column.rst`).
+  folder with every chip wire routed (`runs/array_column.rst`);
+- a scaler table fault that changes an output in a single tile is caught at
+  the macro by the `scale_table` run, whose samples and writes are planned
+  with the model ahead of the run (`tests/cases/scale_table.hex`, compared
+  with its generator in CI), so the bench builds in about the time it took
+  without it; the slow build of the earlier `scale_values` came from its
+  report loops, which the simulator unrolled into one function that took
+  315 s to compile (`runs/bench_cases.rst`, release 1.3.1);
+- the two timing shifts of the ECO: the ACS half's 8.8 ps is its
+  start-bypass path losing 17.1 ps on wires that the detailed router moved
+  around the scaler, which the ECO placed among the forward step's cells,
+  and the flat outputs' 10.9 ps is a new port reference register, not a
+  change of the layout (`runs/timing_shifts_1_3.rst`);
+- the power of release 1.3 by unit and class, its clock gating, a glitch
+  estimate from a timed replay (2.40 mW on top of the tile's 8.90 mW in the
+  replayed window), four operating points (macro about 142 mW at the chip's
+  feed rate, 85 mW at half rate, 24 mW idle, zero-delay estimates) and
+  candidate measures for a power-recovery spin ranked by estimated saving
+  (`runs/power_1_3.rst`).
 
 Open:
 
@@ -113,24 +139,34 @@ Open:
   the timing of its wires and its power grid;
 - DRC is judged on the windows that the sign-off command draws (263 of 1,312
   at the macro), and ASAP7 has no LVS deck, so LVS traces metal to pins only;
-- the power figures leave out glitch power, and IR drop is static with ideal
-  supplies at the bumps. The sign-off analysis reports each tile's drop at its
+- IR drop is static with ideal supplies at the bumps. The sign-off analysis reports each tile's drop at its
   centre, and the mesh over the tiles is centred on that point;
 - the sign-off command's RTL comparison of the tile leaves some of its
   20,475 compare points on random cycles (40 in `release_1_2`). The
   project's own proof of the same final netlist (`make equiv-tile-final`)
   passes, at the tile's outputs rather than point by point, and so does its
   proof of the ECO'd tile against the patched RTL (`make equiv-tile-eco`,
-  `release_1_3`);
+  `release_1_3_1`);
 - the macro's mutant draw on 1.3 leaves one survivor in the scaler (tile 3),
   a table bit that is 0 at every code and so changes no output; the sign-off
   command did not prove it, the macro being too large for its proof
-  (`runs/mutants.rst`). A scaler table fault that changes an output in a
-  single tile is not caught at the macro: the run written for it
-  (`scale_values`) was taken out again because it made CI's bench builds
-  several times slower (`runs/bench_cases.rst`);
-- the tile ECO slowed the forward step's ACS half by 8.8 ps, though none of
-  its cells changed, through wires that the router moved; not traced;
+  (`runs/mutants.rst`);
+- the power figures of sign-off leave out glitch power, which the timed
+  replay puts at 27% on top of the tile's zero-delay figure (an estimate at
+  TT), and
+  the macro's figure is sixteen times tile 0, the least loaded tile, over a
+  run that includes filling and draining, so the steady full rate reads
+  about 5% higher (`runs/power_1_3.rst`); no power-recovery measure has been
+  built;
+- the port budgets of the macro count from one reference register, which
+  the constraints pick as the one nearest the mean clock arrival, so a port
+  figure can move by about 10 ps between two layouts with no change on its
+  path (`runs/timing_shifts_1_3.rst`);
+- the bench draws different taps and samples from the same seed in the
+  simulator and in the Verilator build that sign-off runs, because the two
+  evaluate several random draws in one expression in opposite orders; every
+  run passes in both, but a seed does not name one stimulus
+  (`runs/power_1_3.rst`);
 - the neighbour skew between tiles 7 and 8 (5.7 ps at SS, 3.9 ps at FF) comes
   from the trunk's west half carrying more wire capacitance than its east
   half (`runs/neighbour_skew.rst`). It is within the 10 ps bound and was not
@@ -142,7 +178,8 @@ Open:
 and proves that netlist equal to the RTL, and shows the same proof failing on a
 copy with one gate of the forward loop changed. It checks the reference model,
 runs the sign-off command's bench, coverage and mutant groups at both levels
-of both releases (1.3 on the patched RTL and bench),
+of both releases (1.3 on the patched RTL and bench), compares the
+`scale_table` stream with its generator's output,
 runs the early sign-off on both placed levels, and runs the project's checks on
 the placed layouts and on their bad inputs.
 
@@ -178,6 +215,10 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make signoff-tile-eco`, `make signoff-top-eco` | the whole sign-off run on one ECO level |
 | `make equiv-tile-eco` | equivalence of the ECO'd tile's final netlist with the patched RTL |
 | `make checks-eco`, `make handoff-eco`, `make array-trial-eco` | the project's checks, the hand-off folder and the array trial of release 1.3 |
+| `make scale-table` | the planned stream of the bench's `scale_table` run, written again from the patched model |
+| `make trace-shifts SHIFT_FROM=FOLDER` | the worst paths of a tile class and of the flat outputs on 1.2 and on the ECO, side by side stage by stage |
+| `make power-tile POWER_FROM=FOLDER`, `make power-glitch` | the routed tile's power by unit and class with its clock gating, and the timed replay for glitches |
+| `make power-points` | tile and macro power at the operating points, from activity of the bench's workload at each rate |
 | `make model-check` | self-check of the reference model |
 
 Build output goes under `build/`, which is never committed.
