@@ -65,8 +65,11 @@ CI time
 
 ``.ci/run`` on clean clones, by step, in seconds. The first two runs shared
 the machine with other work (four analyses reading files in the first, two
-power simulations of four threads in the second), the third ran on an
-otherwise idle machine.
+power simulations of four threads in the second). The third started on an
+idle machine with nothing else of ours running, and still took the longest,
+so the spread between runs (about 10%) is larger than what the new run
+adds. The last commit differs from 257b554 only in records and power
+scripts that CI does not run.
 
 .. list-table::
    :header-rows: 1
@@ -74,27 +77,28 @@ otherwise idle machine.
    * - Step
      - e4b78c3 (1.3)
      - 257b554 (1.3.1)
-     - CI_IDLE_ROW
+     - 7526450 (1.3.1 and its records), idle
    * - ``ci-bench-tile-eco`` (bench, coverage, mutants)
      - 125
      - 124
-     - CI_IDLE_TILE
+     - 148
    * - ``ci-bench-top-eco``
      - 363
      - 344
-     - CI_IDLE_TOP
+     - 391
    * - ``check-scale-table``
      - none
      - under 1
-     - CI_IDLE_CHECK
+     - 1
    * - whole ``.ci/run``
      - 1,130
      - 1,128
-     - CI_IDLE_TOTAL
+     - 1,240
 
 The bench builds in about the time it took before ``scale_table`` (the
-bench group of the tile ECO 36 s before and after), where ``scale_values``
-had made it 485 s.
+bench group of the tile ECO 36 s before, 36 and 44 s after), where
+``scale_values`` had made it 485 s. The whole run stays near the 20 minute
+aim: 18.8 minutes before, 18.8 and 20.7 minutes after.
 
 What was not run
 ----------------
