@@ -359,7 +359,7 @@ The launch clock and data stages, equal in both layouts:
    ===============================================  =========  ========  ====  =====  =====  =======  ========  ====  =====  =====  =======  ======
 
 The output delay of 555 ps counts from the clock arrival at a reference
-register, which the sign-off command's constraint helper, sourced by
+register, which the sign-off command's constraint procedures, sourced by
 ``constraints/mlse_top.func.sdc``, picks as the register whose arrival is
 nearest the mean of all registers. With the ECO'd tiles, which hold ten more
 flops each on three clock leaves that were routed again, the mean moved from
