@@ -17,8 +17,13 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-bench-tile-eco ci-bench-top-eco ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
+
+# A file that another target makes must exist, or the step stops with its name.
+define need
+	@for file in $(1); do test -s $$file || { echo "$$file is missing: $(2)"; exit 1; }; done
+endef
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the sum of its inputs changes, so a stage runs
@@ -200,7 +205,7 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check check-scale-table ci-bench-tile ci-bench-top ci-bench-tile-eco ci-bench-top-eco \
+CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check check-scale-table ci-bench-tile ci-bench-top \
            ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:
@@ -218,11 +223,6 @@ ci:
 # its placement).
 ci-bench-tile ci-bench-top: ci-bench-%:
 	$(SIGNOFF) run signoff/mlse_$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_$*
-
-# The same groups on release 1.3, whose RTL, model and bench are the patched
-# copies.
-ci-bench-tile-eco ci-bench-top-eco: ci-bench-%-eco: eco-sources
-	$(SIGNOFF) run signoff/mlse_$*_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_$*_eco
 
 ci-early-tile: $(TILE_DIR)/2_place_global.odb
 	$(SIGNOFF) run signoff/mlse_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_DIR)/2_place_global.def --out $(CI_DIR)/early_tile
@@ -250,11 +250,37 @@ model-check:
 	@grep -q 'decisions differ' $(MODEL_CHECK_DIR)/noisy.log || { tail -5 $(MODEL_CHECK_DIR)/noisy.log; exit 1; }
 	@echo "model check fails on a noisy channel, as it should"
 
+# SCALE TABLE STREAM
+# The samples and writes of the bench's scale_table run are planned with the
+# model ahead of the run and committed as bench data. scale-table writes the
+# file again, and check-scale-table fails if the committed file differs from
+# what the generator writes now.
+SCALE_TABLE = tests/cases/scale_table.hex
+SCALE_TABLE_DIR = $(BUILD)/scale_table
+SCALE_TABLE_SOURCES = model/mlse_model.sv tests/cases/scale_table_stream.sv
+scale_table_stream = $(SIM_RUN) --top scale_table_stream $(SCALE_TABLE_SOURCES) +out=$(1) >$(SCALE_TABLE_DIR)/generate.log 2>&1 \
+                     || { tail -20 $(SCALE_TABLE_DIR)/generate.log; exit 1; }
+
+scale-table check-scale-table: SIM_THREADS = 1
+
+scale-table:
+	@mkdir -p $(SCALE_TABLE_DIR)
+	$(call scale_table_stream,$(SCALE_TABLE))
+
+check-scale-table:
+	@mkdir -p $(SCALE_TABLE_DIR)
+	rm -f $(SCALE_TABLE_DIR)/scale_table.hex
+	$(call scale_table_stream,$(SCALE_TABLE_DIR)/scale_table.hex)
+	@cmp $(SCALE_TABLE) $(SCALE_TABLE_DIR)/scale_table.hex \
+	|| { echo "$(SCALE_TABLE) differs from its generator's output (make scale-table writes it)"; exit 1; }
+	@echo "$(SCALE_TABLE) equals its generator's output"
+
+.PHONY: scale-table check-scale-table
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and
 # then on the macro (which needs the tile's run), then the own checks on the
-# routed levels, the hand-off views and the array trial on them. Release 1.2
-# comes first, then the release 1.3 ECO levels on its routed databases. A level that
+# routed levels, the hand-off views and the array trial on them. A level that
 # does not give SIGNOFF PASS fails the target at its end, after the hand-off
 # has been built from the routed databases, so that one call shows every miss.
 # A release starts from an empty build/ with SIGNOFF_ARGS=--release and names
@@ -271,7 +297,6 @@ signoff:
 	    python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
 	        $(BUILD)/signoff/$$level/report.json || failed="$$failed $$level"; \
 	done; \
-	$(MAKE) --no-print-directory eco-levels || failed="$$failed release-1.3"; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
 	echo "make signoff: every level signed off, every own check passed"
 
@@ -283,8 +308,6 @@ FORCE:
 .DELETE_ON_ERROR:
 
 -include flow/top/top.mk
--include flow/eco.mk
--include flow/top_eco.mk
 -include checks/checks.mk
 -include flow/power/power.mk
 -include flow/power/operating_points.mk

@@ -55,7 +55,7 @@ endif
 # estimates parasitics on the placed levels with ideal clocks, which serves to
 # try the checks out and is never a sign-off result. A missing file fails.
 # FLAT_TILE_RUN and FLAT_TOP_RUN name other report folders than the levels'
-# own, for an ECO's runs.
+# own, such as a copy of an earlier release's runs.
 SIGNOFF_DIR = $(BUILD)/signoff
 FLAT_TILE_RUN ?= $(SIGNOFF_DIR)/mlse_tile
 FLAT_TOP_RUN ?= $(SIGNOFF_DIR)/mlse_top

@@ -6,6 +6,7 @@
     "rtl/clock_gate.v",
     "rtl/forward_acs.v",
     "rtl/llr_chain.v",
+    "rtl/llr_scale.v",
     "rtl/llr_unit.v",
     "rtl/metric_store.v",
     "rtl/mlse_tile.v",
@@ -39,7 +40,9 @@
       "tb/mlse_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/scale_table.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -48,7 +51,12 @@
       "+test=saturation",
       "+test=overrun",
       "+test=reset",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=scale",
+      "+test=scale_overlap",
+      "+test=scale_hold",
+      "+test=scale_reset",
+      "+test=scale_table"
     ]
   },
   "spec": "doc/specification.rst",

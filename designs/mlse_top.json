@@ -24,7 +24,9 @@
       "tb/mlse_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/scale_table.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -33,7 +35,12 @@
       "+test=saturation",
       "+test=overrun",
       "+test=reset",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=scale",
+      "+test=scale_overlap",
+      "+test=scale_hold",
+      "+test=scale_reset",
+      "+test=scale_table"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1157,10 +1157,13 @@ the 1.1 grid, is brought back by the mesh described under Power.
 LLR scale
 ---------
 
-Release 1.3 adds a selectable scale on both bit LLRs. Max-log BCJR overstates
-its LLRs, and soft-decision FEC decoders commonly take max-log LLRs scaled by
-a factor near 0.75. The scale is written in-band like the taps, in the upper
-half of a configuration beat, which release 1.2 ignored.
+Both bit LLRs leave through a selectable scale. Max-log BCJR overstates its
+LLRs, and soft-decision FEC decoders commonly take max-log LLRs scaled by a
+factor near 0.75. The scale is written in-band like the taps, in the upper
+half of a configuration beat, which release 1.2 ignored. Release 1.3 added it
+as a functional ECO on the routed 1.2 tile, and from release 1.4 on it is
+part of the RTL as the unit ``llr_scale`` with the same function cycle by
+cycle.
 
 .. list-table:: Scale field of a configuration beat
    :header-rows: 1
@@ -1282,11 +1285,14 @@ still takes about 150 ps, so the ECO also gives the 40 buffers and inverters
 of the LLR fanout trees larger SLVT cells. The reversal writes then leave
 +31.1 ps, and the tile +45.5 ps (run ``tile_eco_1``).
 
-ECO targets
-~~~~~~~~~~~
+Release 1.3 as an ECO
+~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's own bounds are set from its trial run (``tile_eco_1``) and held by
-the sign-off command's frozen figures in the tile ECO's configuration.
+Release 1.3.1 (commit 257b554) builds the scale as an ECO, and its sign-off
+compared that commit's own testbench and model with the locked files of the
+time. The ECO's own bounds were set from its trial run (``tile_eco_1``) and
+held by the sign-off command's frozen figures in the tile ECO's
+configuration.
 
 .. list-table:: Bounds of the tile ECO
    :header-rows: 1
@@ -1316,10 +1322,11 @@ the sign-off command's frozen figures in the tile ECO's configuration.
      - 1,100
      - at most 600 nets of the ECO's own, and the router moved 0.8 neighbouring nets for each (401 for 499)
 
-The change is a functional ECO on the routed 1.2 tile. The 1.2 RTL, model,
-testbench and scripts are unchanged, and the change is a patch applied to a
-copy. The ECO adds the ``llr_scale`` unit (the five copies and the scaler) and
-a load strobe of the sequencer, and the top is unchanged. The interface
+The change was a functional ECO on the routed 1.2 tile. The 1.2 RTL, model,
+testbench and scripts were unchanged, and the change was a patch applied to a
+copy. The ECO added the ``llr_scale`` unit (the five copies and the scaler) and
+a load strobe of the sequencer, and the top was unchanged. Release 1.4 writes
+that patch into the RTL (the fold), so main builds no ECO. The interface
 description gives what software sees, and the integration notes what changes
 for the chip.
 
@@ -1378,7 +1385,9 @@ change needs a reason from a report, a review or a failing test, and its
 commit names that reason. The tile outline given under Floorplan is fixed
 with the RTL. The macro outline fixed with the RTL is release 1.0's, and
 release 1.1 replaces it with the compact outline of Macro size, with the RTL
-and the tile unchanged.
+and the tile unchanged. Release 1.2 changed the forward step for its period,
+and release 1.4 folds the LLR scale of release 1.3 into the RTL and then
+changes it for power, each change with the report that gave its reason.
 
 Coverage and mutants run in CI on every landing from the freeze on, through
 the sign-off command's coverage and mutant groups on both levels. The bench

@@ -33,6 +33,7 @@ module tile_sequencer (
   output wire       backward_step,
   output wire       backward_first,
   output wire       llr_enable,
+  output wire       llr_load,
   output wire       reversal_write,
   output wire [5:0] reversal_slot,
   // insertion
@@ -270,6 +271,7 @@ module tile_sequencer (
   assign backward_step = back_metric_valid_q & (back_metric_t_q >= 6'd9);
   assign backward_first = back_metric_first_q;
   assign llr_enable = back_metric_valid_q & (back_metric_t_q <= 6'd55);
+  assign llr_load = back_metric_valid_q & (back_metric_t_q == 6'd55);
   assign reversal_write = back_llr_valid_q & (back_llr_t_q <= 6'd55);
   assign reversal_slot = back_llr_t_q - 6'd8;
 

@@ -76,3 +76,36 @@ load_ff = 10
 name = "scan_out*"
 output_ns = [0.0, 0.5]
 load_ff = 10
+
+# SCALE FAULTS
+# Each build puts one fault into the copy's RTL, and the scale run named
+# under fails must catch it.
+[[fault]]
+name = "llr_load_late"
+build = "sh tests/cases/scale_faults.sh llr_load_late"
+fails = "bench:run/test=scale_overlap"
+
+[[fault]]
+name = "llr_load_late_after_reset"
+build = "sh tests/cases/scale_faults.sh llr_load_late"
+fails = "bench:run/test=scale_reset"
+
+[[fault]]
+name = "llr_copy_removed"
+build = "sh tests/cases/scale_faults.sh llr_copy_removed"
+fails = "bench:run/test=scale_overlap"
+
+[[fault]]
+name = "enable_ignored"
+build = "sh tests/cases/scale_faults.sh enable_ignored"
+fails = "bench:run/test=scale_hold"
+
+[[fault]]
+name = "reset_code_one"
+build = "sh tests/cases/scale_faults.sh reset_code_one"
+fails = "bench:run/test=scale_reset"
+
+[[fault]]
+name = "tie_toward_zero"
+build = "sh tests/cases/scale_faults.sh tie_toward_zero"
+fails = "bench:run/test=scale"

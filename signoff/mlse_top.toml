@@ -26,3 +26,18 @@ name = "mlse_tile"
 lef = "build/tile/mlse_tile.lef"
 gds = "build/tile/mlse_tile.gds"
 lib = { slow = "build/tile/mlse_tile_SS.lib", typical = "build/tile/mlse_tile_TT.lib", fast = "build/tile/mlse_tile_FF.lib" }
+
+# SCALE TABLE FAULTS
+# One bit of one entry of the scaler's value table stuck at 0 in tile 3
+# alone. The other runs spread their LLRs over too few values in each tile,
+# so scale_table, in which every tile delivers every value at every code,
+# must catch each.
+[[fault]]
+name = "table_minus_3_tile_3"
+build = "sh tests/cases/scale_faults.sh table_minus_3_tile_3"
+fails = "bench:run/test=scale_table"
+
+[[fault]]
+name = "table_minus_19_tile_3"
+build = "sh tests/cases/scale_faults.sh table_minus_19_tile_3"
+fails = "bench:run/test=scale_table"

@@ -115,9 +115,62 @@ package mlse_tb_pkg;
     return data;
   endfunction
 
-  // Configuration beat: mask in bits 7:0, tap i in bits 8+7i+6:8+7i, upper half ignored.
+  // Configuration beat: mask in bits 7:0, tap i in bits 8+7i+6:8+7i, scale
+  // write enable in bit 64 and code in bits 66:65, bits 127:67 ignored.
+  // The tap writes of release 1.2 keep bit 64 low, so they write no code.
   function automatic logic [127:0] config_data(logic [7:0] mask, tap_set_t taps, logic [63:0] filler);
-    return {filler, taps, mask};
+    return {filler[63:1], 1'b0, taps, mask};
   endfunction
+
+  function automatic logic [127:0] scale_data(logic [7:0] mask, tap_set_t taps, bit enable, int code, logic [63:0] filler);
+    return {filler[63:3], 2'(code), enable, taps, mask};
+  endfunction
+
+  // LLR VALUES BY TILE, CODE AND LLR
+  // A value counts once an LLR with that unscaled value has left the macro as
+  // the model expects it, so a wrong table entry shows as a value never
+  // delivered. Index (tile * SCALE_CODES + code) * 2 + 1 holds the MSB LLR.
+  localparam int LLR_VALUES = 2 * LLR_LIMIT + 1;
+
+  class value_table;
+    int cells;
+    logic [LLR_VALUES-1:0] delivered[];
+
+    function new(int tiles);
+      cells = tiles * SCALE_CODES * 2;
+      delivered = new[cells];
+      foreach (delivered[index])
+        delivered[index] = '0;
+    endfunction
+
+    function void note(int tile, int code, logic [191:0] unscaled, logic [191:0] expected, logic [191:0] seen);
+      int index;
+      int value;
+      for (int i = 0; i < 2 * BEAT_SYMBOLS; i++)
+        if (seen[6*i +: 6] === expected[6*i +: 6]) begin
+          index = (tile * SCALE_CODES + code) * 2 + i % 2;
+          value = llr_of(unscaled[6*i +: 6]) + LLR_LIMIT;
+          delivered[index] = delivered[index] | (LLR_VALUES'(1) << value);
+        end
+    endfunction
+
+    function int count();
+      int total;
+      total = 0;
+      foreach (delivered[index])
+        total += $countones(delivered[index]);
+      return total;
+    endfunction
+
+    // Values of one index never delivered, as a list of signed numbers.
+    function string missing(int index);
+      string text;
+      text = "";
+      for (int v = 0; v < LLR_VALUES; v++)
+        if (delivered[index][v] !== 1'b1)
+          text = {text, $sformatf(" %0d", v - LLR_LIMIT)};
+      return text;
+    endfunction
+  endclass
 
 endpackage

@@ -8,16 +8,16 @@ POINTS_DIR = $(BUILD)/power/points
 POINTS_THREADS = 4
 POINTS_SEED = 1
 
-POINTS_TILE_DEF ?= $(TILE_ECO_DIR)/final.def
-POINTS_TILE_NETLIST ?= $(TILE_ECO_DIR)/final.v
-POINTS_TILE_SPEF ?= $(TILE_ECO_RUN)/parasitics/TT.spef
-POINTS_TILE_LIB ?= $(TILE_ECO_DIR)/mlse_tile_TT.lib
-POINTS_TILE_LEF ?= $(TILE_ECO_DIR)/mlse_tile.lef
-POINTS_TOP_DEF ?= $(TOP_ECO_DIR)/final.def
-POINTS_TOP_NETLIST ?= $(TOP_ECO_DIR)/final.v
-POINTS_TOP_SPEF ?= $(TOP_ECO_RUN)/parasitics/TT.spef
-POINTS_SIGNOFF_TILE ?= $(TILE_ECO_RUN)/activity/activity.tcl
-POINTS_SIGNOFF_TOP ?= $(TOP_ECO_RUN)/activity/activity.tcl
+POINTS_TILE_DEF ?= $(TILE_DIR)/final.def
+POINTS_TILE_NETLIST ?= $(TILE_DIR)/final.v
+POINTS_TILE_SPEF ?= $(SIGNOFF_DIR)/mlse_tile/parasitics/TT.spef
+POINTS_TILE_LIB ?= $(TILE_DIR)/mlse_tile_TT.lib
+POINTS_TILE_LEF ?= $(TILE_DIR)/mlse_tile.lef
+POINTS_TOP_DEF ?= $(TOP_DIR)/final.def
+POINTS_TOP_NETLIST ?= $(TOP_DIR)/final.v
+POINTS_TOP_SPEF ?= $(SIGNOFF_DIR)/mlse_top/parasitics/TT.spef
+POINTS_SIGNOFF_TILE ?= $(SIGNOFF_DIR)/mlse_tile/activity/activity.tcl
+POINTS_SIGNOFF_TOP ?= $(SIGNOFF_DIR)/mlse_top/activity/activity.tcl
 POINTS_WORKLOAD_NS = 2198.75
 
 # Every Vt of the kit at TT, as the power check reads them
@@ -55,21 +55,21 @@ points_inputs = @for file in $(1); do test -f $$file || { echo "missing $$file";
 # The bench with every tile as its routed netlist, or with the top as its
 # routed netlist over the tiles' RTL, built with a main of our own that
 # writes net activity in SAIF.
-POINTS_BENCH = $(ECO_SRC)/model/mlse_model.sv $(ECO_SRC)/tb/mlse_tb_pkg.sv $(ECO_SRC)/tb/mlse_tb.sv
-POINTS_TILE_PARTS = $(filter-out %/mlse_top.v,$(ECO_RTL))
+POINTS_BENCH = model/mlse_model.sv tb/mlse_tb_pkg.sv tb/mlse_tb.sv
+POINTS_TILE_PARTS = $(filter-out %/mlse_top.v,$(RTL))
 POINTS_VERILATE ?= $(SIM_VERILATE)
 POINTS_SIM_OPTIONS = --cc --exe --build -j $(POINTS_THREADS) --timing --trace-saif --trace-underscore \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
     --x-initial unique --x-assign unique --top-module mlse_tb --prefix Vbench -o bench -CFLAGS -O1
 
-$(POINTS_DIR)/tile_bench/bench: flow/power/activity_main.cpp $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v $(ECO_SRC)/applied
+$(POINTS_DIR)/tile_bench/bench: flow/power/activity_main.cpp $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v
 	@mkdir -p $(@D)
 	$(call points_inputs,$(POINTS_TILE_NETLIST))
 	$(POINTS_VERILATE) $(POINTS_SIM_OPTIONS) --Mdir $(@D) $(CURDIR)/flow/power/activity_main.cpp \
-	    $(CELL_MODELS) $(POINTS_TILE_NETLIST) $(ECO_SRC)/rtl/mlse_top.v $(ECO_SRC)/rtl/clock_gate.v $(POINTS_BENCH) \
+	    $(CELL_MODELS) $(POINTS_TILE_NETLIST) rtl/mlse_top.v rtl/clock_gate.v $(POINTS_BENCH) \
 	    >$(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-$(POINTS_DIR)/top_bench/bench: flow/power/activity_main.cpp $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v $(ECO_SRC)/applied
+$(POINTS_DIR)/top_bench/bench: flow/power/activity_main.cpp $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v
 	@mkdir -p $(@D)
 	$(call points_inputs,$(POINTS_TOP_NETLIST))
 	$(POINTS_VERILATE) $(POINTS_SIM_OPTIONS) --Mdir $(@D) $(CURDIR)/flow/power/activity_main.cpp \

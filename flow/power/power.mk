@@ -1,12 +1,12 @@
 # POWER OF THE ROUTED TILE
-# Tables of the release 1.3 tile by unit and by class, its clock gating, and
-# the glitch power of a timed replay. They read the layout, parasitics and
-# activity that the sign-off run of the ECO'd tile left in its report folder.
+# Tables of the routed tile by unit and by class, its clock gating, and the
+# glitch power of a timed replay. They read the layout, parasitics and
+# activity that the tile's sign-off run left in its report folder.
 # POWER_FROM names the build folder of the run measured, build/ by default.
 include tools/power.mk
 
 POWER_FROM ?= $(BUILD)
-POWER_SIGNOFF = $(abspath $(POWER_FROM))/signoff/mlse_tile_eco
+POWER_SIGNOFF = $(abspath $(POWER_FROM))/signoff/mlse_tile
 POWER_DIR = $(BUILD)/power/tile
 POWER_TOOL = openroad -no_splash -no_init -threads 4 -exit
 POWER_ENV = POWER_LIBS="$(LIBS_TT)" DATABASE=$(POWER_SIGNOFF)/layout/final.odb SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
@@ -17,7 +17,7 @@ POWER_ENV = POWER_LIBS="$(LIBS_TT)" DATABASE=$(POWER_SIGNOFF)/layout/final.odb S
 # UNITS, CLASSES AND CLOCK GATING
 # Sign-off's own activity, so that the cells add up to its tile figure.
 power-tile:
-	$(call need,$(POWER_SIGNOFF)/report.json $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_SIGNOFF)/layout/final.odb,run the tile ECO's sign-off first)
+	$(call need,$(POWER_SIGNOFF)/report.json $(POWER_SIGNOFF)/activity/activity.tcl $(POWER_SIGNOFF)/layout/final.odb,run the tile's sign-off first)
 	@mkdir -p $(POWER_DIR)/signoff
 	$(POWER_ENV) ACTIVITY=$(POWER_SIGNOFF)/activity/activity.tcl OUT=$(CURDIR)/$(POWER_DIR)/signoff \
 	$(POWER_TOOL) flow/power/tile_power.tcl >$(POWER_DIR)/signoff/power.log 2>&1 || { tail -20 $(POWER_DIR)/signoff/power.log; exit 1; }
@@ -25,25 +25,25 @@ power-tile:
 	    >$(POWER_DIR)/signoff/tables.txt; status=$$?; cat $(POWER_DIR)/signoff/tables.txt; exit $$status
 
 # TIMED REPLAY
-# The bench's sustained workload runs on the patched RTL, and the ports of
+# The bench's sustained workload runs on the RTL, and the ports of
 # tile 0 are recorded every cycle. The routed netlist then replays them once
 # with the TT delays of its layout, and the dump of a window of whole
 # 56-cycle periods gives each net's transitions and its settled changes.
 REPLAY_DIR = $(POWER_DIR)/replay
 REPLAY_FIRST ?= 448
 REPLAY_LAST ?= 1791
-REPLAY_SOURCES = $(ECO_RTL) $(ECO_SRC)/model/mlse_model.sv $(ECO_SRC)/tb/mlse_tb_pkg.sv $(ECO_SRC)/tb/mlse_tb.sv
+REPLAY_SOURCES = $(RTL) model/mlse_model.sv tb/mlse_tb_pkg.sv tb/mlse_tb.sv
 
-$(REPLAY_DIR)/trace.txt: $(ECO_SRC)/applied flow/power/tile_trace.sv
+$(REPLAY_DIR)/trace.txt: $(REPLAY_SOURCES) flow/power/tile_trace.sv
 	@mkdir -p $(REPLAY_DIR)
-	$(POWER_SIM_RUN) $(addprefix -I,$(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb) $(call POWER_SIM_TOP,mlse_tb) $(REPLAY_SOURCES) checks/icg_model.v flow/power/tile_trace.sv \
+	$(POWER_SIM_RUN) -Irtl -Imodel -Itb $(call POWER_SIM_TOP,mlse_tb) $(REPLAY_SOURCES) checks/icg_model.v flow/power/tile_trace.sv \
 	    +test=workload +period_ns=1 '+trace_scope=mlse_tb.dut.gen_tile[0].u_tile' +trace_file=$@.new >$(REPLAY_DIR)/trace.log 2>&1 \
 	    || { tail -20 $(REPLAY_DIR)/trace.log; exit 1; }
 	@grep -q 'BENCH PASS' $(REPLAY_DIR)/trace.log || { tail -20 $(REPLAY_DIR)/trace.log; exit 1; }
 	mv $@.new $@
 
 $(REPLAY_DIR)/tile.sdf: flow/power/tile_sdf.tcl
-	$(call need,$(POWER_SIGNOFF)/power/ports.sdc,run the tile ECO's sign-off first)
+	$(call need,$(POWER_SIGNOFF)/power/ports.sdc,run the tile's sign-off first)
 	@mkdir -p $(REPLAY_DIR)
 	$(POWER_ENV) SDF=$(CURDIR)/$@ $(POWER_TOOL) flow/power/tile_sdf.tcl >$(REPLAY_DIR)/sdf.log 2>&1 || { tail -20 $(REPLAY_DIR)/sdf.log; exit 1; }
 

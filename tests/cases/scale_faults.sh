@@ -2,7 +2,7 @@
 set -eu
 
 fault=$1
-dir=$2
+dir=${2:-.}
 
 # Each line must be found exactly once, so that a change of the RTL cannot
 # leave a copy without its fault.

@@ -8,7 +8,9 @@ of 16 copies of the hardened tile `mlse_tile` and a strip of top control, at
 1.000 GHz at SS in releases 1.3.1, 1.3 and 1.2 and at 900 MHz in release
 1.1. Release 1.3 adds a selectable scale on the LLRs, as a functional ECO on
 the routed 1.2 design, and release 1.3.1 is its layout with a bench that
-covers the scale in every tile. The design is described in the
+covers the scale in every tile. Main now holds the scale in its RTL and is
+being respun for power as release 1.4, a drop-in for 1.3.1 with a target of
+at most 120.0 mW a macro. The design is described in the
 [specification](doc/specification.rst), its ports in the
 [interface description](doc/interface.rst), arraying in the
 [integration notes](doc/integration.rst), and the review of the plan in the
@@ -58,7 +60,17 @@ Release 1.3.1 is commit 257b554, built and checked in one clean `make
 signoff` on the release bars from an empty `build/`
 (`runs/release_1_3_1.rst`). It is release 1.3 with a bench that catches a
 fault of the LLR scaler in a single tile; its layout and hand-off views are
-those of 1.3, and its hand-off `MANIFEST` names 1.3.1.
+those of 1.3, and its hand-off `MANIFEST` names 1.3.1. Its sign-off compared
+that commit's own `tb/` and `model/` (the 1.2 bench and model) with the
+locked files of the time, so it rebuilds exactly from that commit. The ECO
+configurations, patches and stages of 1.3 and 1.3.1 stand at that commit and
+no longer on main.
+
+Main folds the scale into `rtl/` (unit `llr_scale`), with the 1.3.1 model and
+bench, which carry the scale's runs, as `model/` and `tb/`. Both design files
+list the scaler and the twelve bench runs, and the two one-tile scaler faults
+of 1.3.1 are faults of the macro's own configuration, with the six scaler
+faults of the tile ECO in the tile's.
 
 Release 1.3 is commit e485a7e (`runs/release_1_3.rst`). It adds
 a selectable scale of 8, 7, 6 or 5 eighths on both bit LLRs, written in-band
@@ -69,13 +81,12 @@ script adds the new logic to the routed 1.2 tile. Pins, pin order, outlines
 and timing budgets are those of 1.2. Code 0, the reset value, gives the 1.2
 LLRs exactly, but software that writes bit 64 of a configuration beat as 1
 gets scaled LLRs, so 1.3 is not a drop-in for it (integration notes, section
-LLR scale). `make signoff` on main builds 1.2 and then 1.3, and the hand-off
+LLR scale). Its `make signoff` builds 1.2 and then 1.3, and the hand-off
 folders of both (`build/handoff`, `build/handoff_eco`) name their runs and
 verdicts in `MANIFEST`.
 
 Release 1.2 is the 1.000 GHz speed grade without the scale. Its commit
-130742a (`runs/release_1_2.rst`) builds it alone, and main builds it too, as
-the first half of `make signoff`. Release 1.1 is commit 88765b3
+130742a (`runs/release_1_2.rst`) builds it alone. Release 1.1 is commit 88765b3
 (`runs/release_1_1.rst`), the 900 MHz grade on the compact outline, and
 release 1.0 is commit cf6f447 (`runs/release_1_0b.rst`), on the outline fixed
 at RTL freeze, 875.232 x 159.840 um. Checking out any of these commits and
@@ -103,7 +114,8 @@ Closed:
   scale's own runs, mutants and coverage on the patched RTL, the tile ECO
   script with its frozen check and bounds, the macro ECO, the project's own
   equivalence proof of the ECO'd tile, and sign-off of both ECO levels
-  (`runs/tile_eco_1.rst`, `runs/top_eco_1.rst`, `runs/release_1_3.rst`);
+  (`runs/tile_eco_1.rst`, `runs/top_eco_1.rst`, `runs/release_1_3.rst`), all
+  at commit 257b554;
 - the routed column of the array trial: five instances from the hand-off
   folder with every chip wire routed (`runs/array_column.rst`);
 - a scaler table fault that changes an output in a single tile is caught at
@@ -127,6 +139,8 @@ Closed:
 
 Open:
 
+- release 1.4, the power spin: the fold has landed; the baseline layout of
+  the folded RTL, the power measures and the release are still to come;
 - the size: 360,356 placed cells in 1.3 (354,196 in 1.2) against the "about 490,000" of the
   requirements. Every unit and flop array is at full size, 16 is the most
   tiles allowed, and no logic is added to reach a size (`signoff/pending`);
@@ -145,8 +159,8 @@ Open:
   20,475 compare points on random cycles (40 in `release_1_2`). The
   project's own proof of the same final netlist (`make equiv-tile-final`)
   passes, at the tile's outputs rather than point by point, and so does its
-  proof of the ECO'd tile against the patched RTL (`make equiv-tile-eco`,
-  `release_1_3_1`);
+  proof of the ECO'd tile against the patched RTL (`make equiv-tile-eco` at
+  commit 257b554, `release_1_3_1`);
 - the macro's mutant draw on 1.3 leaves one survivor in the scaler (tile 3),
   a table bit that is 0 at every code and so changes no output; the sign-off
   command did not prove it, the macro being too large for its proof
@@ -177,8 +191,8 @@ Open:
 `make ci` is the test that CI runs. It takes the tile through global placement
 and proves that netlist equal to the RTL, and shows the same proof failing on a
 copy with one gate of the forward loop changed. It checks the reference model,
-runs the sign-off command's bench, coverage and mutant groups at both levels
-of both releases (1.3 on the patched RTL and bench), compares the
+runs the sign-off command's bench, coverage and mutant groups at both levels,
+compares the
 `scale_table` stream with its generator's output,
 runs the early sign-off on both placed levels, and runs the project's checks on
 the placed layouts and on their bad inputs.
@@ -186,9 +200,6 @@ the placed layouts and on their bad inputs.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off on the tile and then on the macro, runs the project's checks on
 the routed levels, builds the hand-off folder and runs the array trial. It
-then does the same for release 1.3: the tile ECO and the macro ECO on the
-routed 1.2 databases, their sign-off, the project's checks and equivalence
-proof on them, the 1.3 hand-off folder and its array trial. It
 fails at its end if a level did not give SIGNOFF PASS, and its failures are
 the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 `RUN`. Other main targets:
@@ -210,13 +221,7 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make checks-routed` | the above, plus flat timing, clock insertion and skew, and Liberty agreement |
 | `make check-selftest` | each of the project's checks on a bad input, where it must fail |
 | `make signoff-tile`, `make signoff-top` | the whole sign-off run on one level |
-| `make eco-sources` | the release 1.3 RTL, model and bench: copies with the patches of `eco/` applied, in `build/eco/src` |
-| `make tile-eco`, `make top-eco` | the release 1.3 ECO on the routed 1.2 tile, and the macro with the ECO'd tile, to their views |
-| `make signoff-tile-eco`, `make signoff-top-eco` | the whole sign-off run on one ECO level |
-| `make equiv-tile-eco` | equivalence of the ECO'd tile's final netlist with the patched RTL |
-| `make checks-eco`, `make handoff-eco`, `make array-trial-eco` | the project's checks, the hand-off folder and the array trial of release 1.3 |
-| `make scale-table` | the planned stream of the bench's `scale_table` run, written again from the patched model |
-| `make trace-shifts SHIFT_FROM=FOLDER` | the worst paths of a tile class and of the flat outputs on 1.2 and on the ECO, side by side stage by stage |
+| `make scale-table` | the planned stream of the bench's `scale_table` run, written again from the model |
 | `make power-tile POWER_FROM=FOLDER`, `make power-glitch` | the routed tile's power by unit and class with its clock gating, and the timed replay for glitches |
 | `make power-points` | tile and macro power at the operating points, from activity of the bench's workload at each rate |
 | `make model-check` | self-check of the reference model |
