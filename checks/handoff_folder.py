@@ -103,9 +103,12 @@ if "MANIFEST" in present:
         "signoff mlse_tile": r"signoff mlse_tile SIGNOFF (PASS|OPEN|FAIL) mlse_tile\b.*",
         "signoff mlse_top": r"signoff mlse_top SIGNOFF (PASS|OPEN|FAIL) mlse_top\b.*",
     }
-    # A release built by an ECO names itself and the ECO, and carries the
-    # verdicts of both ECO levels besides those of the levels it started from.
-    if "release" in entries or "eco" in entries:
+    # A release names itself. One built by an ECO also names the ECO and
+    # carries the verdicts of both ECO levels besides those of the levels it
+    # started from.
+    if "release" in entries:
+        patterns["release"] = r"release \d+(\.\d+)+"
+    if "eco" in entries:
         patterns.update({
             "release": r"release \d+(\.\d+)+",
             "eco": r"eco \S.*",

@@ -7,7 +7,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("manifest")
 parser.add_argument("run")
 parser.add_argument("reports", nargs="+")
-parser.add_argument("--release", help="release of an ECO hand-off, such as 1.3")
+parser.add_argument("--release", help="release of the hand-off, such as 1.4")
 parser.add_argument("--eco", help="the ECO that the release is built by")
 arguments = parser.parse_args()
 manifest_path, run_name, reports = arguments.manifest, arguments.run, arguments.reports

@@ -163,9 +163,10 @@ HANDOFF_FILES = \
 handoff_source = $(word 1,$(subst :, ,$(1)))
 handoff_name = $(word 2,$(subst :, ,$(1)))
 
-# The manifest names the commit, the run and both levels' verdicts, and the
-# folder is not written unless both sign-off reports say PASS.
+# The manifest names the release, the commit, the run and both levels'
+# verdicts.
 RUN ?= unnamed
+RELEASE = 1.4
 SIGNOFF_REPORTS = $(BUILD)/signoff/mlse_tile/report.json $(BUILD)/signoff/mlse_top/report.json
 
 $(TOP_DIR)/mlse_top.pins.csv: $(TOP_DIR)/mlse_top.lef flow/top/pin_list.py
@@ -175,7 +176,7 @@ handoff: $(foreach file,$(HANDOFF_FILES),$(call handoff_source,$(file))) $(SIGNO
 	rm -rf $(HANDOFF_DIR).new
 	mkdir -p $(HANDOFF_DIR).new
 	$(foreach file,$(HANDOFF_FILES),cp $(call handoff_source,$(file)) $(HANDOFF_DIR).new/$(call handoff_name,$(file)) &&) true
-	python3 flow/handoff_manifest.py $(HANDOFF_DIR).new/MANIFEST $(RUN) $(SIGNOFF_REPORTS)
+	python3 flow/handoff_manifest.py --release $(RELEASE) $(HANDOFF_DIR).new/MANIFEST $(RUN) $(SIGNOFF_REPORTS)
 	cd $(HANDOFF_DIR).new && sha256sum MANIFEST $(sort $(foreach file,$(HANDOFF_FILES),$(call handoff_name,$(file)))) >SHA256SUMS
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_DIR).new $(HANDOFF_DIR)
