@@ -10,6 +10,22 @@ module metric_store (
   output wire [31:0] read_data
 );
 
+  // WRITE BUSES
+  // Each bank of 12 entries has its own copy of the write data, open only in
+  // the cycle in which one of its entries is written.
+  wire [1:0]   slot_bank = (write_slot < 6'd12) ? 2'd0 : (write_slot < 6'd24) ? 2'd1 : (write_slot < 6'd36) ? 2'd2 : 2'd3;
+  wire [3:0]   bus_enable;
+  wire [127:0] write_bus;
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : gen_bank
+      assign bus_enable[k] = write_enable && (slot_bank == k);
+      assign write_bus[32*k +: 32] = write_data & {32{bus_enable[k]}};
+    end
+  endgenerate
+
   // ENTRIES
   wire [31:0] entry [0:47];
 
@@ -29,7 +45,7 @@ module metric_store (
       reg  [31:0] value_q;
 
       always @(posedge entry_clk) begin
-        value_q <= write_data;
+        value_q <= write_bus[32*(e/12) +: 32];
       end
 
       assign entry[e] = value_q;

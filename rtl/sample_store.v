@@ -15,6 +15,13 @@ module sample_store (
   output wire [7:0]   backward_sample
 );
 
+  // WRITE BUS
+  // The chain data reaches the row D pins only while a row is written. Row 3
+  // is written on the next segment's beat 0, which carries the next tile's
+  // tag, so the bus opens on any row strobe, not on the tile's own tags.
+  wire         bus_enable = |row_write;
+  wire [127:0] write_bus = write_data & {128{bus_enable}};
+
   // BANKS
   // row_data[4*bank + row] holds samples 16*row to 16*row+15.
   wire [127:0] row_data [0:11];
@@ -37,7 +44,7 @@ module sample_store (
         reg  [127:0] value_q;
 
         always @(posedge row_clk) begin
-          value_q <= write_data;
+          value_q <= write_bus;
         end
 
         assign row_data[4*b + r] = value_q;

@@ -11,6 +11,22 @@ module tail_store (
   output wire [39:0] read_data
 );
 
+  // WRITE BUSES
+  // Each bank of 12 entries has its own copy of the write data, open only in
+  // the cycle in which one of its entries is written.
+  wire [1:0]   slot_bank = (write_slot < 6'd12) ? 2'd0 : (write_slot < 6'd24) ? 2'd1 : (write_slot < 6'd36) ? 2'd2 : 2'd3;
+  wire [3:0]   bus_enable;
+  wire [159:0] write_bus;
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : gen_bank
+      assign bus_enable[k] = write_enable && (slot_bank == k);
+      assign write_bus[40*k +: 40] = write_data & {40{bus_enable[k]}};
+    end
+  endgenerate
+
   // ENTRIES
   wire [39:0] entry [0:46];
 
@@ -30,7 +46,7 @@ module tail_store (
       reg  [39:0] value_q;
 
       always @(posedge entry_clk) begin
-        value_q <= write_data;
+        value_q <= write_bus[40*(e/12) +: 40];
       end
 
       assign entry[e] = value_q;
@@ -55,7 +71,8 @@ module tail_store (
   wire [39:0] read_value = read_chain[46];
 
   // READ REGISTER
-  // The last forward G goes straight in and stays for the warm-up steps.
+  // The last forward G goes straight in and stays for the warm-up steps. It
+  // comes in a cycle with no bank open, so it takes the unisolated data.
   reg  [39:0] read_q;
   wire        read_clk;
 
