@@ -2,6 +2,7 @@
 module llr_scale (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        scan_en,
   input  wire        config_write,
   input  wire [2:0]  config_scale,   // beat bits 66:64, {code, write enable}
   input  wire        capture,        // first beat of a segment
@@ -15,54 +16,105 @@ module llr_scale (
   // CODE COPIES
   // Each copy follows its segment as the taps do. The LLR copy loads before
   // the first reversal write, because at the full rate the next segment loads
-  // its backward copy while this segment's writes are still running.
+  // its backward copy while this segment's writes are still running. Each copy
+  // has a gate that opens on its load or on reset.
   reg [1:0] pending_q;
   reg [1:0] captured_q;
   reg [1:0] forward_q;
   reg [1:0] backward_q;
   reg [1:0] llr_q;
 
-  always @(posedge clk) begin
+  wire pending_copy_enable = (config_write && config_scale[0]) || !reset_n;
+  wire pending_copy_clk;
+
+  clock_gate u_pending_copy_gate (
+    .clk       (clk),
+    .enable    (pending_copy_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pending_copy_clk)
+  );
+
+  always @(posedge pending_copy_clk) begin
     if (!reset_n) begin
       pending_q <= 2'd0;
     end
-    else if (config_write && config_scale[0]) begin
+    else begin
       pending_q <= config_scale[2:1];
     end
   end
 
-  always @(posedge clk) begin
+  wire captured_copy_enable = capture || !reset_n;
+  wire captured_copy_clk;
+
+  clock_gate u_captured_copy_gate (
+    .clk       (clk),
+    .enable    (captured_copy_enable),
+    .scan_en   (scan_en),
+    .gated_clk (captured_copy_clk)
+  );
+
+  always @(posedge captured_copy_clk) begin
     if (!reset_n) begin
       captured_q <= 2'd0;
     end
-    else if (capture) begin
+    else begin
       captured_q <= pending_q;
     end
   end
 
-  always @(posedge clk) begin
+  wire forward_copy_enable = load_forward || !reset_n;
+  wire forward_copy_clk;
+
+  clock_gate u_forward_copy_gate (
+    .clk       (clk),
+    .enable    (forward_copy_enable),
+    .scan_en   (scan_en),
+    .gated_clk (forward_copy_clk)
+  );
+
+  always @(posedge forward_copy_clk) begin
     if (!reset_n) begin
       forward_q <= 2'd0;
     end
-    else if (load_forward) begin
+    else begin
       forward_q <= captured_q;
     end
   end
 
-  always @(posedge clk) begin
+  wire backward_copy_enable = load_backward || !reset_n;
+  wire backward_copy_clk;
+
+  clock_gate u_backward_copy_gate (
+    .clk       (clk),
+    .enable    (backward_copy_enable),
+    .scan_en   (scan_en),
+    .gated_clk (backward_copy_clk)
+  );
+
+  always @(posedge backward_copy_clk) begin
     if (!reset_n) begin
       backward_q <= 2'd0;
     end
-    else if (load_backward) begin
+    else begin
       backward_q <= forward_q;
     end
   end
 
-  always @(posedge clk) begin
+  wire llr_copy_enable = load_llr || !reset_n;
+  wire llr_copy_clk;
+
+  clock_gate u_llr_copy_gate (
+    .clk       (clk),
+    .enable    (llr_copy_enable),
+    .scan_en   (scan_en),
+    .gated_clk (llr_copy_clk)
+  );
+
+  always @(posedge llr_copy_clk) begin
     if (!reset_n) begin
       llr_q <= 2'd0;
     end
-    else if (load_llr) begin
+    else begin
       llr_q <= backward_q;
     end
   end

@@ -97,6 +97,7 @@ module mlse_tile (
   tile_sequencer u_tile_sequencer (
     .clk                 (clk),
     .reset_n             (reset_q),
+    .scan_en             (scan_en),
     .segment_end         (segment_end),
     .write_bank          (write_bank),
     .overrun             (overrun),
@@ -145,6 +146,7 @@ module mlse_tile (
   tap_control u_tap_control (
     .clk                (clk),
     .reset_n            (reset_q),
+    .scan_en            (scan_en),
     .config_write       (config_write),
     .config_data        (sample_out_data[63:0]),
     .capture            (segment_first),
@@ -273,6 +275,7 @@ module mlse_tile (
   llr_scale u_llr_scale (
     .clk           (clk),
     .reset_n       (reset_q),
+    .scan_en       (scan_en),
     .config_write  (config_write),
     .config_scale  (sample_out_data[66:64]),
     .capture       (segment_first),

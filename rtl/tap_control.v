@@ -2,6 +2,7 @@
 module tap_control (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        scan_en,
   input  wire        config_write,
   input  wire [63:0] config_data,         // write mask in bits 7:0, tap i in bits 8+7i+6:8+7i
   input  wire        capture,             // first beat of a segment
@@ -21,6 +22,8 @@ module tap_control (
   localparam [8:0]  DEFAULT_TRIPLE = 9'd96;
 
   // PENDING AND CAPTURED SETS
+  // Every tap set sits behind a gate that opens on its load strobe or on
+  // reset. The reset is synchronous, so the gate must pass its edge.
   reg [55:0] pending_q;
   reg [55:0] captured_q;
 
@@ -28,22 +31,42 @@ module tap_control (
 
   generate
     for (i = 0; i < 8; i = i + 1) begin : gen_pending
-      always @(posedge clk) begin
+      wire pending_enable = (config_write && config_data[i]) || !reset_n;
+      wire pending_clk;
+
+      clock_gate u_pending_gate (
+        .clk       (clk),
+        .enable    (pending_enable),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clk)
+      );
+
+      always @(posedge pending_clk) begin
         if (!reset_n) begin
           pending_q[7*i +: 7] <= DEFAULT_TAPS[7*i +: 7];
         end
-        else if (config_write && config_data[i]) begin
+        else begin
           pending_q[7*i +: 7] <= config_data[8 + 7*i +: 7];
         end
       end
     end
   endgenerate
 
-  always @(posedge clk) begin
+  wire captured_enable = capture || !reset_n;
+  wire captured_clk;
+
+  clock_gate u_captured_gate (
+    .clk       (clk),
+    .enable    (captured_enable),
+    .scan_en   (scan_en),
+    .gated_clk (captured_clk)
+  );
+
+  always @(posedge captured_clk) begin
     if (!reset_n) begin
       captured_q <= DEFAULT_TAPS;
     end
-    else if (capture) begin
+    else begin
       captured_q <= pending_q;
     end
   end
@@ -66,24 +89,44 @@ module tap_control (
   reg [41:0] tail_taps_q;
   reg [53:0] tail_taps_triple_q;
 
-  always @(posedge clk) begin
+  wire forward_h0_enable = load_forward_h0 || !reset_n;
+  wire forward_h0_clk;
+
+  clock_gate u_forward_h0_gate (
+    .clk       (clk),
+    .enable    (forward_h0_enable),
+    .scan_en   (scan_en),
+    .gated_clk (forward_h0_clk)
+  );
+
+  always @(posedge forward_h0_clk) begin
     if (!reset_n) begin
       forward_h0_q <= DEFAULT_TAPS[6:0];
       forward_h0_triple_q <= DEFAULT_TRIPLE;
     end
-    else if (load_forward_h0) begin
+    else begin
       forward_h0_q <= captured_q[6:0];
       forward_h0_triple_q <= triple[0];
     end
   end
 
-  always @(posedge clk) begin
+  wire forward_loop_enable = load_forward_loop || !reset_n;
+  wire forward_loop_clk;
+
+  clock_gate u_forward_loop_gate (
+    .clk       (clk),
+    .enable    (forward_loop_enable),
+    .scan_en   (scan_en),
+    .gated_clk (forward_loop_clk)
+  );
+
+  always @(posedge forward_loop_clk) begin
     if (!reset_n) begin
       h1_terms_q <= 36'd0;
       tail_taps_q <= 42'd0;
       tail_taps_triple_q <= 54'd0;
     end
-    else if (load_forward_loop) begin
+    else begin
       h1_terms_q <= {triple[1], single[1], -single[1], -triple[1]};
       tail_taps_q <= captured_q[55:14];
       tail_taps_triple_q <= {triple[7], triple[6], triple[5], triple[4], triple[3], triple[2]};
@@ -96,12 +139,22 @@ module tap_control (
   reg [6:0] backward_h0_q;
   reg [8:0] backward_h0_triple_q;
 
-  always @(posedge clk) begin
+  wire backward_h0_enable = load_backward_h0 || !reset_n;
+  wire backward_h0_clk;
+
+  clock_gate u_backward_h0_gate (
+    .clk       (clk),
+    .enable    (backward_h0_enable),
+    .scan_en   (scan_en),
+    .gated_clk (backward_h0_clk)
+  );
+
+  always @(posedge backward_h0_clk) begin
     if (!reset_n) begin
       backward_h0_q <= DEFAULT_TAPS[6:0];
       backward_h0_triple_q <= DEFAULT_TRIPLE;
     end
-    else if (load_backward_h0) begin
+    else begin
       backward_h0_q <= forward_h0_q;
       backward_h0_triple_q <= forward_h0_triple_q;
     end

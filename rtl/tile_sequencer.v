@@ -2,6 +2,7 @@
 module tile_sequencer (
   input  wire       clk,
   input  wire       reset_n,
+  input  wire       scan_en,
   input  wire       segment_end,
   output wire [1:0] write_bank,
   output wire       overrun,
@@ -306,11 +307,31 @@ module tile_sequencer (
   always @(posedge clk) begin
     if (!reset_n) begin
       time_q <= 7'd0;
+    end
+    else begin
+      time_q <= time_q + 7'd1;
+    end
+  end
+
+  // The queue's gates open on a release as well as on a booking, because an
+  // entry is released 117 cycles after it was booked, whether or not a
+  // segment ends in that cycle. The time counter stays on the free clock.
+  wire pointer_enable = segment_end || release_entry || !reset_n;
+  wire pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk       (clk),
+    .enable    (pointer_enable),
+    .scan_en   (scan_en),
+    .gated_clk (pointer_clk)
+  );
+
+  always @(posedge pointer_clk) begin
+    if (!reset_n) begin
       write_pointer_q <= 2'd0;
       read_pointer_q <= 2'd0;
     end
     else begin
-      time_q <= time_q + 7'd1;
       if (segment_end) begin
         write_pointer_q <= write_pointer_q + 2'd1;
       end
@@ -326,8 +347,17 @@ module tile_sequencer (
     for (e = 0; e < 4; e = e + 1) begin : gen_entry
       wire booked = segment_end & (write_pointer_q == e);
       wire released = release_entry & (read_pointer_q == e);
+      wire entry_enable = booked || released || !reset_n;
+      wire entry_clk;
 
-      always @(posedge clk) begin
+      clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (entry_enable),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
         if (!reset_n) begin
           entry_valid_q[e] <= 1'b0;
         end
@@ -339,7 +369,7 @@ module tile_sequencer (
         end
       end
 
-      always @(posedge clk) begin
+      always @(posedge entry_clk) begin
         if (!reset_n) begin
           entry_time_q[e] <= 7'd0;
           entry_erase_q[e] <= 1'b0;
