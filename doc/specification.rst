@@ -1343,6 +1343,264 @@ cells and repair buffers out of the forward step's area, or hold the forward
 step's nets while it routes, and it should time the forward classes before
 it is accepted. Neither has been tried.
 
+Power measures
+--------------
+
+Release 1.4 lowers the tile's power with two changes to its RTL: the stores'
+write buses are isolated, and the registers that load a few times a segment
+move behind clock gates. Neither adds a register or moves a load by a cycle,
+so the pins, the latency of ``124 + TILES`` cycles and every LLR at every
+scale code stay as in release 1.3.1, cycle by cycle. Cycles are counted from
+``L`` as in the schedule under Latency.
+
+Write-bus isolation
+~~~~~~~~~~~~~~~~~~~
+
+The entries of a flop array see their store's write data at their D pins in
+every cycle, written or not, and each change there costs internal power in
+the flop. The data now reaches the entries through AND gates that hold each
+bus at 0 except in the cycles in which an entry behind it is written. The
+gates sit between the register that drives the data and the entry D pins and
+close no loop.
+
+* Sample store. One bus feeds the twelve rows of the three banks. It opens on
+  the OR of the four row strobes (``row_write``), which are the strobes that
+  open the row gates. Rows 0 to 2 are written on the tile's own beats 0 to 2.
+  Row 3 (samples 48 to 63) is written at ``L`` from the next sample beat on
+  the chain, which is beat 0 of the next segment and carries the next tile's
+  tag. An enable taken from the tile's own tags or from the capture strobe
+  would write row 3 as zeros, and symbols 48 to 55 and the backward warm-up of
+  every segment would be wrong. At the full rate the bus is open 4 cycles in
+  56.
+* Metric store. The 48 slots form four banks of 12, each with its own bus. Bus
+  ``k`` opens when ``metric_write`` is asserted with the write slot in bank
+  ``k``, in the same cycle as that entry's gate. ``alpha_t`` is written at
+  ``L+4+t`` for ``t = 8 .. 55``, so each bus is open for 12 consecutive cycles
+  of a segment.
+* Tail store. It has the same four banks over its 47 slots, the last one
+  holding 11. ``G_j`` is written at ``L+3+j`` for ``j = 9 .. 55``. The read
+  register takes ``G_56`` from the loop register at ``L+59`` and keeps it for
+  the warm-up steps. No tail write falls in that cycle (the segment's last is
+  at ``L+58`` and the next segment's first at ``L+68`` at the earliest), so
+  the read register stays on the unisolated write data.
+
+.. list-table:: Isolated write buses (instances under ``mlse_tile``)
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Enable
+     - Open when
+   * - ``u_sample_store.write_bus``
+     - 128
+     - ``u_sample_store.bus_enable``
+     - any bit of ``row_write`` is set
+   * - ``u_metric_store.write_bus[32k+31:32k]``, ``k = 0 .. 3``
+     - 32 each
+     - ``u_metric_store.bus_enable[k]``
+     - ``metric_write`` with the slot in ``12k .. 12k+11``
+   * - ``u_tail_store.write_bus[40k+39:40k]``, ``k = 0 .. 3``
+     - 40 each
+     - ``u_tail_store.bus_enable[k]``
+     - ``tail_write`` with the slot in ``12k .. 12k+11`` (36 to 46 for ``k = 3``)
+
+A bus carries its store's write data while its enable is high and is 0
+otherwise.
+
+Clock gates
+~~~~~~~~~~~
+
+The tap sets, the scale code copies and the sequencer's insertion queue were
+clocked every cycle. They now sit behind 22 new gates (``clock_gate``, test
+enable on ``scan_en``), which take 326 flops off the free clock. Each gate
+opens on the loads of its registers and on reset, because the reset is
+synchronous and a register behind a closed gate would miss it. ``reset_q``
+falls at a clock edge and the gate takes its enable while the clock is low,
+so a reset of one cycle at the pin opens every gate for the edge that resets
+it.
+
+The tap registers and code copies keep no load condition of their own and
+load whenever their gate passes an edge, so a gate opened in a wrong cycle
+would load wrong taps. Their loads follow the rule of the taps:
+
+* Pending taps. Each tap has its own gate, opened when a configuration beat is
+  in the chain register with that tap's mask bit set. The pending code opens
+  on a configuration beat with bit 64 set.
+* Captured set and code. The segment's own beat 0 (``capture``), at ``L-3`` or
+  earlier.
+* Forward and backward sets. ``load_forward_h0`` at ``L+1`` (forward ``h0`` and
+  code), ``load_forward_loop`` at ``L+2`` (``h1`` terms, ``h2`` to ``h7`` and
+  their triples) and ``load_backward_h0`` at ``L+57`` (backward ``h0`` and
+  code), for accepted segments only.
+* LLR code. ``llr_load`` at ``L+69``.
+
+The insertion queue is written on booking, on release and on reset. Every
+segment end, accepted or dropped, books the entry at the write pointer at
+``L``. That entry is released at ``L+117``, when its insertion starts, and its
+valid bit clears and the read pointer moves on. Ends of one tile are at least
+36 cycles apart, so most releases fall in cycles without a segment end. A
+gate opened on segment ends alone would leave entry 0 valid, never insert the
+tile's second segment and overfill the queue at its fifth end. Each entry's
+gate therefore opens when the entry is booked or released, and the pointers'
+gate on a segment end or a release. The entries and pointers keep their own
+booking and release conditions, since one gate serves both kinds of write.
+The time counter changes every cycle and stays on the free clock.
+
+.. list-table:: New clock gates (instances under ``mlse_tile``)
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flops
+     - Enable
+     - Open when
+   * - ``u_tap_control.gen_pending[i].u_pending_gate``, ``i = 0 .. 7``
+     - ``pending_q[7i+6:7i]``
+     - 7 each
+     - ``gen_pending[i].pending_enable``
+     - ``config_write`` and ``config_data[i]``, or reset
+   * - ``u_tap_control.u_captured_gate``
+     - ``captured_q``
+     - 56
+     - ``captured_enable``
+     - ``capture`` or reset
+   * - ``u_tap_control.u_forward_h0_gate``
+     - ``forward_h0_q``, ``forward_h0_triple_q``
+     - 16
+     - ``forward_h0_enable``
+     - ``load_forward_h0`` or reset
+   * - ``u_tap_control.u_forward_loop_gate``
+     - ``h1_terms_q``, ``tail_taps_q``, ``tail_taps_triple_q``
+     - 132
+     - ``forward_loop_enable``
+     - ``load_forward_loop`` or reset
+   * - ``u_tap_control.u_backward_h0_gate``
+     - ``backward_h0_q``, ``backward_h0_triple_q``
+     - 16
+     - ``backward_h0_enable``
+     - ``load_backward_h0`` or reset
+   * - ``u_llr_scale.u_pending_copy_gate``
+     - ``pending_q``
+     - 2
+     - ``pending_copy_enable``
+     - ``config_write`` and beat bit 64, or reset
+   * - ``u_llr_scale.u_captured_copy_gate``
+     - ``captured_q``
+     - 2
+     - ``captured_copy_enable``
+     - ``capture`` or reset
+   * - ``u_llr_scale.u_forward_copy_gate``
+     - ``forward_q``
+     - 2
+     - ``forward_copy_enable``
+     - ``load_forward_h0`` or reset
+   * - ``u_llr_scale.u_backward_copy_gate``
+     - ``backward_q``
+     - 2
+     - ``backward_copy_enable``
+     - ``load_backward_h0`` or reset
+   * - ``u_llr_scale.u_llr_copy_gate``
+     - ``llr_q``
+     - 2
+     - ``llr_copy_enable``
+     - ``llr_load`` or reset
+   * - ``u_tile_sequencer.gen_entry[e].u_entry_gate``, ``e = 0 .. 3``
+     - ``entry_valid_q[e]``, ``entry_time_q[e]``, ``entry_erase_q[e]``
+     - 9 each
+     - ``gen_entry[e].entry_enable``
+     - entry ``e`` booked or released, or reset
+   * - ``u_tile_sequencer.u_pointer_gate``
+     - ``write_pointer_q``, ``read_pointer_q``
+     - 4
+     - ``pointer_enable``
+     - ``segment_end`` or ``release_entry``, or reset
+
+Reset in the table is ``reset_q`` low.
+
+Only the pending sets and the queue show their reset at the tile's outputs.
+Every later tap set and code copy is loaded from the one before it ahead of
+its first use after a reset, so the reset term of those gates changes no LLR.
+We saw the locked testbench pass with the reset term taken out of the
+captured set's gate.
+
+What checks the measures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An enable that misses a load, a release, the pending sets' reset or a row
+write changes taps, codes, samples or stored metrics, and the locked
+testbench sees it. In runs of the tile's bench on this RTL with row 3 left
+out of the sample bus, or with the queue's gates opened on segment ends
+alone, every one of the twelve runs failed. A bus that leaks, a queue gate
+that opens too often and a missing reset term on the gates of the captured,
+forward, backward and LLR sets change no output. Only assertions on the
+enables can see them: each bus is 0 while its enable is low, and each gate
+passes an edge exactly when its condition in the table holds.
+
+Cost
+~~~~
+
+Each measure was synthesized and placed in our own build of the tile, with
+the flow's synthesis and placement at four threads, against the 1.3.1 RTL
+built the same way. No routed layout or power figure of 1.4 exists yet.
+
+.. list-table:: Tile size and setup slack by RTL (own builds)
+   :header-rows: 1
+
+   * - RTL
+     - Cells, synthesized
+     - Area, synthesized
+     - Cells, placed
+     - Worst setup, placed
+     - Worst setup, after the tree
+   * - 1.3.1 (commit da4e13e)
+     - 19,169
+     - 3,450.8 um2
+     - 21,312
+     - -40.4 ps
+     - +29.0 ps
+   * - with isolation (332fa32)
+     - 19,335
+     - 3,492.6 um2
+     - not built
+     - not built
+     - not built
+   * - with isolation and gates (fc1dfff)
+     - 19,425
+     - 3,474.7 um2
+     - 21,483
+     - +48.0 ps
+     - +26.1 ps
+
+Registers stay at 6,725, so the scan chains keep their lengths. The 416
+isolated bus bits of the three stores cost 166 cells, because synthesis folds
+most of the AND gates into the inverters behind the driving flops' QN outputs.
+The gates add 22 ICGx1 cells and their enable logic, and the 286 tap and code
+registers lose their hold multiplexers, which takes the area back below that
+of the isolation alone.
+
+Placement times ideal clocks, and its worst path lies in the forward step in
+every build. The difference between builds comes from the
+placement's repair, which changed no cell on the 1.3.1 RTL and resized 228
+on the measures, so it is not a gain of the measures. The new logic is not
+near the worst paths at placement. The sample rows' D pins now wait for the
+tag decode (+494 ps from the chain registers, +83 ps from ``tile_index``,
+which is timed as an input arriving at 500 ps), the metric and tail entries
+for the slot decode (+336 and +293 ps, against +599 and +577 ps before), and
+the new gate enables have at least +203 ps.
+
+The tap registers launch into the forward tail half (+32.7 ps in the
+path-class table) and into both P stages (more than +360 ps after the tree in
+every build), and their clock now passes a gate. After the
+tree of the same build, the forward loop taps' gate adds 27.7 ps at SS, and
+the tap registers take their clock 32.8 ps after the loop registers, which
+sit behind the forward step's own gate. On the free clock of the 1.3.1 RTL
+that difference was 35.4 ps, so the tree absorbs the gate as long as it
+balances the gated tap branches to the loop registers. The worst tap-to-loop
+path then reads +31.5 ps, against +36.6 ps before (propagated clocks and
+the constraints' derates, on placement parasitics). A tree that leaves the
+tap branches later costs the tail half that delay directly, so these paths
+must be read again after routing.
+
 Verification
 ------------
 
