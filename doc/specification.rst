@@ -1383,6 +1383,11 @@ close no loop.
   the warm-up steps. No tail write falls in that cycle (the segment's last is
   at ``L+58`` and the next segment's first at ``L+68`` at the earliest), so
   the read register stays on the unisolated write data.
+* Reversal buffer. Its 48 entries form four banks of 12 in the same way, with
+  a bus of 12 bits each. The LLRs of ``t = 55 .. 8`` are written at ``L+70``
+  to ``L+117`` into slots 47 down to 0 (``t - 8``), so each bus is open for 12
+  consecutive cycles of a segment. Each scaled LLR bit now drives four AND
+  gates in place of 48 entries.
 
 .. list-table:: Isolated write buses (instances under ``mlse_tile``)
    :header-rows: 1
@@ -1403,6 +1408,10 @@ close no loop.
      - 40 each
      - ``u_tail_store.bus_enable[k]``
      - ``tail_write`` with the slot in ``12k .. 12k+11`` (36 to 46 for ``k = 3``)
+   * - ``u_reversal_buffer.write_bus[12k+11:12k]``, ``k = 0 .. 3``
+     - 12 each
+     - ``u_reversal_buffer.bus_enable[k]``
+     - ``reversal_write`` with the slot in ``12k .. 12k+11``
 
 A bus carries its store's write data while its enable is high and is 0
 otherwise.
@@ -1570,6 +1579,12 @@ built the same way. No routed layout or power figure of 1.4 exists yet.
      - 21,483
      - +48.0 ps
      - +26.1 ps
+   * - with the reversal buffer isolated too
+     - 19,432
+     - 3,475.7 um2
+     - 21,534
+     - -31.4 ps
+     - +41.3 ps
 
 Registers stay at 6,725, so the scan chains keep their lengths. The 416
 isolated bus bits of the three stores cost 166 cells, because synthesis folds
@@ -1600,6 +1615,15 @@ path then reads +31.5 ps, against +36.6 ps before (propagated clocks and
 the constraints' derates, on placement parasitics). A tree that leaves the
 tap branches later costs the tail half that delay directly, so these paths
 must be read again after routing.
+
+The reversal writes are the class that the scaler lengthened (+31.1 ps on
+the routed 1.3 tile), so their isolation is kept apart from the other
+measures and stays only if that class keeps room at layout. Its bank buses
+split the fanout of each scaled LLR bit. The worst reversal write reads
++74.7 ps at placement and +151.3 ps after the tree, against +75.7 and
++68.9 ps for the 1.3.1 RTL and +98.6 and +84.1 ps with the other measures
+alone (the same builds and timing as above). The routed figure is not yet
+known.
 
 Verification
 ------------

@@ -9,6 +9,22 @@ module reversal_buffer (
   output wire [191:0] read_data
 );
 
+  // WRITE BUSES
+  // Each bank of 12 entries has its own copy of the scaled LLRs, open only in
+  // the cycle in which one of its entries is written.
+  wire [1:0]  slot_bank = (write_slot < 6'd12) ? 2'd0 : (write_slot < 6'd24) ? 2'd1 : (write_slot < 6'd36) ? 2'd2 : 2'd3;
+  wire [3:0]  bus_enable;
+  wire [47:0] write_bus;
+
+  genvar k;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : gen_bank
+      assign bus_enable[k] = write_enable && (slot_bank == k);
+      assign write_bus[12*k +: 12] = write_data & {12{bus_enable[k]}};
+    end
+  endgenerate
+
   // ENTRIES
   wire [11:0] entry [0:47];
 
@@ -28,7 +44,7 @@ module reversal_buffer (
       reg  [11:0] value_q;
 
       always @(posedge entry_clk) begin
-        value_q <= write_data;
+        value_q <= write_bus[12*(e/12) +: 12];
       end
 
       assign entry[e] = value_q;
