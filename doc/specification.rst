@@ -1591,7 +1591,10 @@ isolated bus bits of the three stores cost 166 cells, because synthesis folds
 most of the AND gates into the inverters behind the driving flops' QN outputs.
 The gates add 22 ICGx1 cells and their enable logic, and the 286 tap and code
 registers lose their hold multiplexers, which takes the area back below that
-of the isolation alone.
+of the isolation alone. After the tree the same build holds 661 clock buffers
+against 532, and 22,591 cells against 21,956. Only 23 of the added buffers
+sit below the new gates, so most of the difference is the tree builder's own
+clustering, which we did not study.
 
 Placement times ideal clocks, and its worst path lies in the forward step in
 every build. The difference between builds comes from the
