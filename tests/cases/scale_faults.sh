@@ -36,7 +36,7 @@ case $fault in
     swap llr_scale.v "wire \[3:0\] factor = 4'd8 - {2'b00, llr_q};" "wire [3:0] factor = 4'd8 - {2'b00, backward_q};"
     ;;
   enable_ignored)
-    swap llr_scale.v "else if (config_write \&\& config_scale\[0\]) begin" "else if (config_write) begin"
+    swap llr_scale.v "wire pending_copy_enable = (config_write \&\& config_scale\[0\]) || !reset_n;" "wire pending_copy_enable = config_write || !reset_n;"
     ;;
   reset_code_one)
     swap llr_scale.v "pending_q <= 2'd0;" "pending_q <= 2'd1;"
