@@ -21,6 +21,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chain is stitched after global placement and the tiles' chains are wired to the south pins, while the RTL ties the scan outputs low"
 
+# RELEASE 1.4
+# The power recovery spin's target: 12.9% under release 1.3.1's 137.8 mW, on
+# the same bench run, corner, port loads and check.
+[[goal]]
+figure = "power_mw"
+max = 120.0
+
 [[macro]]
 name = "mlse_tile"
 lef = "build/tile/mlse_tile.lef"
