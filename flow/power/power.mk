@@ -93,3 +93,5 @@ power-glitch: $(REPLAY_DIR)/timed.vcd $(REPLAY_DIR)/zero.vcd
 	python3 flow/power/tile_tables.py $(POWER_DIR)/settled - >$(POWER_DIR)/settled/tables.txt
 	python3 flow/power/glitch_tables.py $(POWER_DIR)/signoff/mapping.csv $(POWER_DIR)/signoff/pins.tsv $(REPLAY_DIR)/activity_nets.csv \
 	    $(POWER_DIR)/timed $(POWER_DIR)/settled $$(($(REPLAY_LAST) + 1 - $(REPLAY_FIRST))) $(REPLAY_DIR)/zero_nets.csv
+
+include flow/power/stage.mk

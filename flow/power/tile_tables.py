@@ -11,6 +11,10 @@ CLASSES = ["clock_network", "flop_clock_pin", "flop_data", "combinational", "lea
 PORT_UNITS = [(r"sample_out_", "sample_chain"), (r"llr_out_", "llr_chain"), (r"overrun$", "tile_sequencer")]
 TOLERANCE = 0.02
 
+# A pin counts as annotated when its activity was set, or, where the
+# constraints define the clock, when it is on the clock's own net.
+ANNOTATED = ("user", "clock")
+
 REGISTER = re.compile(r"^(SDFH|DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -46,12 +50,12 @@ def main(folder, report_file, signoff_table):
     unannotated = []
     for row in read_table(f"{folder}/pins.tsv"):
         pins[row["instance"]].append(row)
-        if row["net"] and row["origin"] != "user" and not PHYSICAL.match(cells[row["instance"]]["cell"]):
+        if row["net"] and row["origin"] not in ANNOTATED and not PHYSICAL.match(cells[row["instance"]]["cell"]):
             unannotated.append(f"{row['instance']}/{row['pin']}")
     ports = read_table(f"{folder}/ports.tsv")
     failures = []
     if unannotated:
-        failures.append(f"{len(unannotated)} pins without sign-off's activity, first {unannotated[0]}")
+        failures.append(f"{len(unannotated)} pins without activity, first {unannotated[0]}")
 
     # KINDS
     def kind(name):
@@ -360,8 +364,11 @@ def main(folder, report_file, signoff_table):
         print(f"UNIT {name:18s} {cell_count[name]:6d} " + " ".join(f"{row[key] * 1e3:8.4f}" for key in CLASSES)
               + f" {sum(row.values()) * 1e3:8.4f}")
     print("CLASS " + " ".join(f"{key} {sum(by_unit[name][key] for name in UNITS) * 1e3:.4f}" for key in CLASSES))
-    print(f"TOTAL {total * 1e3:.4f} mW, sign-off {signoff_total * 1e3:.4f} mW, "
-          f"{(total / signoff_total - 1) * 100:+.3f}%")
+    if report:
+        print(f"TOTAL {total * 1e3:.4f} mW, sign-off {signoff_total * 1e3:.4f} mW, "
+              f"{(total / signoff_total - 1) * 100:+.3f}%")
+    else:
+        print(f"TOTAL {total * 1e3:.4f} mW")
     if report:
         print(f"SIGNOFF GROUPS clock {report['clock_power_mw']:.4f}, sequential {report['sequential_power_mw']:.4f}, "
               f"combinational {report['combinational_power_mw']:.4f} mW")
