@@ -8,16 +8,19 @@ POINTS_DIR = $(BUILD)/power/points
 POINTS_THREADS = 4
 POINTS_SEED = 1
 
-POINTS_TILE_DEF ?= $(TILE_DIR)/final.def
-POINTS_TILE_NETLIST ?= $(TILE_DIR)/final.v
-POINTS_TILE_SPEF ?= $(SIGNOFF_DIR)/mlse_tile/parasitics/TT.spef
-POINTS_TILE_LIB ?= $(TILE_DIR)/mlse_tile_TT.lib
-POINTS_TILE_LEF ?= $(TILE_DIR)/mlse_tile.lef
-POINTS_TOP_DEF ?= $(TOP_DIR)/final.def
-POINTS_TOP_NETLIST ?= $(TOP_DIR)/final.v
-POINTS_TOP_SPEF ?= $(SIGNOFF_DIR)/mlse_top/parasitics/TT.spef
-POINTS_SIGNOFF_TILE ?= $(SIGNOFF_DIR)/mlse_tile/activity/activity.tcl
-POINTS_SIGNOFF_TOP ?= $(SIGNOFF_DIR)/mlse_top/activity/activity.tcl
+# POINTS_FROM names the build folder of the layouts and sign-off runs
+# measured, build/ by default.
+POINTS_FROM ?= $(BUILD)
+POINTS_TILE_DEF ?= $(POINTS_FROM)/tile/final.def
+POINTS_TILE_NETLIST ?= $(POINTS_FROM)/tile/final.v
+POINTS_TILE_SPEF ?= $(POINTS_FROM)/signoff/mlse_tile/parasitics/TT.spef
+POINTS_TILE_LIB ?= $(POINTS_FROM)/tile/mlse_tile_TT.lib
+POINTS_TILE_LEF ?= $(POINTS_FROM)/tile/mlse_tile.lef
+POINTS_TOP_DEF ?= $(POINTS_FROM)/top/final.def
+POINTS_TOP_NETLIST ?= $(POINTS_FROM)/top/final.v
+POINTS_TOP_SPEF ?= $(POINTS_FROM)/signoff/mlse_top/parasitics/TT.spef
+POINTS_SIGNOFF_TILE ?= $(POINTS_FROM)/signoff/mlse_tile/activity/activity.tcl
+POINTS_SIGNOFF_TOP ?= $(POINTS_FROM)/signoff/mlse_top/activity/activity.tcl
 POINTS_WORKLOAD_NS = 2198.75
 
 # Every Vt of the kit at TT, as the power check reads them
@@ -136,15 +139,15 @@ POINTS_POWER = $(PNR_RUN) -log power.log $(CURDIR)/flow/power/point_power.tcl >p
 $(POINTS_DIR)/%/groups.txt: $(POINTS_DIR)/$$(dir $$*)activity.done flow/power/point_power.tcl
 	$(call points_inputs,$(POINTS_TILE_DEF) $(POINTS_TILE_SPEF))
 	cd $(@D) && LIBS="$(POINTS_LIBS)" TECH_LEF=$(TECH_LEF) LEFS="$(CELL_LEFS)" \
-	    DEF=$(CURDIR)/$(POINTS_TILE_DEF) SPEF=$(CURDIR)/$(POINTS_TILE_SPEF) SDC=$(CURDIR)/constraints/mlse_tile.func.sdc \
+	    DEF=$(abspath $(POINTS_TILE_DEF)) SPEF=$(abspath $(POINTS_TILE_SPEF)) SDC=$(CURDIR)/constraints/mlse_tile.func.sdc \
 	    ACTIVITY=activity.txt OUT=. PORT_LOAD_OFF=1 $(POINTS_POWER) || { tail -20 power.log; exit 1; }
 	grep -q "^ANNOTATED .* nets_without_activity 0$$" $(@D)/power.log || { grep ^ANNOTATED $(@D)/power.log; exit 1; }
 
 $(POINTS_DIR)/%/top/groups.txt: $(POINTS_DIR)/%/top/activity.txt flow/power/point_power.tcl
 	$(call points_inputs,$(POINTS_TOP_DEF) $(POINTS_TOP_SPEF) $(POINTS_TILE_LIB) $(POINTS_TILE_LEF))
-	cd $(@D) && LIBS="$(POINTS_LIBS) $(CURDIR)/$(POINTS_TILE_LIB)" TECH_LEF=$(TECH_LEF) \
-	    LEFS="$(CELL_LEFS) $(CURDIR)/$(POINTS_TILE_LEF)" \
-	    DEF=$(CURDIR)/$(POINTS_TOP_DEF) SPEF=$(CURDIR)/$(POINTS_TOP_SPEF) SDC=$(CURDIR)/constraints/mlse_top.func.sdc \
+	cd $(@D) && LIBS="$(POINTS_LIBS) $(abspath $(POINTS_TILE_LIB))" TECH_LEF=$(TECH_LEF) \
+	    LEFS="$(CELL_LEFS) $(abspath $(POINTS_TILE_LEF))" \
+	    DEF=$(abspath $(POINTS_TOP_DEF)) SPEF=$(abspath $(POINTS_TOP_SPEF)) SDC=$(CURDIR)/constraints/mlse_top.func.sdc \
 	    ACTIVITY=activity.txt OUT=. $(POINTS_POWER) || { tail -20 power.log; exit 1; }
 	grep -q "^ANNOTATED .* nets_without_activity 0$$" $(@D)/power.log || { grep ^ANNOTATED $(@D)/power.log; exit 1; }
 
