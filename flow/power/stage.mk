@@ -2,11 +2,15 @@
 # STAGE_FROM is a tile build folder, STAGE one of its checkpoints and
 # STAGE_TAG the layout's name under build/power/stage/. With STAGE_SIGNOFF, a
 # tile sign-off report.json, the stage's total must come within 2% of its
-# power figure.
+# power figure. STAGE_ACTIVITY (a net table as the harness writes it) and
+# STAGE_SPEF stand in for the harness and the extraction, which tells their
+# shares of a difference apart.
 STAGE ?= 6_final
 STAGE_FROM ?= $(TILE_DIR)
 STAGE_TAG ?= tile
 STAGE_SIGNOFF ?=
+STAGE_ACTIVITY ?=
+STAGE_SPEF ?=
 STAGES ?= 3_place_detail 4_cts 5_2_route_detail 6_final
 
 STAGES_PLACED = 3_place_detail
@@ -29,7 +33,7 @@ $(STAGE_DIR)/inputs.sha: FORCE
 	@case " $(STAGES_PLACED) $(STAGES_TREE) $(STAGES_ROUTED) " in *" $(STAGE) "*) ;; \
 	    *) echo "power-stage: STAGE must be one of $(STAGES_PLACED) $(STAGES_TREE) $(STAGES_ROUTED)"; exit 1;; esac
 	$(call need,$(STAGE_DEF),no DEF of stage $(STAGE) in $(STAGE_FROM))
-	$(call stamp,$(STAGE_DEF) $(STAGE_GIVEN_NETLIST) flow/power/stage_netlist.tcl flow/power/stage_power.tcl,$(STAGE))
+	$(call stamp,$(STAGE_DEF) $(STAGE_GIVEN_NETLIST) flow/power/stage_netlist.tcl flow/power/stage_power.tcl $(STAGE_ACTIVITY) $(STAGE_SPEF),$(STAGE))
 
 # A stage that wrote no netlist gets one from its DEF.
 $(STAGE_DIR)/netlist.v: $(STAGE_DIR)/inputs.sha
@@ -42,16 +46,24 @@ $(STAGE_DIR)/netlist.v: $(STAGE_DIR)/inputs.sha
 # stage's own. Its whole workload run must pass the bench.
 $(STAGE_DIR)/activity.txt: $(STAGE_DIR)/netlist.v $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v
 	rm -rf $(STAGE_DIR)/points
+ifneq ($(STAGE_ACTIVITY),)
+	cp $(STAGE_ACTIVITY) $@
+else
 	$(MAKE) --no-print-directory POINTS_DIR=$(STAGE_DIR)/points POINTS_TILE_NETLIST=$(STAGE_DIR)/netlist.v \
 	    $(STAGE_DIR)/points/workload/tiles/activity.done
 	cp $(STAGE_DIR)/points/workload/tiles/0/activity.txt $@
+endif
 
 # PARASITICS
 # Routed stages are extracted as the views and the hand-off are. Earlier
 # stages are estimated from the placement in the power script itself.
 $(STAGE_DIR)/stage.spef: $(STAGE_DIR)/inputs.sha flow/extract.tcl
+ifneq ($(STAGE_SPEF),)
+	cp $(STAGE_SPEF) $@
+else
 	cd $(@D) && DEF=$(STAGE_DEF) SPEF=stage.spef $(POWER_TOOL) $(CURDIR)/flow/extract.tcl >extract.log 2>&1 \
 	    || { tail -20 extract.log; exit 1; }
+endif
 
 # POWER AND TABLES
 $(STAGE_DIR)/power/tables.txt: $(STAGE_DIR)/activity.txt $(if $(STAGE_ROUTED),$(STAGE_DIR)/stage.spef) flow/power/tile_tables.py
