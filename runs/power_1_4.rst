@@ -1072,14 +1072,490 @@ not from 1.3's.
 Operating points and the macro
 ------------------------------
 
-``make power-points POINTS_FROM=build/baseline`` measures tile 0 and the
-top's own cells at idle, at the steady full rate, at the chip's feed rate and
-at half rate, with the windows and the method of the 1.3 record. It reads the
-top's sign-off parasitics and activity, and the baseline's top had not been
-signed off when these tables were written, so its points, the macro by part
-and the macro's energy a symbol are still open here. 1.3's figures, which
-1.4 must each undercut, are 23.5, 145.2, 142.3 and 84.8 mW on sign-off's
-basis (idle, full rate, chip feed, half rate).
+The top of the baseline was signed off as well. Sign-off gives the macro
+136.94 mW (sixteen times the tile's 8.387 mW plus the top's own 2.748 mW),
+0.9 mW under release 1.3.1's 137.8 mW, and 9.99 pJ a symbol at
+13.71 GSym/s (1.3.1: 10.04 pJ). The 1.4 target of 120.0 mW is 16.9 mW
+under the baseline.
+
+``make power-points POINTS_FROM=build/baseline`` measured tile 0 and the
+top's own cells at the four operating points and over the whole run, with
+the windows, plusargs and method of the 1.3 record, on the baseline's routed
+netlists and sign-off's TT parasitics of both levels. Every pin was annotated
+at every point. Each figure is a zero-delay estimate on the simulator's
+draw, as in 1.3. On sign-off's own activity the same script gives the top
+2.7480 mW, sign-off's figure, and tile 0 8.3891 mW, 0.002 mW above it for
+the eight full-adder outputs without a net.
+
+.. list-table:: Tile 0 by class (mW)
+   :header-rows: 1
+
+   * - Point
+     - Clock
+     - Sequential
+     - Combinational
+     - of which leakage
+     - Total
+     - pJ a symbol
+     - Total, 1.3
+   * - power check's activity, whole run
+     - 1.198
+     - 3.057
+     - 4.135
+     - 0.056
+     - 8.389
+     - 10.66
+     - 8.439
+   * - whole run
+     - 1.198
+     - 2.966
+     - 4.084
+     - 0.056
+     - 8.247
+     - 10.48
+     - 8.300
+   * - full rate
+     - 1.231
+     - 3.173
+     - 4.430
+     - 0.056
+     - 8.834
+     - 10.31
+     - 8.896
+   * - chip feed
+     - 1.218
+     - 3.095
+     - 4.345
+     - 0.056
+     - 8.658
+     - 10.43
+     - 8.717
+   * - half rate
+     - 1.030
+     - 1.883
+     - 2.252
+     - 0.056
+     - 5.166
+     - 12.05
+     - 5.176
+   * - idle
+     - 0.826
+     - 0.577
+     - 0.062
+     - 0.073
+     - 1.465
+     - none
+     - 1.415
+
+The tile's full-rate and half-rate figures are within 0.7% of 1.3's, and
+the idle tile draws 0.05 mW more (1.465 against 1.415 mW), almost all of it
+in the root of the clock tree, which runs at idle too.
+
+.. list-table:: Tile 0 by unit, baseline beside 1.3 (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Full rate
+     - 1.3
+     - Chip feed
+     - 1.3
+     - Half rate
+     - 1.3
+     - Idle
+     - 1.3
+   * - ``sample_chain``
+     - 0.901
+     - 0.857
+     - 0.873
+     - 0.830
+     - 0.464
+     - 0.442
+     - 0.018
+     - 0.018
+   * - ``tap_control``
+     - 0.352
+     - 0.363
+     - 0.352
+     - 0.363
+     - 0.350
+     - 0.361
+     - 0.348
+     - 0.359
+   * - ``sample_store``
+     - 0.560
+     - 0.566
+     - 0.546
+     - 0.553
+     - 0.285
+     - 0.288
+     - 0.006
+     - 0.006
+   * - ``branch_precompute``
+     - 0.344
+     - 0.379
+     - 0.335
+     - 0.368
+     - 0.173
+     - 0.190
+     - 0.001
+     - 0.001
+   * - ``forward_acs``
+     - 2.485
+     - 2.489
+     - 2.450
+     - 2.454
+     - 1.275
+     - 1.275
+     - 0.043
+     - 0.032
+   * - ``metric_store``
+     - 0.496
+     - 0.497
+     - 0.486
+     - 0.487
+     - 0.255
+     - 0.255
+     - 0.006
+     - 0.006
+   * - ``tail_store``
+     - 0.547
+     - 0.550
+     - 0.525
+     - 0.528
+     - 0.271
+     - 0.272
+     - 0.007
+     - 0.007
+   * - ``backward_acs``
+     - 0.928
+     - 0.903
+     - 0.902
+     - 0.878
+     - 0.467
+     - 0.455
+     - 0.003
+     - 0.003
+   * - ``llr_unit``
+     - 0.178
+     - 0.200
+     - 0.173
+     - 0.195
+     - 0.088
+     - 0.100
+     - 0.001
+     - 0.003
+   * - ``llr_scale``
+     - 0.013
+     - 0.076
+     - 0.013
+     - 0.074
+     - 0.013
+     - 0.046
+     - 0.013
+     - 0.016
+   * - ``reversal_buffer``
+     - 0.198
+     - 0.195
+     - 0.192
+     - 0.189
+     - 0.101
+     - 0.100
+     - 0.003
+     - 0.003
+   * - ``llr_chain``
+     - 0.066
+     - 0.065
+     - 0.064
+     - 0.063
+     - 0.034
+     - 0.033
+     - 0.004
+     - 0.004
+   * - ``tile_sequencer``
+     - 0.525
+     - 0.508
+     - 0.518
+     - 0.503
+     - 0.352
+     - 0.343
+     - 0.179
+     - 0.178
+   * - ``mlse_tile``
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.002
+     - 0.002
+   * - ``scan_enable``
+     - 0.007
+     - 0.005
+     - 0.007
+     - 0.005
+     - 0.007
+     - 0.005
+     - 0.007
+     - 0.005
+   * - ``clock_gates``
+     - 0.096
+     - 0.100
+     - 0.096
+     - 0.100
+     - 0.083
+     - 0.086
+     - 0.065
+     - 0.068
+   * - ``clock_tree``
+     - 1.135
+     - 1.139
+     - 1.123
+     - 1.125
+     - 0.948
+     - 0.922
+     - 0.761
+     - 0.707
+   * - **total**
+     - **8.834**
+     - **8.896**
+     - **8.658**
+     - **8.717**
+     - **5.166**
+     - **5.176**
+     - **1.465**
+     - **1.415**
+
+.. list-table:: Macro by point (mW)
+   :header-rows: 1
+
+   * - Point
+     - Clock
+     - Sequential
+     - Combinational
+     - of which leakage
+     - Check's basis
+     - 1.3
+     - pJ a symbol
+     - Flat
+     - Flat, wired
+     - pJ a symbol, flat, wired
+     - Tiles, lowest and highest
+     - Check's basis, 1.4
+   * - power check's activity, whole run
+     - 19.7
+     - 49.8
+     - 67.5
+     - 0.9
+     - 137.0
+     - 137.8
+     - 10.88
+     - not counted
+     - not counted
+     - none
+     - not counted
+     - (1.4 layout)
+   * - whole run
+     - 19.7
+     - 48.3
+     - 66.6
+     - 0.9
+     - 134.7
+     - 135.5
+     - 10.70
+     - 140.8
+     - 138.0
+     - 11.19
+     - 8.25 (tile 0), 9.02 (tile 14)
+     - (1.4 layout)
+   * - full rate
+     - 20.3
+     - 51.7
+     - 72.3
+     - 0.9
+     - 144.3
+     - 145.2
+     - 10.52
+     - 151.2
+     - 148.1
+     - 11.03
+     - 8.83 (tile 0), 9.74 (tile 15)
+     - (1.4 layout)
+   * - chip feed
+     - 20.1
+     - 50.4
+     - 70.9
+     - 0.9
+     - 141.4
+     - 142.3
+     - 10.64
+     - 147.5
+     - 144.5
+     - 11.10
+     - 8.66 (tile 1), 9.46 (tile 15)
+     - (1.4 layout)
+   * - half rate
+     - 17.0
+     - 30.8
+     - 36.9
+     - 0.9
+     - 84.7
+     - 84.8
+     - 12.35
+     - 88.4
+     - 86.8
+     - 12.89
+     - 5.17 (tile 0), 5.63 (tile 14)
+     - (1.4 layout)
+   * - idle
+     - 13.7
+     - 9.5
+     - 1.1
+     - 1.2
+     - 24.4
+     - 23.5
+     - none
+     - 24.3
+     - 24.3
+     - none
+     - 1.46 (tile 4), 1.47 (tile 7)
+     - (1.4 layout)
+
+"Check's basis" is sixteen times tile 0 plus the top's own cells, as the
+power check counts the macro. The first row uses the power check's own
+activity of both levels. On that basis the baseline is below 1.3 at the full
+rate (144.3 against 145.2 mW), the chip's feed rate (141.4 against 142.3)
+and half rate (84.7 against 84.8), but above it at idle (24.4 against
+23.5 mW), where the larger root tree of every tile adds up. Release 1.4 must
+be lower than 1.3 at every point, so idle is the point where the baseline
+itself gives no margin.
+
+.. list-table:: Macro by part, top's own cells on the check's basis (mW)
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Full rate
+     - 1.3
+     - Chip feed
+     - 1.3
+     - Half rate
+     - 1.3
+     - Idle
+     - 1.3
+   * - input stage
+     - 1197
+     - 0.835
+     - 0.845
+     - 0.815
+     - 0.824
+     - 0.526
+     - 0.530
+     - 0.209
+     - 0.208
+   * - output stage
+     - 1269
+     - 1.497
+     - 1.464
+     - 1.436
+     - 1.406
+     - 0.962
+     - 0.941
+     - 0.245
+     - 0.245
+   * - reset distribution
+     - 43
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+     - 0.003
+   * - overrun
+     - 35
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.002
+     - 0.001
+     - 0.001
+   * - trunk and clock tree
+     - 69
+     - 0.581
+     - 0.578
+     - 0.577
+     - 0.574
+     - 0.516
+     - 0.514
+     - 0.451
+     - 0.449
+   * - scan and ties
+     - 664
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.001
+   * - top's own
+     - 3277
+     - 2.919
+     - 2.893
+     - 2.835
+     - 2.810
+     - 2.010
+     - 1.991
+     - 0.911
+     - 0.908
+   * - tiles, sixteen times tile 0
+     - 16
+     - 141.342
+     - 142.338
+     - 138.526
+     - 139.477
+     - 82.658
+     - 82.810
+     - 23.438
+     - 22.637
+   * - **macro, check's basis**
+     -
+     - 144.261
+     - 145.230
+     - 141.361
+     - 142.288
+     - 84.668
+     - 84.801
+     - 24.350
+     - 23.545
+   * - not in the check's basis: chain hop wires
+     -
+     - 0.346
+     - 0.359
+     - 0.335
+     - 0.348
+     - 0.175
+     - 0.182
+     - 0.002
+     - 0.002
+   * - not in the check's basis: wires from the last tile
+     -
+     - 0.240
+     - 0.244
+     - 0.232
+     - 0.235
+     - 0.121
+     - 0.123
+     - 0.000
+     - 0.000
+
+The top has 3,277 own cells, 167 fewer than the 1.3 top, and draws about
+the same at every point. Its output stage is still its largest part.
 
 Measures against the baseline
 -----------------------------
@@ -1138,7 +1614,7 @@ layout is measured with::
    * - all, sign-off's figure
      - sign-off run
      - tile, and the macro on sign-off's basis
-     - 8.3873; macro (top run pending)
+     - tile 8.3873, macro 136.94
      - (1.4 sign-off)
      - (1.4 sign-off)
      - 1.475 a tile, 23.6 a macro
@@ -1154,8 +1630,6 @@ at the stage shows what the measure costs elsewhere.
 What was not measured
 ---------------------
 
-- The operating points and the macro by part of the baseline, which wait
-  for the top's sign-off run.
 - Every stage figure rests on the simulator's channel draw, which reads the
   routed baseline 1.67% under sign-off. A Verilator build of the harness
   draws sign-off's stimulus (``POINTS_VERILATE=verilator``, about 20
