@@ -10,11 +10,11 @@ plus the top's 2.72 mW), but each measure's gain is judged against the
 synthesis and layout of the same function differ from the ECO'd 1.3 layout,
 so the baseline and not 1.3 is the reference for a measure.
 
-The baseline was built at commit 780d586 (main after the fold). Its routed
-tile, its stage checkpoints and the tile's sign-off run were copied into
-``build/baseline/`` of the run that made these figures, and every figure
-below comes from that copy through the scripts of ``flow/power/`` as
-committed with this record. Every figure is at TT (0.70 V, 25 C) with a
+The baseline was built at commit 780d586 (main after the fold). The routed
+tile with its stage checkpoints, the routed top and the sign-off runs of
+both levels were copied into ``build/baseline/`` of the run that made these
+figures, and every figure below comes from that copy through the scripts of
+``flow/power/`` as committed with this record. Every figure is at TT (0.70 V, 25 C) with a
 1.000 ns clock, on the bench's ``workload`` run, unless another basis is
 named. Figures from a simulation without cell delays leave glitch power out,
 as sign-off's power check does.
