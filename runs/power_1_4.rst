@@ -147,6 +147,11 @@ report with its power figure raised by 5% gave::
     TOTAL 8.2471 mW, sign-off 8.8067 mW, -6.354%
     FAIL units add up to 8.2471 mW, sign-off's tile figure is 8.8067 mW
 
+A net table with one net taken out (``_17135_``, a full adder's carry)
+stopped the power step::
+
+    ANNOTATED pins 99988 nets_without_activity 1
+
 Baseline by stage
 ~~~~~~~~~~~~~~~~~
 

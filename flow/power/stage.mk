@@ -24,7 +24,7 @@ STAGE_GIVEN_NETLIST = $(wildcard $(STAGE_FROM)/$(stage_base).v)
 STAGE_ROUTED = $(filter $(STAGE),$(STAGES_ROUTED))
 STAGE_CLOCK_TREE = $(if $(filter $(STAGE),$(STAGES_TREE) $(STAGES_ROUTED)),1,0)
 
-.PHONY: power-stage power-stages
+.PHONY: power-stage power-stages power-stages-against
 
 # INPUTS
 # The stamp holds the stage's DEF and netlist by content, so that a new
@@ -87,3 +87,15 @@ power-stages:
 	python3 flow/power/stage_table.py $(foreach stage,$(STAGES),$(stage)=$(BUILD)/power/stage/$(STAGE_TAG)/$(stage)/power) \
 	    >$(BUILD)/power/stage/$(STAGE_TAG)/stages.txt
 	cat $(BUILD)/power/stage/$(STAGE_TAG)/stages.txt
+
+# One layout against another at every stage, with the difference, as a
+# measure is read against the baseline.
+STAGE_BASE ?= baseline
+STAGE_AGAINST = $(BUILD)/power/stage/$(STAGE_TAG)/against_$(STAGE_BASE).txt
+
+power-stages-against:
+	@for stage in $(STAGES); do \
+	    echo "== $$stage: $(STAGE_TAG) against $(STAGE_BASE)"; \
+	    python3 flow/power/stage_table.py --difference $(STAGE_BASE)=$(BUILD)/power/stage/$(STAGE_BASE)/$$stage/power \
+	        $(STAGE_TAG)=$(BUILD)/power/stage/$(STAGE_TAG)/$$stage/power || exit 1; \
+	done >$(STAGE_AGAINST); status=$$?; cat $(STAGE_AGAINST); exit $$status
