@@ -1572,9 +1572,12 @@ tree, and the power recovery of repair buffers after routing. The planned
 gains are the estimated macro savings of release 1.4 over sixteen tiles, on
 sign-off's basis: 11.7 mW for measure 1, 7.8 and 1.3 mW for measure 2, 1.0
 and 1.8 mW for measures 3 and 4. The 1.4 columns are empty until the 1.4
-layout is measured with::
+layout is measured, and ``power-stages-against`` then prints it against the
+baseline at every stage, unit by unit, with the difference
+(``build/power/stage/release_1_4/against_baseline.txt``)::
 
     make power-stages STAGE_FROM=build/tile STAGE_TAG=release_1_4
+    make power-stages-against STAGE_TAG=release_1_4 STAGE_BASE=baseline
 
 .. list-table:: Per-measure figures of tile 0 (mW, estimates on the harness's draw)
    :header-rows: 1
