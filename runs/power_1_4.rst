@@ -152,6 +152,13 @@ stopped the power step::
 
     ANNOTATED pins 99988 nets_without_activity 1
 
+The tables also fail when a cell maps to no unit, which a new clock gate
+outside every named unit would cause for the logic of its enable, whose
+power would then drop out of every row. The routed stage's tables with one
+sample store row gate renamed out of its unit gave::
+
+    FAIL cell _20826_ (AND3x1_ASAP7_75t_L) maps to no unit by rule 'drives one unit'
+
 Baseline by stage
 ~~~~~~~~~~~~~~~~~
 

@@ -211,6 +211,12 @@ def main(folder, report_file, signoff_table):
             unit[name], rule[name] = None, "unmapped"
             failures.append(f"cell {name} ({cells[name]['cell']}) has no unit")
 
+    # A gate enable outside every named unit maps the cells before it to no
+    # unit, and their power would drop out of every row.
+    for name in cells:
+        if kinds[name] != "physical" and unit[name] is None and rule[name] != "unmapped":
+            failures.append(f"cell {name} ({cells[name]['cell']}) maps to no unit by rule '{rule[name]}'")
+
     # CLASSES
     power = {name: {key: 0.0 for key in CLASSES} for name in cells}
     for name, row in cells.items():
