@@ -927,8 +927,9 @@ two branch precompute registers before reset and long before the window::
 
 Glitches add 2.505 mW to the baseline window's zero-delay 8.835 mW (28.4%),
 against 2.405 mW on 8.898 mW (27.0%) in the 1.3 layout. The two recursions
-hold 2.17 mW of it (1.3: 2.11 mW). The scaler's logic now counts to
-``reversal_buffer``, whose glitch power doubles against 1.3 for that reason.
+hold 2.17 mW of it (1.3: 2.11 mW). The glitch power of ``reversal_buffer``
+doubles against 1.3. Its cells now include the scaler's logic, which we
+take to be the cause, though it was not traced cell by cell.
 
 The rule for 1.4 is written on this window and draw: 1.4's glitch power may
 exceed the baseline's 2.505 mW by at most a tenth of the zero-delay saving
@@ -1649,8 +1650,10 @@ What was not measured
   routed baseline 1.67% under sign-off. A Verilator build of the harness
   draws sign-off's stimulus (``POINTS_VERILATE=verilator``, about 20
   minutes to build in 1.3) and was not run for the stages.
-- The placed stage has an ideal clock and no clock buffers, and its wires
-  are estimates. Its clock figures do not judge anything.
+- The placed stage has no clock tree, its clock pins see the slews of
+  unbuffered nets, and its wires are estimates. Its clock figures do not
+  judge anything.
+- The 1.4 layout. Every 1.4 column and the per-measure table are open.
 - Glitch power was measured for tile 0 in one window at TT, on one draw.
 - The mapping of unnamed cells to units follows cones, as in 1.3. The
   scaler's logic counts to the units it reaches, chiefly
