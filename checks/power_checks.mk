@@ -55,3 +55,87 @@ equiv-rtl-fold-bad: $(FOLD_DIR)/bad/netlist.v $(FOLD_RTL_DIR)/mlse_tile.v
 	    echo "equiv-rtl-fold-bad: the copy with $(FOLD_FAULT) was proved"; exit 1; fi
 	@grep 'not proved (exit 1)' $(FOLD_DIR)/bad/run.log || { tail -20 $(FOLD_DIR)/bad/run.log; exit 1; }
 
+# ASSERTIONS ON THE POWER MEASURES
+# The bench's runs with the project's assertions bound into every tile: each
+# isolated bus is 0 without a write and carries the data with one, and each
+# new gate is open exactly in the cycles with a load of its registers or a
+# reset. A run passes on BENCH PASS with no assertion message, and the
+# counts must show both sides of every condition in every tile.
+POWER_ASSERT_DIR = $(POWER_CHECK_DIR)/assertions
+POWER_ASSERT_RUNS = workload gaps config saturation overrun reset random scale scale_overlap scale_hold scale_reset scale_table
+POWER_ASSERT_CHECKS = 35
+POWER_BENCH = checks/icg_model.v model/mlse_model.sv tb/mlse_tb_pkg.sv tb/mlse_tb.sv checks/power_assertions.sv
+
+.PHONY: check-power-assertions check-power-selftest
+
+check-power-assertions: SIM_THREADS = $(POWER_CHECK_THREADS)
+check-power-assertions:
+	@mkdir -p $(POWER_ASSERT_DIR)
+	@rm -f $(POWER_ASSERT_DIR)/*.log
+	@failed=""; \
+	for run in $(POWER_ASSERT_RUNS); do \
+	    log=$(POWER_ASSERT_DIR)/$$run.log; \
+	    $(SIM_RUN) $(RTL) $(POWER_BENCH) $$(test $$run = random && echo +test=random +seed=2 || echo +test=$$run) >$$log 2>&1 \
+	    && grep -qx 'BENCH PASS' $$log && ! grep -q 'power check:' $$log \
+	    || { failed="$$failed $$run"; grep -m 5 -E 'power check:|MISS|BENCH FAIL|rror' $$log; }; \
+	done; \
+	awk -v TILES=$(TILES) -v CHECKS=$(POWER_ASSERT_CHECKS) -f checks/power_counts.awk $(POWER_ASSERT_DIR)/*.log \
+	    >$(POWER_ASSERT_DIR)/counts.txt || failed="$$failed counts"; \
+	cat $(POWER_ASSERT_DIR)/counts.txt; \
+	if [ -n "$$failed" ]; then echo "power assertions failed:$$failed"; exit 1; fi
+
+# SELF-TEST ON CHANGED COPIES
+# Each copy of rtl/ has one fault in the isolation or gate enables, and the
+# workload run with the assertions must fail with the message of every check
+# that the fault reaches (a % in the message stands for each instance). The
+# last line of each says whether the bench alone saw the fault.
+POWER_SELFTEST_DIR = $(POWER_CHECK_DIR)/selftest
+POWER_ALL_TAPS = 0 1 2 3 4 5 6 7
+POWER_ALL_BANKS = 0 1 2 3
+
+define expect_power_failure
+	@rm -rf $(POWER_SELFTEST_DIR)/$(1)
+	@mkdir -p $(POWER_SELFTEST_DIR)/$(1)
+	@cp -r rtl $(POWER_SELFTEST_DIR)/$(1)/rtl
+	@sh tests/cases/power_faults.sh $(2) $(POWER_SELFTEST_DIR)/$(1) >$(POWER_SELFTEST_DIR)/$(1)/fault.log
+	@if $(SIM_RUN) $(addprefix $(POWER_SELFTEST_DIR)/$(1)/,$(RTL)) $(POWER_BENCH) +test=workload \
+	    >$(POWER_SELFTEST_DIR)/$(1)/run.log 2>&1; then echo "$(1): the assertions passed a bad copy"; exit 1; fi
+	@for instance in $(4); do \
+	    grep -q "$(subst %,$$instance,$(3))" $(POWER_SELFTEST_DIR)/$(1)/run.log \
+	    || { tail -20 $(POWER_SELFTEST_DIR)/$(1)/run.log; echo "$(1): failed without '$(subst %,$$instance,$(3))'"; exit 1; }; \
+	done
+	@echo "$(1): fails as it should, bench: $$(grep -x -m 1 'BENCH PASS\|BENCH FAIL' $(POWER_SELFTEST_DIR)/$(1)/run.log || echo no verdict)"
+endef
+
+check-power-selftest: SIM_THREADS = $(POWER_CHECK_THREADS)
+check-power-selftest:
+	$(call expect_power_failure,sample_bus,bus:sample_store,sample bus is not 0 without a write,-)
+	$(call expect_power_failure,metric_bus,bus:metric_store,metric bus % is not 0 without a write,$(POWER_ALL_BANKS))
+	$(call expect_power_failure,tail_bus,bus:tail_store,tail bus % is not 0 without a write,$(POWER_ALL_BANKS))
+	$(call expect_power_failure,reversal_bus,bus:reversal_buffer,reversal bus % is not 0 without a write,$(POWER_ALL_BANKS))
+	$(call expect_power_failure,pending_open,open:tap_control:pending_enable,pending tap % gate is open without a load or reset,$(POWER_ALL_TAPS))
+	$(call expect_power_failure,pending_unreset,unreset:tap_control:pending_enable,pending tap % gate is closed on a load or reset,$(POWER_ALL_TAPS))
+	$(call expect_power_failure,captured_open,open:tap_control:captured_enable,captured set gate is open without a load or reset,-)
+	$(call expect_power_failure,captured_unreset,unreset:tap_control:captured_enable,captured set gate is closed on a load or reset,-)
+	$(call expect_power_failure,forward_h0_open,open:tap_control:forward_h0_enable,forward h0 gate is open without a load or reset,-)
+	$(call expect_power_failure,forward_h0_unreset,unreset:tap_control:forward_h0_enable,forward h0 gate is closed on a load or reset,-)
+	$(call expect_power_failure,forward_loop_open,open:tap_control:forward_loop_enable,forward loop taps gate is open without a load or reset,-)
+	$(call expect_power_failure,forward_loop_unreset,unreset:tap_control:forward_loop_enable,forward loop taps gate is closed on a load or reset,-)
+	$(call expect_power_failure,backward_h0_open,open:tap_control:backward_h0_enable,backward h0 gate is open without a load or reset,-)
+	$(call expect_power_failure,backward_h0_unreset,unreset:tap_control:backward_h0_enable,backward h0 gate is closed on a load or reset,-)
+	$(call expect_power_failure,pending_code_open,open:llr_scale:pending_copy_enable,pending code gate is open without a load or reset,-)
+	$(call expect_power_failure,pending_code_unreset,unreset:llr_scale:pending_copy_enable,pending code gate is closed on a load or reset,-)
+	$(call expect_power_failure,captured_code_open,open:llr_scale:captured_copy_enable,captured code gate is open without a load or reset,-)
+	$(call expect_power_failure,captured_code_unreset,unreset:llr_scale:captured_copy_enable,captured code gate is closed on a load or reset,-)
+	$(call expect_power_failure,forward_code_open,open:llr_scale:forward_copy_enable,forward code gate is open without a load or reset,-)
+	$(call expect_power_failure,forward_code_unreset,unreset:llr_scale:forward_copy_enable,forward code gate is closed on a load or reset,-)
+	$(call expect_power_failure,backward_code_open,open:llr_scale:backward_copy_enable,backward code gate is open without a load or reset,-)
+	$(call expect_power_failure,backward_code_unreset,unreset:llr_scale:backward_copy_enable,backward code gate is closed on a load or reset,-)
+	$(call expect_power_failure,llr_code_open,open:llr_scale:llr_copy_enable,LLR code gate is open without a load or reset,-)
+	$(call expect_power_failure,llr_code_unreset,unreset:llr_scale:llr_copy_enable,LLR code gate is closed on a load or reset,-)
+	$(call expect_power_failure,queue_entry_open,open:tile_sequencer:entry_enable,queue entry % gate is open without a load or reset,$(POWER_ALL_BANKS))
+	$(call expect_power_failure,queue_entry_unreset,unreset:tile_sequencer:entry_enable,queue entry % gate is closed on a load or reset,$(POWER_ALL_BANKS))
+	$(call expect_power_failure,queue_pointer_open,open:tile_sequencer:pointer_enable,queue pointer gate is open without a load or reset,-)
+	$(call expect_power_failure,queue_pointer_unreset,unreset:tile_sequencer:pointer_enable,queue pointer gate is closed on a load or reset,-)
+	$(call expect_power_failure,queue_release_missed,queue_release_missed,queue pointer gate is closed on a load or reset,-)
+	@echo "POWER SELFTEST PASS"
