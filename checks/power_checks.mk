@@ -19,15 +19,24 @@ $(FOLD_RTL_DIR)/mlse_tile.v:
 fold_rtl = $(sort $(wildcard $(FOLD_RTL_DIR)/*.v))
 
 # SEQUENTIAL PROOF AGAINST THE FOLDED RTL
-# The tile of rtl/ is synthesized and proved against a reference of the
-# folded RTL at the tile's outputs, with scan_en held at 0 and the scan
-# outputs off both sides. Only a proof passes. An undecided job fails with its
+# The tile of rtl/ is synthesized and proved against the folded RTL at the
+# tile's outputs, with scan_en held at 0 and the scan outputs off both sides.
+# Each proof shows that every power-up of its netlist acts as some power-up of
+# its reference. In one job the prover found no relation within its budget
+# when the isolated buses and the new gates came together, so the proof goes
+# in three steps. Step 1 is the folded RTL with the isolated sample, metric
+# and tail stores, step 2 adds the gated tap sets, code copies and queue,
+# and step 3 is rtl/ itself. Each netlist is proved against the one before,
+# the first against the folded RTL, so rtl/'s netlist acts as the folded RTL
+# does. Only a proof passes at every step. An undecided job fails with its
 # exit code.
+FOLD_STEP_1 = sample_store metric_store tail_store
+FOLD_STEP_2 = $(FOLD_STEP_1) tap_control llr_scale tile_sequencer mlse_tile
+
 fold_synth = FLOW_THREADS=$(POWER_CHECK_THREADS) \
              $(SYNTH_RUN) mlse_tile constraints/mlse_tile.func.sdc $(1) $(2) >$(1)/synth.log 2>&1 \
              || { tail -20 $(1)/synth.log; exit 1; }
-fold_equiv = FLOW_THREADS=$(POWER_CHECK_THREADS) \
-             $(EQUIV_RUN) $(CURDIR)/$(1) $(CURDIR)/$(2) mlse_tile $(addprefix $(CURDIR)/,$(fold_rtl))
+fold_prove = FLOW_THREADS=$(POWER_CHECK_THREADS) $(EQUIV_RUN) $(CURDIR)/$(1) $(CURDIR)/$(2) mlse_tile $(addprefix $(CURDIR)/,$(3))
 
 $(FOLD_DIR)/current/inputs.sha: FORCE
 	$(call stamp,$(RTL) tools/synth.tcl constraints/mlse_tile.func.sdc,$(LIBS_SS))
@@ -35,10 +44,22 @@ $(FOLD_DIR)/current/inputs.sha: FORCE
 $(FOLD_DIR)/current/netlist.v: $(FOLD_DIR)/current/inputs.sha
 	$(call fold_synth,$(@D),$(RTL))
 
-equiv-rtl-fold: $(FOLD_DIR)/current/netlist.v $(FOLD_RTL_DIR)/mlse_tile.v
-	$(call fold_equiv,$(FOLD_DIR)/job,$(FOLD_DIR)/current/netlist.v)
+$(FOLD_DIR)/step%/netlist.v: $(FOLD_DIR)/current/inputs.sha $(FOLD_RTL_DIR)/mlse_tile.v
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(fold_rtl) $(@D)/rtl/
+	cp $(addprefix rtl/,$(addsuffix .v,$(FOLD_STEP_$*))) $(@D)/rtl/
+	$(call fold_synth,$(@D),$(addprefix $(@D)/rtl/,$(notdir $(fold_rtl))))
 
-# The same proof must fail on a copy of rtl/ with one changed enable that
+FOLD_NETLISTS = $(FOLD_DIR)/step1/netlist.v $(FOLD_DIR)/step2/netlist.v $(FOLD_DIR)/current/netlist.v
+
+equiv-rtl-fold: $(FOLD_NETLISTS) $(FOLD_RTL_DIR)/mlse_tile.v
+	$(call fold_prove,$(FOLD_DIR)/step1/job,$(FOLD_DIR)/step1/netlist.v,$(fold_rtl))
+	$(call fold_prove,$(FOLD_DIR)/step2/job,$(FOLD_DIR)/step2/netlist.v,$(FOLD_DIR)/step1/netlist.v)
+	$(call fold_prove,$(FOLD_DIR)/current/job,$(FOLD_DIR)/current/netlist.v,$(FOLD_DIR)/step2/netlist.v)
+	@echo "equiv-rtl-fold: rtl/ proved against the folded RTL in three steps"
+
+# The last step must fail on a copy of rtl/ with one changed enable that
 # changes an output, or a pass would say little. Pending taps that keep their
 # value through reset give other LLRs after it.
 FOLD_FAULT = unreset:tap_control:pending_enable
@@ -50,9 +71,9 @@ $(FOLD_DIR)/bad/netlist.v: $(FOLD_DIR)/current/inputs.sha tests/cases/power_faul
 	sh tests/cases/power_faults.sh $(FOLD_FAULT) $(@D)
 	$(call fold_synth,$(@D),$(addprefix $(@D)/,$(RTL)))
 
-equiv-rtl-fold-bad: $(FOLD_DIR)/bad/netlist.v $(FOLD_RTL_DIR)/mlse_tile.v
-	@if $(call fold_equiv,$(FOLD_DIR)/job_bad,$(FOLD_DIR)/bad/netlist.v) >$(FOLD_DIR)/bad/run.log 2>&1; then \
-	    echo "equiv-rtl-fold-bad: the copy with $(FOLD_FAULT) was proved"; exit 1; fi
+equiv-rtl-fold-bad: $(FOLD_DIR)/bad/netlist.v $(FOLD_DIR)/step2/netlist.v
+	@if $(call fold_prove,$(FOLD_DIR)/bad/job,$(FOLD_DIR)/bad/netlist.v,$(FOLD_DIR)/step2/netlist.v) \
+	    >$(FOLD_DIR)/bad/run.log 2>&1; then echo "equiv-rtl-fold-bad: the copy with $(FOLD_FAULT) was proved"; exit 1; fi
 	@grep 'not proved (exit 1)' $(FOLD_DIR)/bad/run.log || { tail -20 $(FOLD_DIR)/bad/run.log; exit 1; }
 
 # ASSERTIONS ON THE POWER MEASURES
@@ -107,8 +128,11 @@ define expect_power_failure
 	@echo "$(1): fails as it should, bench: $$(grep -x -m 1 'BENCH PASS\|BENCH FAIL' $(POWER_SELFTEST_DIR)/$(1)/run.log || echo no verdict)"
 endef
 
+# The workload run alone never writes the scale code, so its counts must fail.
 check-power-selftest: SIM_THREADS = $(POWER_CHECK_THREADS)
-check-power-selftest:
+check-power-selftest: check-power-assertions
+	$(call expect_failure,power_counts_workload,awk -v TILES=$(TILES) -v CHECKS=$(POWER_ASSERT_CHECKS) \
+	-f checks/power_counts.awk $(POWER_ASSERT_DIR)/workload.log,pending code gate: no loads cycle in any run)
 	$(call expect_power_failure,sample_bus,bus:sample_store,sample bus is not 0 without a write,-)
 	$(call expect_power_failure,metric_bus,bus:metric_store,metric bus % is not 0 without a write,$(POWER_ALL_BANKS))
 	$(call expect_power_failure,tail_bus,bus:tail_store,tail bus % is not 0 without a write,$(POWER_ALL_BANKS))

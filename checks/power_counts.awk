@@ -24,14 +24,12 @@
 
 END {
     failed = 0
-    runs = 0
-    for (file in bound) {
-        runs++
-        if (bound[file] != TILES) {
-            printf "%s: %d tiles bound, not %d\n", file, bound[file], TILES
+    runs = ARGC - 1
+    for (n = 1; n < ARGC; n++)
+        if (bound[ARGV[n]] != TILES) {
+            printf "%s: %d tiles bound, not %d\n", ARGV[n], bound[ARGV[n]], TILES
             failed = 1
         }
-    }
     if (runs == 0) {
         print "no run printed its power checks"
         failed = 1
