@@ -28,8 +28,8 @@ fold_rtl = $(sort $(wildcard $(FOLD_RTL_DIR)/*.v))
 # and tail stores, step 2 adds the gated tap sets, code copies and queue,
 # and step 3 is rtl/ itself. Each netlist is proved against the one before,
 # the first against the folded RTL, so rtl/'s netlist acts as the folded RTL
-# does. Only a proof passes at every step. An undecided job fails with its
-# exit code.
+# does. That netlist is then proved against rtl/ too. Only a proof passes at
+# every step. An undecided job fails with its exit code.
 FOLD_STEP_1 = sample_store metric_store tail_store
 FOLD_STEP_2 = $(FOLD_STEP_1) tap_control llr_scale tile_sequencer mlse_tile
 
@@ -57,7 +57,8 @@ equiv-rtl-fold: $(FOLD_NETLISTS) $(FOLD_RTL_DIR)/mlse_tile.v
 	$(call fold_prove,$(FOLD_DIR)/step1/job,$(FOLD_DIR)/step1/netlist.v,$(fold_rtl))
 	$(call fold_prove,$(FOLD_DIR)/step2/job,$(FOLD_DIR)/step2/netlist.v,$(FOLD_DIR)/step1/netlist.v)
 	$(call fold_prove,$(FOLD_DIR)/current/job,$(FOLD_DIR)/current/netlist.v,$(FOLD_DIR)/step2/netlist.v)
-	@echo "equiv-rtl-fold: rtl/ proved against the folded RTL in three steps"
+	$(call fold_prove,$(FOLD_DIR)/own/job,$(FOLD_DIR)/current/netlist.v,$(RTL))
+	@echo "equiv-rtl-fold: the netlist of rtl/ proved against the folded RTL in three steps, and against rtl/"
 
 # The last step must fail on a copy of rtl/ with one changed enable that
 # changes an output, or a pass would say little. Pending taps that keep their
