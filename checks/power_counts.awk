@@ -1,7 +1,3 @@
-# Totals of the power checks over the bench runs. Every check of every tile
-# must have seen both sides of its condition in some run, or it proved
-# nothing there. Variables: TILES, CHECKS (checks a tile).
-
 /^POWER CHECKS tile / {
     bound[FILENAME]++
 }
@@ -22,6 +18,9 @@
     }
 }
 
+# Every check of every tile must have seen both sides of its condition in
+# some run, or it proved nothing there. TILES and CHECKS (checks a tile) are
+# given on the command line.
 END {
     failed = 0
     runs = ARGC - 1
