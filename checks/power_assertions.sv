@@ -249,9 +249,13 @@ module isolated_bus_check #(
   int idle;
   int misses;
 
-  task automatic miss(string text);
+  // The first three misses of each side are reported.
+  int side_misses[2];
+
+  task automatic miss(int side, string text);
     misses++;
-    if (misses <= 3)
+    side_misses[side]++;
+    if (side_misses[side] <= 3)
       $error("power check: tile %0d %s %s at %0t", tile_index, label, text, $time);
   endtask
 
@@ -262,12 +266,12 @@ module isolated_bus_check #(
       if (write === 1'b1) begin
         writes++;
         if (bus !== data)
-          miss("differs from the write data on a write");
+          miss(1, "differs from the write data on a write");
       end
       else begin
         idle++;
         if (bus !== '0)
-          miss("is not 0 without a write");
+          miss(0, "is not 0 without a write");
       end
     end
     if (reset_n === 1'b0)
@@ -300,9 +304,13 @@ module gate_enable_check #(
   int idle;
   int misses;
 
-  task automatic miss(string text);
+  // The first three misses of each side are reported.
+  int side_misses[2];
+
+  task automatic miss(int side, string text);
     misses++;
-    if (misses <= 3)
+    side_misses[side]++;
+    if (side_misses[side] <= 3)
       $error("power check: tile %0d %s %s at %0t", tile_index, label, text, $time);
   endtask
 
@@ -316,12 +324,12 @@ module gate_enable_check #(
         else
           loads++;
         if (enable !== 1'b1)
-          miss("is closed on a load or reset");
+          miss(1, "is closed on a load or reset");
       end
       else begin
         idle++;
         if (enable !== 1'b0)
-          miss("is open without a load or reset");
+          miss(0, "is open without a load or reset");
       end
     end
   end

@@ -138,6 +138,8 @@ check-power-selftest: check-power-assertions
 	$(call expect_power_failure,metric_bus,bus:metric_store,metric bus % is not 0 without a write,$(POWER_ALL_BANKS))
 	$(call expect_power_failure,tail_bus,bus:tail_store,tail bus % is not 0 without a write,$(POWER_ALL_BANKS))
 	$(call expect_power_failure,reversal_bus,bus:reversal_buffer,reversal bus % is not 0 without a write,$(POWER_ALL_BANKS))
+	$(call expect_power_failure,sample_row_3,sample_row_3_missed,sample bus differs from the write data on a write,-)
+	$(call expect_power_failure,metric_bank,bank:metric_store,metric bus % differs from the write data on a write,$(POWER_ALL_BANKS))
 	$(call expect_power_failure,pending_open,open:tap_control:pending_enable,pending tap % gate is open without a load or reset,$(POWER_ALL_TAPS))
 	$(call expect_power_failure,pending_unreset,unreset:tap_control:pending_enable,pending tap % gate is closed on a load or reset,$(POWER_ALL_TAPS))
 	$(call expect_power_failure,captured_open,open:tap_control:captured_enable,captured set gate is open without a load or reset,-)

@@ -21,6 +21,7 @@ swap() {
 # open:UNIT:WIRE     a gate enable held at 1
 # unreset:UNIT:WIRE  a gate enable without its reset term
 # bus:UNIT           the isolation enable of a store held at 1
+# bank:UNIT          each bank bus of a store opened for the next bank's slots
 unit=$(echo "$fault" | cut -d: -f2)
 wire=$(echo "$fault" | cut -d: -f3)
 
@@ -33,6 +34,13 @@ case $fault in
     ;;
   bus:*)
     swap "$unit.v" "\(bus_enable.* = \).*;" "\11'b1;"
+    ;;
+  bank:*)
+    swap "$unit.v" "(slot_bank == k);" "(slot_bank == k + 1);"
+    ;;
+  sample_row_3_missed)
+    # the sample bus opened on the tile's own beats alone, so row 3 is written as zeros
+    swap sample_store.v "bus_enable = |row_write;" "bus_enable = |row_write[2:0];"
     ;;
   queue_release_missed)
     # the pointers' gate opened on segment ends alone
