@@ -11,7 +11,7 @@ and mutant groups on the same RTL.
 
 - ``make check-power-assertions`` runs the twelve runs of the locked bench
   with assertions bound into every tile (``checks/power_assertions.sv``).
-- ``make check-power-selftest`` makes 29 changed copies of ``rtl/`` with
+- ``make check-power-selftest`` makes 31 changed copies of ``rtl/`` with
   ``tests/cases/power_faults.sh`` and expects each to fail with the message
   of every assertion that its fault reaches.
 - ``make equiv-rtl-fold`` proves the tile of ``rtl/`` against the folded
@@ -87,8 +87,8 @@ Changed copies
 Each copy holds one fault, made by a line edit that must match exactly once.
 A fault on a line inside a generate loop reaches every instance of the loop,
 and the copy must then fail with the message of each instance. The copies
-run the ``workload`` run only. All 29 failed with their messages, and the
-target took 56 s after the assertion runs that it starts first. It also
+run the ``workload`` run only. All 31 failed with their messages, and the
+target took 59 s with the assertion runs that it starts first. It also
 feeds the counts of the ``workload`` run alone to the counts script, which
 must fail, because that run never writes the scale code::
 
@@ -108,6 +108,13 @@ make target).
    * - sample bus, metric, tail and reversal buses (4 copies) held open
      - ``... bus is not 0 without a write``
      - none
+   * - sample bus opened on the tile's own beats alone, so row 3 is written
+       as zeros
+     - ``sample bus differs from the write data on a write``
+     - all twelve
+   * - metric buses opened for the next bank's slots
+     - ``metric bus N differs from the write data on a write``
+     - all twelve
    * - pending tap gates held open
      - ``pending tap N gate is open without a load or reset``
      - all twelve
@@ -143,7 +150,7 @@ make target).
      - ``queue pointer gate is closed on a load or reset``
      - all twelve
 
-On 14 of the 29 copies every run of the locked bench passed, so only the
+On 14 of the 31 copies every run of the locked bench passed, so only the
 assertions see those faults. The tap and code registers of the 1.4 RTL load
 whenever their gate passes an edge, so a tap or code gate held open changes
 the LLRs, and the bench sees it.
@@ -189,8 +196,9 @@ RTL against the folded RTL to find what the prover cannot take in one job:
      - undecided (exit 2), 40 inputs of the forward unit's G registers open
      - 603.0 s
 
-Each measure proves alone, and the prover gives up once the isolated buses
-and the new gates come together. Because a pass is a one-way claim (the
+The gates alone and the isolation of three stores alone prove, and the
+prover gives up once isolated buses and the new gates come together. The
+reversal buffer's isolation was not tried alone. Because a pass is a one-way claim (the
 netlist acts as some state of its reference), proofs chain: if netlist B acts
 as netlist A and A acts as the folded RTL, then B acts as the folded RTL.
 ``make equiv-rtl-fold`` therefore proves the 1.4 tile in three steps, each
@@ -207,29 +215,33 @@ netlist against the reference written from the netlist before it:
      - folded RTL with ``sample_store``, ``metric_store`` and ``tail_store``
        of ``rtl/``
      - folded RTL
-     - proved, 87.7 s
+     - proved, 101.0 s
    * - 2
      - step 1 with ``tap_control``, ``llr_scale``, ``tile_sequencer`` and
        ``mlse_tile`` of ``rtl/``
      - step 1's netlist
-     - proved, 3.4 s
+     - proved, 3.9 s
    * - 3
      - ``rtl/``
      - step 2's netlist
-     - proved, 12.8 s
+     - proved, 15.2 s
    * - own
      - ``rtl/``
      - ``rtl/``
-     - proved, 9.5 s
+     - proved, 12.4 s
 
-The whole target took 2 min 34 s with synthesis. Its bad copy, ``make
-equiv-rtl-fold-bad``, gives step 3 a netlist whose pending tap gates have no
-reset term, and that job ends not equal (exit 1) with ``llr_out_data[100]``
-differing in frame 334 (15.2 s). On the folded RTL the same three steps pass
-in 60 s.
+Its bad copy, ``make equiv-rtl-fold-bad``, gives step 3 a netlist whose
+pending tap gates have no reset term, and that job ends not equal (exit 1)
+with ``llr_out_data[100]`` differing in frame 334 (18.3 s). On the folded RTL
+the same three steps pass in 60 s.
+
+The figures of this section's step table, of the assertion counts and of the
+changed copies come from one call of all four targets from an empty
+``build/power_checks`` on the 1.4 RTL (run ``power_checks_1_4``), which
+passed in 4 min 51 s, synthesis included.
 
 We also tried the open tools on the single proof: a miter of the two RTLs in
-Yosys, with every register of one name on both sides held equal, under
+Yosys, with every register of one name on both sides compared, under
 SymbiYosys k-induction. Its first base-case step was still unsolved after 25
 minutes, and we stopped it. Nothing of it is kept.
 
@@ -307,12 +319,34 @@ check exactly that the gate is closed in every other cycle.
    * - top 18, 27, 90
      - a scaler table bit that is 0 at every code, G saturating to -384,
        queue entry times not reset
-     - no output changes (the 1.3 record's top 18, 23 and 90)
+     - no output changes (the 1.3 record's top 18, 23 and 90), and top 90
+       is proved so below
 
 Neither ``mutant_96`` nor ``mutant_99`` is a sign-off run: each is ``make
 check-power-assertions`` on a copy of the 1.4 RTL with the survivor's change
-in every tile. The reasons for the other survivors are our reading of the
-RTL, as in the 1.3 record, and no better test can kill them.
+in every tile.
+
+For the other survivors we also tried the project's proof. Each change was
+made in a scratch copy of the 1.4 RTL, in every tile, and its netlist was
+proved against the unchanged RTL with ``tools/equivalence.sh`` (run
+``mutant_proofs``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Result
+     - Prover time
+   * - top 90, queue entry times not reset
+     - proved
+     - 14.8 s
+   * - tile 93, 97, 100 and 103, top 27 and 106
+     - undecided (exit 2), no relation found
+     - 432 to 555 s
+
+The reasons for the undecided survivors and for top 18 are our reading of the
+RTL, as in the 1.3 record. No test can kill a mutant that changes no output,
+so none was written.
 
 Not checked
 -----------
@@ -322,8 +356,8 @@ Not checked
   each gate's enable pin before the edge, not the gated clock, and were not
   run on a netlist.
 - The forward, backward and LLR conditions are the sequencer's own strobes.
-  A strobe that is itself wrong is left to the locked bench, which sees every
-  such fault that we tried.
+  A strobe that is itself wrong is left to the locked bench. No such fault
+  was tried here.
 - The assertion files name the 1.4 RTL's wires and gate instances, so
   ``make check-power-assertions`` and ``make check-power-selftest`` fail to
   compile on the folded RTL, and ``make equiv-rtl-fold-bad`` cannot make its
