@@ -365,6 +365,9 @@ Not checked
 - The proof is of the synthesized netlist of ``rtl/``, which is in turn
   proved against ``rtl/``. A single job from the 1.4 RTL to the folded RTL
   stays undecided.
+- The reversal buffer's isolation stays only if its timing class keeps room
+  at layout. If it is taken out, its four bus checks and its changed copy
+  must leave the checks (35 checks become 31).
 - The chain's middle steps are copies made of whole files, so a later change
   that moves a measure into another unit needs new step lists in
   ``checks/power_checks.mk``.
