@@ -205,7 +205,7 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
-CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check check-scale-table ci-bench-tile ci-bench-top \
+CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check check-scale-table check-power-assertions ci-bench-tile ci-bench-top \
            ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:
@@ -280,7 +280,9 @@ check-scale-table:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the tile and
 # then on the macro (which needs the tile's run), then the own checks on the
-# routed levels, the hand-off views and the array trial on them. A level that
+# routed levels, the hand-off views and the array trial on them, the proofs
+# of the routed tile and of the RTL against the folded 1.3.1 RTL, and the
+# power measures' assertions with their changed copies. A level that
 # does not give SIGNOFF PASS fails the target at its end, after the hand-off
 # has been built from the routed databases, so that one call shows every miss.
 # A release starts from an empty build/ with SIGNOFF_ARGS=--release and names
@@ -292,6 +294,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tile || failed="$$failed mlse_tile"; \
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed mlse_top"; \
 	$(MAKE) --no-print-directory views-top checks-routed checks handoff array-trial array-trial-bad || exit 1; \
+	$(MAKE) --no-print-directory equiv-tile-final path-classes-tile check-power-selftest equiv-rtl-fold equiv-rtl-fold-bad || exit 1; \
 	for level in mlse_tile mlse_top; do \
 	    case " $$failed " in *" $$level "*) continue;; esac; \
 	    python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
@@ -309,5 +312,6 @@ FORCE:
 
 -include flow/top/top.mk
 -include checks/checks.mk
+-include checks/power_checks.mk
 -include flow/power/power.mk
 -include flow/power/operating_points.mk
