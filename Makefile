@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile clock-power-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # A file that another target makes must exist, or the step stops with its name.
@@ -140,6 +140,18 @@ $(TILE_DIR)/mlse_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_DIR)/mlse_tile.spef 
 	cd $(TILE_DIR) && python3 $(CURDIR)/flow/join_views.py mlse_tile_$*.derated.lib mlse_tile_$*.plain.lib mlse_tile_$*.lib
 
 TILE_VIEWS = $(TILE_DIR)/mlse_tile.gds $(foreach corner,SS TT FF,$(TILE_DIR)/mlse_tile_$(corner).lib)
+
+# Power of the clock tree of a stage at TT, by the gates' kinds, with the
+# whole tile's figure beside it (STAGE=4_cts by default). Stages before
+# routing are priced on estimated wires, routed ones on extracted wires.
+STAGE ?= 4_cts
+stage_parasitics = $(if $(filter 5_% 6_%,$(1)),extracted,placement)
+clock-power-tile:
+	$(call need,$(TILE_DIR)/$(STAGE).def,build the stage first)
+	cd $(TILE_DIR) && DEF=$(STAGE).def PARASITICS=$(call stage_parasitics,$(STAGE)) REPORT=$(STAGE).clock_power.txt \
+	    SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc openroad -no_splash -no_init -threads $(THREADS) -exit \
+	    $(CURDIR)/flow/tile/clock_power.tcl >$(STAGE).clock_power.log 2>&1 || { tail -20 $(STAGE).clock_power.log; exit 1; }
+	cat $(TILE_DIR)/$(STAGE).clock_power.txt
 
 floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 place-tile: $(TILE_DIR)/3_place_detail.odb
