@@ -179,13 +179,17 @@ signoff-tile: $(TILE_VIEWS)
 timing-tile: $(TILE_DIR)/3_place_detail.odb
 	$(call pnr_stage,timing)
 
-# Worst setup slack and failing endpoints by path class of the routed tile,
-# on the router's extraction, into build/tile/path_classes.txt.
+# Worst setup slack at SS and hold slack at FF, with failing endpoints, by
+# path class of the routed tile, on the router's extraction, into
+# build/tile/path_classes.txt and path_classes_hold.txt.
 path-classes-tile: $(TILE_DIR)/6_final.odb
 	cd $(TILE_DIR) && DATABASE=6_final.odb SPEF=mlse_tile.router.spef REPORT=path_classes SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc \
 	$(PNR_RUN) -log path_classes.log $(CURDIR)/flow/tile/path_classes.tcl >path_classes.out 2>&1 \
 	|| { tail -20 path_classes.log; exit 1; }
-	cat $(TILE_DIR)/path_classes.txt
+	cd $(TILE_DIR) && CORNER=FF DATABASE=6_final.odb SPEF=mlse_tile.router.spef REPORT=path_classes_hold SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc \
+	$(PNR_RUN) -log path_classes_hold.log $(CURDIR)/flow/tile/path_classes.tcl >path_classes_hold.out 2>&1 \
+	|| { tail -20 path_classes_hold.log; exit 1; }
+	cat $(TILE_DIR)/path_classes.txt $(TILE_DIR)/path_classes_hold.txt
 
 picture-tile: $(TILE_DIR)/3_place_detail.odb
 	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=3_place_detail.def PICTURE=$(CURDIR)/runs/mlse_tile_placed.png \

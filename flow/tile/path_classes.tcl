@@ -1,14 +1,23 @@
 # DESIGN
-foreach lib $::env(LIBS_SS) {
+# Setup is read at SS and hold at FF, each in a session with that corner
+# alone, as sign-off reads them.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set check [expr {$corner eq "FF" ? "min" : "max"}]
+foreach lib $::env(LIBS_$corner) {
     read_liberty $lib
 }
 read_db $::env(DATABASE)
-read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM)/setRC.tcl
+
+# A routed tile's wires are read before the constraints, so that the port
+# delays count from the mean clock arrival of its extracted tree.
 if {[info exists ::env(SPEF)]} {
-    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
     read_spef $::env(SPEF)
+    read_sdc $::env(SDC_FUNC)
+    set_propagated_clock [all_clocks]
 } else {
+    read_sdc $::env(SDC_FUNC)
     estimate_parasitics -placement
 }
 
@@ -37,6 +46,7 @@ set classes [list \
 
 set out [open $::env(REPORT).txt w]
 puts $out [format "%-14s %10s %10s %10s" class worst_ps endpoints failing]
+puts $out "$check paths at $corner"
 foreach {name from to} $classes {
     set arguments {}
     if {[llength $from]} {
@@ -45,7 +55,7 @@ foreach {name from to} $classes {
     if {[llength $to]} {
         lappend arguments -to $to
     }
-    set paths [find_timing_paths -path_delay max {*}$arguments -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set paths [find_timing_paths -path_delay $check {*}$arguments -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     set count [llength $paths]
     set failing 0
     set worst ""
@@ -63,6 +73,6 @@ foreach {name from to} $classes {
         continue
     }
     puts $out [format "%-14s %10.1f %10d %10d" $name $worst $count $failing]
-    report_checks -path_delay max {*}$arguments -group_path_count 3 -fields {slew cap fanout} > $::env(REPORT).$name.txt
+    report_checks -path_delay $check {*}$arguments -group_path_count 3 -fields {slew cap fanout} > $::env(REPORT).$name.txt
 }
 close $out
