@@ -175,7 +175,7 @@ proc candidate_rank {inst} {
             return ""
         }
     }
-    if {[string match clkbuf* $name] || [smaller_cell $master] eq ""} {
+    if {[string match clkbuf* $name] || [smaller_cell $master] eq "" || [drives_register $inst]} {
         return ""
     }
     foreach pattern {rebuffer* hold*} {
@@ -184,6 +184,22 @@ proc candidate_rank {inst} {
         }
     }
     return 1
+}
+
+# A cell that drives register data pins keeps its size. A weaker driver
+# slows the edges at those pins, and the registers' internal power grows
+# with that slew by more than the smaller cell saves: on the first trial the
+# resized cells saved 0.027 mW and the registers drew 0.082 mW more.
+proc drives_register {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 proc output_pins {inst} {
@@ -211,18 +227,132 @@ proc cell_margins {inst} {
     return [list $setup $hold]
 }
 
+# REMOVING AND RESTORING A BUFFER
+# A removed buffer is recorded with its nets and loads, so that it can be
+# put back as it was if the routed wires show a path through its driver
+# under a bound.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
+proc worst_slew {inst} {
+    set slew 0
+    foreach pin [output_pins $inst] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
+proc remove_buffer {inst} {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    set record [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [$in_net getName] [$out_net getName] $loads]
+    remove_buffers [list [$inst getName]]
+    return $record
+}
+
+# The net that joins a removed buffer's driver and loads, under either name
+proc joined_net {block record} {
+    foreach name [lrange $record 4 5] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+proc restore_buffer {block record} {
+    lassign $record name master location orient in_name out_name loads
+    set in_net [$block findNet $in_name]
+    set out_net [$block findNet $out_name]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block $in_name]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $in_net
+            }
+        }
+    }
+    if {$out_net eq "NULL"} {
+        set out_net [odb::dbNet_create $block $out_name]
+    }
+    foreach load $loads {
+        set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm Y] connect $out_net
+    return [list $in_net $out_net]
+}
+
 # PLACEMENT BEFORE
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+remove_fillers
+global_route -start_incremental
+
+# REPAIR BUFFERS REMOVED
+# A repair buffer goes where its driver then keeps both bounds on every path
+# and drives the buffer's loads with edges at most 5 ps slower than the
+# buffer did, so that the loads draw no more internal power. One that
+# drives register data pins stays, as under Smaller cells below. A removal
+# that fails is put back at once. A buffer next to one already removed
+# stays, so that every removal can be put back alone.
+set removed {}
+set joined {}
+set ranked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    if {[dict exists $protected $name] || [drives_register $inst]} continue
+    lassign [cell_margins $inst] setup hold
+    if {$setup < $setup_bound || $hold < $hold_floor} continue
+    lappend ranked [list $inst $setup]
+}
+foreach item [lsort -real -decreasing -index 1 $ranked] {
+    set inst [lindex $item 0]
+    if {[dict exists $joined [[[$inst findITerm A] getNet] getName]]
+        || [dict exists $joined [[[$inst findITerm Y] getNet] getName]]} continue
+    set slew [worst_slew $inst]
+    set record [remove_buffer $inst]
+    set driver [driver_inst [joined_net $block $record]]
+    lassign [cell_margins $driver] setup hold
+    if {$setup < $setup_bound || $hold < $hold_floor || [worst_slew $driver] > $slew + 5.0} {
+        restore_buffer $block $record
+        continue
+    }
+    dict set removed [lindex $record 0] $record
+    dict set joined [lindex $record 4] 1
+    dict set joined [lindex $record 5] 1
+}
+puts "power recovery: [llength $ranked] repair buffers with slack, [dict size $removed] removed"
+
 # DOWNSIZING
 # One step at a time, each timed at once and taken back if a path through
 # the cell or its drivers falls under a bound. Passes repeat while cells
 # still get smaller.
-remove_fillers
-global_route -start_incremental
 set changed {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     set ranked {}
@@ -283,7 +413,15 @@ proc route_again {touched report} {
 }
 
 set touched [touched_nets $block $before]
-puts "power recovery: [dict size $changed] cells smaller, [dict size $touched] nets routed again"
+dict for {name record} $removed {
+    foreach net_name [lrange $record 4 5] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL"} {
+            dict set touched $net_name $net
+        }
+    }
+}
+puts "power recovery: [dict size $removed] buffers removed, [dict size $changed] cells smaller, [dict size $touched] nets routed again"
 route_again $touched 5_4_power_recovery.drc.rpt
 
 # RECHECK ON EXTRACTED WIRES
@@ -301,7 +439,15 @@ dict for {name flag} $changed {
         dict set undone $name [lindex [dict get $before $name] 0]
     }
 }
-if {[dict size $undone]} {
+set restored {}
+dict for {name record} $removed {
+    set driver [driver_inst [joined_net $block $record]]
+    lassign [cell_margins $driver] setup hold
+    if {$setup < $setup_bound || $hold < $hold_floor} {
+        dict set restored $name $record
+    }
+}
+if {[dict size $undone] || [dict size $restored]} {
     set rerouted {}
     foreach inst [$block getInsts] {
         dict set rerouted [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -311,14 +457,21 @@ if {[dict size $undone]} {
         replace_cell $name $master
         dict unset changed $name
     }
+    set nets {}
+    dict for {name record} $restored {
+        foreach net [restore_buffer $block $record] {
+            dict set nets [$net getName] $net
+        }
+        dict unset removed $name
+    }
     detailed_placement
     global_route -end_incremental
-    route_again [touched_nets $block $rerouted] 5_4_power_recovery.drc.rpt
+    route_again [dict merge [touched_nets $block $rerouted] $nets] 5_4_power_recovery.drc.rpt
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
     write_spef 5_4_power_recovery.spef
     read_spef 5_4_power_recovery.spef
 }
-puts "power recovery: [dict size $undone] cells given back their size after routing, [dict size $changed] stay smaller"
+puts "power recovery: after routing [dict size $undone] cells given back their size and [dict size $restored] buffers put back; [dict size $changed] stay smaller, [dict size $removed] stay removed"
 
 # FILL
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
@@ -328,6 +481,9 @@ check_placement -verbose
 
 # CHANGES
 set changes [open 5_4_power_recovery.cells.txt w]
+dict for {name record} $removed {
+    puts $changes "$name [lindex $record 1] removed"
+}
 dict for {name flag} $changed {
     puts $changes "$name [lindex [dict get $before $name] 0] [[[$block findInst $name] getMaster] getName]"
 }
