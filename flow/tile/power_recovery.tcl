@@ -248,6 +248,24 @@ proc worst_slew {inst} {
     return $slew
 }
 
+# A change stands only if every path through the cell keeps both bounds,
+# no pin newly breaks a slew or capacitance limit, and where an old edge is
+# given, the cell's edges get at most 5 ps slower than it.
+proc change_holds {inst {slew ""}} {
+    lassign [cell_margins $inst] setup hold
+    if {$setup < $::setup_bound || $hold < $::hold_floor} {
+        return 0
+    }
+    if {$slew ne "" && [worst_slew $inst] > $slew + 5.0} {
+        return 0
+    }
+    if {[sta::max_slew_violation_count] > $::slew_violations
+        || [sta::max_capacitance_violation_count] > $::capacitance_violations} {
+        return 0
+    }
+    return 1
+}
+
 proc remove_buffer {inst} {
     set in_net [[$inst findITerm A] getNet]
     set out_net [[$inst findITerm Y] getNet]
@@ -310,18 +328,26 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Slews are held 20 ps under the libraries' 320 ps at SS here, because fill
+# and the final extraction move them by a few picoseconds.
+set_max_transition 300 [current_design]
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+puts "power recovery: $slew_violations pins over their slew limit and $capacitance_violations over their capacitance limit before"
 remove_fillers
 global_route -start_incremental
 
 # REPAIR BUFFERS REMOVED
-# A repair buffer goes where its driver then keeps both bounds on every path
-# and drives the buffer's loads with edges at most 5 ps slower than the
-# buffer did, so that the loads draw no more internal power. One that
-# drives register data pins stays, as under Smaller cells below. A removal
-# that fails is put back at once. A buffer next to one already removed
-# stays, so that every removal can be put back alone.
+# A repair buffer goes where its driver then holds the change rules above
+# with the buffer's own edge as the start, so that its loads see edges at
+# most 5 ps slower and draw no more internal power. One that drives
+# register data pins stays, as under Smaller cells below. A removal that
+# fails is put back at once, and its nets are routed again with the rest.
+# A buffer next to one already removed stays, so that every removal can be
+# put back alone.
 set removed {}
 set joined {}
+set rewired {}
 set ranked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -338,9 +364,10 @@ foreach item [lsort -real -decreasing -index 1 $ranked] {
     set slew [worst_slew $inst]
     set record [remove_buffer $inst]
     set driver [driver_inst [joined_net $block $record]]
-    lassign [cell_margins $driver] setup hold
-    if {$setup < $setup_bound || $hold < $hold_floor || [worst_slew $driver] > $slew + 5.0} {
-        restore_buffer $block $record
+    if {![change_holds $driver $slew]} {
+        foreach net [restore_buffer $block $record] {
+            dict set rewired [$net getName] 1
+        }
         continue
     }
     dict set removed [lindex $record 0] $record
@@ -350,9 +377,8 @@ foreach item [lsort -real -decreasing -index 1 $ranked] {
 puts "power recovery: [llength $ranked] repair buffers with slack, [dict size $removed] removed"
 
 # DOWNSIZING
-# One step at a time, each timed at once and taken back if a path through
-# the cell or its drivers falls under a bound. Passes repeat while cells
-# still get smaller.
+# One step at a time, each timed at once and taken back unless it holds the
+# change rules. Passes repeat while cells still get smaller.
 set changed {}
 for {set pass 1} {$pass <= 4} {incr pass} {
     set ranked {}
@@ -368,10 +394,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     foreach item $ranked {
         set inst [lindex $item 0]
         set master [[$inst getMaster] getName]
-        set smaller [smaller_cell $master]
-        replace_cell [$inst getName] $smaller
-        lassign [cell_margins $inst] setup hold
-        if {$setup < $setup_bound || $hold < $hold_floor} {
+        replace_cell [$inst getName] [smaller_cell $master]
+        if {![change_holds $inst]} {
             replace_cell [$inst getName] $master
             continue
         }
@@ -413,6 +437,9 @@ proc route_again {touched report} {
 }
 
 set touched [touched_nets $block $before]
+foreach net_name [dict keys $rewired] {
+    dict set touched $net_name [$block findNet $net_name]
+}
 dict for {name record} $removed {
     foreach net_name [lrange $record 4 5] {
         set net [$block findNet $net_name]
@@ -437,6 +464,21 @@ dict for {name flag} $changed {
     lassign [cell_margins $inst] setup hold
     if {$setup < $setup_bound || $hold < $hold_floor} {
         dict set undone $name [lindex [dict get $before $name] 0]
+    }
+}
+# A resized cell that the new wires put over a slew or capacitance limit is
+# found by trying its old size, which the rerouting below then keeps.
+if {[sta::max_slew_violation_count] > $slew_violations
+    || [sta::max_capacitance_violation_count] > $capacitance_violations} {
+    dict for {name flag} $changed {
+        if {[dict exists $undone $name]} continue
+        set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        set master [[[$block findInst $name] getMaster] getName]
+        replace_cell $name [lindex [dict get $before $name] 0]
+        if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] < $count} {
+            dict set undone $name [lindex [dict get $before $name] 0]
+        }
+        replace_cell $name $master
     }
 }
 set restored {}
@@ -472,6 +514,7 @@ if {[dict size $undone] || [dict size $restored]} {
     read_spef 5_4_power_recovery.spef
 }
 puts "power recovery: after routing [dict size $undone] cells given back their size and [dict size $restored] buffers put back; [dict size $changed] stay smaller, [dict size $removed] stay removed"
+puts "power recovery: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after"
 
 # FILL
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
