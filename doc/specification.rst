@@ -724,9 +724,121 @@ Tile tree
 ~~~~~~~~~
 
 The tile's tree is built by the tree builder from LVT buffers (BUFx4 to
-BUFx12f) with a skew bound of 30 ps, with its wires estimated as M5. The scan
-chains are stitched again by clock leaf right after the tree is built (see
-Test), which keeps hold repair small.
+BUFx12f, a BUFx12f at the root) with a skew bound of 30 ps, with its wires
+estimated as M5. Before the tree is built, every clock gate is moved to the
+centroid of the registers it drives and legalized there. The tree's leaves
+aim at a slew of 45 ps at SS. The scan chains are stitched again by clock
+leaf right after the tree is built (see Test), which keeps hold repair small.
+
+Most of the tree's power is drawn by the root tree, the part above the
+gates, which runs at the full clock. It drives the registers on the free
+clock and the clock pins of every gate. An ICGx1 clock pin loads the tree
+with 2.27 fF against 0.49 fF for a register, so the 167 gates are more than
+half of the root tree's sink capacitance. A branch behind a store entry or
+sample row gate runs 1 or 4 cycles in 56 and costs little, however many
+buffers it has.
+
+We price the tree of the clock tree stage at TT on its placement-estimated
+wires (``make clock-power-tile``). The clock runs at 1 GHz and each gated
+branch at the open cycles of its gate in 56 at the steady full rate:
+
+* 4 for the sample rows and 1 for the metric, tail and reversal entries;
+* 56 for the forward units and 55 for the backward units;
+* 48 for the sample chain, the store read registers and the LLR minima;
+* 3 for the LLR chain, and 1 for tap, code copy and 2 for queue gates.
+
+The enables and data nets keep the timer's own activity. These are
+assumptions, not a simulation, and the whole tile is judged by the power
+scripts on the bench's workload.
+
+The settings were chosen from the tree's own figures, each trial on the same
+placement of main's folded RTL (4 threads):
+
+* The root tree's leaves drove 8.2 sinks and 11.0 fF on average. They were
+  bound by the tree builder's slew aim of 32.6 ps, not by the cluster size,
+  which allows 64. Aiming at 45 ps lets a leaf drive 9.9 sinks and takes the
+  root tree from 88 to 67 buffers. A register's clock pin energy grows by
+  about 2% from a slew of 20 ps to 40 ps (Liberty), and the registers'
+  clock pin power rose by 0.003 mW. An aim of 55 ps saved 0.018 mW more but
+  left 26.9 ps of skew at SS, too close to the bound of 30 ps.
+* Without BUFx12f in the list the builder used 808 buffers, many BUFx6f in
+  the root tree, and drew 0.24 mW more. BUFx2 and BUFx3 in the list split
+  the root leaves to 5.4 sinks and 135 buffers. Both were dropped.
+* A cluster size of 24 with a diameter of 40 um changed the root tree by
+  less than 0.04 mW, since the slew aim binds first.
+* Moving the gates to their registers did not lower the tree's power. It
+  read 0.027 mW more with the stock settings and 0.009 mW more at a 45 ps
+  aim. It is kept, because each gate then sits at its branch and the root
+  tree reaches it where its registers are.
+* The builder always balances the branches behind gates against the rest
+  of the tree. This is kept, because the tap registers launch into the
+  forward tail half and both P stages and must stay near the forward
+  loop's registers.
+
+.. list-table:: Tile tree at the clock tree stage, main's folded RTL
+   :header-rows: 1
+
+   * - Figure
+     - Stock settings
+     - Release 1.4 settings
+   * - tree buffers, of which on the root tree
+     - 532, 88
+     - 580, 67
+   * - root tree leaves, mean fanout and load
+     - 74, 8.2 sinks, 11.0 fF
+     - 61, 9.9 sinks, 13.9 fF
+   * - root tree wire per sink
+     - 0.45 fF, 2.23 um
+     - 0.44 fF, 2.13 um
+   * - root tree buffers, TT, assumed activity
+     - 0.783 mW
+     - 0.691 mW
+   * - clock network (tree buffers and gates), TT, assumed activity
+     - 1.387 mW
+     - 1.271 mW
+   * - clock network, TT, the bench's workload (power scripts)
+     - 1.231 mW
+     - 1.121 mW
+   * - tile at the clock tree stage, the bench's workload
+     - 8.334 mW
+     - 8.249 mW
+   * - register latency at SS, mean
+     - 224.6 to 246.7 ps, 237.6 ps
+     - 206.4 to 229.0 ps, 220.2 ps
+   * - skew between registers, SS and FF
+     - 22.2 ps, 14.3 ps
+     - 22.6 ps, 15.6 ps
+   * - chain registers against the mean, SS
+     - -2.3 ps (-11.7 to +0.6 ps)
+     - +1.0 ps (-5.4 to +3.7 ps)
+   * - tap registers against the forward loop's, SS
+     - -2.7 ps
+     - -8.2 ps
+   * - setup and hold after the tree and repair
+     - +29.0 ps, +9.9 ps
+     - +33.6 ps, +11.5 ps
+   * - setup and hold of the routed tile, before power recovery
+     - +33.6 ps, +11.6 ps
+     - +29.8 ps, +10.7 ps
+   * - the same by sign-off's slack check
+     - +30.5 ps, +11.2 ps
+     - +36.6 ps, +10.3 ps
+   * - routed tile, the bench's workload (power scripts)
+     - 8.247 mW
+     - 8.068 mW
+
+The clock network falls by 0.110 mW a tile on the bench's workload, 9%,
+or 1.8 mW at the macro, against the plan's 1.0 mW for this measure. The
+port registers stay within 5.4 ps of the mean arrival, well inside the
+30 ps that sign-off allows. The tap registers are clocked 8 ps ahead of
+the forward loop at SS, which gives their paths into the tail half and the
+P stages setup slack and takes hold slack that those paths have in plenty
+(+44.8 ps at FF into G). The routed forward tail half reads +29.8 ps
+against +34.9 ps with the stock tree. Figures on the assumed activity come
+from the clock tree stage's report (``4_cts.clock_power.txt``), the latency
+figures from ``4_cts.clock.txt``, and the workload figures from the power
+scripts on the ``4_cts`` checkpoint. The stock settings are those of commit
+da4e13e and the release 1.4 settings those of commit a0ac4cd.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -978,8 +1090,157 @@ and east, which covers the channels, so that the top's M6 leaves no stub
 there whose via arrays would crowd the tiles' (``signoff_6``). The tile row's M6 carries no signal of the
 top, and M8 carries only power, so neither change costs routing.
 
-Test
-----
+Power recovery after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's power recovery stage (``5_4_power_recovery``) runs on the routed
+tile after the ECO stage. It removes repair buffers and makes cells one size
+smaller where every path through them keeps setup and hold slack to spare,
+routes only the nets of the changed cells again, and puts the fill back.
+
+The stage spends setup slack down to a bound of 16 ps at SS on the router's
+extraction. The bound is built up as follows:
+
+* The 33 ps of setup uncertainty is already inside every slack, so the
+  bound adds nothing for clock jitter and spends none of it.
+* Sign-off's extraction reads the routed tile better than the router's. On
+  the tile of these settings, before recovery, every path class read 1.4 to
+  9.7 ps better by sign-off's parasitics. The bound takes no credit for it.
+* Flat timing at the top reads paths inside a tile 4 to 6 ps worse than the
+  tile alone, so 6 ps are kept.
+* The top times the tile's boundary paths through its Liberty views, which
+  may differ from flat timing by 10 ps, so 10 ps are kept for them.
+
+Hold is held to 10 ps at FF on every path through a changed cell and
+through the cells that drive it, which keeps the 4 to 6 ps that flat timing
+takes from hold inside a block and no touched path falls under the tile's
++9.7 ps of release 1.3.1.
+
+Some cells are never changed:
+
+* the data cones of the forward step and P stage registers (5,136 cells),
+  so the forward classes keep their slack;
+* the cells between a port and its first or last register (1,975 cells).
+  The chain hops are bound by hold at FF at the top, and the port budgets
+  count from a reference register that a session with one corner picks
+  differently from this stage's two. A trial that resized port buffers
+  read +10.65 ps of hold in the stage and +9.0 ps at SS alone;
+* cells that drive register data pins. A weaker driver slows the edges at
+  those pins, and the registers' internal power grows with that slew;
+* clock cells, registers, tie cells and fill.
+
+Repair buffers are taken first. A buffer is removed where its driver then
+keeps both bounds and drives the buffer's loads with edges at most 5 ps
+slower than the buffer did. Then cells are made smaller one size at a time,
+in passes, each change timed at once and taken back if a path through the
+cell or its drivers falls under a bound, or if a pin newly breaks a slew or
+capacitance limit (slews held 20 ps under the libraries' 320 ps at SS). The
+changed cells' nets are routed again, the new wires are extracted, and every
+changed cell is timed once more. A cell that then misses gets its old size
+back and its nets are routed again.
+
+The layout tool's own power recovery in repair timing took back every move
+on the routed tile, so the stage makes its changes itself.
+
+On main's folded RTL with the release 1.4 tree (commit 5454949), the stage
+removed 1 repair buffer and made 433 cells smaller (233 of them repair and
+hold buffers, mostly BUFx3 and BUFx4 to BUFx2, OR2x4 to OR2x2 and INVx2 to
+INVx1). It routed 841 nets again and gave back nothing after routing. The
+power scripts read the routed tile on the bench's workload.
+
+.. list-table:: Routed tile before and after power recovery, main's folded RTL
+   :header-rows: 1
+
+   * - Figure
+     - Before (``5_3_eco``)
+     - After (``6_final``)
+   * - tile power, TT, the bench's workload
+     - 8.068 mW
+     - 8.062 mW
+   * - combinational, flop data
+     - 3.951 mW, 1.765 mW
+     - 3.944 mW, 1.766 mW
+   * - setup, router's extraction, SS
+     - +29.8 ps
+     - +29.7 ps
+   * - setup and hold by sign-off's slack check
+     - +36.6 ps, +10.3 ps
+     - +36.6 ps, +10.5 ps
+   * - slew and capacitance limits by sign-off
+     - met
+     - met
+
+.. list-table:: Path classes, router's extraction, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Class
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - forward tail half, G
+     - +29.8 ps
+     - +29.7 ps
+     - +44.8 ps
+     - +44.7 ps
+   * - forward ACS half
+     - +37.3 ps
+     - +37.6 ps
+     - +53.0 ps
+     - +52.8 ps
+   * - other forward registers
+     - +47.0 ps
+     - +46.7 ps
+     - +30.7 ps
+     - +30.6 ps
+   * - backward step
+     - +73.1 ps
+     - +46.9 ps
+     - +28.3 ps
+     - +28.3 ps
+   * - LLR unit
+     - +149.9 ps
+     - +149.8 ps
+     - +44.7 ps
+     - +44.9 ps
+   * - reversal writes
+     - +147.7 ps
+     - +42.3 ps
+     - +81.0 ps
+     - +80.9 ps
+   * - store reads
+     - +149.9 ps
+     - +149.8 ps
+     - +10.7 ps
+     - +10.9 ps
+   * - chain in
+     - +40.2 ps
+     - +38.9 ps
+     - +16.2 ps
+     - +16.4 ps
+   * - chain out
+     - +367.6 ps
+     - +355.9 ps
+     - +26.6 ps
+     - +32.5 ps
+
+The stage recovers 0.006 mW a tile, about 0.1 mW at the macro, against the
+plan's 1.8 mW. It spends 26 ps of the backward step's slack and 105 ps of
+the reversal writes' for it. Three things keep it small:
+
+* About half the repair buffers are BUFx2 already, the smallest that
+  repair may use. Of the 283 others outside the forward classes and port
+  paths that have slack, all but one failed the rules, most of them the
+  5 ps rule, since their driver then carries their load as well.
+* A first trial without the register rule made 589 cells smaller. They
+  saved 0.027 mW, but the registers behind them drew 0.082 mW more, and
+  the tile rose to 8.123 mW.
+* Without the 5 ps rule the stage removed 171 buffers, made 251 cells
+  smaller and saved 0.004 mW. With register drivers allowed as well it
+  removed 207 and raised the tile to 8.139 mW.
+
+The port paths' classes moved by up to 12 ps through their neighbours'
+rerouted wires, although none of their cells changed.
 
 The design is full scan. Flops become SDFHx1 after the floorplan and are
 stitched by location after global placement. Each tile has four chains of
