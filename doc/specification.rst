@@ -1111,10 +1111,10 @@ extraction. The bound is built up as follows:
 * The top times the tile's boundary paths through its Liberty views, which
   may differ from flat timing by 10 ps, so 10 ps are kept for them.
 
-Hold is held to 10 ps at FF on every path through a changed cell and
-through the cells that drive it, which keeps the 4 to 6 ps that flat timing
-takes from hold inside a block and no touched path falls under the tile's
-+9.7 ps of release 1.3.1.
+The two kept amounts add up to the bound of 16 ps. Hold is held to 10 ps at
+FF on every path through a changed cell and through the cells that drive
+it. That keeps the 4 to 6 ps that flat timing takes from hold inside a
+block, and no touched path falls under the tile's +9.7 ps of release 1.3.1.
 
 Some cells are never changed:
 
