@@ -111,7 +111,7 @@ $(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.sha
 # Cells on paths with setup slack to spare are made smaller, outside the
 # forward classes, and only their nets are routed again.
 $(TILE_DIR)/5_4_power_recovery.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
-	$(call stamp,$< flow/tile/power_recovery.tcl,)
+	$(call stamp,$< flow/tile/power_recovery.tcl tools/hooks/options.tcl,)
 
 $(TILE_DIR)/5_4_power_recovery.odb: $(TILE_DIR)/5_4_power_recovery.sha
 	$(call pnr_stage,power_recovery)

@@ -1,3 +1,5 @@
+source $::env(FLOW_HOOKS)/options.tcl
+
 # DESIGN
 define_corners slow fast
 foreach lib $::env(LIBS_SS) {
@@ -24,6 +26,7 @@ write_spef 5_4_power_recovery.before.spef
 read_spef 5_4_power_recovery.before.spef
 report_worst_slack -max
 report_worst_slack -min
+set hold_slack [sta::format_time [sta::worst_slack_cmd min] 3]
 
 # BOUNDS
 # A cell may lose delay margin only while every path through it keeps the
@@ -514,6 +517,29 @@ if {[dict size $undone] || [dict size $restored]} {
     read_spef 5_4_power_recovery.spef
 }
 puts "power recovery: after routing [dict size $undone] cells given back their size and [dict size $restored] buffers put back; [dict size $changed] stay smaller, [dict size $removed] stay removed"
+
+# HOLD REPAIR
+# A net routed again keeps its new wire when its cell gets its old size
+# back, so hold can stay under the floor on a path that the undo cannot
+# mend. Hold repair then pads what misses, down to where the tile stood
+# before this stage, and its cells' nets are routed.
+set hold_target [expr {min($hold_floor, $hold_slack)}]
+set hold_now [sta::format_time [sta::worst_slack_cmd min] 3]
+if {$hold_now < $hold_target} {
+    set padded {}
+    foreach inst [$block getInsts] {
+        dict set padded [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_target {*}$::tool_options(recovery_hold)
+    detailed_placement
+    global_route -end_incremental
+    route_again [touched_nets $block $padded] 5_4_power_recovery.drc.rpt
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    write_spef 5_4_power_recovery.spef
+    read_spef 5_4_power_recovery.spef
+}
+puts "power recovery: hold $hold_now ps after routing, [sta::format_time [sta::worst_slack_cmd min] 3] ps at the end"
 puts "power recovery: [sta::max_slew_violation_count] pins over their slew limit and [sta::max_capacitance_violation_count] over their capacitance limit after"
 
 # FILL
