@@ -840,6 +840,67 @@ figures from ``4_cts.clock.txt``, and the workload figures from the power
 scripts on the ``4_cts`` checkpoint. The stock settings are those of commit
 da4e13e and the release 1.4 settings those of commit a0ac4cd.
 
+The release 1.4 RTL puts the tap sets, the code copies and the insertion
+queue behind 22 more gates, so the root tree keeps 300 sinks (111 registers
+and 189 gates) of the 604 it had. With the stock settings its leaves then
+drive only 3.5 sinks each, because the gates' clock pins fill the slew aim,
+and the 45 ps aim gains more than on the folded RTL. Both trees below were
+built on the same placement of that RTL, the stock one by main's flow at
+commit ba555f1 and the other by this flow at commit 318fde6.
+
+.. list-table:: Tile tree at the clock tree stage, release 1.4 RTL
+   :header-rows: 1
+
+   * - Figure
+     - Stock settings
+     - Release 1.4 settings
+   * - tree buffers, of which on the root tree
+     - 681, 102
+     - 641, 49
+   * - root tree leaves, mean fanout and load
+     - 85, 3.5 sinks, 7.6 fF
+     - 34, 8.8 sinks, 19.3 fF
+   * - root tree buffers, TT, assumed activity
+     - 0.751 mW
+     - 0.572 mW
+   * - clock network, TT, assumed activity
+     - 1.424 mW
+     - 1.221 mW
+   * - clock network, TT, the bench's workload (power scripts)
+     - 1.250 mW
+     - 1.054 mW
+   * - tile at the clock tree stage, the bench's workload
+     - 7.008 mW
+     - 6.841 mW
+   * - register latency at SS, mean
+     - 216.4 to 232.8 ps, 223.6 ps
+     - 213.8 to 237.8 ps, 224.7 ps
+   * - skew between registers, SS and FF
+     - 16.4 ps, 13.2 ps
+     - 24.1 ps, 17.6 ps
+   * - chain registers against the mean, SS
+     - -1.0 ps (-5.6 to +4.3 ps)
+     - -1.4 ps (-7.0 to +7.9 ps)
+   * - tap registers against the forward loop's, SS
+     - +2.3 ps
+     - -8.0 ps
+   * - setup and hold after the tree and repair
+     - +41.3 ps, +11.2 ps
+     - +32.3 ps, +11.7 ps
+   * - setup and hold of the routed tile, before power recovery
+     - +36.7 ps, +11.1 ps
+     - +35.0 ps, +10.0 ps
+   * - routed tile, the bench's workload (power scripts)
+     - 6.981 mW
+     - 6.787 mW
+
+The clock network falls by 0.196 mW a tile, 16%, or 3.1 mW at the macro,
+and the registers' clock pins draw 0.010 mW more. The price is skew: 24.1
+against 16.4 ps at SS, and the routed tile's setup by sign-off is +36.7 ps
+after power recovery against +41.2 ps for the stock tree (hold +10.6 and
++10.9 ps). The gated tap registers are clocked 8 ps ahead of the forward
+loop's registers, where the stock tree had them 2.3 ps behind.
+
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
@@ -1241,6 +1302,74 @@ the reversal writes' for it. Three things keep it small:
 
 The port paths' classes moved by up to 12 ps through their neighbours'
 rerouted wires, although none of their cells changed.
+
+On the release 1.4 RTL (commit 318fde6) the stage removed 1 repair buffer
+and made 481 cells smaller (298 of them repair and hold buffers). It routed
+1,051 nets again and gave one cell its old size back after routing. That
+net's new wire still left a shift hop between two sample rows at +9.78 ps
+of hold, and hold repair added one buffer, which brought the tile to
++10.52 ps. The tile took 6.787 mW before and 6.784 mW after, a saving of
+0.003 mW. Sign-off's slack check reads +36.7 ps of setup and +10.6 ps of
+hold after the stage, with the slew and capacitance limits met.
+
+.. list-table:: Path classes on the release 1.4 RTL, router's extraction, setup at SS and hold at FF
+   :header-rows: 1
+
+   * - Class
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - forward tail half, G
+     - +35.9 ps
+     - +36.3 ps
+     - +42.4 ps
+     - +42.5 ps
+   * - forward ACS half
+     - +46.4 ps
+     - +45.6 ps
+     - +66.4 ps
+     - +66.4 ps
+   * - other forward registers
+     - +52.3 ps
+     - +48.7 ps
+     - +42.0 ps
+     - +42.1 ps
+   * - backward step
+     - +80.6 ps
+     - +28.8 ps
+     - +30.1 ps
+     - +29.8 ps
+   * - LLR unit
+     - +132.3 ps
+     - +137.6 ps
+     - +52.9 ps
+     - +52.9 ps
+   * - reversal writes
+     - +138.7 ps
+     - +67.2 ps
+     - +86.6 ps
+     - +93.0 ps
+   * - store reads
+     - +141.4 ps
+     - +92.8 ps
+     - +10.0 ps
+     - +10.5 ps
+   * - chain in
+     - +37.1 ps
+     - +35.9 ps
+     - +15.2 ps
+     - +15.2 ps
+   * - chain out
+     - +431.0 ps
+     - +438.7 ps
+     - +23.5 ps
+     - +22.9 ps
+
+On both RTLs the stage buys a few microwatts with tens of picoseconds of
+slack in the backward step and the reversal writes. The 3.6 ps that the
+other forward registers lost came through rerouted wires, since no cell of
+the forward classes changed.
 
 The design is full scan. Flops become SDFHx1 after the floorplan and are
 stitched by location after global placement. Each tile has four chains of
