@@ -154,9 +154,10 @@ TILE_VIEWS = $(TILE_DIR)/mlse_tile.gds $(foreach corner,SS TT FF,$(TILE_DIR)/mls
 # routing are priced on estimated wires, routed ones on extracted wires.
 STAGE ?= 4_cts
 stage_parasitics = $(if $(filter 5_% 6_%,$(1)),extracted,placement)
+stage_def = $(if $(filter 6_final,$(1)),final,$(1)).def
 clock-power-tile:
-	$(call need,$(TILE_DIR)/$(STAGE).def,build the stage first)
-	cd $(TILE_DIR) && DEF=$(STAGE).def PARASITICS=$(call stage_parasitics,$(STAGE)) REPORT=$(STAGE).clock_power.txt \
+	$(call need,$(TILE_DIR)/$(call stage_def,$(STAGE)),build the stage first)
+	cd $(TILE_DIR) && DEF=$(call stage_def,$(STAGE)) PARASITICS=$(call stage_parasitics,$(STAGE)) REPORT=$(STAGE).clock_power.txt \
 	    SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc openroad -no_splash -no_init -threads $(THREADS) -exit \
 	    $(CURDIR)/flow/tile/clock_power.tcl >$(STAGE).clock_power.log 2>&1 || { tail -20 $(STAGE).clock_power.log; exit 1; }
 	cat $(TILE_DIR)/$(STAGE).clock_power.txt
