@@ -20,6 +20,8 @@ if {$::env(PARASITICS) eq "extracted"} {
     source [file dirname [info script]]/../via_resistance.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    write_spef $::env(REPORT).spef
+    read_spef $::env(REPORT).spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
