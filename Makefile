@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile power-recovery-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile clock-power-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # A file that another target makes must exist, or the step stops with its name.
@@ -108,11 +108,19 @@ $(TILE_DIR)/5_3_eco.sha: $(TILE_DIR)/5_2_route_detail.sha FORCE | $(TILE_DIR)/5_
 $(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.sha
 	$(call pnr_stage,eco)
 
+# Cells on paths with setup slack to spare are made smaller, outside the
+# forward classes, and only their nets are routed again.
+$(TILE_DIR)/5_4_power_recovery.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
+	$(call stamp,$< flow/tile/power_recovery.tcl tools/hooks/options.tcl,)
+
+$(TILE_DIR)/5_4_power_recovery.odb: $(TILE_DIR)/5_4_power_recovery.sha
+	$(call pnr_stage,power_recovery)
+
 # FINAL LAYOUT AND HAND-OFF VIEWS
 # The final stage writes the database, DEF, netlist, SPEF and the routed
 # abstract. The GDS is merged by KLayout from the kit's cell layouts, and each
 # corner's Liberty view is written in a session of its own.
-$(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
+$(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_4_power_recovery.sha FORCE | $(TILE_DIR)/5_4_power_recovery.odb
 	$(call stamp,$< flow/tile/final.tcl,)
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.sha
@@ -141,10 +149,24 @@ $(TILE_DIR)/mlse_tile_%.lib: $(TILE_DIR)/6_final.odb $(TILE_DIR)/mlse_tile.spef 
 
 TILE_VIEWS = $(TILE_DIR)/mlse_tile.gds $(foreach corner,SS TT FF,$(TILE_DIR)/mlse_tile_$(corner).lib)
 
+# Power of the clock tree of a stage at TT, by the gates' kinds, with the
+# whole tile's figure beside it (STAGE=4_cts by default). Stages before
+# routing are priced on estimated wires, routed ones on extracted wires.
+STAGE ?= 4_cts
+stage_parasitics = $(if $(filter 5_% 6_%,$(1)),extracted,placement)
+stage_def = $(if $(filter 6_final,$(1)),final,$(1)).def
+clock-power-tile:
+	$(call need,$(TILE_DIR)/$(call stage_def,$(STAGE)),build the stage first)
+	cd $(TILE_DIR) && DEF=$(call stage_def,$(STAGE)) PARASITICS=$(call stage_parasitics,$(STAGE)) REPORT=$(STAGE).clock_power.txt \
+	    SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc openroad -no_splash -no_init -threads $(THREADS) -exit \
+	    $(CURDIR)/flow/tile/clock_power.tcl >$(STAGE).clock_power.log 2>&1 || { tail -20 $(STAGE).clock_power.log; exit 1; }
+	cat $(TILE_DIR)/$(STAGE).clock_power.txt
+
 floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 place-tile: $(TILE_DIR)/3_place_detail.odb
 cts-tile: $(TILE_DIR)/4_cts.odb
 route-tile: $(TILE_DIR)/5_2_route_detail.odb
+power-recovery-tile: $(TILE_DIR)/5_4_power_recovery.odb
 final-tile: $(TILE_DIR)/6_final.odb $(TILE_DIR)/mlse_tile.gds
 views-tile: $(TILE_VIEWS)
 tile: views-tile picture-tile-routed
@@ -158,13 +180,17 @@ signoff-tile: $(TILE_VIEWS)
 timing-tile: $(TILE_DIR)/3_place_detail.odb
 	$(call pnr_stage,timing)
 
-# Worst setup slack and failing endpoints by path class of the routed tile,
-# on the router's extraction, into build/tile/path_classes.txt.
+# Worst setup slack at SS and hold slack at FF, with failing endpoints, by
+# path class of the routed tile, on the router's extraction, into
+# build/tile/path_classes.txt and path_classes_hold.txt.
 path-classes-tile: $(TILE_DIR)/6_final.odb
 	cd $(TILE_DIR) && DATABASE=6_final.odb SPEF=mlse_tile.router.spef REPORT=path_classes SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc \
 	$(PNR_RUN) -log path_classes.log $(CURDIR)/flow/tile/path_classes.tcl >path_classes.out 2>&1 \
 	|| { tail -20 path_classes.log; exit 1; }
-	cat $(TILE_DIR)/path_classes.txt
+	cd $(TILE_DIR) && CORNER=FF DATABASE=6_final.odb SPEF=mlse_tile.router.spef REPORT=path_classes_hold SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc \
+	$(PNR_RUN) -log path_classes_hold.log $(CURDIR)/flow/tile/path_classes.tcl >path_classes_hold.out 2>&1 \
+	|| { tail -20 path_classes_hold.log; exit 1; }
+	cat $(TILE_DIR)/path_classes.txt $(TILE_DIR)/path_classes_hold.txt
 
 picture-tile: $(TILE_DIR)/3_place_detail.odb
 	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=3_place_detail.def PICTURE=$(CURDIR)/runs/mlse_tile_placed.png \
