@@ -295,14 +295,14 @@ module tile_sequencer (
   reg  [6:0] time_q;
   reg  [3:0] entry_valid_q;
   reg  [3:0] entry_erase_q;
-  reg  [6:0] entry_time_q [0:3];
+  reg  [27:0] entry_time_q;         // entry e in bits 7e+6:7e
   reg  [1:0] write_pointer_q;
   reg  [1:0] read_pointer_q;
   reg        insert_q;
   reg        insert_erase_q;
   reg  [1:0] insert_beat_q;
 
-  wire       release_entry = entry_valid_q[read_pointer_q] & (entry_time_q[read_pointer_q] == time_q);
+  wire       release_entry = entry_valid_q[read_pointer_q] & (entry_time_q[7*read_pointer_q +: 7] == time_q);
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -371,11 +371,11 @@ module tile_sequencer (
 
       always @(posedge entry_clk) begin
         if (!reset_n) begin
-          entry_time_q[e] <= 7'd0;
+          entry_time_q[7*e +: 7] <= 7'd0;
           entry_erase_q[e] <= 1'b0;
         end
         else if (booked) begin
-          entry_time_q[e] <= time_q + 7'd117;
+          entry_time_q[7*e +: 7] <= time_q + 7'd117;
           entry_erase_q[e] <= ~ready;
         end
       end
