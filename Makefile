@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile power-recovery-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile clock-power-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile clock-power-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # A file that another target makes must exist, or the step stops with its name.
@@ -108,19 +108,11 @@ $(TILE_DIR)/5_3_eco.sha: $(TILE_DIR)/5_2_route_detail.sha FORCE | $(TILE_DIR)/5_
 $(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.sha
 	$(call pnr_stage,eco)
 
-# Cells on paths with setup slack to spare are made smaller, outside the
-# forward classes, and only their nets are routed again.
-$(TILE_DIR)/5_4_power_recovery.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
-	$(call stamp,$< flow/tile/power_recovery.tcl tools/hooks/options.tcl,)
-
-$(TILE_DIR)/5_4_power_recovery.odb: $(TILE_DIR)/5_4_power_recovery.sha
-	$(call pnr_stage,power_recovery)
-
 # FINAL LAYOUT AND HAND-OFF VIEWS
 # The final stage writes the database, DEF, netlist, SPEF and the routed
 # abstract. The GDS is merged by KLayout from the kit's cell layouts, and each
 # corner's Liberty view is written in a session of its own.
-$(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_4_power_recovery.sha FORCE | $(TILE_DIR)/5_4_power_recovery.odb
+$(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
 	$(call stamp,$< flow/tile/final.tcl,)
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.sha
@@ -166,7 +158,6 @@ floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 place-tile: $(TILE_DIR)/3_place_detail.odb
 cts-tile: $(TILE_DIR)/4_cts.odb
 route-tile: $(TILE_DIR)/5_2_route_detail.odb
-power-recovery-tile: $(TILE_DIR)/5_4_power_recovery.odb
 final-tile: $(TILE_DIR)/6_final.odb $(TILE_DIR)/mlse_tile.gds
 views-tile: $(TILE_VIEWS)
 tile: views-tile picture-tile-routed

@@ -1154,8 +1154,19 @@ top, and M8 carries only power, so neither change costs routing.
 Power recovery after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's power recovery stage (``5_4_power_recovery``) runs on the routed
-tile after the ECO stage. It removes repair buffers and makes cells one size
+Release 1.4 does not recover power after routing. The stage described here
+was built and tried on both RTLs, and it is out of the flow because it did
+not pay: on the release 1.4 RTL it saved 0.003 mW a tile (6.787 to 6.784
+mW, about 0.05 mW a macro against the 1.8 mW planned) and spent setup slack
+in three classes (backward step +80.6 to +28.8 ps, reversal writes +138.7
+to +67.2 ps, store reads +141.4 to +92.8 ps). Repair buffers that drive
+register data pins cannot shrink without raising the registers' internal
+power by more than they save, and nearly every other buffer is needed for a
+slew limit, so little is left to recover. The stage's script stands at
+commit 9a62566 (``flow/tile/power_recovery.tcl``).
+
+The stage (``5_4_power_recovery``) ran on the routed tile after the ECO
+stage. It removes repair buffers and makes cells one size
 smaller where every path through them keeps setup and hold slack to spare,
 routes only the nets of the changed cells again, and puts the fill back.
 
@@ -1904,7 +1915,7 @@ The time counter changes every cycle and stays on the free clock.
      - ``llr_copy_enable``
      - ``llr_load`` or reset
    * - ``u_tile_sequencer.gen_entry[e].u_entry_gate``, ``e = 0 .. 3``
-     - ``entry_valid_q[e]``, ``entry_time_q[e]``, ``entry_erase_q[e]``
+     - ``entry_valid_q[e]``, ``entry_time_q[7e+6:7e]``, ``entry_erase_q[e]``
      - 9 each
      - ``gen_entry[e].entry_enable``
      - entry ``e`` booked or released, or reset

@@ -2,7 +2,7 @@
 foreach lib $::env(LIBS_SS) {
     read_liberty $lib
 }
-read_db 5_4_power_recovery.odb
+read_db 5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
