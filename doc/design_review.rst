@@ -467,7 +467,7 @@ designs, equivalence and ECOs).
      - Bench runs ``+test=scale_overlap`` and ``+test=scale_reset`` of the
        patched bench, which compare every LLR with the model, ``t = 55``
        included. Each fails on a copy of the RTL with the load moved to
-       ``L+70`` (``tests/cases/eco_faults.sh``).
+       ``L+70`` (``tests/cases/scale_faults.sh``).
      - ``release_1_3``
    * - E2
      - One beat a cycle carries 48 sample and 16 configuration beats in 64
@@ -536,3 +536,92 @@ designs, equivalence and ECOs).
        script judges them.
      - ``make array-trial`` and ``make array-trial-bad``.
      - ``release_1_3``
+
+Review of the power recovery spin
+---------------------------------
+
+Release 1.4 respins both levels for power, as a drop-in for 1.3.1, with the
+LLR scale folded into the RTL. The plan for it was reviewed from the
+requirements, the whole plan, the earlier reviews, the lock and the power
+record of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 29 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Last pass
+   * - P1
+     - Rows 0 to 2 of a sample bank are written on the tile's own beats, but
+       row 3 (samples 48 to 63) comes on the next sample beat on the chain,
+       which is tagged as beat 0 of the next segment for the next tile. Bank
+       isolation on the capture strobe or on the tile's own tags writes rows
+       1 to 3, or row 3, as zeros, so symbols 48 to 55 and the backward
+       warm-up are wrong from the first segment.
+     - serious
+     - The sample banks' bus is opened by the OR of the four row-write
+       strobes that open the row gates (specification, section Power
+       measures).
+     - Every locked bench run on the 1.4 RTL, which fails in all twelve runs
+       on a copy that leaves row 3 out of the enable, and the sample bus
+       check of ``make check-power-assertions`` with its changed copies in
+       ``make check-power-selftest`` (``runs/power_assertions.rst``).
+     - ``release_1_4``
+   * - P2
+     - The insertion queue's valid bits and read pointer change on release,
+       117 cycles after booking, when no segment ends. Gated on segment end
+       or reset, entry 0 stays valid, entry 1 is never released, the tile's
+       second segment is never inserted, and the fifth segment end overfills
+       the queue.
+     - serious
+     - Each entry's gate opens on booked, released or reset, and the
+       pointers' gate on segment end, release or reset. The time counter
+       stays on the free clock.
+     - Every locked bench run, which fails through the sequencer's
+       queue-full assertion on a copy gated on segment end alone; the entry
+       and pointer gate checks of ``make check-power-assertions``; the mutant
+       draw on the 1.4 RTL.
+     - ``release_1_4``
+   * - P3
+     - The tap gating's 7.8 mW already held the gated registers' leaf-net
+       power, and the tree's planning fifth (3.5 mW) counted the same 326
+       sinks again. At placement there is no tree and no post-route repair,
+       so measures 2 to 4 cannot be judged there.
+     - serious
+     - The tree counts 1.0 mW net of those leaf nets, for a planned total of
+       23.6 mW. Measure 1 is judged at placement, measures 2 and 3 after the
+       tree and measure 4 after routing.
+     - The per-measure table of ``runs/power_1_4.rst``, from ``make
+       power-stage`` on the baseline and 1.4 layouts at those stages.
+     - ``release_1_4``
+   * - P4
+     - The 2.40 mW glitch reference was measured on the ECO'd 1.3 layout in
+       one window on the simulator's draw, while the zero-delay saving sits
+       on sign-off's whole-run basis. A resynthesis of the untouched
+       recursions moving their glitch power by 5% would already exceed the
+       allowed growth.
+     - serious
+     - The baseline and 1.4 layouts are both replayed on the same window and
+       draw, and 1.4's glitch power may exceed the baseline's by at most a
+       tenth of the zero-delay saving in that window.
+     - The timed replays of both layouts (``make power-glitch``) in
+       ``runs/power_1_4.rst``.
+     - ``release_1_4``
+   * - P5
+     - The lock now holds the 1.3.1 bench and model, so a sign-off at the
+       1.3.1 commit (whose ``tb/`` and ``model/`` hold the 1.2 files) fails
+       the lock at every configuration, and retiring the ECO configurations
+       drops the two one-tile scale-table faults.
+     - serious
+     - Release 1.3.1 is rebuilt from its own commit (257b554), whose
+       sign-off compared that commit's own ``tb/`` and ``model/`` with the
+       unchanged limits. The two faults are faults of the macro's own
+       configuration with a build on ``rtl/``, and the six scaler faults of
+       the tile ECO are faults of the tile's.
+     - The fault check of both levels (``signoff/mlse_top.toml``,
+       ``signoff/mlse_tile.toml``).
+     - ``release_1_4``
