@@ -6,7 +6,3 @@
 # fewer and smaller buffers.
 set ::tool_options(clock_tree) {-max_skew 30 -max_slew 45}
 set ::tool_options(repair_placed) {-few_cells}
-# Hold repair after power recovery pads only the ends that miss, not those
-# that meet hold narrowly, so that it adds a buffer where the stage broke
-# hold and nowhere else.
-set ::tool_options(recovery_hold) {-hold_missed_only}
