@@ -159,5 +159,22 @@ Each run that decided something has a record of its own:
        outputs' 10.9 ps is a new port reference register (10.6 ps more
        pessimism credit), not a change of the layout
      - 133fd02
+   * - ``power_assertions``
+     - assertions bound into every tile see the 14 faults of the 1.4
+       isolation and gate enables that pass every locked run; the 1.4 tile
+       is proved against the folded 1.3.1 RTL in three steps (one job was
+       undecided); tile mutant 99 and macro mutant 96 are power-only
+       survivors that only the assertions kill
+     - f16c0a2, RTL at 07c943b
+   * - ``power_1_4``
+     - the baseline of release 1.4 (the folded 1.3.1 RTL laid out afresh) by
+       unit and class, by layout stage, clock gating, glitches on the 1.3
+       window, timing by class and operating points; release 1.4 beside it,
+       each measure judged at its stage, measure 4 taken out
+     - baseline 780d586 build, 1.4 at 4968c5c
+   * - ``release_1_4``
+     - release 1.4 signed off at both levels on the release bars, with the
+       macro at 112.4 mW against the 120.0 mW target
+     - see the record
 
 The pictures are drawn from the placed and routed DEF of each level.

@@ -60,3 +60,18 @@ release_1_3_1,mlse_top,sign-off,81.6,0,11.5,0,0,422,release 1.3.1 run: release 1
 release_1_3_1,mlse_tile_eco,sign-off,45.5,0,9.7,0,0,4311,release 1.3.1: tile ECO SIGNOFF PASS on the release bars with the scale_table bench; DEF GDS netlist and views equal to release_1_3
 release_1_3_1,mlse_top_eco,sign-off,81.6,0,11.5,0,0,422,release 1.3.1: macro ECO SIGNOFF PASS on the release bars; both tile 3 scaler table faults caught; hand-off and routed array trial pass
 power_1_3_points,mlse_top_eco,power,,,,,,,operating points at TT (zero-delay estimates) on the release_1_3 build: full rate 145.2 mW and 10.59 pJ a symbol on the check's basis; feed 46.48 beats 142.3 mW; half rate 84.8 mW; idle 23.5 mW; tile 0 8.90/8.72/5.18/1.41 mW
+power_1_4_baseline_stages,mlse_tile,power,,,,,,,baseline tile 0 at TT on the harness's draw: 3_place_detail 7.275 mW (no tree), 4_cts 8.334, 6_final 8.247 (sign-off 8.387, -1.67%)
+power_1_4_baseline_points,mlse_top,power,,,,,,,operating points at TT (zero-delay estimates) on the baseline: full rate 144.3 mW; feed 141.4 mW; half rate 84.7 mW; idle 24.4 mW; tile 0 8.83/8.66/5.17/1.46 mW
+power_1_4_baseline_glitch,mlse_tile,power,,,,,,,baseline timed replay of tile 0 cycles 448 to 1791: +2.505 mW on 8.835 mW (28.4%)
+baseline_1_4,mlse_tile,sign-off,30.5,0,11.2,0,0,4265,folded 1.3.1 RTL laid out afresh (780d586 build): 28 checks pass; record fails on wire length (162876 um against 157490); power 8.387 mW
+baseline_1_4,mlse_top,sign-off,126.3,0,10.3,0,0,423,baseline macro: power 136.94 mW (16 x 8.387 + 2.75); levels and record fail (RTL changed under the run, setup against the 1.3 record)
+rtl14_measures,mlse_tile,detailed placement,48.0,0,9.3,,,4206,store isolation and 22 clock gates (fc1dfff); repair resized 228 cells
+rtl14_measures,mlse_tile,clock tree,26.1,0,11.6,,,4354,661 clock buffers against 532 on the 1.3.1 RTL
+rtl14_reversal,mlse_tile,clock tree,41.3,0,11.2,,,4354,with reversal buffer isolation (a7abbea); reversal writes +151.3 ps after the tree
+power_checks_1_4,mlse_tile,rtl,,,,,,,1.4 RTL 07c943b; 35 power checks pass in 16 tiles over 12 runs; 31 changed copies fail; proof against the folded RTL undecided in one job (712 s) and proved in three steps (101/3.9/15.2 s)
+groups_tile_1_4,mlse_tile,bench,,,,,,,1.4 RTL 07c943b; lines 308/308 branches 185/186; mutants 30/30 15/20
+groups_top_1_4,mlse_top,bench,,,,,,,1.4 RTL 07c943b; lines 355/355 branches 207/208; mutants 28/30 17/20
+tile_tree_1_4,mlse_tile,clock tree,32.3,0,11.7,,,4340,1.4 RTL at 318fde6: gates at centroids and 45 ps leaf slew; clock network 1.054 mW against 1.250 stock (workload); skew 24.1 ps SS
+power_recovery_1_4,mlse_tile,sign-off slack,36.7,0,10.6,0,0,4354,1.4 RTL at 318fde6: recovery stage 1 buffer removed 481 cells smaller, 6.787 to 6.784 mW; backward step +80.6 to +28.8 ps; taken out of the flow
+record_1_4,mlse_tile,sign-off,36.7,0,10.6,0,0,4316,9a62566 with the recovery stage: power 6.858 mW; rtl fails ($mem_v2: queue entry times as a memory with four write clocks)
+record_1_4,mlse_top,sign-off,117.0,0,10.5,0,0,413,9a62566: macro 112.44 mW; fails only on levels (the tile's rtl)
