@@ -308,6 +308,216 @@ recursion (-0.083 mW) most. The stores, which measure 1 changes, move by
 less than 0.005 mW each from placement to routing, so placement judges them
 well.
 
+Release 1.4 by stage
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-stages STAGE_FROM=RUN/tile STAGE_TAG=release_1_4``, where
+``RUN`` is the build folder of run ``record_1_4`` (commit 4968c5c), then
+``make power-stages-against STAGE_TAG=release_1_4 STAGE_BASE=baseline``, in
+mW. Its ECO stage changed nothing either (``5_3_eco.def`` and ``final.def``
+equal ``5_2_route_detail.def`` byte for byte), so only ``6_final`` is shown
+of the routed stages. Every figure is an estimate on the harness's draw, and
+the difference is 1.4 less the baseline at the same stage.
+
+.. list-table:: Release 1.4 tile by stage, against the baseline (``make power-stages-against``, tile 0, whole workload)
+   :header-rows: 1
+
+   * - Unit
+     - ``3_place_detail``
+     - against baseline
+     - ``4_cts``
+     - against baseline
+     - ``6_final``
+     - against baseline
+   * - ``sample_chain``
+     - 0.5994
+     - -0.1328
+     - 0.6238
+     - -0.1425
+     - 0.6316
+     - -0.1983
+   * - ``tap_control``
+     - 0.0383
+     - -0.3488
+     - 0.0397
+     - -0.3145
+     - 0.0393
+     - -0.3134
+   * - ``sample_store``
+     - 0.2550
+     - -0.2575
+     - 0.2569
+     - -0.2567
+     - 0.2580
+     - -0.2576
+   * - ``branch_precompute``
+     - 0.3646
+     - +0.0357
+     - 0.3570
+     - +0.0196
+     - 0.3585
+     - +0.0412
+   * - ``forward_acs``
+     - 2.1732
+     - -0.1684
+     - 2.2381
+     - -0.1357
+     - 2.2158
+     - -0.0749
+   * - ``metric_store``
+     - 0.2523
+     - -0.2092
+     - 0.2594
+     - -0.1979
+     - 0.2583
+     - -0.2001
+   * - ``tail_store``
+     - 0.3251
+     - -0.1796
+     - 0.3352
+     - -0.1695
+     - 0.3349
+     - -0.1685
+   * - ``backward_acs``
+     - 0.8496
+     - -0.0232
+     - 0.8490
+     - -0.0209
+     - 0.8384
+     - -0.0164
+   * - ``llr_unit``
+     - 0.1707
+     - +0.0002
+     - 0.1667
+     - +0.0001
+     - 0.1645
+     - +0.0006
+   * - ``llr_scale``
+     - 0.0015
+     - -0.0114
+     - 0.0018
+     - -0.0108
+     - 0.0018
+     - -0.0108
+   * - ``reversal_buffer``
+     - 0.0825
+     - -0.1010
+     - 0.0848
+     - -0.0985
+     - 0.0835
+     - -0.0976
+   * - ``llr_chain``
+     - 0.0566
+     - +0.0002
+     - 0.0587
+     - -0.0006
+     - 0.0618
+     - -0.0002
+   * - ``tile_sequencer``
+     - 0.4741
+     - -0.0145
+     - 0.4817
+     - -0.0089
+     - 0.4872
+     - -0.0095
+   * - ``mlse_tile``
+     - 0.0036
+     - +0.0006
+     - 0.0034
+     - +0.0004
+     - 0.0034
+     - +0.0004
+   * - ``scan_en`` buffers
+     - 0.0010
+     - -0.0001
+     - 0.0092
+     - +0.0021
+     - 0.0092
+     - +0.0021
+   * - clock gates
+     - 0.2273
+     - +0.0098
+     - 0.1081
+     - +0.0133
+     - 0.1070
+     - +0.0127
+   * - clock tree buffers
+     - 0.0000
+     - 0
+     - 1.0003
+     - -0.1390
+     - 0.9665
+     - -0.1373
+   * - clock network
+     - 0.2267
+     - +0.0097
+     - 1.1046
+     - -0.1264
+     - 1.0698
+     - -0.1251
+   * - flop clock pins
+     - 0.8393
+     - -0.4374
+     - 0.8222
+     - -0.4053
+     - 0.8222
+     - -0.3786
+   * - flop data
+     - 0.9384
+     - -0.8237
+     - 0.9474
+     - -0.8389
+     - 0.9377
+     - -0.8077
+   * - combinational
+     - 3.8350
+     - -0.1487
+     - 3.9327
+     - -0.0981
+     - 3.9231
+     - -0.1270
+   * - leakage
+     - 0.0354
+     - +0.0002
+     - 0.0668
+     - +0.0086
+     - 0.0671
+     - +0.0112
+   * - **tile**
+     - **5.8748**
+     - **-1.3999**
+     - **6.8737**
+     - **-1.4602**
+     - **6.8198**
+     - **-1.4273**
+   * - cells (without fill, decap and tap cells)
+     - 21,486
+     - +174
+     - 22,819
+     - +863
+     - 23,037
+     - +791
+
+The routed tile draws 1.427 mW (17.3%) less than the baseline on the
+harness's draw. The four stores draw 0.72 to 0.75 mW less at every stage,
+their flop data 0.82 mW less and the isolation gates 0.10 mW more, as
+measure 1 intends. The units that drive the isolated buses
+fall too (``sample_chain`` by 0.13 to 0.20 mW and ``forward_acs`` by 0.07 to
+0.17 mW), because the buffers that fanned their registers out to every
+entry now sit behind the isolation gates and stay quiet. At placement the
+cells that these two units drive alone (rule 'driven by one unit') fall by
+0.143 and 0.229 mW. The tap registers' clock pins and their leaf nets leave
+with measure 2 (``tap_control`` -0.31 mW after the tree). The scan enable
+tree grows by 60 buffers (+0.002 mW) with the 22 new gates' test enables.
+Leakage grows by 0.011 mW, 0.005 mW of it in the forward recursion's
+repaired cells.
+
+On sign-off's activity the stage figure of the routed 1.4 tile reads
+6.8198 mW against sign-off's 6.8982 mW (-1.14%), inside the 2% of the
+check against sign-off (-1.67% on the baseline)::
+
+    TOTAL 6.8198 mW, sign-off 6.8982 mW, -1.137%
+
 Tile by unit and class
 ----------------------
 
