@@ -552,7 +552,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.829
      - 822
      - 0.787
-     - (1.4 layout)
+     - 0.631
    * - ``tap_control``
      - 1,067
      -
@@ -563,7 +563,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.352
      - 1,073
      - 0.363
-     - (1.4 layout)
+     - 0.038
    * - ``sample_store``
      - 3,005
      -
@@ -574,7 +574,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.520
      - 3,004
      - 0.527
-     - (1.4 layout)
+     - 0.264
    * - ``branch_precompute``
      - 293
      -
@@ -585,7 +585,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.321
      - 285
      - 0.353
-     - (1.4 layout)
+     - 0.363
    * - ``forward_acs``
      - 4,805
      -
@@ -596,7 +596,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 2.302
      - 4,794
      - 2.306
-     - (1.4 layout)
+     - 2.206
    * - ``metric_store``
      - 2,284
      -
@@ -607,7 +607,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.462
      - 2,353
      - 0.463
-     - (1.4 layout)
+     - 0.258
    * - ``tail_store``
      - 3,065
      -
@@ -618,7 +618,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.606
      - 3,101
      - 0.609
-     - (1.4 layout)
+     - 0.397
    * - ``backward_acs``
      - 1,588
      -
@@ -629,7 +629,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.873
      - 1,582
      - 0.850
-     - (1.4 layout)
+     - 0.858
    * - ``llr_unit``
      - 327
      -
@@ -640,7 +640,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.165
      - 309
      - 0.184
-     - (1.4 layout)
+     - 0.166
    * - ``llr_scale``
      - 45
      -
@@ -651,7 +651,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.013
      - 317
      - 0.071
-     - (1.4 layout)
+     - 0.002
    * - ``reversal_buffer``
      - 849
      -
@@ -662,7 +662,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.181
      - 642
      - 0.179
-     - (1.4 layout)
+     - 0.084
    * - ``llr_chain``
      - 1,628
      -
@@ -673,7 +673,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.060
      - 1,534
      - 0.060
-     - (1.4 layout)
+     - 0.060
    * - ``tile_sequencer``
      - 1,340
      -
@@ -684,7 +684,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.495
      - 1,342
      - 0.480
-     - (1.4 layout)
+     - 0.485
    * - ``mlse_tile``
      - 25
      -
@@ -695,7 +695,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.003
      - 24
      - 0.003
-     - (1.4 layout)
+     - 0.003
    * - ``scan_en`` buffers
      - 270
      -
@@ -706,7 +706,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.007
      - 267
      - 0.005
-     - (1.4 layout)
+     - 0.009
    * - clock gates (167 ICGx1)
      - 167
      - 0.094
@@ -717,7 +717,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 0.094
      - 167
      - 0.098
-     - (1.4 layout)
+     - 0.107
    * - clock tree buffers
      - 532
      - 1.101
@@ -728,7 +728,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - 1.103
      - 691
      - 1.103
-     - (1.4 layout)
+     - 0.966
    * - **tile**
      - **22,246**
      - **1.194**
@@ -739,7 +739,7 @@ within 1.6e-12 W of sign-off's cell table. The 1.3 columns are the routed
      - **8.387**
      - **22,307**
      - **8.439**
-     - (1.4 layout)
+     - **6.898**
 
 The baseline draws 0.052 mW (0.6%) less than the 1.3 tile. Its tree has 159
 buffers fewer (532 against 691) for the same 6,725 registers and 167 gates,
@@ -754,23 +754,47 @@ free clock draw 0.345 mW at their clock pins, and the units of the four
 flop arrays draw 1.24 mW of flop data power, which the 1.3 record traced to
 write buses that move whether an entry is written or not.
 
+The 1.4 tile of run ``record_1_4`` (commit 4968c5c), split by
+``make power-tile POWER_FROM=RUN`` on its own sign-off run, draws 6.898 mW,
+1.489 mW (17.8%) under the baseline and 1.541 mW (18.3%) under 1.3.1. Its
+cells add up to sign-off's 6.8982 mW to the fourth decimal, and each of its
+23,037 cells is within 1.5e-12 W of sign-off's cell table. By class it draws
+1.070 mW in the clock network (baseline 1.194), 0.822 mW at the flop clock
+pins (1.200), 0.979 mW of flop data (1.837), 3.961 mW of combinational power
+(4.099) and 0.067 mW of leakage (0.056). The 791 cells that it adds are
+chiefly 203 tree buffers, 22 gates and 60 scan enable buffers, and the
+isolation gates and slot decodes of the stores (+582 in the four store
+units), while the sample chain and the tap control have 164 and 126 cells
+fewer (the tap registers lost their hold multiplexers). The four stores draw 0.369 mW of flop data
+against 1.241 mW, and the sample chain's and forward recursion's
+combinational power falls by 0.188 and 0.152 mW with the fanout of their
+write buses.
+
 Sign-off's classes follow from ours, as in 1.3:
 
-.. list-table:: Sign-off's classes, baseline (mW)
+.. list-table:: Sign-off's classes, baseline and 1.4 (mW)
    :header-rows: 1
 
    * - Sign-off's class
      - Sign-off
      - Ours
+     - Sign-off, 1.4
+     - Ours, 1.4
    * - clock
      - 1.1976
      - clock network 1.1945 plus its leakage 0.0031
+     - 1.0732
+     - clock network 1.0695 plus its leakage 0.0037
    * - sequential
      - 3.0565
      - flop clock pins 1.2003, flop data 1.8369, flop leakage 0.0193
+     - 1.8199
+     - flop clock pins 0.8215, flop data 0.9787, flop leakage 0.0197
    * - combinational
      - 4.1332
      - combinational 4.0993 plus its leakage 0.0339
+     - 4.0051
+     - combinational 3.9611 plus its leakage 0.0440
 
 Clock gating
 ------------
