@@ -1030,6 +1030,7 @@ two branch precompute registers before reset and long before the window::
      - With delays
      - Glitch power, baseline
      - Glitch power, 1.3
+     - Without delays, 1.4
      - Glitch power, 1.4
    * - ``forward_acs``
      - 3,808.5
@@ -1039,7 +1040,8 @@ two branch precompute registers before reset and long before the window::
      - 4.148
      - 1.664
      - 1.584
-     - (1.4 layout)
+     - 2.402
+     - 1.423
    * - ``backward_acs``
      - 1,568.3
      - 856.2
@@ -1048,7 +1050,8 @@ two branch precompute registers before reset and long before the window::
      - 1.437
      - 0.508
      - 0.522
-     - (1.4 layout)
+     - 0.911
+     - 0.456
    * - ``metric_store``
      - 147.7
      - 76.0
@@ -1057,7 +1060,8 @@ two branch precompute registers before reset and long before the window::
      - 0.565
      - 0.069
      - 0.066
-     - (1.4 layout)
+     - 0.279
+     - 0.081
    * - ``reversal_buffer``
      - 47.5
      - 28.0
@@ -1066,7 +1070,8 @@ two branch precompute registers before reset and long before the window::
      - 0.267
      - 0.069
      - 0.030
-     - (1.4 layout)
+     - 0.091
+     - 0.035
    * - ``tile_sequencer``
      - 163.7
      - 135.7
@@ -1075,7 +1080,8 @@ two branch precompute registers before reset and long before the window::
      - 0.582
      - 0.057
      - 0.041
-     - (1.4 layout)
+     - 0.518
+     - 0.042
    * - ``llr_unit``
      - 175.7
      - 120.8
@@ -1084,7 +1090,8 @@ two branch precompute registers before reset and long before the window::
      - 0.230
      - 0.052
      - 0.062
-     - (1.4 layout)
+     - 0.178
+     - 0.064
    * - ``sample_store``
      - 187.5
      - 142.3
@@ -1093,7 +1100,8 @@ two branch precompute registers before reset and long before the window::
      - 0.600
      - 0.040
      - 0.038
-     - (1.4 layout)
+     - 0.280
+     - 0.056
    * - ``tail_store``
      - 161.2
      - 132.2
@@ -1102,7 +1110,8 @@ two branch precompute registers before reset and long before the window::
      - 0.573
      - 0.025
      - 0.019
-     - (1.4 layout)
+     - 0.364
+     - 0.044
    * - ``branch_precompute``
      - 170.8
      - 144.3
@@ -1111,7 +1120,8 @@ two branch precompute registers before reset and long before the window::
      - 0.363
      - 0.018
      - 0.016
-     - (1.4 layout)
+     - 0.390
+     - 0.018
    * - ``tap_control``
      - 2.1
      - 1.0
@@ -1120,7 +1130,8 @@ two branch precompute registers before reset and long before the window::
      - 0.354
      - 0.002
      - 0.002
-     - (1.4 layout)
+     - 0.041
+     - 0.000
    * - ``llr_chain``
      - 42.4
      - 41.2
@@ -1129,7 +1140,8 @@ two branch precompute registers before reset and long before the window::
      - 0.067
      - 0.001
      - 0.003
-     - (1.4 layout)
+     - 0.066
+     - 0.000
    * - clock gates
      - 26.1
      - 26.1
@@ -1138,7 +1150,8 @@ two branch precompute registers before reset and long before the window::
      - 0.098
      - 0.001
      - 0.001
-     - (1.4 layout)
+     - 0.109
+     - 0.001
    * - ``llr_scale``, ``sample_chain``, clock tree, ``mlse_tile``,
        ``scan_en`` buffers, input ports
      - 700.5
@@ -1148,7 +1161,8 @@ two branch precompute registers before reset and long before the window::
      - 2.060
      - 0.000
      - 0.020 (``llr_scale`` of the ECO)
-     - (1.4 layout)
+     - 1.700
+     - 0.018 (``sample_chain`` 0.018)
    * - **tile**
      - **7,201.8**
      - **4,383.4**
@@ -1157,7 +1171,8 @@ two branch precompute registers before reset and long before the window::
      - **11.341**
      - **2.505**
      - **2.405**
-     - (1.4 layout)
+     - **7.327**
+     - **2.237**
 
 Glitches add 2.505 mW to the baseline window's zero-delay 8.835 mW (28.4%),
 against 2.405 mW on 8.898 mW (27.0%) in the 1.3 layout. The two recursions
@@ -1175,6 +1190,58 @@ without IR drop or crosstalk, the late values of the timer's delays, and
 inputs that change 350 ps after each edge. The window's zero-delay figure
 (8.835 mW) is on the simulator's draw and is 5.3% above sign-off's whole
 run, which holds fill and drain.
+
+Glitch rule for 1.4
+~~~~~~~~~~~~~~~~~~~
+
+``make power-glitch POWER_FROM=RUN`` replayed the 1.4 tile of run
+``record_1_4`` (commit 4968c5c) on the same window and draw. The port trace
+recorded from the 1.4 RTL equals the baseline's byte for byte, because the
+function is unchanged cycle by cycle, so both layouts see the same inputs.
+Both runs again matched the recorded outputs in every cycle, and the timed
+run's settled changes equal the run without delays on all 24,663 nets. The
+simulator matched all 23,038 cells of the SDF, applied every cell delay and
+76,848 of 77,182 wire delays (334 without a late value, as before), and
+reported seven setup checks 80 to 97 ps after time 0, on seven forward P
+registers of ``branch_precompute`` before reset::
+
+    REPLAY cycles 448 to 1791 dumped, 1344 cycles compared, 0 output bits differ
+    NETS 24663, settled changes differ from the run without delays on 0
+    GLITCH total               24663   6999.74   4465.93    56.7%   7.3273   9.5643  +2.2371
+
+.. list-table:: Glitch rule, tile 0, cycles 448 to 1,791 of seed 1 (estimate, mW)
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - 1.4
+   * - without delays
+     - 8.835
+     - 7.327
+   * - with delays
+     - 11.341
+     - 9.564
+   * - glitch power
+     - 2.505
+     - 2.237
+   * - zero-delay saving in the window
+     -
+     - 1.508
+   * - highest glitch power the rule allows (2.505 + 1.508 / 10)
+     -
+     - 2.656
+
+The rule holds. The 1.4 tile's glitch power is 0.268 mW under the
+baseline's, where the rule allows 0.151 mW over it, so it keeps 0.419 mW of
+room. Its share of the window's zero-delay power rises from 28.4% to 30.5%,
+because the zero-delay figure falls further than the glitches. The two
+recursions glitch 0.293 mW less (forward 1.423 against 1.664 mW, backward
+0.456 against 0.508 mW), which no measure set out to do and which we did not
+trace to its cells. The isolated stores glitch a little more (sample, metric
+and tail stores 0.180 against 0.134 mW together), as each AND gate passes
+the pulses of its enable and its data, and the sample chain now glitches
+0.018 mW. The reversal buffer's glitch power halves (0.035 against
+0.069 mW), with its 48-entry fanout now behind four bank gates.
 
 Timing by class
 ---------------
