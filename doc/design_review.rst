@@ -15,6 +15,9 @@ the synthesized and final netlists from three random start states and from all
 ones. A project check is named by its make target and script under
 ``checks/``.
 
+``release_1_4`` is the clean ``make signoff`` of release 1.4, at commit
+1cdbc60 with the release bars, in which both levels gave SIGNOFF PASS and
+every named bench run, project check and sign-off check passed.
 ``release_1_3`` is the clean ``make signoff`` of release 1.3, at commit
 e485a7e with the release bars, which built and signed off release 1.2 and
 then the 1.3 ECO levels in one call, with the patched bench of 1.3 on the ECO

@@ -206,6 +206,23 @@ SPEF and SDC of 1.2 replace those of 1.1 as one folder, and the chip times
 1.2 at 1.000 ns with the same port budgets. The top's power mesh inside the
 macro is denser in 1.2, which the chip does not see.
 
+Power respin (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a drop-in for 1.3.1 at the pins and in function. Signal and
+supply pins, pin order, outline, the 1.000 ns grade, the latency of 140
+cycles and the LLRs at every scale code are those of 1.3.1, cycle by cycle,
+and the configuration beat is unchanged. What the chip sees change:
+
+* power: the macro draws 113.2 mW at TT on the workload, against 137.8
+  mW in 1.3.1 (see Power, with each operating point);
+* the GDS, LEF obstructions, Liberty views, netlists, SPEF and hand-off SDC,
+  because both levels are laid out again. The clock insertion that the views
+  give moves (see Clock);
+* in shift mode, the chain lengths: each tile still has 6,725 scan flops, 22
+  more clock gates take ``scan_en`` as their test enable, and the chains are
+  stitched again by location (see Scan).
+
 A segment that breaks the spacing rule is dropped. Its three LLR beats still
 leave in their own slot at the normal latency, with ``out_valid`` high and
 every LLR at 0, so the decoder reads erasures and its symbol count holds.
@@ -222,39 +239,37 @@ each instance's ``clk`` pin as a sink with the insertion delay that the views
 give, and balances it against its own registers. The views carry the
 insertion minimum and maximum as tables over the slew at the pin.
 
-.. list-table:: Clock of the routed macro, rising edge
+.. list-table:: Clock of the routed macro, rising edge, flat (``release_1_4``)
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-     - Run
-   * - insertion that OpenSTA reads from the views, minimum to maximum
-     - 376.8 to 422.2 ps
-     - 285.0 to 319.7 ps
-     - 232.3 to 262.0 ps
-     - ``release_1_2``
-   * - earliest register arrival, flat
-     - 395.2 ps
-     - 297.3 ps
-     - 239.5 ps
-     - ``release_1_2``
-   * - latest register arrival, flat
-     - 418.6 ps
-     - 317.3 ps
-     - 260.5 ps
-     - ``release_1_2``
-   * - skew over the macro's 107,908 registers, flat
-     - 23.4 ps
-     - 20.0 ps
-     - 21.0 ps
-     - ``release_1_2``
-   * - mean arrival at the top level's own registers
-     - 409.1 ps
-     - 305.7 ps
-     - 246.1 ps
-     - ``release_1_2``
+   * - earliest register arrival
+     - 385.5 ps
+     - 290.8 ps
+     - 236.6 ps
+   * - latest register arrival (the insertion)
+     - 411.4 ps
+     - 311.0 ps
+     - 254.7 ps
+   * - skew over the tiles' 107,600 registers
+     - 26.0 ps
+     - 20.2 ps
+     - 18.1 ps
+   * - the top level's own 468 registers
+     - 396.2 to 409.1 ps
+     - 295.4 to 307.8 ps
+     - 237.3 to 249.1 ps
+   * - neighbour skew at the tile clock pins
+     - 4.0 ps
+     - 3.1 ps
+     - 2.7 ps
+
+Release 1.3.1 had 418.7, 317.4 and 260.5 ps of insertion and 22.3, 18.7 and
+21.1 ps of skew. The 1.4 tile tree has fewer, more loaded leaf buffers, so
+the insertion fell by about 7 ps and the skew at SS rose by about 4 ps.
 
 Insertion and skew stay within the specification's 595 ps and 100 ps at every
 corner. The port budgets (445 ps input delay, 555 ps output delay) count from
@@ -310,16 +325,16 @@ sign-off's parasitics at each corner.
      - Run
    * - ``mlse_top``
      - 325 port paths
-     - -1.9 and -1.0 ps
-     - -1.6 and 1.1 ps
-     - -1.3 and -0.9 ps
-     - ``release_1_2``
+     - -1.9 and 1.5 ps
+     - -2.1 and 1.8 ps
+     - -1.9 and 1.6 ps
+     - ``release_1_4``
    * - ``mlse_tile``
      - 10,231 tile boundary paths
-     - -1.8 and 1.3 ps
-     - -1.3 and 0.7 ps
-     - -0.7 and -1.0 ps
-     - ``release_1_2``
+     - -1.4 and 1.0 ps
+     - -1.2 and 0.9 ps
+     - -0.9 and -0.6 ps
+     - ``release_1_4``
 
 Power
 -----
@@ -350,26 +365,60 @@ The power grid stage writes the feed points from the straps as built.
      - VSS
      - Run
    * - macro, under the bump model (share 1.5%)
-     - 0.98% (6.89 mV)
-     - 0.79% (5.51 mV)
-     - ``release_1_2``
+     - 0.82% (5.75 mV)
+     - 0.66% (4.59 mV)
+     - ``release_1_4``
    * - tile (share 0.5%)
-     - 0.20% (1.37 mV)
-     - 0.23% (1.59 mV)
-     - ``release_1_2``
+     - 0.19% (1.33 mV)
+     - 0.24% (1.65 mV)
+     - ``release_1_4``
    * - both levels
-     - 1.18%
-     - 1.02%
-     - ``release_1_2``
+     - 1.01%
+     - 0.90%
+     - ``release_1_4``
    * - left of the 2% for the chip's grid
-     - 0.82% (5.7 mV)
-     - 0.98% (6.9 mV)
-     - ``release_1_2``
+     - 0.99% (6.9 mV)
+     - 1.10% (7.7 mV)
+     - ``release_1_4``
 
-The macro draws 135.0 mW at TT on the workload at 1.000 GHz, 132.3 mW of it in
-the tiles (``release_1_2``), without glitch power, and 120.6 mW at 900 MHz
-(``release_1_1``). That is about 1.07 W/mm\ :sup:`2` at 1.000 GHz, so sixteen
-instances, four a lane, draw about 2.2 W, and twenty at 900 MHz about 2.4 W.
+Release 1.4 draws 113.2 mW at TT on the workload at 1.000 GHz, 110.4 mW of
+it in the tiles (``release_1_4``), without glitch power, against 137.8 mW in
+release 1.3.1. The operating points below are estimates of the project's
+power scripts on the bench's workload at each rate, without glitch power
+(``runs/power_1_4.rst``).
+
+.. list-table:: Macro power at TT by operating point, release 1.4
+   :header-rows: 1
+
+   * - Point
+     - Input
+     - Macro
+     - 1.3
+   * - full rate
+     - 48 sample beats in 56 cycles, steady
+     - 120.2 mW
+     - 145.2 mW
+   * - chip feed
+     - a fifth of a lane, 46.48 beats in 56 cycles
+     - 117.9 mW
+     - 142.3 mW
+   * - half rate
+     - 24 beats in 56 cycles
+     - 68.3 mW
+     - 84.8 mW
+   * - idle
+     - no beats, clock running
+     - 15.6 mW
+     - 23.5 mW
+
+The timed replay of one tile puts glitch power at about a third on top of
+its zero-delay figure (2.24 mW on 7.33 mW in one window, an estimate).
+
+Release 1.2 drew 135.0 mW at TT on the workload, 132.3 mW of it in
+the tiles (``release_1_2``), and 120.6 mW at 900 MHz
+(``release_1_1``). Release 1.4's 113.2 mW is about 0.90 W/mm\ :sup:`2`, so
+sixteen instances at 1.000 GHz, four a lane, draw about 1.8 W on the
+workload.
 In release 1.1 the macro's drop was 1.40% on VDD and 0.72% on VSS. The mesh
 inside the macro is denser in 1.2, with the same bump model.
 
@@ -412,32 +461,34 @@ The macro has ``4*TILES + 1`` chains, 65 at 16 tiles. Chain ``c`` of tile
 chain uses bit 64. Every scan flop shifts through its inverting output, so a
 chain of odd length returns its input inverted.
 
-.. list-table:: Chains, traced by the scan shift simulation (``release_1_2``)
+.. list-table:: Chains, traced by the scan shift simulation (``release_1_4``)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Output
    * - ``4t``
-     - 1,709
+     - 1,689
      - inverted
    * - ``4t + 1``
-     - 1,696
+     - 1,688
      - not inverted
    * - ``4t + 2``
-     - 1,682
+     - 1,694
      - not inverted
    * - ``4t + 3``
-     - 1,628
+     - 1,654
      - not inverted
    * - 64 (top)
      - 468
      - not inverted
 
+In release 1.2 (and 1.3.1) the tile's chains held 1,709, 1,696, 1,682 and
+1,628 flops, and the 22 clock gates of 1.4 add no scan flop.
 In release 1.1 the tile's chains held 1,685, 1,680, 1,683 and 1,667 flops.
 Scan shift runs at 100 MHz, with ``scan_en`` timed as an input in the shift
 mode's constraints. With all 65 chains shifting together the longest takes
-1,709 cycles, so a load takes 17.1 us. ``scan_en`` is held at 0 in functional
+1,694 cycles, so a load takes 16.9 us. ``scan_en`` is held at 0 in functional
 mode and is also the test enable of every clock gate. The chains are stitched
 in the layout, and the RTL ties ``scan_out`` low, so only the delivered
 netlist gives the chain order.

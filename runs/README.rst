@@ -167,14 +167,14 @@ Each run that decided something has a record of its own:
        survivors that only the assertions kill
      - f16c0a2, RTL at 07c943b
    * - ``power_1_4``
-     - the baseline of release 1.4 (the folded 1.3.1 RTL laid out afresh) by
-       unit and class, by layout stage, clock gating, glitches on the 1.3
-       window, timing by class and operating points; release 1.4 beside it,
-       each measure judged at its stage, measure 4 taken out
+     - the baseline of release 1.4 and the 1.4 layout beside it, by stage,
+       unit and class, clock gating, glitches on one window and draw (the
+       rule holds), timing by class and operating points; isolation met its
+       plan, the gates and the tree fell short, recovery taken out
      - baseline 780d586 build, 1.4 at 4968c5c
    * - ``release_1_4``
      - release 1.4 signed off at both levels on the release bars, with the
-       macro at 112.4 mW against the 120.0 mW target
-     - see the record
+       macro at 113.2 mW against the 120.0 mW target
+     - 1cdbc60
 
 The pictures are drawn from the placed and routed DEF of each level.

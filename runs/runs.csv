@@ -75,3 +75,11 @@ tile_tree_1_4,mlse_tile,clock tree,32.3,0,11.7,,,4340,1.4 RTL at 318fde6: gates 
 power_recovery_1_4,mlse_tile,sign-off slack,36.7,0,10.6,0,0,4354,1.4 RTL at 318fde6: recovery stage 1 buffer removed 481 cells smaller, 6.787 to 6.784 mW; backward step +80.6 to +28.8 ps; taken out of the flow
 record_1_4,mlse_tile,sign-off,36.7,0,10.6,0,0,4316,9a62566 with the recovery stage: power 6.858 mW; rtl fails ($mem_v2: queue entry times as a memory with four write clocks)
 record_1_4,mlse_top,sign-off,117.0,0,10.5,0,0,413,9a62566: macro 112.44 mW; fails only on levels (the tile's rtl)
+record_1_4b,mlse_tile,sign-off,44.1,0,9.2,0,0,4348,4968c5c recorded run: full tile SIGNOFF PASS; power 6.898 mW
+record_1_4b,mlse_top,sign-off,85.0,0,11.9,0,0,433,4968c5c recorded checks only: macro 113.18 mW (a first --only run without the tile's full report gave 2.81 mW, the top alone)
+power_1_4_stages,mlse_tile,power,,,,,,,1.4 tile 0 at TT on the harness's draw (record_1_4b): 3_place_detail 5.875 mW, 4_cts 6.874, 6_final 6.820 (sign-off 6.898, -1.14%)
+power_1_4_measures,mlse_tile,power,,,,,,,record_1_4b: isolation 0.747 mW a tile (1.048 with drivers) vs 0.731 planned; gates 0.485 vs 0.569; tree -0.026 vs 0.063; recovery taken out vs 0.113
+power_1_4_glitch,mlse_tile,power,,,,,,,1.4 timed replay of tile 0 cycles 448 to 1791: +2.237 mW on 7.327 mW; rule limit 2.656 mW (2.505 + 1.508/10); holds
+power_1_4_points,mlse_top,power,,,,,,,operating points at TT (zero-delay estimates) on record_1_4b: full rate 120.2 mW; feed 117.9; half rate 68.3; idle 15.6 (1.3: 145.2/142.3/84.8/23.5)
+release_1_4,mlse_tile,sign-off,44.1,0,9.2,0,0,4348,release 1.4 at 1cdbc60: SIGNOFF PASS on the release bars; power 6.898 mW; layout equal to record_1_4b
+release_1_4,mlse_top,sign-off,85.0,0,11.9,0,0,433,release 1.4: SIGNOFF PASS on the release bars; macro 113.18 mW (goal at most 120.0); flat +49.2 / +10.3 ps; hand-off and routed array trial pass

@@ -8,9 +8,9 @@ of 16 copies of the hardened tile `mlse_tile` and a strip of top control, at
 1.000 GHz at SS in releases 1.3.1, 1.3 and 1.2 and at 900 MHz in release
 1.1. Release 1.3 adds a selectable scale on the LLRs, as a functional ECO on
 the routed 1.2 design, and release 1.3.1 is its layout with a bench that
-covers the scale in every tile. Main now holds the scale in its RTL and is
-being respun for power as release 1.4, a drop-in for 1.3.1 with a target of
-at most 120.0 mW a macro. The design is described in the
+covers the scale in every tile. Release 1.4 is a power respin of both
+levels with the scale folded into the RTL, a drop-in for 1.3.1 at
+113.2 mW a macro against 137.8 mW. The design is described in the
 [specification](doc/specification.rst), its ports in the
 [interface description](doc/interface.rst), arraying in the
 [integration notes](doc/integration.rst), and the review of the plan in the
@@ -20,41 +20,54 @@ at most 120.0 mW a macro. The design is described in the
 
 ## Results
 
-Every figure comes from the clean `make signoff` run of release 1.3.1,
-recorded in `runs/release_1_3_1.rst`, on commit 257b554, unless another run is
-named. That one call built release 1.2 at both levels and then the ECO on it,
-and signed off all four configurations. Its layouts, views and sign-off
-figures equal those of the release 1.3 run (`runs/release_1_3.rst`, commit
-e485a7e) byte for byte and figure for figure, and that record gives 1.2
-beside them.
+Every figure of release 1.4 comes from the clean `make signoff` run of
+release 1.4, recorded in `runs/release_1_4.rst`, on commit 1cdbc60, unless
+another run is named. Release 1.3.1's figures come from its own release run
+(`runs/release_1_3_1.rst`, commit 257b554).
 
-| Target | Limit | Measured |
-|---|---|---|
-| Sign-off, release 1.3.1 | SIGNOFF PASS | SIGNOFF PASS mlse_tile_eco (30 checks) and mlse_top_eco (32 checks, the scaler faults included), release bars |
-| Sign-off, release 1.2 | SIGNOFF PASS | SIGNOFF PASS mlse_tile (28 checks) and mlse_top (30 checks), release bars |
-| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +45.5 ps; macro +81.6 ps by views, +40.2 ps flat |
-| Hold at SS and FF, both modes | slack at least 0 | tile +9.7 ps at FF; macro +11.5 ps at FF by views, +9.8 ps flat |
-| Chain hops, flat, hold at FF | slack at least 0 | +42.1 ps between tiles, +29.5 ps input stage to tile 0 |
-| Throughput | 768 symbols per 56 cycles | 768, 13.71 GSym/s at 1.000 ns |
-| Latency | constant, at most 160 cycles | 140, spread 0 in every run |
-| Clock insertion | at most 595 ps | 418.7 ps SS, 317.4 ps TT, 260.5 ps FF |
-| Clock skew across the macro | at most 100 ps | 22.3 ps SS, 18.7 ps TT, 21.1 ps FF |
-| Neighbour skew at tile clock pins | at most 10 ps at FF | 3.9 ps FF |
-| Input and output delay | 445 ps and 555 ps outside | met at every corner |
-| SLVT share | at most 25% of cells | 5.4% tile, 5.3% macro |
-| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.21%; macro 1.00% VDD, 0.80% VSS |
-| Power at TT, sustained workload | none | tile 8.44 mW, macro 137.8 mW (10.04 pJ a symbol at 13.71 GSym/s), both without glitch power (activity from a run without cell delays); by unit, clock gating, glitches and operating points in `runs/power_1_3.rst` |
-| Tile starting utilization | 60% | 59.9% at the floorplan, 66.7% routed after the ECO |
-| Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um = 6,928.4 um2; macro 810.432 x 155.520 um = 126,038.4 um2 |
-| Liberty views against flat timing | within 10 ps | widest gap 1.8 ps (tile), 1.9 ps (macro), SS, TT and FF, both modes |
-| Tile cells | planned 60,000 at most | 19,169 synthesized, 22,307 placed (the ECO added 385) |
-| Top cells | planned 20,000 at most | 1,165 synthesized, 3,444 placed |
-| Macro cells | about 490,000 placed | 360,356 placed (open, see below) |
-| Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn |
-| Tile ECO | the specification's bounds | 385 cells added (at most 430), 0 removed, 40 resized, 21 moved, 900 nets rerouted (at most 1,100) |
-| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass on both hand-off folders at a pitch of 164.16 um; 1.3 worst slack through the views +106.2 ps setup at SS, +29.0 ps hold at FF; column routed with no overflow, violation or open, 25% of the channel's tracks (`runs/array_column.rst`) |
+| Target | Limit | 1.4 (`release_1_4`) | 1.3.1 (`release_1_3_1`) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile (29 checks, the scaler faults included) and mlse_top (31 checks, the table faults and the power goal included), release bars | SIGNOFF PASS at all four configurations, release bars |
+| Macro power at TT, sustained workload, sign-off's check | at most 120.0 mW (the spin's target) | 113.2 mW (8.25 pJ a symbol at 13.71 GSym/s), without glitch power | 137.8 mW (10.04 pJ a symbol) |
+| Tile power at TT, same basis | none | 6.90 mW | 8.44 mW |
+| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +44.1 ps; macro +85.0 ps by views, +49.2 ps flat | tile +45.5 ps; macro +81.6 ps by views, +40.2 ps flat |
+| Hold at SS and FF, both modes | slack at least 0 | tile +9.2 ps at SS, +9.7 ps at FF; macro +11.9 ps at FF by views, +10.3 ps flat | tile +9.7 ps at FF; macro +11.5 ps at FF by views, +9.8 ps flat |
+| Chain hops, flat, hold at FF | slack at least 0 | +31.0 ps between tiles, +28.6 ps input stage to tile 0 | +42.1 ps between tiles, +29.5 ps input stage to tile 0 |
+| Throughput | 768 symbols per 56 cycles | 768, 13.71 GSym/s at 1.000 ns | the same |
+| Latency | constant, at most 160 cycles | 140, spread 0 in every run | the same |
+| Clock insertion | at most 595 ps | 411.4 ps SS, 311.0 ps TT, 254.7 ps FF | 418.7 ps SS, 317.4 ps TT, 260.5 ps FF |
+| Clock skew across the macro | at most 100 ps | 26.0 ps SS, 20.2 ps TT, 18.1 ps FF | 22.3 ps SS, 18.7 ps TT, 21.1 ps FF |
+| Neighbour skew at tile clock pins | at most 10 ps at FF | 2.7 ps FF (4.0 ps SS) | 3.9 ps FF |
+| Input and output delay | 445 ps and 555 ps outside | met at every corner | met at every corner |
+| SLVT share | at most 25% of cells | 13.4% tile, 13.3% macro | 5.4% tile, 5.3% macro |
+| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.24%; macro 0.82% VDD, 0.66% VSS | tile 0.21%; macro 1.00% VDD, 0.80% VSS |
+| Tile starting utilization | 60% | 60.8% at the floorplan, 67.3% routed | 59.9% at the floorplan, 66.7% routed |
+| Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um; macro 810.432 x 155.520 um (unchanged) | the same |
+| Liberty views against flat timing | within 10 ps | widest gap 1.4 ps (tile), 2.1 ps (macro), SS, TT and FF, both modes | widest gap 1.8 ps (tile), 1.9 ps (macro) |
+| Tile cells | planned 60,000 at most | 19,432 synthesized, 23,037 placed | 19,169 synthesized, 22,307 placed |
+| Macro cells | about 490,000 placed | 372,006 (open, see below) | 360,356 placed |
+| Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn | the same |
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um, +90.6 ps setup at SS and +33.1 ps hold at FF through the views; column routed with no overflow, violation or open | pass, +106.2 ps setup at SS, +29.0 ps hold at FF through the views |
+
+Power by unit, class, clock gate, operating point and glitch, for the
+baseline (the folded 1.3.1 RTL laid out afresh), 1.4 and 1.3, and each
+measure's gain, are in `runs/power_1_4.rst`.
 
 ## Release
+
+Release 1.4 is commit 1cdbc60, built and checked in one clean `make signoff`
+on the release bars from an empty `build/` (`runs/release_1_4.rst`). It is a
+respin of both levels for power, with the same pins, pin order, outlines,
+1.000 ns grade, latency and LLRs cycle by cycle as 1.3.1, so the 1.3.1 bench
+and model apply unchanged. The RTL isolates the stores' write buses, so that
+idle entries no longer follow them, and puts the tap sets, the scale code
+copies and the insertion queue behind 22 new clock gates. The tile's clock
+tree places each gate at the centroid of its registers and aims its leaves at
+a slower slew, so it has fewer buffers. A power recovery stage after routing
+was built and tried, and it is not in the flow, because it saved 0.003 mW a
+tile (specification, section Power recovery after routing). The integration
+notes give what changes for the chip (views, insertion, scan chains, power),
+and nothing changes at the pins. The hand-off `MANIFEST` names 1.4.
 
 Release 1.3.1 is commit 257b554, built and checked in one clean `make
 signoff` on the release bars from an empty `build/`
@@ -66,7 +79,7 @@ locked files of the time, so it rebuilds exactly from that commit. The ECO
 configurations, patches and stages of 1.3 and 1.3.1 stand at that commit and
 no longer on main.
 
-Main folds the scale into `rtl/` (unit `llr_scale`), with the 1.3.1 model and
+Release 1.4 folds the scale into `rtl/` (unit `llr_scale`), with the 1.3.1 model and
 bench, which carry the scale's runs, as `model/` and `tb/`. Both design files
 list the scaler and the twelve bench runs, and the two one-tile scaler faults
 of 1.3.1 are faults of the macro's own configuration, with the six scaler
@@ -97,8 +110,9 @@ running `make signoff` builds that release again.
 Closed:
 
 - the specification, the interface, the design review, the reference model,
-  and the RTL, frozen at a5e5b0f and unchanged since, with its testbench;
-- synthesis, placement, clock trees, routing, ECO and GDS of both levels, and
+  and the RTL with its testbench (frozen at a5e5b0f, then changed by the
+  fold and the power measures of release 1.4, each with its reason);
+- synthesis, placement, clock trees, routing, timing ECO and GDS of both levels, and
   the hand-off folder (`make handoff`) with its manifest;
 - the whole sign-off of the tile and of the macro on the release bars, flat
   timing of the routed macro with every chain hop, clock insertion and skew,
@@ -135,13 +149,20 @@ Closed:
   replayed window), four operating points (macro about 142 mW at the chip's
   feed rate, 85 mW at half rate, 24 mW idle, zero-delay estimates) and
   candidate measures for a power-recovery spin ranked by estimated saving
-  (`runs/power_1_3.rst`).
+  (`runs/power_1_3.rst`);
+- release 1.4, the power spin: the fold of the scale into `rtl/`, the
+  baseline layout of the folded RTL (tile 8.387 mW, macro 136.94 mW), store
+  write-bus isolation and 22 clock gates in the RTL with their enables
+  derived in the specification, the tile's clock tree of less capacitance,
+  the project's own assertions on every isolated bus and new gate, each
+  seen to fail on a changed copy (`runs/power_assertions.rst`), the proof of
+  the 1.4 tile against the folded RTL in three steps, and the power record
+  of the baseline and 1.4 (`runs/power_1_4.rst`); 113.2 mW a macro
+  against the 120.0 mW target.
 
 Open:
 
-- release 1.4, the power spin: the fold has landed; the baseline layout of
-  the folded RTL, the power measures and the release are still to come;
-- the size: 360,356 placed cells in 1.3 (354,196 in 1.2) against the "about 490,000" of the
+- the size: 372,006 placed cells in 1.4 (360,356 in 1.3) against the "about 490,000" of the
   requirements. Every unit and flop array is at full size, 16 is the most
   tiles allowed, and no logic is added to reach a size (`signoff/pending`);
 - the macro cannot be stacked at abutment, because its south pins face the
@@ -158,9 +179,15 @@ Open:
 - the sign-off command's RTL comparison of the tile leaves some of its
   20,475 compare points on random cycles (40 in `release_1_2`). The
   project's own proof of the same final netlist (`make equiv-tile-final`)
-  passes, at the tile's outputs rather than point by point, and so does its
-  proof of the ECO'd tile against the patched RTL (`make equiv-tile-eco` at
-  commit 257b554, `release_1_3_1`);
+  passes, at the tile's outputs rather than point by point (`release_1_4`);
+- the project's proof of the 1.4 tile RTL against the folded 1.3.1 RTL is
+  undecided as one job; it is proved as a chain of three steps, each a
+  decided proof (`runs/power_assertions.rst`);
+- power-only faults (an isolated bus held open, a queue gate held open, a
+  tap or code gate without its reset term) change no output, so the locked
+  bench cannot see them; only the project's own assertions do, and tile
+  mutant 99 and macro mutant 96 of the sign-off draw are such survivors
+  (`runs/power_assertions.rst`);
 - the macro's mutant draw on 1.3 leaves one survivor in the scaler (tile 3),
   a table bit that is 0 at every code and so changes no output; the sign-off
   command did not prove it, the macro being too large for its proof
@@ -170,8 +197,8 @@ Open:
   TT), and
   the macro's figure is sixteen times tile 0, the least loaded tile, over a
   run that includes filling and draining, so the steady full rate reads
-  about 5% higher (`runs/power_1_3.rst`); no power-recovery measure has been
-  built;
+  higher (`runs/power_1_4.rst`); the power recovery of repair buffers after
+  routing saved too little and is not in the flow;
 - the port budgets of the macro count from one reference register, which
   the constraints pick as the one nearest the mean clock arrival, so a port
   figure can move by about 10 ps between two layouts with no change on its
@@ -191,16 +218,17 @@ Open:
 `make ci` is the test that CI runs. It takes the tile through global placement
 and proves that netlist equal to the RTL, and shows the same proof failing on a
 copy with one gate of the forward loop changed. It checks the reference model,
-runs the sign-off command's bench, coverage and mutant groups at both levels,
-compares the
-`scale_table` stream with its generator's output,
+runs the power measures' assertions in every tile over the bench's twelve
+runs, runs the sign-off command's bench, coverage and mutant groups at both
+levels, compares the `scale_table` stream with its generator's output,
 runs the early sign-off on both placed levels, and runs the project's checks on
 the placed layouts and on their bad inputs.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 whole sign-off on the tile and then on the macro, runs the project's checks on
-the routed levels, builds the hand-off folder and runs the array trial. It
-fails at its end if a level did not give SIGNOFF PASS, and its failures are
+the routed levels, builds the hand-off folder and runs the array trial, the
+routed tile's proof, the proof against the folded 1.3.1 RTL and the power
+assertions' changed copies. It fails at its end if a level did not give SIGNOFF PASS, and its failures are
 the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 `RUN`. Other main targets:
 
@@ -210,7 +238,10 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make tile` | tile from synthesis to routing, GDS, its views and its picture |
 | `make top` | macro from floorplan to GDS with the tile's views, and its picture |
 | `make groute-top` | the macro's routing stage stopped after global routing, to judge a floorplan |
-| `make path-classes-tile` | worst setup slack and failing endpoints of the routed tile by path class |
+| `make path-classes-tile` | worst setup slack at SS and hold at FF of the routed tile by path class |
+| `make clock-power-tile STAGE=NAME` | the tile's clock tree power at TT by kind of gate, with its buffers, leaf loads and wire per sink |
+| `make check-power-assertions`, `make check-power-selftest` | the bench's runs with assertions on the store-bus isolation and the new clock gates in every tile, and the changed copies on which they must fail |
+| `make equiv-rtl-fold`, `make equiv-rtl-fold-bad` | the tile of `rtl/` proved against the folded 1.3.1 RTL in three steps, and a copy with a gate that misses reset, which must fail |
 | `make equiv-tile-final` | equivalence of the routed tile's final netlist with the RTL, outside CI |
 | `make views-top` | the macro's abstract and its Liberty view at each corner |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of both levels in one folder, with a manifest and checksums |
@@ -223,7 +254,8 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make signoff-tile`, `make signoff-top` | the whole sign-off run on one level |
 | `make scale-table` | the planned stream of the bench's `scale_table` run, written again from the model |
 | `make power-tile POWER_FROM=FOLDER`, `make power-glitch` | the routed tile's power by unit and class with its clock gating, and the timed replay for glitches |
-| `make power-points` | tile and macro power at the operating points, from activity of the bench's workload at each rate |
+| `make power-points POINTS_FROM=FOLDER` | tile and macro power at the operating points, from activity of the bench's workload at each rate |
+| `make power-stage STAGE_FROM=FOLDER STAGE=NAME`, `make power-stages`, `make power-stages-against` | the tile's power by unit and class at one layout stage on the bench's whole workload, a layout's stages side by side, and one layout against another stage by stage |
 | `make model-check` | self-check of the reference model |
 
 Build output goes under `build/`, which is never committed.
