@@ -1,12 +1,40 @@
 # UNCONSTRAINED ENDPOINTS
+# A spare flop's clock pin is tied low, so it is listed as an unclocked
+# register pin. Those lines are counted as spares, and any other line, or a
+# list shorter than its heading's count, fails.
 set failures {}
 check_setup -unconstrained_endpoints -no_clock -verbose > ci_unconstrained.txt
 set report [open ci_unconstrained.txt]
 set text [string trim [read $report]]
 close $report
-if {$text ne ""} {
-    lappend failures "unconstrained: [lindex [split $text \n] 0]"
+set spare_pins 0
+set heading ""
+set listed 0
+set expected 0
+foreach line [concat [split $text \n] [list "Warning: end"]] {
+    if {[regexp {^\S} $line]} {
+        if {$heading ne "" && $listed != $expected} {
+            lappend failures "unconstrained: $heading, but $listed pins are listed"
+        }
+        set heading $line
+        set listed 0
+        if {![regexp {There are (\d+) } $line -> expected]} {
+            set expected 0
+            if {$line ne "Warning: end"} {
+                lappend failures "unconstrained: $line"
+            }
+        }
+        continue
+    }
+    incr listed
+    if {[string match "*unclocked register/latch pins*" $heading]
+        && [regexp {^\s+spare_g\d\d_flop/CLK$} $line]} {
+        incr spare_pins
+    } else {
+        lappend failures "unconstrained: [string trim $line] ($heading)"
+    }
 }
+puts "ci: $spare_pins unclocked spare flop clock pins, tied low"
 
 # MACROS
 set macros 0

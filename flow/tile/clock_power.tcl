@@ -179,10 +179,11 @@ report_power > $::env(REPORT).total
 # REGISTER CLOCK PINS
 # The clock pin's share of a register's internal power grows with the slew
 # that the tree leaves at it. The other pins of every register stop toggling
-# and keep their duty, so that what is left is that share.
+# and keep their duty, so that what is left is that share. Spare flops have
+# no clock.
 set registers {}
 foreach inst [get_cells -hierarchical *] {
-    if {[string match SDFH* [get_property $inst ref_name]]} {
+    if {[string match SDFH* [get_property $inst ref_name]] && ![string match spare_* [get_full_name $inst]]} {
         lappend registers $inst
     }
 }

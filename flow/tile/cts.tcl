@@ -25,12 +25,13 @@ set_dont_use {SDFH*_ASAP7_75t_SL}
 # CLOCK GATES AT THEIR SINKS
 # Each gate moves to the centroid of the clock pins that it drives, so that
 # its branch is short and the root tree reaches it where its registers are.
-# Legalization then gives it the nearest free site.
+# Legalization then gives it the nearest free site. Spare gates drive no net
+# and stay fixed in their groups.
 set block [ord::get_db_block]
 set gates_moved 0
 set gate_travel 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set sum_x 0
     set sum_y 0
     set count 0

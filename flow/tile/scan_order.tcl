@@ -8,7 +8,7 @@
 # down the east half.
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock_net [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
     dict lappend leaves [$clock_net getName] [list $inst $x $y]
@@ -117,7 +117,7 @@ foreach net [$block getNets] {
     if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
     set iterm [lindex [$net getITerms] 0]
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "QN"
-        && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        && [string match SDFH* [[[$iterm getInst] getMaster] getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
         $iterm disconnect
         odb::dbNet_destroy $net
     }

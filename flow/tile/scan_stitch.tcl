@@ -2,8 +2,10 @@
 # Each chain takes a quarter of the flops by x and climbs the west half of its
 # quarter, then comes down the east half, so that it starts and ends near the
 # south pins. SDFHx1 shifts through QN, so every stage inverts the shifted bit.
+# Spare flops stay off the chains with their inputs tied.
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]

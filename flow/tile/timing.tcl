@@ -12,10 +12,15 @@ set block [ord::get_db_block]
 set cells 0
 set slvt 0
 set logic 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {[$master isFiller] || [string match TAPCELL* $name]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr cells
     if {[string match *_SL $name]} {
         incr slvt
@@ -25,8 +30,8 @@ foreach inst [$block getInsts] {
     }
 }
 set summary [open 3_place_detail.summary.txt w]
-puts $summary [format "cells %d\nlogic cells (no buffers, inverters, ties) %d\nslvt cells %d (%.1f%%)" \
-    $cells $logic $slvt [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "cells %d\nlogic cells (no buffers, inverters, ties) %d\nslvt cells %d (%.1f%%)\nspare cells %d" \
+    $cells $logic $slvt [expr {100.0 * $slvt / $cells}] $spares]
 puts $summary "setup wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 puts $summary "setup tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 puts $summary "hold wns [sta::format_time [sta::worst_slack_cmd min] 1] ps"

@@ -169,7 +169,7 @@ dict for {tap net} $tap_nets {
     lappend subtree_nets [$net getName]
 }
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend subtree_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }

@@ -67,6 +67,7 @@ foreach entry $tiles {
 # strip, from scan_in[4 TILES] to scan_out[4 TILES].
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst $x $y]
