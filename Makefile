@@ -72,8 +72,16 @@ $(TILE_DIR)/1_floorplan.sha: $(SYNTH_TILE)/netlist.v FORCE
 $(TILE_DIR)/1_floorplan.odb: $(TILE_DIR)/1_floorplan.sha
 	$(call pnr_stage,floorplan)
 
-$(TILE_DIR)/2_place_global.sha: $(TILE_DIR)/1_floorplan.sha FORCE | $(TILE_DIR)/1_floorplan.odb
-	$(call stamp,$< flow/tile/place_global.tcl flow/tile/scan_stitch.tcl flow/tile/ci_checks.tcl,)
+# The spare stage places the design once to find the forward recursion, fixes
+# the spare groups off it and writes their record, spares.tsv.
+$(TILE_DIR)/1_spares.sha: $(TILE_DIR)/1_floorplan.sha FORCE | $(TILE_DIR)/1_floorplan.odb
+	$(call stamp,$< flow/tile/spares.tcl flow/spares.tcl,)
+
+$(TILE_DIR)/1_spares.odb: $(TILE_DIR)/1_spares.sha
+	$(call pnr_stage,spares)
+
+$(TILE_DIR)/2_place_global.sha: $(TILE_DIR)/1_spares.sha FORCE | $(TILE_DIR)/1_spares.odb
+	$(call stamp,$< flow/tile/place_global.tcl flow/tile/scan_stitch.tcl flow/tile/ci_checks.tcl flow/spares.tcl,)
 
 $(TILE_DIR)/2_place_global.odb: $(TILE_DIR)/2_place_global.sha
 	$(call pnr_stage,place_global)
@@ -113,7 +121,7 @@ $(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.sha
 # abstract. The GDS is merged by KLayout from the kit's cell layouts, and each
 # corner's Liberty view is written in a session of its own.
 $(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
-	$(call stamp,$< flow/tile/final.tcl,)
+	$(call stamp,$< flow/tile/final.tcl flow/spares.tcl,)
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.sha
 	$(call pnr_stage,final)
@@ -155,6 +163,7 @@ clock-power-tile:
 	cat $(TILE_DIR)/$(STAGE).clock_power.txt
 
 floorplan-tile: $(TILE_DIR)/1_floorplan.odb
+spares-tile: $(TILE_DIR)/1_spares.odb
 place-tile: $(TILE_DIR)/3_place_detail.odb
 cts-tile: $(TILE_DIR)/4_cts.odb
 route-tile: $(TILE_DIR)/5_2_route_detail.odb

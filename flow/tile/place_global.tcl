@@ -2,7 +2,7 @@
 foreach lib $::env(LIBS_SS) {
     read_liberty $lib
 }
-read_db 1_floorplan.odb
+read_db 1_spares.odb
 set ::scan_enable_free 1
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM)/setRC.tcl
