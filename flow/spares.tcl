@@ -187,8 +187,8 @@ proc box_in_footprint {block bins bin x1 y1 x2 y2} {
 }
 
 # GROUP
-# The group's cells are set down in three rows round the point, every input
-# on the group's low net, and are legalized later with the rest.
+# The group's cells are set down in three rows round the point on free sites
+# of those rows, clear of fixed cells, every input on the group's low net.
 proc create_spare_group {block number x y} {
     set db [ord::get_db]
     set group [spare_group_name $number]
@@ -222,22 +222,54 @@ proc create_spare_group {block number x y} {
     }
     [[$block findInst spare_${group}_tielo] findITerm L] connect $low
 
+    # Fixed cells in reach of the group's rows
+    set row_height [[[lindex $rows 0 1] getSite] getHeight]
+    set low_y [lindex $rows [expr {$middle - 1}] 0]
+    set high_y [expr {[lindex $rows [expr {$middle + 1}] 0] + $row_height}]
+    set blockers {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set box [$inst getBBox]
+        if {[$box yMax] <= $low_y || [$box yMin] >= $high_y} continue
+        if {[$box xMax] < $x - $width || [$box xMin] > $x + $width} continue
+        lappend blockers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
     set row_width [expr {$width / 3}]
-    set cursor 0
-    set line -1
+    set placed 0
+    set line 0
+    set cursor {}
     foreach inst $insts {
-        if {$cursor >= $row_width || $line < 0} {
+        if {$placed >= $row_width && $line < 2} {
             incr line
-            set cursor 0
+            set cursor {}
+            set placed 0
         }
-        set row [lindex $rows [expr {$middle - 1 + min($line, 2)} ] 1]
+        set row [lindex $rows [expr {$middle - 1 + $line}] 1]
         set site [[$row getSite] getWidth]
-        set left [expr {(($x - $row_width / 2 + $cursor) / $site) * $site}]
+        set origin_x [lindex [$row getOrigin] 0]
+        set bottom [lindex [$row getOrigin] 1]
+        if {$cursor eq ""} {
+            set cursor [expr {$origin_x + (($x - $row_width / 2 - $origin_x) / $site) * $site}]
+        }
+        set cell_width [[$inst getMaster] getWidth]
+        set moved 1
+        while {$moved} {
+            set moved 0
+            foreach box $blockers {
+                lassign $box x1 y1 x2 y2
+                if {$y2 <= $bottom || $y1 >= $bottom + $row_height} continue
+                if {$x2 <= $cursor || $x1 >= $cursor + $cell_width} continue
+                set cursor [expr {$origin_x + (($x2 - $origin_x + $site - 1) / $site) * $site}]
+                set moved 1
+            }
+        }
         $inst setOrient [$row getOrient]
-        $inst setLocation $left [lindex [$row getOrigin] 1]
+        $inst setLocation $cursor $bottom
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch 1
-        incr cursor [[$inst getMaster] getWidth]
+        incr cursor $cell_width
+        incr placed $cell_width
     }
     $low setDoNotTouch 1
     return $insts

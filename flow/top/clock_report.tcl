@@ -65,7 +65,7 @@ proc report_clock_tree {tile_pins tile_libs} {
         }
         set own {}
         foreach pin [all_registers -clock_pins] {
-            if {[get_property [$pin instance] is_macro]} {
+            if {[get_property [$pin instance] is_macro] || [string match spare_* [get_full_name $pin]]} {
                 continue
             }
             lappend own [arrival $pin $scene]

@@ -34,6 +34,13 @@ check_placement -verbose
 set markers [drt::check_drc -output_file $env(OUT)/final_drc.rpt]
 check_antennas
 
+# SPARES
+# Every spare must stand as placement recorded it.
+source [file dirname [info script]]/../spares.tcl
+if {[compare_spares $block $env(OUT)/spares.tsv]} {
+    error "spares differ from their record"
+}
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $env(OUT)/final.odb

@@ -67,12 +67,13 @@ puts [format "%-26s %12s %12s" "LLR tile [expr {[llength $tiles] - 1}] -> top" [
 # REGISTER CLOCK
 # Arrival at the registers of the macro, the tiles' own counted by a sample of
 # about a hundred clock pins each, and the step between the mean arrivals of
-# neighbouring tiles.
+# neighbouring tiles. Spare flops of either level have no clock.
 source [file dirname [info script]]/clock_report.tcl
 set samples [lrepeat [llength $tiles] {}]
 set top_pins {}
 set count 0
 foreach pin [all_registers -clock_pins] {
+    if {[regexp {(^|/)spare_g\d\d_} [get_full_name $pin]]} continue
     if {[regexp {^gen_tile\[(\d+)\]} [get_full_name $pin] -> index]} {
         if {[incr count] % 67 == 0} {
             lset samples $index [concat [lindex $samples $index] [list $pin]]

@@ -20,6 +20,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL*}
 set_dont_use {*_ASAP7_75t_SL}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
+# SPARE GROUPS
+source [file dirname [info script]]/spares.tcl
+
 # GLOBAL PLACEMENT
 # The strip is nearly empty, so a low target density keeps each stage near
 # its own pins instead of spreading it along the strip.
@@ -27,7 +30,8 @@ global_placement -density 0.40 -pad_left 1 -pad_right 1
 
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind for every tile_index pin of the
-# row. Each pin gets its own tie cell next to it.
+# row. Each pin gets its own tie cell next to it. The spare ties and their
+# nets are dont_touch, so the repair leaves them as they are.
 foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
     repair_tie_fanout -separation 1.0 $tie
 }

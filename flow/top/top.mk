@@ -58,7 +58,7 @@ $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_pdn.sha
 	$(call top_stage,pdn)
 
 $(TOP_DIR)/3_place.sha: $(TOP_DIR)/2_pdn.sha FORCE | $(TOP_DIR)/2_pdn.odb
-	$(call stamp,$< flow/top/place.tcl flow/top/scan_stitch.tcl flow/tile/ci_checks.tcl constraints/mlse_top.func.sdc \
+	$(call stamp,$< flow/top/place.tcl flow/top/spares.tcl flow/spares.tcl flow/top/scan_stitch.tcl flow/tile/ci_checks.tcl constraints/mlse_top.func.sdc \
 	        constraints/mlse_top.shift.sdc $(tile_views_now),)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.sha
@@ -89,7 +89,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sha
 
 # The final stage fills the rows and writes the DEF, netlists and SPEF.
 $(TOP_DIR)/final.sha: $(TOP_DIR)/6_eco.sha FORCE | $(TOP_DIR)/6_eco.odb
-	$(call stamp,$< flow/top/final.tcl,)
+	$(call stamp,$< flow/top/final.tcl flow/spares.tcl,)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 	$(call top_stage,final)
