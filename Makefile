@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile clock-power-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile clock-power-tile picture-tile picture-tile-spares picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # A file that another target makes must exist, or the step stops with its name.
@@ -195,6 +195,13 @@ path-classes-tile: $(TILE_DIR)/6_final.odb
 picture-tile: $(TILE_DIR)/3_place_detail.odb
 	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=3_place_detail.def PICTURE=$(CURDIR)/runs/mlse_tile_placed.png \
 	openroad -exit -no_splash $(CURDIR)/flow/tile/picture.tcl >picture.log 2>&1
+
+# The placed tile with its spare groups and the forward recursion's cells and
+# footprint highlighted.
+picture-tile-spares: $(TILE_DIR)/3_place_detail.odb
+	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=3_place_detail.def SPARES=1 PICTURE=$(CURDIR)/runs/mlse_tile_spares.png \
+	openroad -exit -no_splash $(CURDIR)/flow/tile/picture.tcl >picture_spares.log 2>&1 \
+	|| { tail -20 picture_spares.log; exit 1; }
 
 picture-tile-routed: $(TILE_DIR)/6_final.odb
 	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=final.def PICTURE=$(CURDIR)/runs/mlse_tile_routed.png \
