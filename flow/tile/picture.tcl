@@ -10,7 +10,7 @@ if {![info exists ::env(SPARES)]} {
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {Layers/M1 false} -display_option {Layers/M2 false} \
         $::env(PICTURE)
-    return
+    exit
 }
 
 # SPARES AND THE FORWARD RECURSION
@@ -47,6 +47,6 @@ set drawing {
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
     gui::fit
-    save_image -width 1200 $::env(PICTURE)
+    save_image -width 700 $::env(PICTURE)
 }
 gui::show $drawing false
