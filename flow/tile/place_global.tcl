@@ -16,8 +16,8 @@ set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL*}
 set_dont_use {*_ASAP7_75t_SL}
 
-# GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.68
+# The design was placed globally in the spare stage, which fixed the spare
+# groups off the forward recursion.
 
 # SCAN CHAINS
 source [file dirname [info script]]/scan_stitch.tcl

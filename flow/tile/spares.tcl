@@ -12,14 +12,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# FIRST GLOBAL PLACEMENT
-# The flow's own global placement, so that the forward recursion lands where
-# it will land again once the groups are fixed. Its repair passes stay
-# virtual, because the netlist must reach the flow's placement as synthesis
-# wrote it.
+# FUNCTIONAL AREA
+# The cap and the utilization count every functional cell of the netlist,
+# with each flop already the scan flop, as the floorplan's outline line does.
+# Taps are not counted, as there.
+set functional_area 0.0
+foreach inst [functional_insts $block] {
+    set functional_area [expr {$functional_area + [master_area [$inst getMaster]]}]
+}
+
+# GLOBAL PLACEMENT
+# The flow's global placement runs here, and the design keeps it. The groups
+# are then fixed off the forward recursion where it actually stands. A second
+# placement round fixed groups put the recursion elsewhere each time (17 um
+# west, over three groups), and holding it to its first footprint by a region
+# cost 10% of routed wire.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* ICG* SDFL*}
 set_dont_use {*_ASAP7_75t_SL}
-global_placement -timing_driven -density 0.68 -keep_resize_below_overflow 0
+global_placement -timing_driven -density 0.68
 
 # FORWARD RECURSION FOOTPRINT
 set bin [expr {5 * $dbu}]
@@ -186,7 +196,7 @@ foreach units {{u_llr_unit u_llr_scale} {u_tile_sequencer} {u_tap_control}} {
 # TOP-UP
 # Cells in a pocket of the footprint can be out of reach of every moved site.
 # While a cell is farther than the design radius and 2 um, the room that a
-# cell may move in the second placement, the worst of them gets a site at the
+# cell may move in later placement and repair, the worst of them gets a site at the
 # nearest free point to it.
 set limit [expr {$radius + 2 * $dbu}]
 while 1 {
@@ -205,17 +215,10 @@ while 1 {
 }
 
 lassign [worst_distance $outside_cells $kept] worst worst_name
-puts [format "spares: %d sites, worst distance from a cell outside u_forward_acs to a site %.1f um (%s), first placement" \
+puts [format "spares: %d sites, worst distance from a cell outside u_forward_acs to a site %.1f um (%s), global placement" \
     [llength $kept] [expr {$worst / double($dbu)}] $worst_name]
 
 # AREA CAP
-# The cap and the utilization count every functional cell, with each flop
-# already the scan flop, as the floorplan's outline line does. Taps are not
-# counted, as there.
-set functional_area 0.0
-foreach inst [functional_insts $block] {
-    set functional_area [expr {$functional_area + [master_area [$inst getMaster]]}]
-}
 set spare_area 0.0
 for {set number 1} {$number <= [llength $kept]} {incr number} {
     set spare_area [expr {$spare_area + [spare_group_area [spare_drive $number]]}]
@@ -235,9 +238,15 @@ if {abs($utilization - 0.60) > 0.02} {
 }
 
 # GROUPS
-# The groups are legalized among the placed design, fixed, and then every
-# functional cell is unplaced, so that the flow's placement runs again round
-# the fixed groups.
+# Legalization sets every cell down. The functional cells then go back to
+# their global places, and detailed placement later sets them round the fixed
+# groups.
+set global_places {}
+foreach inst [functional_insts $block] {
+    if {![$inst isFixed]} {
+        dict set global_places [$inst getName] [$inst getLocation]
+    }
+}
 set number 0
 foreach site $kept {
     create_spare_group $block [incr number] {*}$site
@@ -267,38 +276,17 @@ foreach entry [spare_groups $block] {
     lappend centres [list $x $y]
 }
 lassign [worst_distance $outside_cells $centres] worst worst_name
-puts [format "spares: worst distance from a cell outside u_forward_acs to a group centre %.1f um (%s), first placement" \
+puts [format "spares: worst distance from a cell outside u_forward_acs to a group centre %.1f um (%s), global placement" \
     [expr {$worst / double($dbu)}] $worst_name]
 if {$worst > 20 * $dbu} {
     error "a cell outside u_forward_acs is more than 20 um from every group"
 }
 
-set unplaced 0
-foreach inst [functional_insts $block] {
-    if {![$inst isFixed]} {
-        $inst setPlacementStatus NONE
-        incr unplaced
-    }
+dict for {name place} $global_places {
+    set inst [$block findInst $name]
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
 }
-puts "spares: $unplaced functional cells unplaced"
-
-# FORWARD RECURSION REGION
-# A free second placement put the recursion on other bins, over three of the
-# groups, so its cells are held to the footprint of the first placement. The
-# region is inclusive: other cells may stand in it too.
-set region [odb::dbRegion_create $block forward_recursion]
-$region setRegionType INCLUSIVE
-dict for {key value} $bins {
-    lassign [split $key ,] column row
-    set x1 [expr {[$core xMin] + $column * $bin}]
-    set y1 [expr {[$core yMin] + $row * $bin}]
-    odb::dbBox_create $region $x1 $y1 [expr {min($x1 + $bin, [$core xMax])}] [expr {min($y1 + $bin, [$core yMax])}]
-}
-set group [odb::dbGroup_create $region forward_recursion]
-foreach inst $forward {
-    $group addInst $inst
-}
-puts "spares: [llength $forward] cells of u_forward_acs held to the footprint's [dict size $bins] bins"
 
 # CHECKPOINT
 write_spare_record $block spares.tsv
