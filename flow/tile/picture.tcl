@@ -16,29 +16,32 @@ if {![info exists ::env(SPARES)]} {
 # SPARES AND THE FORWARD RECURSION
 # Highlights need a GUI session, which closes itself after the drawing. Spare
 # groups are drawn in one colour, the recursion's cells in another, with the
-# outline of the footprint that holds them.
+# outline of its footprint by the spare stage's bin rule.
+source [file dirname [info script]]/../spares.tcl
 set drawing {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set group [$block findGroup forward_recursion]
-    foreach inst [$group getInsts] {
+    set core [$block getCoreArea]
+    set size [expr {5 * $dbu}]
+    set forward [unit_members $block u_forward_acs]
+    foreach inst $forward {
         gui::highlight_inst [$inst getName] 3
     }
     foreach inst [$block getInsts] {
-        if {[string match spare_* [$inst getName]]} {
+        if {[is_spare $inst]} {
             gui::highlight_inst [$inst getName] 0
         }
     }
-    set size [expr {5 * $dbu}]
-    set bins {}
-    foreach box [[$group getRegion] getBoundaries] {
-        dict set bins [$box xMin],[$box yMin] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    set bins [footprint_bins $block $forward $size]
     set edge 0
-    dict for {key box} $bins {
-        lassign $box x1 y1 x2 y2
-        foreach {neighbour line} [list [expr {$x1 - $size}],$y1 [list $x1 $y1 $x1 $y2] $x2,$y1 [list $x2 $y1 $x2 $y2] \
-                                       $x1,[expr {$y1 - $size}] [list $x1 $y1 $x2 $y1] $x1,$y2 [list $x1 $y2 $x2 $y2]] {
+    dict for {key value} $bins {
+        lassign [split $key ,] column row
+        set x1 [expr {[$core xMin] + $column * $size}]
+        set y1 [expr {[$core yMin] + $row * $size}]
+        set x2 [expr {min($x1 + $size, [$core xMax])}]
+        set y2 [expr {min($y1 + $size, [$core yMax])}]
+        foreach {neighbour line} [list [expr {$column - 1}],$row [list $x1 $y1 $x1 $y2] [expr {$column + 1}],$row [list $x2 $y1 $x2 $y2] \
+                                       $column,[expr {$row - 1}] [list $x1 $y1 $x2 $y1] $column,[expr {$row + 1}] [list $x1 $y2 $x2 $y2]] {
             if {[dict exists $bins $neighbour]} continue
             gui::add_ruler {*}[lmap value $line {expr {$value / double($dbu)}}] "" footprint[incr edge] 0
         }
