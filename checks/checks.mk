@@ -30,9 +30,10 @@ define expect_failure
 endef
 
 .PHONY: checks checks-routed check-pins check-floorplan check-floorplan-tile check-floorplan-top check-reset-x \
-        check-scan-shift check-utilization check-slvt check-flat-timing check-clock check-liberty check-selftest
+        check-scan-shift check-utilization check-slvt check-spares check-spares-tile check-spares-top check-flat-timing \
+        check-clock check-liberty check-selftest
 
-checks: check-pins check-floorplan check-reset-x check-scan-shift check-utilization check-slvt
+checks: check-pins check-floorplan check-reset-x check-scan-shift check-utilization check-slvt check-spares
 
 # Flat timing, the clock tree and the views need the routed levels.
 checks-routed: checks check-flat-timing check-clock check-liberty
@@ -157,8 +158,12 @@ check-scan-shift: $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v $$(LAY
 	$(call run_check,scan_shift_macro,$(SCAN_ENV) checks/scan_shift.sh $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),SCAN SHIFT PASS)
 
 # TILE UTILIZATION AND OUTLINE
+# The start is judged on the database that the spare stage writes after the
+# floorplan, with and without its spares.
+TILE_SPARES_DEF ?= $(TILE_DIR)/1_spares.def
+
 check-utilization: $$(LAYOUT_INPUTS)
-	$(call run_check,utilization,$(KIT_ENV) DEF=$(TILE_FLOORPLAN_DEF) $(CHECK_OPENROAD) checks/utilization.tcl,UTILIZATION PASS)
+	$(call run_check,utilization,$(KIT_ENV) DEF=$(TILE_SPARES_DEF) $(CHECK_OPENROAD) checks/utilization.tcl,UTILIZATION PASS)
 
 # SLVT SHARE
 SLVT_TILE_DEF ?= $(TILE_FINAL_DEF)
@@ -166,6 +171,35 @@ SLVT_TOP_DEF ?= $(TOP_FINAL_DEF)
 
 check-slvt: $$(LAYOUT_INPUTS)
 	$(call run_check,slvt,tclsh checks/slvt_share.tcl $(SLVT_TILE_DEF) $(SLVT_TOP_DEF),SLVT PASS)
+
+# SPARE CELLS
+# Each level's layout against the spare stage's record of that build. The
+# tile's spare area is judged against the functional cells of its floorplan.
+# On a routed level the groups' reach to the free clock's root leaves is
+# timed at SS with sign-off's parasitics.
+TILE_SPARES_RECORD ?= $(TILE_DIR)/spares.tsv
+TOP_SPARES_RECORD ?= $(TOP_DIR)/spares.tsv
+SPARES_TILE_DEF ?= $(TILE_FINAL_DEF)
+SPARES_TOP_DEF ?= $(TOP_FINAL_DEF)
+SPARES_TILE_SPEF ?= $(call flat_spef,tile,SS)
+SPARES_TOP_SPEF ?= $(call flat_spef,top,SS)
+ifeq ($(CHECK_STAGE),placed)
+SPARES_TILE_DEF = $(TILE_PLACED_DEF)
+SPARES_TOP_DEF = $(TOP_PLACED_DEF)
+SPARES_TILE_SPEF =
+SPARES_TOP_SPEF =
+endif
+SPARES_ENV = $(KIT_ENV) LIBS="$(call corner_libs,SS)"
+
+check-spares: check-spares-tile check-spares-top
+
+check-spares-tile: $(call corner_libs,SS) $$(LAYOUT_INPUTS)
+	$(call run_check,spares_tile,$(SPARES_ENV) LEVEL=tile DEF=$(SPARES_TILE_DEF) RECORD=$(TILE_SPARES_RECORD) \
+	AREA_DEF=$(TILE_FLOORPLAN_DEF) SPEF=$(SPARES_TILE_SPEF) $(CHECK_OPENROAD) checks/spares.tcl,SPARES PASS)
+
+check-spares-top: $(call corner_libs,SS) $$(LAYOUT_INPUTS)
+	$(call run_check,spares_top,$(SPARES_ENV) LEVEL=top DEF=$(SPARES_TOP_DEF) RECORD=$(TOP_SPARES_RECORD) \
+	TILE_LEF=$(TOP_TILE_LEF) SPEF=$(SPARES_TOP_SPEF) $(CHECK_OPENROAD) checks/spares.tcl,SPARES PASS)
 
 # FLAT TIMING
 # Setup and hold of every chain hop and port at the slow and the fast corner,
@@ -214,6 +248,11 @@ check-liberty-%: $(CHECK_LIBS) $(FLAT_INPUTS)
 MINI_ENV = TILE_NETLIST=tests/cases/flat_mini_tile.v TOP_NETLIST=tests/cases/flat_mini_top.v \
            TILE_SPEF=tests/cases/flat_mini_tile.spef SDC=constraints/mlse_top.func.sdc MODE=func
 
+# The spare cases run with an area base beside them, but for the area case,
+# whose few functional cells make the spares' share too large.
+COMMA = ,
+SPARES_SELFTEST_ENV = $(KIT_ENV) LEVEL=tile AREA_DEF=tests/cases/spares_tile_area.def
+
 check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v
 	$(call expect_failure,selftest_pins_tile,$(KIT_ENV) TILE_LEF=tests/cases/pins_tile_offset_mismatch.lef \
 	$(CHECK_OPENROAD) checks/pin_match.tcl,PIN MATCH FAIL)
@@ -233,13 +272,40 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	$(CURDIR)/checks/reset_x_tb.sv,RESET X FAIL)
 	$(call expect_failure,selftest_scan_broken,$(SCAN_ENV) checks/scan_shift.sh tests/cases/scan_tile_broken_chain.v,SCAN SHIFT FAIL)
 	$(call expect_failure,selftest_scan_inverted,$(SCAN_ENV) checks/scan_shift.sh tests/cases/scan_tile_inverted_chain.v,SCAN SHIFT FAIL)
+	$(call expect_failure,selftest_scan_spare,$(SCAN_ENV) checks/scan_shift.sh \
+	tests/cases/scan_tile_spare_chain.v,chains hold 13 flops and the netlist 12$(COMMA) besides 2 spare flops)
+	$(call expect_failure,selftest_floorplan_spare,$(KIT_ENV) LEVEL=tile STAGE=placed DEF=tests/cases/floorplan_tile_spare_chain.def \
+	FLOW_SCRIPTS="$(TILE_FLOW_SCRIPTS)" $(CHECK_OPENROAD) checks/floorplan.tcl,chain 0 passes spare flop spare_g01_flop)
 	$(call expect_failure,selftest_utilization,$(KIT_ENV) DEF=tests/cases/floorplan_tile_bad.def \
 	$(CHECK_OPENROAD) checks/utilization.tcl,UTILIZATION FAIL)
+	$(call expect_failure,selftest_utilization_spares,$(KIT_ENV) DEF=tests/cases/utilization_tile_spares.def \
+	$(CHECK_OPENROAD) checks/utilization.tcl,with the spares is not within 2 points)
 	$(call expect_failure,selftest_slvt,tclsh checks/slvt_share.tcl tests/cases/slvt_tile_over.def tests/cases/slvt_top_row.def,SLVT FAIL)
+	$(call expect_failure,selftest_slvt_spares,tclsh checks/slvt_share.tcl tests/cases/slvt_tile_spares.def \
+	tests/cases/slvt_top_row.def,spares not counted: 14 a tile)
+	$(call run_check,selftest_spares_good,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_good.def \
+	RECORD=tests/cases/spares_tile_good.tsv $(CHECK_OPENROAD) checks/spares.tcl,SPARES PASS)
+	$(call expect_failure,selftest_spares_area,$(KIT_ENV) LEVEL=tile DEF=tests/cases/spares_tile_good.def \
+	RECORD=tests/cases/spares_tile_good.tsv $(CHECK_OPENROAD) checks/spares.tcl,fault: spare area)
+	$(call expect_failure,selftest_spares_moved,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_moved.def \
+	RECORD=tests/cases/spares_tile_moved.tsv $(CHECK_OPENROAD) checks/spares.tcl,is moved to)
+	$(call expect_failure,selftest_spares_resized,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_resized.def \
+	RECORD=tests/cases/spares_tile_resized.tsv $(CHECK_OPENROAD) checks/spares.tcl,is resized to)
+	$(call expect_failure,selftest_spares_flop_clock,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_flop_clock.def \
+	RECORD=tests/cases/spares_tile_flop_clock.tsv $(CHECK_OPENROAD) checks/spares.tcl,has its CLK pin untied)
+	$(call expect_failure,selftest_spares_connected,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_connected.def \
+	RECORD=tests/cases/spares_tile_connected.tsv $(CHECK_OPENROAD) checks/spares.tcl,is connected to net)
+	$(call expect_failure,selftest_spares_footprint,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_footprint.def \
+	RECORD=tests/cases/spares_tile_footprint.tsv $(CHECK_OPENROAD) checks/spares.tcl,lies inside the forward recursion)
+	$(call expect_failure,selftest_spares_far,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_far.def \
+	RECORD=tests/cases/spares_tile_far.tsv $(CHECK_OPENROAD) checks/spares.tcl,lie farther than 20.0 um)
 	$(call expect_failure,selftest_flat_timing,$(MINI_ENV) CORNER=SS LIBS="$(call corner_libs,SS)" \
 	TOP_SPEF=tests/cases/flat_mini_top_slow_hop.spef $(CHECK_PNR) checks/flat_timing.tcl,FLAT TIMING FAIL)
 	$(call expect_failure,selftest_clock,$(MINI_ENV) CORNER=FF LIBS="$(call corner_libs,FF)" \
 	TOP_SPEF=tests/cases/flat_mini_top_slow_clock.spef $(CHECK_PNR) checks/clock_insertion.tcl,CLOCK FAIL)
+	$(call expect_failure,selftest_clock_spare,$(MINI_ENV) TILE_NETLIST=tests/cases/flat_mini_tile_spare.v CORNER=FF \
+	LIBS="$(call corner_libs,FF)" TOP_SPEF=tests/cases/flat_mini_top.spef \
+	$(CHECK_PNR) checks/clock_insertion.tcl,12 register clock pins have no clock arrival)
 	$(call run_check,selftest_liberty_flat,ROLE=flat $(MINI_ENV) CORNER=SS LIBS="$(call corner_libs,SS)" \
 	TOP_SPEF=tests/cases/flat_mini_top.spef TABLE=$(CHECK_DIR)/selftest_liberty_flat.tsv \
 	$(CHECK_PNR) checks/liberty_agreement.tcl,LIBERTY FLAT TABLE WRITTEN)

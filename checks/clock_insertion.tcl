@@ -26,10 +26,17 @@ proc arrival {pin} {
 
 # REGISTERS
 # Every register of the macro, the tiles' and the top's, is a sink of the one
-# tree. A register that the clock does not reach is a fault in itself.
+# tree. A register that the clock does not reach is a fault in itself. Spare
+# flops (spare_*, in a tile or the top) have their clock tied off and are
+# skipped.
 set levels {}
 set unclocked 0
+set spares 0
 foreach pin [all_registers -clock_pins] {
+    if {[regexp {(^|/)spare_[^/]*/[^/]+$} [get_full_name $pin]]} {
+        incr spares
+        continue
+    }
     set time [arrival $pin]
     if {$time eq ""} {
         incr unclocked
@@ -58,6 +65,7 @@ foreach pin [all_registers -clock_pins] {
 if {$unclocked > 0} {
     lappend faults "$unclocked register clock pins have no clock arrival"
 }
+puts "spare flops skipped: $spares"
 if {![dict exists $levels macro]} {
     puts "CLOCK FAIL: no register has a clock arrival"
     exit 1

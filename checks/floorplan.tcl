@@ -312,6 +312,9 @@ foreach bterm $scan_ports {
             set end $thing
             break
         } elseif {$kind eq "flop"} {
+            if {[string match spare_* [$thing getName]]} {
+                fault "chain $index passes spare flop [$thing getName]"
+            }
             if {[dict exists $chained [$thing getName]]} {
                 fault "chain $index passes [$thing getName] twice"
                 break
@@ -338,7 +341,9 @@ puts "scan: $chain_count chains, lengths $chain_lengths"
 if {$stage ne "floorplan" && $chain_count != $wanted_chains} {
     fault "$chain_count scan chains, and $wanted_chains are planned"
 }
+# Spares (spare_*) stand on no chain until a metal change uses one.
 foreach inst $cells {
+    if {[string match spare_* [$inst getName]]} continue
     if {$stage ne "floorplan" && [is_scan_flop [$inst getMaster]] && ![dict exists $chained [$inst getName]]} {
         fault "scan flop [$inst getName] is on no chain"
     }

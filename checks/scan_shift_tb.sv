@@ -75,11 +75,13 @@ module scan_shift_tb;
   logic [127:0] random_bits;
   int longest;
   int flops;
+  int spares;
   int cycles;
 
   initial begin
-    if (!$value$plusargs("longest=%d", longest) || !$value$plusargs("flops=%d", flops)) begin
-      $fatal(1, "SCAN SHIFT FAIL: +longest and +flops are required");
+    if (!$value$plusargs("longest=%d", longest) || !$value$plusargs("flops=%d", flops)
+        || !$value$plusargs("spares=%d", spares)) begin
+      $fatal(1, "SCAN SHIFT FAIL: +longest, +flops and +spares are required");
     end
     cycles = 2 * longest + PATTERN + 8;
     if (cycles > MAX_CYCLES) begin
@@ -164,13 +166,15 @@ module scan_shift_tb;
       total += length;
       $display("chain %0d: %0d flops", c, length);
     end
+    // Spare flops are on no chain, so a chain through one holds more flops
+    // than the netlist has outside the spares.
     if (total != flops) begin
-      $display("chains hold %0d flops and the netlist %0d", total, flops);
+      $display("chains hold %0d flops and the netlist %0d, besides %0d spare flops", total, flops, spares);
       faults++;
     end
     if (faults > 0)
       $fatal(1, "SCAN SHIFT FAIL: %0d faults", faults);
-    $display("SCAN SHIFT PASS: %0d chains, %0d flops", CHAINS, total);
+    $display("SCAN SHIFT PASS: %0d chains, %0d flops, %0d spare flops on none", CHAINS, total, spares);
   endtask
 
 endmodule

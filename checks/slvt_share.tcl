@@ -1,7 +1,8 @@
 set limit 0.25
 
 # Cells of a DEF by master, without the tile macro and without tap, fill and
-# decap cells, which carry no logic and would only dilute the share.
+# decap cells, which carry no logic and would only dilute the share. Spares
+# (spare_*) are LVT and carry no function, so they are not counted either.
 proc count_cells {def} {
     if {![file readable $def]} {
         puts "SLVT FAIL: $def is missing"
@@ -14,14 +15,17 @@ proc count_cells {def} {
     set tiles 0
     set declared -1
     set listed 0
+    set spares 0
     while {[gets $stream line] >= 0} {
         if {[regexp {^\s*COMPONENTS\s+(\d+)} $line -> declared]} {
             set inside 1
         } elseif {[regexp {^\s*END COMPONENTS} $line]} {
             break
-        } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} {
+        } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
             incr listed
-            if {$master eq "mlse_tile"} {
+            if {[string match spare_* $name]} {
+                incr spares
+            } elseif {$master eq "mlse_tile"} {
                 incr tiles
             } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
                 incr cells
@@ -40,12 +44,12 @@ proc count_cells {def} {
         puts "SLVT FAIL: $def has no cells"
         exit 1
     }
-    return [list $cells $slvt $tiles]
+    return [list $cells $slvt $tiles $spares]
 }
 
 lassign $argv tile_def top_def
-lassign [count_cells $tile_def] tile_cells tile_slvt
-lassign [count_cells $top_def] top_cells top_slvt tiles
+lassign [count_cells $tile_def] tile_cells tile_slvt tile_tiles tile_spares
+lassign [count_cells $top_def] top_cells top_slvt tiles top_spares
 if {$tiles < 12 || $tiles > 16} {
     puts "SLVT FAIL: $top_def holds $tiles tiles, and 12 to 16 are allowed"
     exit 1
@@ -64,6 +68,7 @@ foreach {level cells slvt} [list tile $tile_cells $tile_slvt top $top_cells $top
     }
 }
 puts "macro: $tiles tiles"
+puts "spares not counted: $tile_spares a tile, $top_spares in the top"
 if {$faults > 0} {
     puts [format "SLVT FAIL: %d levels over %.0f%%" $faults [expr {100 * $limit}]]
     exit 1

@@ -1,9 +1,10 @@
 # TARGETS
-# The outline is sized from the cell area at 60%, and rounding it to the
-# grid of rows and tracks moves that by about a point, so two points are
-# allowed. The tile stands about three times as tall as it is wide.
+# The outline is sized from the functional cells at 60%, within one point.
+# The spares (spare_*) come on top, and the start with them must stay within
+# two points. The tile stands about three times as tall as it is wide.
 set utilization_target 0.60
-set utilization_band 0.02
+set outline_band 0.01
+set spares_band 0.02
 set aspect_target 3.0
 set aspect_band 0.10
 
@@ -28,10 +29,17 @@ if {[$block getName] ne "mlse_tile"} {
 # UTILIZATION
 # Logic cells over the row area. Taps and fill are physical only.
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] ne "CORE"} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spares
+    } else {
+        set cell_area [expr {$cell_area + $area}]
     }
 }
 set row_area 0.0
@@ -44,11 +52,18 @@ if {$row_area == 0} {
     exit 1
 }
 set utilization [expr {$cell_area / $row_area}]
-puts [format "utilization: %.0f um2 of cells in %.0f um2 of rows, %.1f%%" \
+set with_spares [expr {($cell_area + $spare_area) / $row_area}]
+puts [format "utilization: %.0f um2 of functional cells in %.0f um2 of rows, %.1f%%" \
     [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100 * $utilization}]]
-if {abs($utilization - $utilization_target) > $utilization_band} {
-    lappend faults [format "utilization %.1f%% is not within %.0f points of %.0f%%" [expr {100 * $utilization}] \
-        [expr {100 * $utilization_band}] [expr {100 * $utilization_target}]]
+puts [format "with the spares: %d spares of %.1f um2, %.1f%%" $spares [expr {$spare_area / $dbu / $dbu}] \
+    [expr {100 * $with_spares}]]
+if {abs($utilization - $utilization_target) > $outline_band} {
+    lappend faults [format "utilization %.1f%% of the functional cells is not within %.0f point of %.0f%%" \
+        [expr {100 * $utilization}] [expr {100 * $outline_band}] [expr {100 * $utilization_target}]]
+}
+if {abs($with_spares - $utilization_target) > $spares_band} {
+    lappend faults [format "utilization %.1f%% with the spares is not within %.0f points of %.0f%%" \
+        [expr {100 * $with_spares}] [expr {100 * $spares_band}] [expr {100 * $utilization_target}]]
 }
 
 # OUTLINE
