@@ -299,6 +299,9 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	RECORD=tests/cases/spares_tile_footprint.tsv $(CHECK_OPENROAD) checks/spares.tcl,lies inside the forward recursion)
 	$(call expect_failure,selftest_spares_far,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_far.def \
 	RECORD=tests/cases/spares_tile_far.tsv $(CHECK_OPENROAD) checks/spares.tcl,lie farther than 20.0 um)
+	$(call expect_failure,selftest_spares_top,$(KIT_ENV) LEVEL=top TILE_LEF=tests/cases/spares_mini_tile.lef \
+	DEF=tests/cases/spares_top_clock.def RECORD=tests/cases/spares_top_clock.tsv $(CHECK_OPENROAD) \
+	checks/spares.tcl,lies within a site of tile clock net tile_clock)
 	$(call expect_failure,selftest_flat_timing,$(MINI_ENV) CORNER=SS LIBS="$(call corner_libs,SS)" \
 	TOP_SPEF=tests/cases/flat_mini_top_slow_hop.spef $(CHECK_PNR) checks/flat_timing.tcl,FLAT TIMING FAIL)
 	$(call expect_failure,selftest_clock,$(MINI_ENV) CORNER=FF LIBS="$(call corner_libs,FF)" \

@@ -778,7 +778,7 @@ if {[llength $leaves] == 0} {
         lappend leaf_boxes $net [net_boxes $net]
     }
     set leaf_latency {}
-    puts [format "%-5s %-28s %12s %12s %12s" group "nearest root leaf" "distance um" "latency ps" "to mean ps"]
+    puts [format "%-5s %-44s %12s %12s %12s" group "nearest root leaf" "distance um" "latency ps" "to mean ps"]
     foreach group [lsort [dict keys $group_centres]] {
         set name spare_${group}_icg
         if {![dict exists $spares $name]} continue
@@ -814,9 +814,9 @@ if {[llength $leaves] == 0} {
             set latency [dict get $leaf_latency $nearest]
         }
         if {$latency eq ""} {
-            puts [format "%-5s %-28s %12s %12s %12s" $group [$nearest getName] [um $best] - -]
+            puts [format "%-5s %-44s %12s %12s %12s" $group [$nearest getName] [um $best] - -]
         } else {
-            puts [format "%-5s %-28s %12s %12.1f %+12.1f" $group [$nearest getName] [um $best] $latency [expr {$latency - $mean}]]
+            puts [format "%-5s %-44s %12s %12.1f %+12.1f" $group [$nearest getName] [um $best] $latency [expr {$latency - $mean}]]
         }
     }
 }

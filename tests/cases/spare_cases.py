@@ -262,3 +262,44 @@ spares = """  wire spare_g01_low;
 endmodule
 """
 (HERE / "flat_mini_tile_spare.v").write_text("//" + MARK[1:] + "\n" + text.replace("endmodule\n", spares))
+
+
+# SPARE CHECK AT THE TOP
+# One tile whose clock pin is fed by a buffer in the strip, and group g01
+# in the row above that buffer, within a site of the tile's clock net.
+lef = f"""{MARK}
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+MACRO mlse_tile
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 10.8 BY 10.8 ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 5.388 0 5.412 0.3 ;
+    END
+  END clk
+END mlse_tile
+END LIBRARY
+"""
+(HERE / "spares_mini_tile.lef").write_text(lef)
+layout = Layout("mlse_top", 43200, 21600)
+layout.height = 5400
+layout.components.append("    - gen_tile\\[0\\].u_tile mlse_tile + FIXED ( 16200 8100 ) N ;")
+layout.pin("clk", "INPUT", 21600, 0)
+layout.cell("tile_clock_buffer", "BUFx2" + SUFFIX, 21600, 2160)
+layout.connect("clk", "tile_clock_buffer", "A")
+layout.connect("tile_clock", "tile_clock_buffer", "Y")
+layout.connect("tile_clock", "gen_tile\\[0\\].u_tile", "clk")
+layout.cell("top_q", "SDFHx1" + SUFFIX, 10800, 2700)
+layout.connect("clk", "top_q", "CLK")
+record = ["group\tfunction\tinstance\tmaster\tx\ty"]
+spare_group(layout, record, 1, 21600, 2430)
+spare_group(layout, record, 2, 5400, 1080)
+text = layout.text().replace("DIEAREA ( 0 0 ) ( 43200 5400 )", "DIEAREA ( 0 0 ) ( 43200 21600 )")
+(HERE / "spares_top_clock.def").write_text(text)
+(HERE / "spares_top_clock.tsv").write_text(MARK + "\n" + "\n".join(record) + "\n")
