@@ -1,7 +1,8 @@
 # A copy of a placed level with spare groups of the conventions added, and
 # its record, to try the spare check on a layout of full size. Groups are
 # packed around their sites without legalization, so they may overlap
-# functional cells. The copy is written to OUT_DEF and OUT_RECORD.
+# functional cells. The copy is written to OUT_DEF and OUT_RECORD, and its
+# netlist to OUT_VERILOG where that is given.
 read_lef $env(TECH_LEF)
 foreach lef $env(CELL_LEFS) {
     read_lef $lef
@@ -151,4 +152,7 @@ foreach line $group_lines {
 }
 close $record
 write_def $env(OUT_DEF)
+if {[info exists env(OUT_VERILOG)]} {
+    write_verilog $env(OUT_VERILOG)
+}
 puts "spare copy: $number groups written to $env(OUT_DEF)"
