@@ -173,33 +173,34 @@ check-slvt: $$(LAYOUT_INPUTS)
 	$(call run_check,slvt,tclsh checks/slvt_share.tcl $(SLVT_TILE_DEF) $(SLVT_TOP_DEF),SLVT PASS)
 
 # SPARE CELLS
-# Each level's layout against the spare stage's record of that build. The
+# Each level's database against the spare stage's record of that build. The
+# database, unlike its DEF, carries dont_touch and tells FIRM from LOCKED. The
 # tile's spare area is judged against the functional cells of its floorplan.
 # On a routed level the groups' reach to the free clock's root leaves is
 # timed at SS with sign-off's parasitics.
 TILE_SPARES_RECORD ?= $(TILE_DIR)/spares.tsv
 TOP_SPARES_RECORD ?= $(TOP_DIR)/spares.tsv
-SPARES_TILE_DEF ?= $(TILE_FINAL_DEF)
-SPARES_TOP_DEF ?= $(TOP_FINAL_DEF)
+SPARES_TILE_DB ?= $(TILE_DIR)/6_final.odb
+SPARES_TOP_DB ?= $(TOP_DIR)/final.odb
 SPARES_TILE_SPEF ?= $(call flat_spef,tile,SS)
 SPARES_TOP_SPEF ?= $(call flat_spef,top,SS)
 ifeq ($(CHECK_STAGE),placed)
-SPARES_TILE_DEF = $(TILE_PLACED_DEF)
-SPARES_TOP_DEF = $(TOP_PLACED_DEF)
+SPARES_TILE_DB = $(TILE_DIR)/2_place_global.odb
+SPARES_TOP_DB = $(TOP_DIR)/3_place.odb
 SPARES_TILE_SPEF =
 SPARES_TOP_SPEF =
 endif
-SPARES_ENV = $(KIT_ENV) LIBS="$(call corner_libs,SS)"
+SPARES_ENV = LIBS="$(call corner_libs,SS)"
 
 check-spares: check-spares-tile check-spares-top
 
 check-spares-tile: $(call corner_libs,SS) $$(LAYOUT_INPUTS)
-	$(call run_check,spares_tile,$(SPARES_ENV) LEVEL=tile DEF=$(SPARES_TILE_DEF) RECORD=$(TILE_SPARES_RECORD) \
-	AREA_DEF=$(TILE_FLOORPLAN_DEF) SPEF=$(SPARES_TILE_SPEF) $(CHECK_OPENROAD) checks/spares.tcl,SPARES PASS)
+	$(call run_check,spares_tile,$(SPARES_ENV) LEVEL=tile DB=$(SPARES_TILE_DB) RECORD=$(TILE_SPARES_RECORD) \
+	AREA_DEF=$(TILE_FLOORPLAN_DEF) SPEF=$(SPARES_TILE_SPEF) $(CHECK_PNR) checks/spares.tcl,SPARES PASS)
 
 check-spares-top: $(call corner_libs,SS) $$(LAYOUT_INPUTS)
-	$(call run_check,spares_top,$(SPARES_ENV) LEVEL=top DEF=$(SPARES_TOP_DEF) RECORD=$(TOP_SPARES_RECORD) \
-	TILE_LEF=$(TOP_TILE_LEF) SPEF=$(SPARES_TOP_SPEF) $(CHECK_OPENROAD) checks/spares.tcl,SPARES PASS)
+	$(call run_check,spares_top,$(SPARES_ENV) LEVEL=top DB=$(SPARES_TOP_DB) RECORD=$(TOP_SPARES_RECORD) \
+	SPEF=$(SPARES_TOP_SPEF) $(CHECK_PNR) checks/spares.tcl,SPARES PASS)
 
 # FLAT TIMING
 # Setup and hold of every chain hop and port at the slow and the fast corner,
@@ -299,6 +300,15 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	RECORD=tests/cases/spares_tile_footprint.tsv $(CHECK_OPENROAD) checks/spares.tcl,lies inside the forward recursion)
 	$(call expect_failure,selftest_spares_far,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_far.def \
 	RECORD=tests/cases/spares_tile_far.tsv $(CHECK_OPENROAD) checks/spares.tcl,lie farther than 20.0 um)
+	@$(KIT_ENV) DEF=tests/cases/spares_tile_good.def OUT_DB=$(CHECK_DIR)/spares_dont_touch.odb \
+	$(CHECK_PNR) tests/cases/spare_database.tcl >$(CHECK_DIR)/spares_dont_touch.log 2>&1 \
+	|| { tail -20 $(CHECK_DIR)/spares_dont_touch.log; exit 1; }
+	$(call expect_failure,selftest_spares_dont_touch,LEVEL=tile AREA_DEF=tests/cases/spares_tile_area.def \
+	DB=$(CHECK_DIR)/spares_dont_touch.odb RECORD=tests/cases/spares_tile_good.tsv $(CHECK_PNR) \
+	checks/spares.tcl,spare_g02_maj is not dont_touch)
+	$(call expect_failure,selftest_spares_firm,LEVEL=tile AREA_DEF=tests/cases/spares_tile_area.def \
+	DB=$(CHECK_DIR)/spares_dont_touch.odb RECORD=tests/cases/spares_tile_good.tsv $(CHECK_PNR) \
+	checks/spares.tcl,spare_g01_maj is LOCKED$(COMMA) not FIRM)
 	$(call expect_failure,selftest_spares_top,$(KIT_ENV) LEVEL=top TILE_LEF=tests/cases/spares_mini_tile.lef \
 	DEF=tests/cases/spares_top_clock.def RECORD=tests/cases/spares_top_clock.tsv $(CHECK_OPENROAD) \
 	checks/spares.tcl,lies within a site of tile clock net tile_clock)

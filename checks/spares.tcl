@@ -41,7 +41,9 @@ set bin_share 0.5               ;# forward recursion's share of a footprint bin
 set flop_master SDFHx1_ASAP7_75t_L
 
 # INPUTS
-foreach name {LEVEL DEF RECORD TECH_LEF CELL_LEFS} {
+# The layout is a DEF, or the layout tool's database (DB), which also
+# carries dont_touch and tells FIRM from LOCKED.
+foreach name {LEVEL RECORD} {
     if {![info exists env($name)] || $env($name) eq ""} {
         verdict_fail "$name is not given"
     }
@@ -56,30 +58,43 @@ proc optional {name} {
     }
     return ""
 }
+set layout [optional DB]
+if {$layout eq ""} {
+    set layout [optional DEF]
+    foreach name {DEF TECH_LEF CELL_LEFS} {
+        if {[optional $name] eq ""} {
+            verdict_fail "neither DB nor $name is given"
+        }
+    }
+}
 set area_def [optional AREA_DEF]
 set libs [optional LIBS]
 set spef [optional SPEF]
-foreach file [concat $env(DEF) $env(RECORD) $area_def $libs $spef] {
+foreach file [concat $layout $env(RECORD) $area_def $libs $spef] {
     if {![file readable $file]} {
         verdict_fail "$file is missing"
     }
 }
 
 # LAYOUT
-read_lef $env(TECH_LEF)
-foreach lef $env(CELL_LEFS) {
-    read_lef $lef
-}
-if {$level eq "top"} {
-    if {[optional TILE_LEF] eq "" || ![file readable $env(TILE_LEF)]} {
-        verdict_fail "the top needs the tile's abstract (TILE_LEF)"
+if {[optional DB] ne ""} {
+    read_db $env(DB)
+} else {
+    read_lef $env(TECH_LEF)
+    foreach lef $env(CELL_LEFS) {
+        read_lef $lef
     }
-    read_lef $env(TILE_LEF)
+    if {$level eq "top"} {
+        if {[optional TILE_LEF] eq "" || ![file readable $env(TILE_LEF)]} {
+            verdict_fail "the top needs the tile's abstract (TILE_LEF)"
+        }
+        read_lef $env(TILE_LEF)
+    }
+    read_def $env(DEF)
 }
 foreach lib $libs {
     read_liberty $lib
 }
-read_def $env(DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -238,8 +253,9 @@ foreach group [lsort [dict keys $sites]] {
                 fault "$name is moved to ([um [$bbox xMin]], [um [$bbox yMin]]) from its recorded location ($record_x, $record_y)"
             }
         }
-        # DEF writes a FIRM instance as FIXED, so either passes.
-        if {[$inst getPlacementStatus] ni {FIRM FIXED}} {
+        # DEF writes FIRM and LOCKED alike as FIXED, which reads back as
+        # FIRM, so only a database tells them apart.
+        if {[$inst getPlacementStatus] ne "FIRM"} {
             fault "$name is [$inst getPlacementStatus], not FIRM"
         }
 
@@ -312,8 +328,9 @@ foreach name [dict keys $recorded] {
 }
 
 # DONT_TOUCH
-# DEF has no field for it, so it is judged only where the layout carries it.
-set carried 0
+# DEF has no field for it, so it is judged only where the layout carries it,
+# and always on a database.
+set carried [expr {[optional DB] ne ""}]
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
         set carried 1
@@ -404,7 +421,7 @@ if {$area_def ne ""} {
         if {[$master getType] ne "CORE"} continue
         set base_area [expr {$base_area + ([is_flop $master] ? $flop_area : [master_area $master])}]
     }
-    set base_source $env(DEF)
+    set base_source $layout
 }
 set share [expr {$base_area > 0 ? $spare_area / $base_area : 1.0}]
 puts [format "area: %d spares in %d groups, %.2f um2, %.2f%% of %.1f um2 of functional cells in %s" \

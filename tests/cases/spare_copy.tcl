@@ -2,15 +2,19 @@
 # its record, to try the spare check on a layout of full size. Groups are
 # packed around their sites without legalization, so they may overlap
 # functional cells. The copy is written to OUT_DEF and OUT_RECORD, and its
-# netlist to OUT_VERILOG where that is given.
-read_lef $env(TECH_LEF)
-foreach lef $env(CELL_LEFS) {
-    read_lef $lef
+# netlist to OUT_VERILOG and its database to OUT_DB where those are given.
+if {[info exists env(DB)]} {
+    read_db $env(DB)
+} else {
+    read_lef $env(TECH_LEF)
+    foreach lef $env(CELL_LEFS) {
+        read_lef $lef
+    }
+    if {$env(LEVEL) eq "top"} {
+        read_lef $env(TILE_LEF)
+    }
+    read_def $env(DEF)
 }
-if {$env(LEVEL) eq "top"} {
-    read_lef $env(TILE_LEF)
-}
-read_def $env(DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -134,11 +138,13 @@ foreach site $sites {
                 $iterm connect $low
             }
         }
+        $inst setDoNotTouch 1
         set inst_box [$inst getBBox]
         puts $record "$group\t$function\t$name\t[$master getName]\t[um [$inst_box xMin]]\t[um [$inst_box yMin]]"
         lappend box [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]
         incr x [$master getWidth]
     }
+    $low setDoNotTouch 1
     set xs [lmap {x1 y1 x2 y2} $box {list $x1 $x2}]
     set ys [lmap {x1 y1 x2 y2} $box {list $y1 $y2}]
     set xs [concat {*}$xs]
@@ -152,6 +158,9 @@ foreach line $group_lines {
 }
 close $record
 write_def $env(OUT_DEF)
+if {[info exists env(OUT_DB)]} {
+    write_db $env(OUT_DB)
+}
 if {[info exists env(OUT_VERILOG)]} {
     write_verilog $env(OUT_VERILOG)
 }
