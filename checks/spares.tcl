@@ -605,6 +605,53 @@ if {$level eq "tile"} {
     }
 }
 
+# PLACES OF CHANGE
+# Reported only: the nearest group to each unit where changes are most
+# likely (tile), and the widest step between groups along the strip (top).
+proc nearest_group {x y} {
+    set best 1e30
+    set nearest ""
+    foreach group [dict keys $::group_centres] {
+        lassign [dict get $::group_centres $group] centre_x centre_y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $group
+        }
+    }
+    return [list $nearest $best]
+}
+
+if {$level eq "tile"} {
+    foreach pattern {u_llr_unit* u_llr_scale* u_tile_sequencer* u_tap_control*} {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach inst $functional {
+            if {![string match $pattern [$inst getName]]} continue
+            lassign [centre [$inst getBBox]] cell_x cell_y
+            set x [expr {$x + $cell_x}]
+            set y [expr {$y + $cell_y}]
+            incr count
+        }
+        if {$count == 0} {
+            puts "unit $pattern: no cell"
+            continue
+        }
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        lassign [nearest_group $x $y] nearest distance
+        puts "unit $pattern: $count cells around ([um $x], [um $y]), group $nearest at [um $distance] um"
+    }
+} else {
+    set positions [lsort -real [lmap group [dict keys $group_centres] {lindex [dict get $group_centres $group] 0}]]
+    set widest 0.0
+    for {set index 1} {$index < [llength $positions]} {incr index} {
+        set widest [expr {max($widest, [lindex $positions $index] - [lindex $positions [expr {$index - 1}]])}]
+    }
+    puts "strip: [llength $positions] groups, the widest step between neighbours [um $widest] um"
+}
+
 # WIRES OF A NET
 # Pins and routed segments as boxes, for distances to a net.
 proc net_boxes {net} {
