@@ -300,6 +300,8 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	RECORD=tests/cases/spares_tile_footprint.tsv $(CHECK_OPENROAD) checks/spares.tcl,lies inside the forward recursion)
 	$(call expect_failure,selftest_spares_far,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_far.def \
 	RECORD=tests/cases/spares_tile_far.tsv $(CHECK_OPENROAD) checks/spares.tcl,lie farther than 20.0 um)
+	$(call expect_failure,selftest_spares_garbled,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_good.def \
+	RECORD=tests/cases/spares_tile_garbled.tsv $(CHECK_OPENROAD) checks/spares.tcl,is neither a spare nor a group)
 	@$(KIT_ENV) DEF=tests/cases/spares_tile_good.def OUT_DB=$(CHECK_DIR)/spares_dont_touch.odb \
 	$(CHECK_PNR) tests/cases/spare_database.tcl >$(CHECK_DIR)/spares_dont_touch.log 2>&1 \
 	|| { tail -20 $(CHECK_DIR)/spares_dont_touch.log; exit 1; }

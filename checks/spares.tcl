@@ -122,10 +122,11 @@ proc centre {box} {
 
 # RECORD
 # A tab-separated line a spare (group, function, instance, master, x, y of
-# its lower left in um) and a line a group (group, then its site's centre and
-# its drive class, in either order, with at most the words site, group or
-# centre between). A header line starts with "group", a comment with #.
-# Any other line is a fault, since a record that is read in part proves nothing.
+# its lower left in um, and perhaps its drive class) and a line a group
+# (group, then its site's centre and its drive class). A line may begin with
+# its kind (spare or group), and a group line may hold - for empty fields.
+# A header line starts with "group" or "kind", a comment with #. Any other
+# line is a fault, since a record that is read in part proves nothing.
 set recorded {}
 set sites {}
 set stream [open $env(RECORD)]
@@ -134,21 +135,27 @@ while {[gets $stream line] >= 0} {
     incr number
     set fields [lmap field [split [string trim $line] \t] {string trim $field}]
     if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#" \
-            || [string tolower [lindex $fields 0]] eq "group"} {
+            || [string tolower [lindex $fields 0]] in {group kind}} {
         continue
+    }
+    set kind ""
+    if {[lindex $fields 0] in {spare group}} {
+        set kind [lindex $fields 0]
+        set fields [lrange $fields 1 end]
     }
     set group [lindex $fields 0]
     if {![regexp {^g\d\d$} $group]} {
         fault "record line $number does not start with a group name: $line"
         continue
     }
-    if {[llength $fields] == 6 && [lindex $fields 1] in $functions} {
-        lassign $fields group function instance master x y
-        if {![string is double -strict $x] || ![string is double -strict $y]} {
-            fault "record line $number has no location: $line"
+    if {$kind eq "spare" || ($kind eq "" && [lindex $fields 1] in $functions)} {
+        lassign $fields group function instance master x y drive
+        if {[llength $fields] ni {6 7} || $function ni $functions || ![string is double -strict $x]
+                || ![string is double -strict $y] || ([llength $fields] == 7 && $drive ni $drives)} {
+            fault "record line $number is no spare line: $line"
             continue
         }
-        dict set recorded $instance [list $group $function $master $x $y]
+        dict set recorded $instance [list $group $function $master $x $y $drive]
         continue
     }
     set numbers {}
@@ -159,7 +166,7 @@ while {[gets $stream line] >= 0} {
             lappend numbers $field
         } elseif {$field in $drives} {
             set drive $field
-        } elseif {[string tolower $field] ni {site group centre center}} {
+        } elseif {[string tolower $field] ni {site group centre center -}} {
             lappend other $field
         }
     }
@@ -245,9 +252,12 @@ foreach group [lsort [dict keys $sites]] {
         if {![dict exists $recorded $name]} {
             fault "$name is not in the record"
         } else {
-            lassign [dict get $recorded $name] record_group record_function record_master record_x record_y
+            lassign [dict get $recorded $name] record_group record_function record_master record_x record_y record_drive
             if {$record_master ne $expected} {
                 fault "$name is recorded as $record_master, and a $wanted group takes $expected"
+            }
+            if {$record_drive ne "" && $record_drive ne $wanted} {
+                fault "$name is recorded in a $record_drive group, and group $group is $wanted"
             }
             if {abs([$bbox xMin] - $record_x * $dbu) > 1 || abs([$bbox yMin] - $record_y * $dbu) > 1} {
                 fault "$name is moved to ([um [$bbox xMin]], [um [$bbox yMin]]) from its recorded location ($record_x, $record_y)"

@@ -303,3 +303,8 @@ spare_group(layout, record, 2, 5400, 1080)
 text = layout.text().replace("DIEAREA ( 0 0 ) ( 43200 5400 )", "DIEAREA ( 0 0 ) ( 43200 21600 )")
 (HERE / "spares_top_clock.def").write_text(text)
 (HERE / "spares_top_clock.tsv").write_text(MARK + "\n" + "\n".join(record) + "\n")
+
+
+# The good record with a line that is neither a spare nor a group.
+good = (HERE / "spares_tile_good.tsv").read_text()
+(HERE / "spares_tile_garbled.tsv").write_text(good + "g03\tnear the sequencer\n")
