@@ -125,8 +125,9 @@ proc centre {box} {
 # its lower left in um, and perhaps its drive class) and a line a group
 # (group, then its site's centre and its drive class). A line may begin with
 # its kind (spare or group), and a group line may hold - for empty fields.
-# A header line starts with "group" or "kind", a comment with #. Any other
-# line is a fault, since a record that is read in part proves nothing.
+# A header line starts with "group" or "kind" and names no group, a comment
+# with #. Any other line is a fault, since a record that is read in part
+# proves nothing.
 set recorded {}
 set sites {}
 set stream [open $env(RECORD)]
@@ -135,7 +136,7 @@ while {[gets $stream line] >= 0} {
     incr number
     set fields [lmap field [split [string trim $line] \t] {string trim $field}]
     if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#" \
-            || [string tolower [lindex $fields 0]] in {group kind}} {
+            || ([string tolower [lindex $fields 0]] in {group kind} && ![regexp {^g\d\d$} [lindex $fields 1]])} {
         continue
     }
     set kind ""
