@@ -435,8 +435,9 @@ if {$area_def ne ""} {
     set base_source $layout
 }
 set share [expr {$base_area > 0 ? $spare_area / $base_area : 1.0}]
-puts [format "area: %d spares in %d groups, %.2f um2, %.2f%% of %.1f um2 of functional cells in %s" \
-    [dict size $spares] [dict size $sites] $spare_area [expr {100 * $share}] $base_area $base_source]
+puts [format "area: %d spares in %d groups, %.2f um2, %.2f%% of %.1f um2 of functional cells in %s%s" \
+    [dict size $spares] [dict size $sites] $spare_area [expr {100 * $share}] $base_area $base_source \
+    [expr {$level eq "top" ? ", not judged at the top" : ""}]]
 if {$level eq "tile" && $share > $area_share_limit} {
     fault [format "spare area %.2f um2 is %.2f%% of the functional cells, over %.1f%%" \
         $spare_area [expr {100 * $share}] [expr {100 * $area_share_limit}]]
