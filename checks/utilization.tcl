@@ -27,18 +27,21 @@ if {[$block getName] ne "mlse_tile"} {
 }
 
 # UTILIZATION
-# Logic cells over the row area. Taps and fill are physical only.
+# Logic cells over the row area. Taps and fill are physical only. The
+# functional figure is that of the floorplan's line, without tie cells, and
+# the spares' tie cells count with the spares.
 set cell_area 0.0
 set spare_area 0.0
 set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[string match spare_* [$inst getName]]} {
-        set spare_area [expr {$spare_area + $area}]
-        incr spares
-    } else {
+        if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spares
+        }
+    } elseif {[$master getType] eq "CORE"} {
         set cell_area [expr {$cell_area + $area}]
     }
 }

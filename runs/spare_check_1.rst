@@ -55,7 +55,7 @@ Results
    * - utilization
      - 60.8%
      - 60.8%, 61.7% with 31 groups
-     - 60.8%, 61.5% with the spares
+     - 60.8%, 61.5% with the 336 spares (45.5 um2)
    * - SLVT share, tile
      - pass
      - pass, 336 spares not counted
