@@ -6,14 +6,14 @@ level's database to the record that the spare stage writes, and the project's
 scan-shift, floorplan, utilization, SLVT and clock checks now skip exactly the
 instances named ``spare_*``. We ran them three ways:
 
-* on the 1.4 flow without spares (commit 1d971c0), to see that the changed
-  checks still pass;
+* on the 1.4 flow without spares (commits f32ceef to 1d971c0), to see that
+  the changed checks still pass;
 * on copies of that build's placed and routed tile and top with spare groups
   added by ``tests/cases/spare_copy.tcl`` (24 tile groups on a 16 um grid, 16
   strip groups every 50 um), to run every check at full size before the spare
   stage existed;
-* on the tile built with the spare stage (commit 6fff797, merged at 7f9a908,
-  checks at da19a9e), placed and routed.
+* on both levels built with the spare stages (merged at 335fd97), placed
+  and routed.
 
 Every run used the flow's own extraction (``mlse_tile.spef`` and the top's
 ``final.spef``), not sign-off's parasitics, because no sign-off run was made.
@@ -28,7 +28,7 @@ Results
    * - Check
      - 1.4 flow, no spares
      - copies with spares
-     - tile with the spare stage
+     - both levels with the spare stages
    * - spares, tile placed
      - fails, no record
      - fails on its own grid: g24 inside the footprint, 869 cells beyond
@@ -43,11 +43,12 @@ Results
    * - spares, top
      - fails, no record
      - pass placed and routed, the widest strip step 50.0 um
-     - fails, no record (the strip has no spare stage yet)
+     - pass placed and routed: 16 groups, 224 spares, the widest strip step
+       50.3 um, 8 tile clock nets clear
    * - scan shift, tile and macro
      - pass, 6,725 and 108,068 flops
      - pass, 24 and 400 spare flops on no chain
-     - pass, 24 and 384 spare flops on no chain
+     - pass, 24 and 400 spare flops on no chain
    * - floorplan, tile and top
      - pass
      - pass
@@ -56,14 +57,15 @@ Results
      - 60.8%
      - 60.8%, 61.7% with 31 groups
      - 60.8%, 61.5% with the 336 spares (45.5 um2)
-   * - SLVT share, tile
+   * - SLVT share
      - pass
-     - pass, 336 spares not counted
-     - 14.3%, 336 spares not counted
+     - pass, 336 spares a tile and 224 in the top not counted
+     - 14.3% tile, 14.2% macro, the same spares not counted
    * - clock at SS, TT and FF
      - pass
      - pass, 384 spare flops skipped
-     - pass, 384 spare flops skipped, 430.1 ps at SS, skew 26.1 ps
+     - pass, 400 spare flops skipped; 428.6 ps and 31.2 ps of skew at SS,
+       neighbour skew 5.8 ps at FF
 
 The check takes about 1.4 s on the routed tile in the layout tool and 30 s in
 OpenROAD, which reads the DEF and prints the same figures.
@@ -86,8 +88,14 @@ Findings
   register latency of 215.3 ps at SS, so a used spare flop on it would be
   early, and the other five read within 2.4 ps of the mean. The nearest
   leaf lies 0.07 to 24.7 um from a group's clock gate.
-* On the copy of the routed top, strip groups lie up to 178 um from a
-  free-clock root leaf, because the strip has few such leaves.
+* In the routed strip, groups lie up to 181 um from a free-clock root
+  leaf, because the strip has ten such leaves. The nearest leaf of five
+  groups feeds clock gates and reads 80 to 107 ps before the mean of the
+  top's registers (394.9 ps at SS).
+* Neighbour skew at the tile clock pins read 5.8 ps at FF and 8.7 ps at SS
+  on the flow's parasitics with the spare stages, against 2.7 ps and 4.0 ps
+  on the 1.4 layout with the same parasitics (the copy). It is within the
+  10 ps limit at FF, but the cause is not traced here.
 * A DEF cannot show dont_touch, and it writes FIRM and LOCKED alike as
   FIXED. ``make check-spares`` therefore reads the databases; the DEF path
   judges neither.
@@ -96,7 +104,6 @@ Not run
 -------
 
 Sign-off was not run, so no figure here uses its parasitics, and the spare
-stage's effect on timing and power is not judged here. The top has no spare
-stage yet, so ``check-spares-top`` fails on the missing record at that
-commit, and the top's clock-net rule was seen only on the small case and on
-a copy.
+stages' effect on timing and power is not judged here. The top's
+clock-net rule failed only on the small case; no real layout had a spare
+near a tile clock net.
