@@ -406,12 +406,15 @@ set base_area 0.0
 if {$area_def ne ""} {
     set stream [open $area_def]
     set inside 0
+    set declared -1
+    set listed 0
     while {[gets $stream line] >= 0} {
-        if {[regexp {^\s*COMPONENTS\s+\d+} $line]} {
+        if {[regexp {^\s*COMPONENTS\s+(\d+)} $line -> declared]} {
             set inside 1
         } elseif {[regexp {^\s*END COMPONENTS} $line]} {
             break
         } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+            incr listed
             if {[string match spare_* $name]} continue
             set master [$db findMaster $master_name]
             if {$master eq "NULL"} {
@@ -425,6 +428,9 @@ if {$area_def ne ""} {
         }
     }
     close $stream
+    if {$listed != $declared} {
+        fault "$area_def declares $declared components and lists $listed"
+    }
     set base_source $area_def
 } else {
     foreach inst $functional {
