@@ -68,7 +68,9 @@ Results
        neighbour skew 5.8 ps at FF
 
 The check takes about 1.4 s on the routed tile in the layout tool and 30 s in
-OpenROAD, which reads the DEF and prints the same figures.
+OpenROAD, which reads the DEF and prints the same figures. ``make ci`` at
+1b7d754 passed all 12 steps in 18 min 39 s with 4 threads, ``check-spares``
+among the checks on the placed levels and 17 spare cases in the self-test.
 
 Findings
 --------
