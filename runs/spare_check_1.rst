@@ -70,7 +70,8 @@ Results
 The check takes about 1.4 s on the routed tile in the layout tool and 30 s in
 OpenROAD, which reads the DEF and prints the same figures. ``make ci`` at
 1b7d754 passed all 12 steps in 18 min 39 s with 4 threads, ``check-spares``
-among the checks on the placed levels and 17 spare cases in the self-test.
+among the checks on the placed levels, and in the self-test 16 spare cases
+that must fail and one that must pass.
 
 Findings
 --------
