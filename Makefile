@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile clock-power-tile picture-tile picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile slvt-trace-tile clock-power-tile picture-tile picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # A file that another target makes must exist, or the step stops with its name.
@@ -182,6 +182,25 @@ path-classes-tile: $(TILE_DIR)/6_final.odb
 	$(PNR_RUN) -log path_classes_hold.log $(CURDIR)/flow/tile/path_classes.tcl >path_classes_hold.out 2>&1 \
 	|| { tail -20 path_classes_hold.log; exit 1; }
 	cat $(TILE_DIR)/path_classes.txt $(TILE_DIR)/path_classes_hold.txt
+
+# SLVT TRACE
+# SLVT cells at the output of each stage by kind and unit, then the routed
+# tile's SLVT cells by the setup slack through them at SS, the swaps to LVT
+# that keep every path at SLVT_MARGIN or more, and their leakage at TT
+# against LVT twins. Nothing is written back to the databases.
+SLVT_MARGIN ?= 30
+TILE_STAGES = 1_floorplan 2_place_global 3_place_detail 4_cts 5_1_route_global 5_2_route_detail 5_3_eco
+slvt_slack = cd $(TILE_DIR) && CORNER=$(1) MARGIN=$(SLVT_MARGIN) DATABASE=6_final.odb SPEF=mlse_tile.router.spef REPORT=$(2).txt \
+             SDC_FUNC=$(CURDIR)/constraints/mlse_tile.func.sdc $(PNR_RUN) -log $(2).log $(CURDIR)/flow/tile/slvt_slack.tcl >$(2).out 2>&1 \
+             || { tail -20 $(2).log; exit 1; }
+
+slvt-trace-tile:
+	$(call need,$(TILE_DIR)/6_final.odb $(TILE_DIR)/mlse_tile.router.spef $(SYNTH_TILE)/netlist.v,build the tile first)
+	python3 flow/tile/slvt_stages.py $(TILE_DIR)/slvt_stages.txt $(SYNTH_TILE)/netlist.v \
+	    $(foreach stage,$(TILE_STAGES),$(TILE_DIR)/$(stage).def) $(TILE_DIR)/final.def
+	$(call slvt_slack,SS,slvt_slack)
+	$(call slvt_slack,TT,slvt_leakage)
+	cat $(TILE_DIR)/slvt_slack.txt $(TILE_DIR)/slvt_leakage.txt
 
 picture-tile: $(TILE_DIR)/3_place_detail.odb
 	cd $(TILE_DIR) && QT_QPA_PLATFORM=offscreen DEF=3_place_detail.def PICTURE=$(CURDIR)/runs/mlse_tile_placed.png \
