@@ -91,7 +91,7 @@ $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_cts.sha
 	$(call pnr_stage,cts)
 
 $(TILE_DIR)/5_1_route_global.sha: $(TILE_DIR)/4_cts.sha FORCE | $(TILE_DIR)/4_cts.odb
-	$(call stamp,$< flow/tile/route_global.tcl,)
+	$(call stamp,$< flow/tile/route_global.tcl tools/hooks/options.tcl,)
 
 $(TILE_DIR)/5_1_route_global.odb: $(TILE_DIR)/5_1_route_global.sha
 	$(call pnr_stage,route_global)

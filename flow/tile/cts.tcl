@@ -80,7 +80,7 @@ report_worst_slack -min
 # TIMING REPAIR
 # scan_en is left free, so this covers the shift paths too. Hold repair
 # keeps a margin for the extracted wires and for flat timing at the top.
-repair_timing -setup -setup_margin 25
+repair_timing -setup -setup_margin 25 {*}$::tool_options(repair_tree)
 repair_timing -hold -hold_margin 12
 
 # DETAILED PLACEMENT

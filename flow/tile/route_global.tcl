@@ -1,3 +1,5 @@
+source $::env(FLOW_HOOKS)/options.tcl
+
 # DESIGN
 define_corners slow fast
 foreach lib $::env(LIBS_SS) {
@@ -29,7 +31,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin 15 {*}$::tool_options(repair_routes)
 repair_timing -hold -hold_margin 10
 
 # DETAILED PLACEMENT
