@@ -149,7 +149,39 @@ By kind and unit
 In the 1.4 tile 2,211 of the SLVT cells are cells of the netlist that the
 tree stage resized, 821 are its timing repair buffers and rebuilt gates,
 47 are port buffers and 4 are design repair buffers. No hold buffer and no
-clock tree buffer is SLVT.
+clock tree buffer is SLVT in either release.
+
+.. list-table:: SLVT cells of the routed tile by kind (SLVT of cells)
+   :header-rows: 1
+
+   * - Kind
+     - 1.3.1
+     - 1.4
+     - fixed flow
+   * - netlist cells, resized
+     - 855 of 11,725
+     - 2,211 of 12,184
+     - 406 of 12,412
+   * - timing repair (buffers, inverters, rebuilt gates)
+     - 343 of 1,691
+     - 821 of 1,727
+     - 27 of 1,484
+   * - design repair buffers
+     - 2 of 2
+     - 4 of 4
+     - 0 of 3
+   * - port buffers
+     - 2 of 673
+     - 47 of 673
+     - 1 of 673
+   * - hold buffers
+     - 0 of 633
+     - 0 of 800
+     - 0 of 696
+   * - clock tree buffers
+     - 0 of 691
+     - 0 of 735
+     - 0 of 735
 
 .. list-table:: SLVT cells by unit, routed tile (SLVT of cells)
    :header-rows: 1
@@ -396,3 +428,107 @@ SS for setup and FF for hold in the path classes, from
 The slack that SLVT had given to paths which met is gone: the forward
 recursion keeps +28.6 ps at the router's extraction, and the backward step
 and reversal writes lose about 44 and 71 ps that no target asked for.
+
+Sign-off and the project's checks on the fixed tile
+---------------------------------------------------
+
+The fixed tile was signed off in part with
+``signoff run signoff/mlse_tile.toml -j 4 --only power,slack,clocks,electrical
+--out build/signoff_fix``, which passed all four groups (SIGNOFF PARTIAL, 3 of
+3 power items, 30 of 30 slack, 10 of 10 clocks, 13 of 13 electrical). The
+macro was laid out again on the fixed tile's views (``make final-top``,
+``make views-top``), and sign-off extracted it with ``--only parasitics
+--out build/signoff_top_fix``. The project's flat timing, clock and Liberty
+checks then read both runs (``FLAT_TILE_RUN`` and ``FLAT_TOP_RUN``), and
+``make checks`` passed on the routed levels (pins, floorplan, four-state
+reset, scan shift through the tile's 4 chains and the macro's 65,
+utilization and SLVT share). The 1.4 figures are those of run
+``release_1_4``.
+
+.. list-table:: Release 1.4 against the fixed flow
+   :header-rows: 1
+
+   * - Figure
+     - 1.4 (``release_1_4``)
+     - fixed
+   * - tile power at TT, sign-off's check
+     - 6.898 mW
+     - 6.871 mW
+   * - clock, sequential, combinational
+     - 1.073, 1.820, 4.005 mW
+     - 1.098, 1.827, 3.946 mW
+   * - leakage
+     - 0.0673 mW
+     - 0.0418 mW
+   * - tile setup at SS, TT, FF (func)
+     - +44.1, +100.1, +129.1 ps
+     - +36.4, +94.3, +127.4 ps
+   * - tile hold at SS, TT, FF (func)
+     - +9.2, +12.6, +9.7 ps
+     - +13.5, +12.7, +9.6 ps
+   * - tile clock arrival at SS, skew, port skew
+     - 207.0, 20.5, 12.9 ps
+     - 210.2, 20.8, 11.7 ps
+   * - SLVT share, tile and macro (project's check)
+     - 13.4%, 13.3%
+     - 1.9%, 1.9%
+   * - macro insertion at SS, TT, FF
+     - 411.4, 311.0, 254.7 ps
+     - 412.6, 312.4, 256.2 ps
+   * - macro skew at SS, TT, FF
+     - 26.0, 20.2, 18.1 ps
+     - 25.7, 18.7, 19.6 ps
+   * - neighbour skew at the tile clock pins, FF
+     - 2.7 ps
+     - 1.6 ps
+   * - macro flat, setup at SS and hold at FF
+     - +49.2, +10.3 ps
+     - +33.3, +9.6 ps
+   * - chain hops, flat hold at FF, between tiles and into tile 0
+     - +31.0, +28.6 ps
+     - +34.4, +26.9 ps
+   * - Liberty views against flat timing, widest gap
+     - 1.4 ps tile, 2.1 ps macro
+     - 1.6 ps tile, 2.5 ps macro
+   * - equivalence of the final netlist with the RTL
+     - proved
+     - proved (``make equiv-tile-final``)
+
+Every 1.4 target still holds. The tile draws 0.028 mW less, 0.026 mW of it
+leakage. The clock class rose by 0.025 mW with the same tree cells (209,
+346, 12 and 168 buffers, 189 gates in both), and we did not trace why. On
+sixteen tiles the saving is about 0.44 mW, which puts the macro near
+112.7 mW. That is an estimate, because the macro's power check was not run.
+
+What was not run
+----------------
+
+- The whole sign-off of either level. Lock, bench, gate-level simulation,
+  equivalence inside sign-off, structure, placement, routing, IR drop, DRC,
+  LVS and the top's power, slack and clocks groups were not run on the fixed
+  layouts. The routed tile and macro are therefore not signed off by this
+  record.
+- The array trial and the routed column on the fixed views.
+- Hold after the swap test. The swaps were timed at SS for setup only.
+- The leakage figures of the trace use the libraries' default state
+  probabilities. Sign-off's figures use the workload's activity.
+
+Weaknesses
+----------
+
+- The clock tree stage now ends 37.1 ps short at its own checkpoint, and
+  global routing closes the forward recursion. A figure read at
+  ``4_cts``, as the power record reads the tree's measures, is taken on a
+  tile that misses setup there.
+- The repair on few cells still leaves SLVT that a path does not need: on
+  the fixed tile 175 of the 434 SLVT cells went to LVT with every path kept
+  at the built +28.6 ps.
+- The fix spends slack that SLVT had given. The tile's setup at SS falls
+  from +44.1 to +36.4 ps at sign-off, the forward tail from +35.0 to
+  +28.6 ps on the router's extraction, and the macro's flat setup from
+  +49.2 to +33.3 ps.
+- 1.3.1's lower share came from a repair at global routing that happened to
+  run a full sizing again. Nothing in the 1.4 flow held the share down once
+  the tree stage had chosen SLVT, and only the SLVT check at 25% would have
+  caught a larger rise.
+
