@@ -39,8 +39,9 @@ stage, and writes:
 Release 1.4 was measured on main's head (7c994b3) built in a build folder
 of its own. Its synthesized netlist and ``final.def`` equal those of run
 ``release_1_4`` byte for byte. Release 1.3.1 was rebuilt from commit
-257b554 in a worktree of its own: ``make tile`` builds the 1.2 layout and
-``make tile-eco`` the 1.3 ECO on it, which is the 1.3.1 tile. The rebuilt
+257b554 in a worktree of its own. Its make target
+``build/tile_eco/6_final.odb`` builds the 1.2 tile through its final stage
+and then the 1.3 ECO on it, which is the 1.3.1 tile. The rebuilt
 ECO tile has 22,307 cells and 1,202 in SLVT (5.4%), as in sign-off's
 release run. For 1.3.1 the stages are therefore those of the 1.2 layout,
 followed by the ECO.
@@ -140,8 +141,9 @@ Counts by stage
      - 0
      - 298
 
-The floorplan equals synthesis in both. The ECO stage of the flow changed
-nothing in either layout.
+The floorplan equals synthesis in both. Global placement sizes with SLVT
+barred, so it turns most of synthesis's SLVT cells into LVT. The ECO stage
+of the flow changed nothing in either layout.
 
 By kind and unit
 ----------------
