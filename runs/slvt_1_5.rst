@@ -498,9 +498,14 @@ utilization and SLVT share). The 1.4 figures are those of run
 
 Every 1.4 target still holds. The tile draws 0.028 mW less, 0.026 mW of it
 leakage. The clock class rose by 0.025 mW with the same tree cells (209,
-346, 12 and 168 buffers, 189 gates in both), and we did not trace why. On
-sixteen tiles the saving is about 0.44 mW, which puts the macro near
-112.7 mW. That is an estimate, because the macro's power check was not run.
+346, 12 and 168 buffers and 189 gates in both). In 1.4 the full repair
+after the tree also placed the cells again (``DPL-9527 The cells were
+placed again: wire -5.9%``), which shortened the leaf nets. The few-cell
+repair does not, and ``make clock-power-tile STAGE=4_cts`` reads the store
+entries' leaf nets at 12,407 um of half-perimeter against 10,630 um in 1.4
+(2,548 fF of wire against 2,140 fF). On sixteen tiles the saving is about
+0.44 mW, which puts the macro near 112.7 mW. That is an estimate, because
+the macro's power check was not run.
 
 What was not run
 ----------------
@@ -525,6 +530,9 @@ Weaknesses
 - The repair on few cells still leaves SLVT that a path does not need: on
   the fixed tile 175 of the 434 SLVT cells went to LVT with every path kept
   at the built +28.6 ps.
+- The full repair's second placement, which the fix gives up, had also
+  shortened the wires by 5.9% and the clock leaf nets with them, so the
+  clock class costs 0.025 mW more a tile.
 - The fix spends slack that SLVT had given. The tile's setup at SS falls
   from +44.1 to +36.4 ps at sign-off, the forward tail from +35.0 to
   +28.6 ps on the router's extraction, and the macro's flat setup from
