@@ -507,14 +507,30 @@ entries' leaf nets at 12,407 um of half-perimeter against 10,630 um in 1.4
 0.44 mW, which puts the macro near 112.7 mW. That is an estimate, because
 the macro's power check was not run.
 
+Whole sign-off of the fixed tile
+--------------------------------
+
+``make signoff-tile THREADS=4`` (not on the release bars) then ran every
+check on the fixed tile in 33 minutes::
+
+    FAIL  record       16 of 17 items passed, 0 s
+            fail wire_length_um: 1.7955e+05, recorded as 1.7021e+05 (within 3.4e+03)
+    SIGNOFF FAIL mlse_tile (not signed off): 28 passed; failed: record; not applicable: frozen, macros, antenna, rebuilt, levels
+
+Every check of the design passed, the bench, mutants (30 of 30 and 17 of
+20 control, the same survivors), DRC, LVS, IR drop (0.21%) and the faults
+included. The record check compares the run with the figures that
+``runs/signoff.csv`` holds for 1.4, and the fixed tile has 5.5% more wire
+(179,549 um against 170,207 um, 280,862 vias against 265,629). That is the
+second placement that the fix gives up. The tile's row of ``runs/signoff.csv``
+must be recorded again (``SIGNOFF_ARGS=--record``) with the fix, or the
+record check fails at every run.
+
 What was not run
 ----------------
 
-- The whole sign-off of either level. Lock, bench, gate-level simulation,
-  equivalence inside sign-off, structure, placement, routing, IR drop, DRC,
-  LVS and the top's power, slack and clocks groups were not run on the fixed
-  layouts. The routed tile and macro are therefore not signed off by this
-  record.
+- The macro's whole sign-off and the release bars at either level. The
+  fixed layouts are therefore not signed off by this record.
 - The array trial and the routed column on the fixed views.
 - Hold after the swap test. The swaps were timed at SS for setup only.
 - The leakage figures of the trace use the libraries' default state
@@ -531,8 +547,8 @@ Weaknesses
   the fixed tile 175 of the 434 SLVT cells went to LVT with every path kept
   at the built +28.6 ps.
 - The full repair's second placement, which the fix gives up, had also
-  shortened the wires by 5.9% and the clock leaf nets with them, so the
-  clock class costs 0.025 mW more a tile.
+  shortened the wires by 5.9% and the clock leaf nets with them. The routed
+  tile has 5.5% more wire, and the clock class costs 0.025 mW more a tile.
 - The fix spends slack that SLVT had given. The tile's setup at SS falls
   from +44.1 to +36.4 ps at sign-off, the forward tail from +35.0 to
   +28.6 ps on the router's extraction, and the macro's flat setup from
