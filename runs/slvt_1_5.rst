@@ -492,6 +492,12 @@ utilization and SLVT share). The 1.4 figures are those of run
    * - Liberty views against flat timing, widest gap
      - 1.4 ps tile, 2.1 ps macro
      - 1.6 ps tile, 2.5 ps macro
+   * - macro power at TT, sign-off's check
+     - 113.18 mW
+     - 112.71 mW
+   * - macro setup at SS and hold at FF by views
+     - +85.0, +11.9 ps
+     - +61.4, +10.7 ps
    * - equivalence of the final netlist with the RTL
      - proved
      - proved (``make equiv-tile-final``)
@@ -503,9 +509,13 @@ after the tree also placed the cells again (``DPL-9527 The cells were
 placed again: wire -5.9%``), which shortened the leaf nets. The few-cell
 repair does not, and ``make clock-power-tile STAGE=4_cts`` reads the store
 entries' leaf nets at 12,407 um of half-perimeter against 10,630 um in 1.4
-(2,548 fF of wire against 2,140 fF). On sixteen tiles the saving is about
-0.44 mW, which puts the macro near 112.7 mW. That is an estimate, because
-the macro's power check was not run.
+(2,548 fF of wire against 2,140 fF). Sign-off's power check of the macro
+(``--only power,slack,clocks,electrical --out build/signoff_top_power``,
+each tile counted with the whole tile run's 6.871 mW) reads 112.71 mW
+against 113.18 mW in 1.4. The same run gives the macro's setup by views as
++61.4 ps against +85.0 ps, on a path of the top's own from ``rst_n`` to an
+output register. The top was laid out again on the new views, and that path
+does not pass through a tile.
 
 Whole sign-off of the fixed tile
 --------------------------------
