@@ -369,12 +369,19 @@ short at its own checkpoint, and the global routing repair closes the
 forward recursion from -40.2 ps to +24.1 ps. It resized 320 cells (275 by
 their threshold alone), and the stage turned 302 cells into SLVT.
 
+The timing ECO after routing repairs only when setup or hold fails there,
+which happened in neither layout, and the layout tool sizes every cell only
+before detailed routing (``RSZ-9969``), so that stage is left as it is.
+
 Other forms were tried on the same placement and not kept:
 
 - ``repair_timing -recover_power 100`` after the tree's full repair: 10.1%
   SLVT after the tree, 12.2% routed, setup +32.1 ps.
 - ``set_opt_config -spend_slack 1`` ahead of the tree's full repair: 10.7%
   after the tree, 13.1% routed, setup +33.1 ps.
+- ``improve_placement`` after the tree stage's detailed placement, to win
+  back some of the full repair's second placement: 1.9% less wire than the
+  fix, 1.8% SLVT, setup +24.5 ps.
 - With ``-few_cells`` at both stages, a global routing margin of 25 ps in
   place of 15 gave 2.3% SLVT and +27.7 ps, less slack than the margin of 15
   (+28.6 ps), so the margin stays.
