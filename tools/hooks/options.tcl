@@ -1,8 +1,17 @@
 # OPTIONS OF THE LAYOUT TOOL
 # Options that the layout tool takes beyond OpenROAD's, by step. The flow
 # scripts expand them where the step runs.
-# The tree's leaves aim at 45 ps of slew at SS in place of the libraries'
-# 32.6 ps, so that a leaf buffer drives more registers and the tree has
-# fewer and smaller buffers.
-set ::tool_options(clock_tree) {-max_skew 30 -max_slew 45}
+
+# The tree's leaves aim at the slew in ps that TREE_SLEW_AIM gives (the
+# Makefile sets it). With TREE_SLEW_AIM=stock the tree builder takes its own
+# aim from the libraries.
+set ::tool_options(clock_tree) {-max_skew 30}
+if {![info exists ::env(TREE_SLEW_AIM)]} {
+    error "TREE_SLEW_AIM is not set"
+}
+if {[string is double -strict $::env(TREE_SLEW_AIM)]} {
+    lappend ::tool_options(clock_tree) -max_slew $::env(TREE_SLEW_AIM)
+} elseif {$::env(TREE_SLEW_AIM) ne "stock"} {
+    error "TREE_SLEW_AIM is '$::env(TREE_SLEW_AIM)', neither a slew in ps nor stock"
+}
 set ::tool_options(repair_placed) {-few_cells}
