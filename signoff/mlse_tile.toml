@@ -1,10 +1,15 @@
 include = "signoff/mlse_tile.limits.toml"
 design = "designs/mlse_tile.json"
 
+# The layout folder can be another build of the tile's layout, such as the
+# other clock tree (-D layout=build/tree_stock/tile).
+[vars]
+layout = "build/tile"
+
 [files]
 synth = "build/synth/mlse_tile/netlist.v"
-def = "build/tile/final.def"
-gds = "build/tile/mlse_tile.gds"
+def = "$layout/final.def"
+gds = "$layout/mlse_tile.gds"
 
 [[mode]]
 name = "func"
