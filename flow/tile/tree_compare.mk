@@ -1,6 +1,7 @@
 # CLOCK TREE COMPARISON
 # The tile's placement (stages 1 to 3 of the build, with the synthesized
-# netlists and every stamp) is copied into a folder of its own and given the
+# netlists, every stamp and the spare record that the final stage compares
+# the spares with) is copied into a folder of its own and given the
 # other tree there (TREE_OTHER_AIM). The copy is made again whenever the
 # placement's stamp changes. From the tree on, the stages run in that folder
 # by the rules above, with the copied placement taken as it stands (make -o),
@@ -20,7 +21,7 @@ tree-place-copy: $(TILE_DIR)/3_place_detail.odb $(SYNTH_TOP)/netlist.v
 	else \
 	    rm -rf $(TREE_OTHER_DIR) && mkdir -p $(TREE_OTHER_DIR)/synth $(TREE_OTHER_DIR)/tile && \
 	    cp -pr $(SYNTH_TILE) $(SYNTH_TOP) $(TREE_OTHER_DIR)/synth/ && \
-	    cp -p $(TILE_DIR)/1_* $(TILE_DIR)/2_* $(TILE_DIR)/3_* $(TREE_OTHER_DIR)/tile/ && \
+	    cp -p $(TILE_DIR)/1_* $(TILE_DIR)/2_* $(TILE_DIR)/3_* $(wildcard $(TILE_DIR)/spares.tsv) $(TREE_OTHER_DIR)/tile/ && \
 	    echo "placement copied to $(TREE_OTHER_DIR)"; \
 	fi
 
