@@ -84,7 +84,8 @@ proc nearest {x y} {
 }
 
 set core [$block getCoreArea]
-set step 500
+set micron [$block getDbUnitsPerMicron]
+set step [expr {$micron / 2}]
 set worst 0
 set worst_at {}
 set points 0
@@ -99,13 +100,18 @@ for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
     }
 }
 
+# Of the spares, only the flops and clock gates take a clock.
 set spares 0
 set spare_worst 0
 set spare_worst_name ""
+set spare_sum 0
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] && ![string match SDF* $master]} continue
     incr spares
     set distance [nearest {*}[centre $inst]]
+    set spare_sum [expr {$spare_sum + $distance}]
     if {$distance > $spare_worst} {
         set spare_worst $distance
         set spare_worst_name [$inst getName]
@@ -120,13 +126,13 @@ foreach leaf [lsort -index 0 $leaves] {
 }
 puts $report [format "root leaves: %d nets, %d clock pins, %.1f pins a net" [llength $leaves] $sinks \
     [expr {double($sinks) / [llength $leaves]}]]
-puts $report [format "worst reach from the core: %.2f um, at (%.2f, %.2f) um, of %d points" [expr {$worst / 1000.0}] \
-    [expr {[lindex $worst_at 0] / 1000.0}] [expr {[lindex $worst_at 1] / 1000.0}] $points]
+puts $report [format "worst reach from the core: %.2f um, at (%.2f, %.2f) um, of %d points" [expr {$worst / double($micron)}] \
+    [expr {[lindex $worst_at 0] / double($micron)}] [expr {[lindex $worst_at 1] / double($micron)}] $points]
 if {$spares} {
-    puts $report [format "worst reach from a spare cell: %.2f um, %s, of %d spare cells" \
-        [expr {$spare_worst / 1000.0}] $spare_worst_name $spares]
+    puts $report [format "worst reach from a spare flop or clock gate: %.2f um, %s, of %d, mean %.2f um" \
+        [expr {$spare_worst / double($micron)}] $spare_worst_name $spares [expr {$spare_sum / double($micron) / $spares}]]
 } else {
-    puts $report "no spare cells"
+    puts $report "no spare flop or clock gate"
 }
 close $report
 puts [exec cat $::env(REPORT)]

@@ -89,7 +89,7 @@ def leaf_figures(folder):
     text = read(path)
     count = find(r"^root leaves: (\d+) nets, (\d+) clock pins", text, path)
     reach = find(r"^worst reach from the core: ([\d.]+) um", text, path)
-    spare = re.search(r"^worst reach from a spare cell: ([\d.]+) um", text, re.MULTILINE)
+    spare = re.search(r"^worst reach from a spare flop or clock gate: ([\d.]+) um", text, re.MULTILINE)
     return {
         "leaves": int(count.group(1)),
         "leaf_pins": int(count.group(2)),
@@ -184,7 +184,7 @@ def main():
          lambda f: f"{f['hops_FF']['into_first_ps']:+.1f} / {f['hops_SS']['into_first_ps']:+.1f}"),
         ("root leaves, clock pins on them", lambda f: f"{f['leaves']}, {f['leaf_pins']}"),
         ("worst reach to a root leaf from the core (um)", lambda f: f"{f['reach_um']:.2f}"),
-        ("worst reach from a spare cell (um)",
+        ("worst reach from a spare flop or gate (um)",
          lambda f: "no spares" if f["spare_reach_um"] is None else f"{f['spare_reach_um']:.2f}"),
         ("worst hold slack of the above (ps)", lambda f: f"{hold_margin(f):+.1f}"),
         ("targets missed", lambda f: ", ".join(misses(f)) or "none"),
