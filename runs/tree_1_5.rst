@@ -1,0 +1,237 @@
+Tile clock tree on the 1.5 placement
+====================================
+
+In release 1.4 the tile's tree aims its leaves at a slew of 45 ps. The power
+record of 1.4 read that tree as a cost of 0.026 mW a tile once the gated
+leaf nets are counted to the gates, while the trial in the specification
+(section Tile tree) read 0.196 mW of clock network saved on another build.
+We built both trees on one placement of the 1.5 tile, with its spare cells,
+and judged them with the figures that the release takes from sign-off and
+from the project's own checks.
+
+Both trees move every clock gate to the centroid of its sinks and bound the
+skew at 30 ps. They differ in one setting, ``TREE_SLEW_AIM``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Leaf slew aim
+     - Setting
+   * - 45 (release 1.4, the flow's default)
+     - 45 ps at SS
+     - ``TREE_SLEW_AIM=45``
+   * - stock
+     - the tree builder's own, 32.6 ps from the libraries
+     - ``TREE_SLEW_AIM=stock``
+
+How the trees were built and measured
+-------------------------------------
+
+``make tree-compare-tile`` takes the tile's placement from ``build/tile``
+and copies stages 1 to 3, their stamps, the spare record and both
+synthesized netlists into ``build/tree_stock``. There it builds the stock
+tree, routing, the ECO, the final stage, the extraction, the views and the
+top, with the copied placement taken as it stands. The setting enters the
+tree stage's stamp, so the tree and every later stage are built again
+exactly when it changes. A second call with the placement unchanged ran no
+stage. Each tree is then measured in ``build/tree_compare/<tree>``:
+
+- the tile's power, slack and clocks by sign-off (``signoff run
+  signoff/mlse_tile.toml -j 4 --only power,slack,clocks``, with ``-D
+  layout=`` naming the tree's folder, each run in its own ``--out`` folder);
+- the macro's insertion, skew and neighbour skew (``check-clock-SS``,
+  ``check-clock-FF``) and the chain hops' hold (``check-flat-timing-func-SS``,
+  ``check-flat-timing-func-FF``), both with ``FLAT_SOURCE=flow`` on that
+  tree's tile and top;
+- the free clock's root leaves (``flow/tile/root_leaves.tcl``). A root leaf
+  is a net driven by a tree buffer with no clock gate above it that reaches
+  a register's or a gate's clock pin. Its reach is the worst Manhattan
+  distance to the nearest pin of a root leaf, from a 0.5 um grid over the
+  core and from each spare flop and spare clock gate.
+
+``flow/tile/tree_table.py`` then tables both trees and applies the rule. A
+tree qualifies when sign-off's power, slack and clocks checks pass, setup
+and hold are positive at SS, TT and FF in both modes, insertion is at most
+595 ps and macro skew at most 100 ps at SS and FF, neighbour skew is at
+most 10 ps at FF and flat timing passes at SS and FF. Of two trees that
+qualify, the one with less power is kept, unless they lie within 0.02 mW a
+tile, where the one with the larger worst hold slack of the table is kept.
+
+Results on the 1.5 placement
+----------------------------
+
+Run ``tree_1_5``: commit 34f3552, which holds the spare stage of commit
+6fff797, built with ``BUILD=build/r15``. Both trees hold every target.
+
+.. list-table:: The two trees on one placement of the 1.5 tile
+   :header-rows: 1
+
+   * - Figure
+     - 45
+     - stock
+   * - tile power, sign-off, TT, the workload
+     - 7.0722 mW
+     - 7.0850 mW
+   * - of which sign-off's clock class
+     - 1.1259 mW
+     - 1.1717 mW
+   * - of which combinational
+     - 4.0690 mW
+     - 4.0415 mW
+   * - tile skew, sign-off
+     - 17.3 ps
+     - 19.3 ps
+   * - tile clock arrival, sign-off, SS
+     - 223.9 ps
+     - 230.4 ps
+   * - tile setup SS, TT, FF (worst of both modes)
+     - +44.1, +99.0, +130.1 ps
+     - +43.7, +101.2, +131.4 ps
+   * - tile hold SS, TT, FF (worst of both modes)
+     - +19.5, +16.5, +10.0 ps
+     - +21.1, +18.5, +10.7 ps
+   * - macro insertion, latest register, SS and FF
+     - 430.1, 266.6 ps
+     - 437.2, 268.4 ps
+   * - macro skew, SS and FF
+     - 26.1, 24.1 ps
+     - 35.8, 28.6 ps
+   * - neighbour skew at the tile clock pins, FF (SS)
+     - 3.0 ps (4.4 ps)
+     - 4.4 ps (6.7 ps)
+   * - chain hops between tiles, flat hold, FF and SS
+     - +44.7, +104.6 ps
+     - +50.9, +114.0 ps
+   * - input stage into tile 0, flat hold, FF and SS
+     - +27.1, +82.9 ps
+     - +19.5, +70.7 ps
+   * - root leaves, clock pins on them
+     - 54, 300
+     - 62, 300
+   * - worst reach to a root leaf from the core
+     - 28.94 um
+     - 28.94 um
+   * - worst reach from a spare flop or gate, and the mean
+     - 26.70 um (``spare_g20_flop``), 8.38 um
+     - 26.43 um (``spare_g20_flop``), 8.72 um
+
+The table's own verdict::
+
+    worst hold slack of the above (ps)             +10.0        +10.7
+    targets missed                                  none         none
+    kept: stock (the powers lie within 0.02 mW (0.013), and stock has the larger worst hold slack)
+
+Choice
+------
+
+The rule keeps the stock tree. It draws 0.013 mW a tile more than the 45 ps
+tree, which is inside the 0.02 mW band, and its worst hold slack is 0.7 ps
+larger (+10.7 against +10.0 ps, the tile's hold at FF). The stock tree
+also has more hold on the hops between tiles (+6.2 ps at FF). The input
+stage's hop into tile 0 has 7.6 ps less at FF, because the stock tile's
+registers are clocked later (6.5 ps at SS) against the same top.
+
+The flow's default is still ``TREE_SLEW_AIM=45`` at this commit. Taking the
+stock tree into release 1.5 means setting the default to ``stock`` in the
+Makefile and changing the specification's section Tile tree and the tools'
+notes to match, and the release run then gives its figures.
+
+Both margins that decide the choice are small:
+
+- On the placement of release 1.4 (run ``tree_1_4`` below) the stock tree
+  drew 0.043 mW less, and on the 1.5 placement it draws 0.013 mW more. The
+  difference between the trees moves by more than the 0.02 mW band from one
+  placement of the same RTL to the next.
+- The tree itself draws less with the 45 ps aim on both placements. On the
+  1.5 placement sign-off's clock class reads 0.046 mW less, and the flow's
+  clock power script on the routed tile (``make clock-power-tile
+  STAGE=6_final``) reads a clock network of 1.285 against 1.338 mW, with a
+  root tree of 77 buffers at 0.634 mW against 87 buffers at 0.669 mW. The
+  total is decided by the combinational power, which follows the timing
+  repair after the tree (0.027 mW more with the 45 ps tree here, 0.126 mW
+  more on the 1.4 placement).
+- The hold figure that breaks the tie differs by 0.7 ps.
+
+The root leaves do not separate the trees. Both leave the core's north-east
+corner 28.9 um from the nearest root leaf, and spare group g20's flop
+26.4 to 26.7 um from one, which is farther than the 20 um that the spare
+rule allows between a functional cell and a group. The stock tree has 62
+root leaves and the 45 ps tree 54 on the routed tile, not the 85 and 34 of
+the specification's trial at the tree stage.
+
+Results on the 1.4 placement
+----------------------------
+
+Run ``tree_1_4``: the first run of the target, on main's head (release 1.4)
+with the setting made a variable (commit 20d2b94). The 45 ps build gives
+the release's figures again: sign-off reads 6.8982 mW, +44.1 ps setup and
++9.2 ps hold, and the macro's checks read 411.4 ps of insertion at SS,
+2.7 ps of neighbour skew and hop hold of +31.0 and +28.6 ps at FF.
+
+.. list-table:: The two trees on one placement of the 1.4 tile
+   :header-rows: 1
+
+   * - Figure
+     - 45
+     - stock
+   * - tile power, sign-off, TT (clock class)
+     - 6.8982 mW (1.0732)
+     - 6.8554 mW (1.1387)
+   * - tile skew, sign-off
+     - 20.5 ps
+     - 16.7 ps
+   * - tile setup SS, hold SS and FF
+     - +44.1, +9.2, +9.7 ps
+     - +44.0, +13.8, +10.6 ps
+   * - macro insertion SS and FF, skew SS and FF
+     - 411.4, 254.7 ps, 26.0, 18.1 ps
+     - 418.1, 261.6 ps, 26.4, 22.0 ps
+   * - neighbour skew FF (SS)
+     - 2.7 ps (4.0 ps)
+     - 5.7 ps (7.6 ps)
+   * - hops between tiles, flat hold FF and SS
+     - +31.0, +70.1 ps
+     - +51.2, +109.9 ps
+   * - input stage into tile 0, flat hold FF and SS
+     - +28.6, +82.2 ps
+     - +29.7, +85.2 ps
+   * - root leaves, worst reach from the core
+     - 48, 30.83 um
+     - 54, 30.75 um
+
+Here too both trees hold every target, and the rule keeps the stock tree,
+which draws 0.043 mW a tile less, outside the band.
+
+Checks of the comparison
+------------------------
+
+- The table stopped when a tree's sign-off report or one of its flat timing
+  logs was missing. With one tree's neighbour skew at FF edited to 12.7 ps
+  it listed the miss and kept the other tree, and with the powers edited to
+  lie 0.010 mW apart it chose by hold.
+- The root leaf script stopped on the floorplan's database, which has no
+  tree.
+- The tree stage stops when ``TREE_SLEW_AIM`` is unset or is neither a
+  number nor ``stock``.
+
+What was not run
+----------------
+
+- No whole sign-off run of either tree. Only the power, slack and clocks
+  checks ran, so electrical limits, routing, DRC, LVS and IR drop of the
+  stock tree are unchecked.
+- No sign-off of the top on either tree. Flat timing and the clock check
+  used the flow's extraction, not sign-off's, in the functional mode only,
+  at SS and FF. The Liberty agreement was not run.
+- One placement of each release and one build of each tree. The spread of
+  the tile's power between builds that differ only in the tree was not
+  measured beyond the two placements above.
+- The top at commit 6fff797 has no spare cells of its own, so its strip
+  was laid out without them.
+- Sign-off's power comes from a workload run without cell delays, so glitch
+  power is left out of both trees' figures.
+
+The reports are in ``build/r15/tree_compare/`` (run ``tree_1_5``) and
+``build/tree_compare/`` (run ``tree_1_4``), each with ``table.txt``, and
+per tree ``signoff/report.json``, ``checks/`` and ``root_leaves.txt``.
