@@ -61,8 +61,9 @@ tile, where the one with the larger worst hold slack of the table is kept.
 Results on the 1.5 placement
 ----------------------------
 
-Run ``tree_1_5``: commit 34f3552, which holds the spare stage of commit
-6fff797, built with ``BUILD=build/r15``. Both trees hold every target.
+Run ``tree_1_5``: commit 1433d36, which holds the tile's spare stage and
+the top strip's spares (commit cd37bb0), built with ``BUILD=build/r15b``.
+Both trees hold every target.
 
 .. list-table:: The two trees on one placement of the 1.5 tile
    :header-rows: 1
@@ -92,20 +93,20 @@ Run ``tree_1_5``: commit 34f3552, which holds the spare stage of commit
      - +19.5, +16.5, +10.0 ps
      - +21.1, +18.5, +10.7 ps
    * - macro insertion, latest register, SS and FF
-     - 430.1, 266.6 ps
-     - 437.2, 268.4 ps
+     - 428.6, 266.0 ps
+     - 435.8, 270.3 ps
    * - macro skew, SS and FF
-     - 26.1, 24.1 ps
-     - 35.8, 28.6 ps
+     - 31.2, 26.9 ps
+     - 30.6, 27.6 ps
    * - neighbour skew at the tile clock pins, FF (SS)
-     - 3.0 ps (4.4 ps)
-     - 4.4 ps (6.7 ps)
+     - 5.8 ps (8.7 ps)
+     - 5.2 ps (7.7 ps)
    * - chain hops between tiles, flat hold, FF and SS
-     - +44.7, +104.6 ps
-     - +50.9, +114.0 ps
+     - +47.9, +109.6 ps
+     - +51.5, +114.3 ps
    * - input stage into tile 0, flat hold, FF and SS
-     - +27.1, +82.9 ps
-     - +19.5, +70.7 ps
+     - +24.4, +77.7 ps
+     - +24.8, +77.9 ps
    * - root leaves, clock pins on them
      - 54, 300
      - 62, 300
@@ -128,9 +129,8 @@ Choice
 The rule keeps the stock tree. It draws 0.013 mW a tile more than the 45 ps
 tree, which is inside the 0.02 mW band, and its worst hold slack is 0.7 ps
 larger (+10.7 against +10.0 ps, the tile's hold at FF). The stock tree
-also has more hold on the hops between tiles (+6.2 ps at FF). The input
-stage's hop into tile 0 has 7.6 ps less at FF, because the stock tile's
-registers are clocked later (6.5 ps at SS) against the same top.
+also has more hold on the hops between tiles (+3.6 ps at FF) and the same
+on the input stage's hop into tile 0 (+24.8 against +24.4 ps at FF).
 
 The flow's default is still ``TREE_SLEW_AIM=45`` at this commit. Taking the
 stock tree into release 1.5 means setting the default to ``stock`` in the
@@ -152,6 +152,12 @@ Both margins that decide the choice are small:
   repair after the tree (0.027 mW more with the 45 ps tree here, 0.126 mW
   more on the 1.4 placement).
 - The hold figure that breaks the tie differs by 0.7 ps.
+- The top's figures move as much with the top's own layout as with the
+  tree. The same run at commit 34f3552, on the same tile placement but with
+  a strip without spares, gave the same tile figures and, for the 45 ps and
+  the stock tree, neighbour skew at FF of 3.0 and 4.4 ps, hop hold between
+  tiles of +44.7 and +50.9 ps and into tile 0 of +27.1 and +19.5 ps at FF.
+  The rule kept the stock tree there too.
 
 The root leaves do not separate the trees. Both leave the core's north-east
 corner 28.9 um from the nearest root leaf, and spare group g20's flop
@@ -227,11 +233,10 @@ What was not run
 - One placement of each release and one build of each tree. The spread of
   the tile's power between builds that differ only in the tree was not
   measured beyond the two placements above.
-- The top at commit 6fff797 has no spare cells of its own, so its strip
-  was laid out without them.
 - Sign-off's power comes from a workload run without cell delays, so glitch
   power is left out of both trees' figures.
 
-The reports are in ``build/r15/tree_compare/`` (run ``tree_1_5``) and
+The reports are in ``build/r15b/tree_compare/`` (run ``tree_1_5``),
+``build/r15/tree_compare/`` (the run at commit 34f3552) and
 ``build/tree_compare/`` (run ``tree_1_4``), each with ``table.txt``, and
 per tree ``signoff/report.json``, ``checks/`` and ``root_leaves.txt``.
