@@ -1,6 +1,7 @@
 # SPARE MIX
-# One cell a function in every group, by drive class. Odd groups take x1,
-# even groups x2, so that neighbouring groups differ.
+# One cell a function in every group, by drive class. Neighbouring groups
+# take the other class: the tile alternates by row of its grid, the strip
+# by the groups' order along it.
 set ::spare_mix {
     inv    INVx1_ASAP7_75t_L    INVx2_ASAP7_75t_L
     buf    BUFx2_ASAP7_75t_L    BUFx4_ASAP7_75t_L
@@ -24,6 +25,12 @@ proc spare_group_name {number} {
 
 proc spare_drive {number} {
     return [expr {$number % 2 ? "x1" : "x2"}]
+}
+
+# Drive class of a placed group, from its inverter's master
+proc group_drive {block group} {
+    set master [[[$block findInst spare_${group}_inv] getMaster] getName]
+    return [expr {$master eq [spare_master inv x1] ? "x1" : "x2"}]
 }
 
 proc spare_master {function drive} {
@@ -189,10 +196,12 @@ proc box_in_footprint {block bins bin x1 y1 x2 y2} {
 # GROUP
 # The group's cells are set down in three rows round the point on free sites
 # of those rows, clear of fixed cells, every input on the group's low net.
-proc create_spare_group {block number x y} {
+proc create_spare_group {block number x y {drive ""}} {
     set db [ord::get_db]
     set group [spare_group_name $number]
-    set drive [spare_drive $number]
+    if {$drive eq ""} {
+        set drive [spare_drive $number]
+    }
     set low [odb::dbNet_create $block spare_${group}_low]
 
     set rows {}
@@ -359,8 +368,7 @@ proc write_spare_record {block path} {
     puts $stream [join {kind group function instance master x_um y_um drive} \t]
     foreach entry [spare_groups $block] {
         lassign $entry group x y
-        regexp {\d+} $group number
-        set drive [spare_drive [scan $number %d]]
+        set drive [group_drive $block $group]
         puts $stream [join [list group $group - - - [format %.3f [expr {$x / double($dbu)}]] \
                                 [format %.3f [expr {$y / double($dbu)}]] $drive] \t]
         foreach {function x1 x2} $::spare_mix {

@@ -218,10 +218,20 @@ lassign [worst_distance $outside_cells $kept] worst worst_name
 puts [format "spares: %d sites, worst distance from a cell outside u_forward_acs to a site %.1f um (%s), global placement" \
     [llength $kept] [expr {$worst / double($dbu)}] $worst_name]
 
+# DRIVE CLASSES
+# Rows of the grid alternate between x1 and x2, so that every group has one
+# of the other class in the next row, a radius up or down and a radius
+# aside. Moved and added sites take the class of the row they stand nearest.
+set drives {}
+foreach site $kept {
+    set row [expr {int(round(double([lindex $site 1] - [$core yMin]) / $radius))}]
+    lappend drives [expr {$row % 2 ? "x2" : "x1"}]
+}
+
 # AREA CAP
 set spare_area 0.0
-for {set number 1} {$number <= [llength $kept]} {incr number} {
-    set spare_area [expr {$spare_area + [spare_group_area [spare_drive $number]]}]
+foreach drive $drives {
+    set spare_area [expr {$spare_area + [spare_group_area $drive]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cap [expr {0.015 * $functional_area}]
@@ -248,8 +258,8 @@ foreach inst [functional_insts $block] {
     }
 }
 set number 0
-foreach site $kept {
-    create_spare_group $block [incr number] {*}$site
+foreach site $kept drive $drives {
+    create_spare_group $block [incr number] {*}$site $drive
 }
 global_connect
 detailed_placement
@@ -270,9 +280,8 @@ foreach entry [spare_groups $block] {
             error "[$inst getName] stands on the footprint of u_forward_acs"
         }
     }
-    regexp {\d+} $group number
     puts [format "spares: group %s at %.2f %.2f, %s, %.2f um2" $group [expr {$x / double($dbu)}] \
-        [expr {$y / double($dbu)}] [spare_drive [scan $number %d]] $area]
+        [expr {$y / double($dbu)}] [group_drive $block $group] $area]
     lappend centres [list $x $y]
 }
 lassign [worst_distance $outside_cells $centres] worst worst_name
