@@ -158,12 +158,13 @@ check-scan-shift: $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v $$(LAY
 	$(call run_check,scan_shift_macro,$(SCAN_ENV) checks/scan_shift.sh $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST),SCAN SHIFT PASS)
 
 # TILE UTILIZATION AND OUTLINE
-# The start is judged on the database that the spare stage writes after the
-# floorplan, with and without its spares.
+# The functional cells are judged on the floorplan as it starts, and the
+# spares on the database that the spare stage writes after global placement.
 TILE_SPARES_DEF ?= $(TILE_DIR)/1_spares.def
 
 check-utilization: $$(LAYOUT_INPUTS)
-	$(call run_check,utilization,$(KIT_ENV) DEF=$(TILE_SPARES_DEF) $(CHECK_OPENROAD) checks/utilization.tcl,UTILIZATION PASS)
+	$(call run_check,utilization,$(KIT_ENV) DEF=$(TILE_FLOORPLAN_DEF) SPARES_DEF=$(TILE_SPARES_DEF) \
+	$(CHECK_OPENROAD) checks/utilization.tcl,UTILIZATION PASS)
 
 # SLVT SHARE
 SLVT_TILE_DEF ?= $(TILE_FINAL_DEF)
@@ -300,6 +301,8 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	RECORD=tests/cases/spares_tile_footprint.tsv $(CHECK_OPENROAD) checks/spares.tcl,lies inside the forward recursion)
 	$(call expect_failure,selftest_spares_far,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_far.def \
 	RECORD=tests/cases/spares_tile_far.tsv $(CHECK_OPENROAD) checks/spares.tcl,lie farther than 20.0 um)
+	$(call expect_failure,selftest_spares_drive_alike,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_drive_alike.def \
+	RECORD=tests/cases/spares_tile_drive_alike.tsv $(CHECK_OPENROAD) checks/spares.tcl,has no group of the other drive class)
 	$(call expect_failure,selftest_spares_garbled,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_good.def \
 	RECORD=tests/cases/spares_tile_garbled.tsv $(CHECK_OPENROAD) checks/spares.tcl,is neither a spare nor a group)
 	@$(KIT_ENV) DEF=tests/cases/spares_tile_good.def OUT_DB=$(CHECK_DIR)/spares_dont_touch.odb \

@@ -208,11 +208,7 @@ set spare_area 0.0
 puts [format "%-5s %-5s %5s %18s %9s %6s %s" group drive cells "centre (um)" "area um2" ties "moved from site"]
 foreach group [lsort [dict keys $sites]] {
     lassign [dict get $sites $group] site_x site_y drive
-    set number [scan [string range $group 1 end] %d]
-    set wanted [expr {$number % 2 ? "x1" : "x2"}]
-    if {$drive ne $wanted} {
-        fault "group $group is recorded as $drive, and the convention gives group $number $wanted"
-    }
+    set wanted $drive
     set class [expr {$wanted eq "x1" ? 0 : 1}]
     set low_name spare_${group}_low
     set low [$block findNet $low_name]
@@ -366,27 +362,50 @@ if {$carried} {
 }
 
 # NEIGHBOURS
-# The convention alternates drive with the group number. Where a group's
-# nearest group has the same drive, that is reported for the record only.
-set same 0
-foreach group [dict keys $group_centres] {
-    lassign [dict get $group_centres $group] x y
-    set nearest ""
-    set best 1e30
-    foreach other [dict keys $group_centres] {
-        if {$other eq $group} continue
-        lassign [dict get $group_centres $other] other_x other_y
-        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $other
+# Neighbouring groups differ in drive, so that a spare driving a long wire
+# finds the other strength close by. In the tile every group has one of the
+# other class within twice the reach, where the two groups' reaches meet.
+# Along the strip the classes alternate in order.
+set neighbour_limit [expr {2 * $reach_limit}]
+if {$level eq "tile"} {
+    set widest 0.0
+    foreach group [lsort [dict keys $group_centres]] {
+        lassign [dict get $group_centres $group] x y
+        set best ""
+        foreach other [dict keys $group_centres] {
+            if {[lindex [dict get $sites $other] 2] eq [lindex [dict get $sites $group] 2]} continue
+            lassign [dict get $group_centres $other] other_x other_y
+            set distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+            }
+        }
+        if {$best eq ""} {
+            fault "group $group has no group of the other drive class"
+            continue
+        }
+        set widest [expr {max($widest, $best)}]
+        if {$best > $neighbour_limit} {
+            fault [format "group %s is %.1f um from the nearest group of the other drive class, over %.1f um" \
+                $group $best $neighbour_limit]
         }
     }
-    if {$nearest ne "" && [lindex [dict get $sites $nearest] 2] eq [lindex [dict get $sites $group] 2]} {
-        incr same
+    puts [format "neighbours: every group has one of the other drive class within %.1f um (limit %.1f um)" \
+        $widest $neighbour_limit]
+} else {
+    set order [lsort -real -index 1 [lmap group [dict keys $group_centres] {
+        list $group [lindex [dict get $group_centres $group] 0]
+    }]]
+    set previous ""
+    foreach entry $order {
+        set group [lindex $entry 0]
+        if {$previous ne "" && [lindex [dict get $sites $group] 2] eq [lindex [dict get $sites $previous] 2]} {
+            fault "groups $previous and $group stand next to each other along the strip with the same drive class"
+        }
+        set previous $group
     }
+    puts "neighbours: [llength $order] groups along the strip, drive classes in turn"
 }
-puts "neighbours: $same of [dict size $group_centres] groups have a nearest group of the same drive"
 
 # FUNCTIONAL CELLS
 set functional {}

@@ -72,11 +72,11 @@ class Layout:
         return "\n".join(lines) + "\n"
 
 
-def spare_group(layout, record, number, x, y, change=None):
+def spare_group(layout, record, number, x, y, change=None, drive=None):
     """One group of the conventions, packed into rows from (x, y), with its record lines."""
     change = change or {}
     group = f"g{number:02d}"
-    drive = "x1" if number % 2 else "x2"
+    drive = drive or ("x1" if number % 2 else "x2")
     low = f"spare_{group}_low"
     left, bottom, right, top = x, y, x, y
     cursor = x
@@ -133,13 +133,14 @@ def functional_tile(layout, far_cell=False):
         layout.connect("alpha_q_n", "far_buffer", "A")
 
 
-def spare_tile(name, changes=None, far_cell=False, first_site=(5400, 5400)):
+def spare_tile(name, changes=None, far_cell=False, first_site=(5400, 5400), drives=None):
     changes = changes or {}
+    drives = drives or {}
     layout = Layout("mlse_tile", 32400, 32400)
     functional_tile(layout, far_cell)
     record = ["group\tfunction\tinstance\tmaster\tx\ty"]
-    spare_group(layout, record, 1, *first_site, changes.get(1))
-    spare_group(layout, record, 2, 5400, 21600, changes.get(2))
+    spare_group(layout, record, 1, *first_site, changes.get(1), drives.get(1))
+    spare_group(layout, record, 2, 5400, 21600, changes.get(2), drives.get(2))
     (HERE / f"{name}.def").write_text(layout.text())
     (HERE / f"{name}.tsv").write_text(MARK + "\n" + "\n".join(record) + "\n")
 
@@ -152,6 +153,7 @@ spare_tile("spares_tile_flop_clock", {1: {("net", "flop", "CLK"): None}})
 spare_tile("spares_tile_connected", {1: {("output", "xor2"): "alpha_q_n"}})
 spare_tile("spares_tile_footprint", first_site=(20520, 5940))
 spare_tile("spares_tile_far", far_cell=True)
+spare_tile("spares_tile_drive_alike", drives={2: "x1"})
 
 
 # The area base: a thousand plain flops, each counted as the scan flop.
