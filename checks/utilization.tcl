@@ -54,6 +54,38 @@ if {$row_area == 0} {
     puts "UTILIZATION FAIL: the layout has no rows"
     exit 1
 }
+
+# The functional cells start as the floorplan holds them, before placement
+# and its repair. The spare stage writes its own database after global
+# placement, so the spares may be read from there (SPARES_DEF).
+if {[info exists env(SPARES_DEF)]} {
+    if {$spares > 0} {
+        lappend faults "the floorplan already holds $spares spares"
+    }
+    if {![file readable $env(SPARES_DEF)]} {
+        puts "UTILIZATION FAIL: $env(SPARES_DEF) is missing"
+        exit 1
+    }
+    set stream [open $env(SPARES_DEF)]
+    set section ""
+    while {[gets $stream line] >= 0} {
+        regexp {^\s*(COMPONENTS|END COMPONENTS)\M} $line -> section
+        if {$section ne "COMPONENTS"} continue
+        if {![regexp {^\s*-\s+(spare_\S+)\s+(\S+)} $line -> name master_name]} continue
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            lappend faults "spare $name is of $master_name, which no LEF holds"
+            continue
+        }
+        set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+        incr spares
+    }
+    close $stream
+    if {$spares == 0} {
+        lappend faults "$env(SPARES_DEF) holds no spare"
+    }
+}
+
 set utilization [expr {$cell_area / $row_area}]
 set with_spares [expr {($cell_area + $spare_area) / $row_area}]
 puts [format "utilization: %.0f um2 of functional cells in %.0f um2 of rows, %.1f%%" \
