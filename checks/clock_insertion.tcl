@@ -26,10 +26,12 @@ proc arrival {pin} {
 
 # REGISTERS
 # Every register of the macro, the tiles' and the top's, is a sink of the one
-# tree. A register that the clock does not reach is a fault in itself.
+# tree. A register that the clock does not reach is a fault in itself. Spare
+# flops (spare_*) take their clock from a tie cell and are left out.
 set levels {}
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
+    if {[regexp {(^|/)spare_[^/]*/[^/]+$} [get_full_name $pin]]} continue
     set time [arrival $pin]
     if {$time eq ""} {
         incr unclocked
