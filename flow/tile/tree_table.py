@@ -122,6 +122,8 @@ def misses(figures):
                 found.append(f"tile {side} at {corner}")
     for corner in ("SS", "FF"):
         clock = figures[f"clock_{corner}"]
+        if clock["verdict"] != "PASS":
+            found.append(f"clock check at {corner}")
         if clock["latest_ps"] > INSERTION_LIMIT_PS:
             found.append(f"insertion at {corner}")
         if clock["skew_ps"] > SKEW_LIMIT_PS:
