@@ -61,11 +61,100 @@ tile, where the one with the larger worst hold slack of the table is kept.
 Results on the 1.5 placement
 ----------------------------
 
-Run ``tree_1_5``: commit 1433d36, which holds the tile's spare stage and
-the top strip's spares (commit cd37bb0), built with ``BUILD=build/r15b``.
-Both trees hold every target.
+Run ``tree_1_5``: commit f2e9199, whose spare stage (commit 74d65e0) keeps
+the flow's global placement and sets the 25 groups off the forward
+recursion where it stands, built with ``BUILD=build/r15c``.
 
-.. list-table:: The two trees on one placement of the 1.5 tile
+The 45 ps tree holds every target. The stock tree did not reach the final
+stage. There the spare check found the 14 cells of group g08 on the final
+footprint of ``u_forward_acs`` and stopped the stage::
+
+    spares: spare_g08_inv stands on the final footprint of u_forward_acs
+    spares: 25 groups, 47.30 um2, footprint 39 bins, worst distance from a cell outside u_forward_acs 17.3 um (clkbuf_leaf_10_clk)
+    Error: final.tcl, 56 spares: 0 differences from the record, 14 cells on the footprint, worst distance 17.307 um
+
+The 45 ps tree on the same placement passes that check with a footprint of
+40 bins. With the stock tree, the repair after the tree and the detailed
+placement that follows it moved cells of the recursion into a bin next to
+g08. The stock tree therefore has no routed tile and no sign-off figure on
+this placement.
+
+.. list-table:: The 45 ps tree on the 1.5 placement of commit f2e9199
+   :header-rows: 1
+
+   * - Figure
+     - 45
+   * - tile power, sign-off, TT, the workload (clock class)
+     - 7.0198 mW (1.0949 mW)
+   * - tile skew, sign-off, and clock arrival at SS
+     - 22.3 ps, 209.0 ps
+   * - tile setup SS, TT, FF (worst of both modes)
+     - +42.8, +99.2, +130.8 ps
+   * - tile hold SS, TT, FF (worst of both modes)
+     - +19.4, +17.7, +9.2 ps
+   * - macro insertion, latest register, SS and FF
+     - 414.7, 257.3 ps
+   * - macro skew, SS and FF
+     - 29.2, 27.0 ps
+   * - neighbour skew at the tile clock pins, FF (SS)
+     - 4.1 ps (6.1 ps)
+   * - chain hops between tiles, flat hold, FF and SS
+     - +54.0, +120.7 ps
+   * - input stage into tile 0, flat hold, FF and SS
+     - +27.7, +70.8 ps
+   * - root leaves, clock pins on them
+     - 50, 300
+   * - worst reach to a root leaf from the core
+     - 29.70 um
+   * - worst reach from a spare flop or gate, and the mean
+     - 27.46 um (``spare_g20_flop``), 8.43 um
+
+Choice
+------
+
+On the 1.5 placement the rule keeps the 45 ps tree, the tree of release 1.4,
+because the stock tree breaks the spare rule there and the 45 ps tree
+holds every target. The flow's default stays ``TREE_SLEW_AIM=45``.
+
+The choice rests on the spare check and not on power or hold, and the
+earlier placement of the 1.5 tile went the other way:
+
+- On the placement of the spare stage at commit 6fff797 (run
+  ``tree_1_5_early`` below) both trees held every target, the stock tree
+  drew 0.013 mW a tile more, inside the 0.02 mW band, and had 0.7 ps more
+  hold, so the rule kept the stock tree. On the placement of release 1.4
+  (run ``tree_1_4``) the stock tree drew 0.043 mW less. The difference
+  between the trees moves by more than the 0.02 mW band from one placement
+  of the same RTL to the next.
+- The tree itself draws less with the 45 ps aim on every placement. On the
+  early 1.5 placement sign-off's clock class reads 0.046 mW less, and the
+  flow's clock power script on the routed tile (``make clock-power-tile
+  STAGE=6_final``) reads a clock network of 1.285 against 1.338 mW, with a
+  root tree of 77 buffers at 0.634 mW against 87 buffers at 0.669 mW. The
+  total is decided by the combinational power, which follows the timing
+  repair after the tree (0.027 mW more with the 45 ps tree there, 0.126 mW
+  more on the 1.4 placement).
+- The spare check judges the footprint in 5 um bins, so one cell of the
+  recursion moved by repair can decide whether a tree passes.
+
+The root leaves do not separate the trees. On the early 1.5 placement both
+leave the core's north-east corner 28.9 um from the nearest root leaf, and
+the flop of spare group g20 26.4 to 26.7 um from one (27.5 um with the 45 ps
+tree on the latest placement), which is farther than the 20 um that the
+spare rule allows between a functional cell and a group. The trees have 50
+to 62 root leaves on the routed tile, not the 85 and 34 of the
+specification's trial at the tree stage.
+
+Results on an earlier 1.5 placement
+-----------------------------------
+
+Run ``tree_1_5_early``: commit 1433d36, whose tile spare stage (commit
+6fff797) placed the design a second time round the fixed groups and held the
+recursion to its first footprint, with the top strip's spares (commit
+cd37bb0), built with ``BUILD=build/r15b``. Both trees hold every target
+that the table judged.
+
+.. list-table:: The two trees on the earlier placement of the 1.5 tile
    :header-rows: 1
 
    * - Figure
@@ -123,48 +212,20 @@ The table's own verdict::
     targets missed                                  none         none
     kept: stock (the powers lie within 0.02 mW (0.013), and stock has the larger worst hold slack)
 
-Choice
-------
+In this run and the one before it the clock check failed at SS and FF on
+the tiles' spare flops alone, whose clock pins are tied and have no
+arrival, and the table did not yet read the check's verdict. The check now
+leaves the spare flops out (commit 03bfdc2) and the table counts a failed
+clock check as a miss (commit 368f3d2). The insertion, skew and neighbour
+skew figures above were printed by the same runs and leave those pins out
+as well.
 
-The rule keeps the stock tree. It draws 0.013 mW a tile more than the 45 ps
-tree, which is inside the 0.02 mW band, and its worst hold slack is 0.7 ps
-larger (+10.7 against +10.0 ps, the tile's hold at FF). The stock tree
-also has more hold on the hops between tiles (+3.6 ps at FF) and the same
-on the input stage's hop into tile 0 (+24.8 against +24.4 ps at FF).
-
-The flow's default is still ``TREE_SLEW_AIM=45`` at this commit. Taking the
-stock tree into release 1.5 means setting the default to ``stock`` in the
-Makefile and changing the specification's section Tile tree and the tools'
-notes to match, and the release run then gives its figures.
-
-Both margins that decide the choice are small:
-
-- On the placement of release 1.4 (run ``tree_1_4`` below) the stock tree
-  drew 0.043 mW less, and on the 1.5 placement it draws 0.013 mW more. The
-  difference between the trees moves by more than the 0.02 mW band from one
-  placement of the same RTL to the next.
-- The tree itself draws less with the 45 ps aim on both placements. On the
-  1.5 placement sign-off's clock class reads 0.046 mW less, and the flow's
-  clock power script on the routed tile (``make clock-power-tile
-  STAGE=6_final``) reads a clock network of 1.285 against 1.338 mW, with a
-  root tree of 77 buffers at 0.634 mW against 87 buffers at 0.669 mW. The
-  total is decided by the combinational power, which follows the timing
-  repair after the tree (0.027 mW more with the 45 ps tree here, 0.126 mW
-  more on the 1.4 placement).
-- The hold figure that breaks the tie differs by 0.7 ps.
-- The top's figures move as much with the top's own layout as with the
-  tree. The same run at commit 34f3552, on the same tile placement but with
-  a strip without spares, gave the same tile figures and, for the 45 ps and
-  the stock tree, neighbour skew at FF of 3.0 and 4.4 ps, hop hold between
-  tiles of +44.7 and +50.9 ps and into tile 0 of +27.1 and +19.5 ps at FF.
-  The rule kept the stock tree there too.
-
-The root leaves do not separate the trees. Both leave the core's north-east
-corner 28.9 um from the nearest root leaf, and spare group g20's flop
-26.4 to 26.7 um from one, which is farther than the 20 um that the spare
-rule allows between a functional cell and a group. The stock tree has 62
-root leaves and the 45 ps tree 54 on the routed tile, not the 85 and 34 of
-the specification's trial at the tree stage.
+The top's figures move as much with the top's own layout as with the tree.
+The same run at commit 34f3552, on the same tile placement but with a strip
+without spares, gave the same tile figures and, for the 45 ps and the stock
+tree, neighbour skew at FF of 3.0 and 4.4 ps, hop hold between tiles of
++44.7 and +50.9 ps and into tile 0 of +27.1 and +19.5 ps at FF. The rule
+kept the stock tree there too.
 
 Results on the 1.4 placement
 ----------------------------
@@ -224,6 +285,9 @@ Checks of the comparison
 What was not run
 ----------------
 
+- The stock tree on the latest 1.5 placement stopped at the final stage, so
+  none of its figures exist there. The 45 ps tree was measured alone and the
+  table, which needs both trees, was not written for that run.
 - No whole sign-off run of either tree. Only the power, slack and clocks
   checks ran, so electrical limits, routing, DRC, LVS and IR drop of the
   stock tree are unchecked.
@@ -236,7 +300,10 @@ What was not run
 - Sign-off's power comes from a workload run without cell delays, so glitch
   power is left out of both trees' figures.
 
-The reports are in ``build/r15b/tree_compare/`` (run ``tree_1_5``),
+The reports are in ``build/r15c/tree_compare/45/`` and
+``build/r15c/tree_stock/tile/final.log`` (run ``tree_1_5``),
+``build/r15b/tree_compare/`` (run ``tree_1_5_early``),
 ``build/r15/tree_compare/`` (the run at commit 34f3552) and
-``build/tree_compare/`` (run ``tree_1_4``), each with ``table.txt``, and
-per tree ``signoff/report.json``, ``checks/`` and ``root_leaves.txt``.
+``build/tree_compare/`` (run ``tree_1_4``), with ``table.txt`` where both
+trees were measured, and per tree ``signoff/report.json``, ``checks/`` and
+``root_leaves.txt``.
