@@ -279,6 +279,9 @@ Checks of the comparison
   lie 0.010 mW apart it chose by hold.
 - The root leaf script stopped on the floorplan's database, which has no
   tree.
+- The clock check, with the spare flops left out, still fails its own bad
+  case (``CLOCK FAIL: 3 faults at FF`` on the mini macro with a late tile
+  clock).
 - The tree stage stops when ``TREE_SLEW_AIM`` is unset or is neither a
   number nor ``stock``.
 
@@ -294,9 +297,9 @@ What was not run
 - No sign-off of the top on either tree. Flat timing and the clock check
   used the flow's extraction, not sign-off's, in the functional mode only,
   at SS and FF. The Liberty agreement was not run.
-- One placement of each release and one build of each tree. The spread of
-  the tile's power between builds that differ only in the tree was not
-  measured beyond the two placements above.
+- Three placements (one of 1.4, two of 1.5) and one build of each tree on
+  each. The spread of the tile's power between builds that differ only in
+  the tree was not measured beyond them.
 - Sign-off's power comes from a workload run without cell delays, so glitch
   power is left out of both trees' figures.
 
