@@ -5,9 +5,10 @@ In release 1.4 the tile's tree aims its leaves at a slew of 45 ps. The power
 record of 1.4 read that tree as a cost of 0.026 mW a tile once the gated
 leaf nets are counted to the gates, while the trial in the specification
 (section Tile tree) read 0.196 mW of clock network saved on another build.
-We built both trees on one placement of the 1.5 tile, with its spare cells,
-and judged them with the figures that the release takes from sign-off and
-from the project's own checks.
+We built both trees from one placement at a time, on two placements of the
+1.5 tile with its spare cells and on the placement of release 1.4, and
+judged them with the figures that the release takes from sign-off and from
+the project's own checks.
 
 Both trees move every clock gate to the centroid of its sinks and bound the
 skew at 30 ps. They differ in one setting, ``TREE_SLEW_AIM``:
@@ -54,7 +55,7 @@ stage. Each tree is then measured in ``build/tree_compare/<tree>``:
 tree qualifies when sign-off's power, slack and clocks checks pass, setup
 and hold are positive at SS, TT and FF in both modes, insertion is at most
 595 ps and macro skew at most 100 ps at SS and FF, neighbour skew is at
-most 10 ps at FF and flat timing passes at SS and FF. Of two trees that
+most 10 ps at FF, and the clock and flat timing checks pass at SS and FF. Of two trees that
 qualify, the one with less power is kept, unless they lie within 0.02 mW a
 tile, where the one with the larger worst hold slack of the table is kept.
 
