@@ -53,6 +53,21 @@ puts [format "spares: u_forward_acs has %d cells of %.1f um2 (%d by name), footp
     [dict size $bins] $footprint_area]
 puts "spares: footprint bins (column,row from the core's lower left): [lsort -dictionary [dict keys $bins]]"
 
+# KEEP-OUT
+# Sites stay one bin clear of the footprint. Legalization and repair move the
+# recursion's edge by a few um, and the routed footprint is the one judged: a
+# group set down on the edge of the first footprint ended inside the routed one.
+set keepout $bins
+dict for {key value} $bins {
+    lassign [split $key ,] column row
+    foreach step_x {-1 0 1} {
+        foreach step_y {-1 0 1} {
+            dict set keepout [expr {$column + $step_x}],[expr {$row + $step_y}] 1
+        }
+    }
+}
+set avoid $keepout
+
 set outside {}
 set forward_names {}
 foreach inst $forward {
@@ -64,6 +79,15 @@ foreach inst [functional_insts $block] {
     }
 }
 set outside_cells [cell_points $outside]
+
+# The place stage puts a buffer at every switching port after this stage, so
+# each signal pin stands for the cell that will serve it.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    lappend outside_cells [list "pin [$bterm getName]" [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 # GRID
 # Group centres form a staggered grid whose Manhattan circles of the design
@@ -90,14 +114,14 @@ puts "spares: grid of [llength $sites] sites at a design radius of [expr {$radiu
 
 proc site_in_footprint {site} {
     lassign $site x y
-    return [box_in_footprint $::block $::bins $::bin [expr {$x - $::reach_x}] [expr {$y - $::reach_y}] \
+    return [box_in_footprint $::block $::avoid $::bin [expr {$x - $::reach_x}] [expr {$y - $::reach_y}] \
                 [expr {$x + $::reach_x}] [expr {$y + $::reach_y}]]
 }
 
 # Where a site on the footprint goes: the nearest point within 20 um, off
 # the footprint and inside the core, from which every cell that it serves is
 # within the design radius, or else the point that serves them best.
-proc free_site {site served} {
+proc free_site_off {site served} {
     lassign $site x y
     set step [expr {$::dbu / 2}]
     set reach [expr {20 * $::dbu}]
@@ -127,6 +151,30 @@ proc free_site {site served} {
         }
     }
     return [lrange $best 2 3]
+}
+
+# Off the keep-out. A group added for one cell may stand in the keep-out's
+# ring where no point off it brings that cell within the limit (the ports at
+# the east edge beside the recursion).
+proc free_site {site served {ring 0}} {
+    set ::avoid $::keepout
+    set best [free_site_off $site $served]
+    set worst 1e30
+    if {$best ne ""} {
+        lassign [worst_distance $served [list $best]] worst
+    }
+    if {$ring && ($best eq "" || $worst > $::limit)} {
+        set ::avoid $::bins
+        set near [free_site_off $site $served]
+        set ::avoid $::keepout
+        if {$near ne ""} {
+            lassign [worst_distance $served [list $near]] near_worst
+            if {$best eq "" || $near_worst < $worst} {
+                set best $near
+            }
+        }
+    }
+    return $best
 }
 
 # Outside cells whose nearest site is the given one
@@ -203,7 +251,7 @@ while 1 {
     lassign [worst_distance $outside_cells $kept] worst worst_name
     if {$worst <= $limit} break
     set cell [lsearch -inline -index 0 -exact $outside_cells $worst_name]
-    set site [free_site [lrange $cell 1 2] [list $cell]]
+    set site [free_site [lrange $cell 1 2] [list $cell] 1]
     lassign [worst_distance [list $cell] [list $site]] cover
     if {$site in $kept || $cover >= $worst} {
         error "no free site brings $worst_name within [expr {$limit / $dbu}] um of a group"
