@@ -166,7 +166,7 @@ handoff_name = $(word 2,$(subst :, ,$(1)))
 # The manifest names the release, the commit, the run and both levels'
 # verdicts.
 RUN ?= unnamed
-RELEASE = 1.4
+RELEASE = 1.5
 SIGNOFF_REPORTS = $(BUILD)/signoff/mlse_tile/report.json $(BUILD)/signoff/mlse_top/report.json
 
 $(TOP_DIR)/mlse_top.pins.csv: $(TOP_DIR)/mlse_top.lef flow/top/pin_list.py
