@@ -195,7 +195,8 @@ First review
        the first synthesis (``tile_synthesis``), and from RTL freeze by the
        fixed outlines.
      - ``make check-utilization`` (``checks/utilization.tcl``) holds the tile's
-       cells to 60% of its fixed outline within 2 points. The
+       functional cells to 60% of its fixed outline within 1 point, and
+       within 2 points with the spares of release 1.5 (row Q5). The
        ``die_area_um2`` goals of the locked limits hold both outlines, and
        both passed in ``release_1_0b``, ``release_1_1`` and ``release_1_2``. Nothing holds the top's own cells
        below the 30,000 synthesized cells that sign-off allows.
@@ -628,3 +629,88 @@ record of release 1.3.
      - The fault check of both levels (``signoff/mlse_top.toml``,
        ``signoff/mlse_tile.toml``).
      - ``release_1_4``
+
+Review of the spare cells
+-------------------------
+
+Release 1.5 adds spare cells to both levels for metal-only changes, with the
+RTL, pins and outlines of 1.4. The plan for it was reviewed from the
+requirements, the whole plan, the earlier reviews and the lock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 29 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Last pass
+   * - Q1
+     - A spare scan flop with its clock tied and no chain is counted by the
+       scan-shift check, reported by the floorplan check as a flop on no
+       chain, and listed as unclocked by the CI check. The tree stage reads
+       the output net of every clock gate, and a spare gate has none, so the
+       stage stops. Tie-fanout repair at the top splits a tie cell that is
+       not ``dont_touch``.
+     - serious
+     - Every script that selects cells by master or kind skips exactly the
+       spare query (``spare_*``). Spares and their tie nets are
+       ``dont_touch``. The spare check fails on a spare flop whose clock,
+       scan enable or scan input is not tied, and each changed check's
+       self-test has a bad case with a spare.
+     - CI on the placed levels (``ci-flow``, ``ci-checks`` with
+       ``check-spares``, ``check-selftest``) and the release run's own
+       checks on the routed ones (``runs/spare_check_1.rst``).
+     - ``release_1_5``
+   * - Q2
+     - A three-by-eight grid on the 46.44 x 140.40 um core leaves a corner
+       16.5 um from its group's centre, over a 15 um rule, and 27 groups of
+       one cell a function take 49.6 um2 against the 47.6 um2 of 1.2%.
+     - serious
+     - The distance is Manhattan from a functional cell to a group's centre,
+       at most 20 um, on a staggered grid. Drive strengths alternate
+       between neighbouring groups. The cap is 1.5% of the tile's cell
+       area.
+     - The spare check's distance, neighbour and area figures on the placed
+       and routed tile (specification, section Spare cells).
+     - ``release_1_5``
+   * - Q3
+     - Spares fixed after the floorplan see no cell locations, and
+       ``forward_acs`` covers more than three grid cells, so about three
+       groups land inside it.
+     - serious
+     - The spare stage runs the flow's global placement and sets the groups
+       off the recursion's footprint, with a bin's margin. The recursion's
+       cells are exempt from the distance rule. The spare check fails on a
+       group inside the final footprint.
+     - The spare check on the placed and routed tile, and the forward
+       classes' slack against 1.4 (``runs/release_1_5.rst``).
+     - ``release_1_5``
+   * - Q4
+     - Most leaf nets of the tile's tree sit behind clock gates, so a flop on
+       the nearest leaf loads only when an unrelated gate opens, and gated
+       branches differ by 41 ps at SS against hold margins of +9.2 ps. In the
+       strip the nearest clock net feeds tiles' clock pins. A used flop left
+       off the chains gives up full scan.
+     - serious
+     - A used flop takes its group's spare clock gate on a free-clock root
+       leaf, or a free-clock leaf at balanced latency. The check reports each
+       group's distance to that leaf and its latency. Nets into the tiles'
+       clock pins are never tapped, and a used flop joins a chain's end by
+       metal.
+     - The spare check's clock-source report on the routed levels, and the
+       tree comparison's root-leaf reach (``runs/tree_1_5.rst``). The first
+       metal-only change is the next job and is not run here.
+     - ``release_1_5``
+   * - Q5
+     - The outline's rule allows one point around 60%, the project's check
+       allowed two, and both read the floorplan's DEF, written before the
+       spare step, so no check saw the spares.
+     - minor
+     - The one-point rule stays on the functional cells at the floorplan.
+       With the spares the start stays within 60 +/- 2%, with the spares read
+       from the spare stage's database.
+     - ``check-utilization`` in CI and in the release run.
+     - ``release_1_5``

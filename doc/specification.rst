@@ -2029,6 +2029,309 @@ split the fanout of each scaled LLR bit. The worst reversal write reads
 alone (the same builds and timing as above). The routed figure is not yet
 known.
 
+Spare cells
+-----------
+
+Release 1.5 carries spare cells in the base layers of both levels, so that a
+small functional or timing fix after tape-out is made by rewiring spares in
+the metal layers alone. Every change to the macro so far has cost all layers:
+the LLR scale of release 1.3 added 385 placed cells to the routed 1.2 tile.
+The spares are put in by the layout flow, not the RTL, so the RTL, the bench,
+the model, the pins, the pin order, the outlines, the 1.000 ns grade and the
+latency of 140 cycles are those of release 1.4. A spare has no function until
+a metal change connects it, and spares are not there for size.
+
+Mix
+~~~
+
+A group's cells follow what small changes on this design need. The 1.3 ECO
+is the one change made so far after routing. Its 311 cells from synthesis,
+counted again by synthesizing the ECO's scale logic at the commit of release
+1.3.1, fall into these functions, and its timing repair added 72 buffers and
+2 inverters:
+
+.. list-table:: Cells of the 1.3 ECO's synthesis by function
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Share
+   * - inverters
+     - 77
+     - 25%
+   * - AND, OR, NAND, NOR
+     - 71
+     - 23%
+   * - AND-OR and OR-AND (AO, OA, AOI, OAI)
+     - 138
+     - 44%
+   * - XOR, XNOR
+     - 14
+     - 5%
+   * - majority
+     - 1
+     - 0.3%
+   * - flops
+     - 10
+     - 3%
+
+The changes that are likely on this design are small, and each maps onto a
+few cells:
+
+.. list-table:: Change classes and the spares they take
+   :header-rows: 1
+
+   * - Change
+     - Example
+     - Spares
+   * - a register bit with its enable
+     - a bit more in a code or tap copy
+     - flop and clock gate, or flop with an AO22 and an inverter as the hold
+       mux
+   * - a compare and select on a few bits
+     - a scale or mask value
+     - XNOR2 or XOR2 a bit, NAND2 and NOR2 to join them, AO22 to select
+   * - a counter bit
+     - one more state of the sequencer
+     - flop, XOR2, AO21 or NAND2 for the carry, MAJ for an adder's carry
+   * - a fix of one gate in a cone
+     - a wrong polarity or a missing term
+     - inverter, NAND2, NOR2, AO21, OA21
+   * - a long wire
+     - a new net across a group's reach
+     - buffer
+
+One cell of each function covers every class once, and two neighbouring
+groups cover a two-bit change. Every group therefore holds the 14 cells
+below. The flop is the design's scan flop and the clock gate is the design's
+own, so a used flop takes the same scan and clock rules as every other.
+Drive strengths alternate between neighbouring groups, because a spare that
+must drive a long wire is buffered by the stronger cell of the next group.
+Groups with an odd number take the x1 column, groups with an even number the
+x2 column. Every spare is LVT.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Function
+     - Instance
+     - x1 group
+     - x2 group
+   * - inverter
+     - ``spare_gNN_inv``
+     - INVx1
+     - INVx2
+   * - buffer
+     - ``spare_gNN_buf``
+     - BUFx2
+     - BUFx4
+   * - NAND2
+     - ``spare_gNN_nand2``
+     - NAND2x1
+     - NAND2x2
+   * - NOR2
+     - ``spare_gNN_nor2``
+     - NOR2x1
+     - NOR2x2
+   * - AND-OR
+     - ``spare_gNN_ao21``
+     - AO21x1
+     - AO21x2
+   * - OR-AND
+     - ``spare_gNN_oa21``
+     - OA21x2
+     - OA21x2
+   * - select
+     - ``spare_gNN_ao22``
+     - AO22x1
+     - AO22x2
+   * - XOR2
+     - ``spare_gNN_xor2``
+     - XOR2x1
+     - XOR2x2
+   * - XNOR2
+     - ``spare_gNN_xnor2``
+     - XNOR2x1
+     - XNOR2x2
+   * - majority
+     - ``spare_gNN_maj``
+     - MAJx2
+     - MAJx3
+   * - scan flop
+     - ``spare_gNN_flop``
+     - SDFHx1
+     - SDFHx1
+   * - clock gate
+     - ``spare_gNN_icg``
+     - ICGx1
+     - ICGx1
+   * - tie low
+     - ``spare_gNN_tielo``
+     - TIELOx1
+     - TIELOx1
+   * - tie high
+     - ``spare_gNN_tiehi``
+     - TIEHIx1
+     - TIEHIx1
+
+An x1 group takes 1.81 um2 and an x2 group 1.98 um2. Every spare is named
+``spare_`` and nothing functional is, so one query finds them all.
+
+Tie-offs
+~~~~~~~~
+
+Every input of every spare is on its own group's net ``spare_gNN_low``,
+driven by the group's tie-low cell. A metal change then cuts one short tie
+wire, and the tie cell stays for the inputs that remain tied. The flop's
+clock, data, scan enable and scan input and the clock gate's clock and
+enables are tied like the rest, so spares draw no clock power. The tie-high
+cell drives nothing and serves a change that needs a 1. Spare outputs drive
+nothing. The spares and their tie nets are ``dont_touch`` and their placement
+is fixed, so repair, the timing ECO, Vt swaps and the clock tree never
+remove, resize, buffer, move or take them.
+
+Every script that selects cells by master or kind skips exactly the spare
+query: scan stitching and the scan-shift count, the floorplan check's chain
+rule, the unclocked-pin check in CI, the clock tree's reading of each gate's
+output net, and tie-fanout repair at the top.
+
+The clock of a used flop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nearly every leaf net of the tile's tree sits behind a clock gate, and the
+store entry gates open one cycle in 56, so a used spare flop never takes the
+nearest leaf net. It takes its group's spare clock gate, with the gate's
+clock from a leaf of the free clock's root tree and its enable set by the
+change (load or reset, the rule of the gates under Power measures), or a
+free-clock leaf at balanced latency. A free-clock root leaf is a clock net
+driven by a tree buffer with no clock gate between it and ``clk``, which
+drives register or clock-gate clock pins directly. In the strip, no net into
+a tile's clock pin is ever tapped, because that moves neighbour skew and the
+chain hops' hold. A used flop joins a scan chain at the chain's end by metal,
+and that change's record gives the new chain length. Full scan is kept.
+
+Sites in the tile
+~~~~~~~~~~~~~~~~~
+
+The spare stage runs between the floorplan and the scan stitch. It runs the
+flow's timing-driven global placement, keeps it, and sets the groups down on
+sites found from that placement:
+
+* The forward recursion is found by connectivity, because the netlist is
+  flat and only registers keep their unit's name. A cell belongs to
+  ``forward_acs`` when it is a register of that unit or when every register
+  that its outputs reach is one. Clock gates count as registers of their own
+  unit. The core is cut into bins of 5 um, and a bin belongs to the
+  recursion's footprint when the recursion's cells make up at least half of
+  the cell area whose centres fall in it.
+* Group centres stand on a staggered grid of design radius 16 um: rows 16 um
+  apart, centres 32 um apart in a row, and every other row shifted by 16 um,
+  so that the Manhattan circles of the radius tile the core. Centres beyond
+  the core are drawn in until a whole group fits. The radius leaves 4 um of
+  the 20 um rule for cells that legalization and repair move later.
+* A site on the footprint is dropped when the cells nearest to it lie within
+  the radius of another site, and is otherwise moved to the nearest free
+  point within 20 um that serves them best.
+* One more group stands at the centroid of each area where functional
+  changes are most likely: the LLR unit with the scaler, the sequencer, and
+  the tap control.
+* Sites keep one bin clear of the footprint, because legalization and
+  repair move the recursion's edge by a few um and the routed footprint is
+  the one judged. A group set down on the edge of the first footprint ended
+  inside the routed one.
+* While a cell outside the recursion lies farther than 18 um from every
+  site, a site is added at the nearest free point to it. Each signal pin
+  counts as such a cell, because the place stage puts a buffer at every
+  switching port after the spare stage. A site added for one cell may stand
+  in the one-bin ring round the footprint where no point off the ring
+  reaches that cell (the chain outputs at the east edge, beside the
+  recursion).
+* Rows of the grid alternate between x1 and x2, and a moved or added site
+  takes the class of the row that it stands nearest. Every group then has
+  one of the other class in the next row, and the spare check holds this to
+  40 um, where the two groups' reaches meet.
+
+The groups are legalized among the placed design, fixed and made
+``dont_touch``, and the flow's scan stitch, repair and legalization then work
+round them. The recursion's cells are exempt from the 20 um rule. Its loop has
+no room for a change through a spare, and fixed cells inside it would
+lengthen the loop's wires. We tried two other orders on this tile. A second
+global placement round the fixed groups put the recursion 17 um west, over
+three groups, and holding the recursion to its first footprint by a region
+cost 10.6% of routed wire (``spares_layout``).
+
+Sites in the strip
+~~~~~~~~~~~~~~~~~~
+
+The strip gets one group every 50 um along its length, from 25 um inside its
+west end, in its south rows below the clock taps and the trunk, so that no
+group takes a site of the clock buffers. The groups alternate in drive along
+the strip. They are set down on free sites before the strip is placed, so
+the input stage, the output stage and the reset and overrun logic are placed
+round them. No group input or tie net is on a net into a tile's clock pin.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The spares take at most 1.5% of the tile's functional cell area, counted as
+at the floorplan with every flop as the scan flop (3,966 um2, so 59.5 um2).
+The outline's rule of one point around 60% stays on the functional cells at
+the floorplan. With the spares the starting utilization must stay within 60
++/- 2%. The utilization check reads the functional cells from the floorplan
+and the spares from the spare stage's database.
+
+.. list-table:: Spares of release 1.5 (build of the release run)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spares
+     - Area
+     - Share
+   * - tile
+     - 31 (19 x1, 12 x2)
+     - 434
+     - 58.2 um2
+     - 1.47% of 3,966 um2; utilization 60.8% without, 61.7% with
+   * - strip
+     - 16 (8 x1, 8 x2)
+     - 224
+     - 30.3 um2
+     - not judged
+   * - macro
+     - 512
+     - 7,168
+     - 960.7 um2
+     - 16 tiles and the strip
+
+Spares carry no function and are not counted toward the design's size. The
+cell counts of the requirements' size estimate count functional cells alone,
+and the spares are given beside them with their area and leakage.
+
+Spare check
+~~~~~~~~~~~
+
+The project's spare check (``make check-spares``) runs in CI on the placed
+levels and in ``make signoff`` on the routed ones. It compares every spare
+with the spare stage's record and holds these figures:
+
+* every group has the 14 functions of its class, each of its class's master,
+  LVT, at its recorded place, fixed and ``dont_touch``;
+* every spare input is on its own group's tie-low net, which reaches
+  nothing else, every output is on no net, and a flop's clock, scan enable
+  and scan input are tied;
+* no group overlaps the recursion's footprint on the checked database;
+* every functional cell outside the recursion lies within 20 um, Manhattan,
+  of a group centre;
+* the spares take at most 1.5% of the functional cell area (tile);
+* every tile group has one of the other drive class within 40 um, and
+  neighbours along the strip differ;
+* no strip spare stands within a site of a net into a tile's clock pin.
+
+On the routed levels it also reports, for each group, the distance from its
+clock gate to the nearest free-clock root leaf and that leaf's clock latency
+against the mean of every register, at SS.
+
 Verification
 ------------
 
