@@ -92,11 +92,11 @@ $(TILE_DIR)/3_place_detail.sha: $(TILE_DIR)/2_place_global.sha FORCE | $(TILE_DI
 $(TILE_DIR)/3_place_detail.odb: $(TILE_DIR)/3_place_detail.sha
 	$(call pnr_stage,place_detail)
 
-# The tree's leaves aim at a slew of 45 ps at SS in place of the libraries'
-# 32.6 ps, so that a leaf buffer drives more registers and the tree has fewer
-# and smaller buffers. TREE_SLEW_AIM=stock leaves the aim to the tree builder.
-# The aim enters the tree stage's stamp.
-export TREE_SLEW_AIM ?= 45
+# The tree builder takes its leaves' slew aim from the libraries (stock).
+# TREE_SLEW_AIM=45 aims at 45 ps, the tree of release 1.4, which has fewer
+# and smaller buffers; on the 1.5 placement the whole tile drew 0.054 mW
+# more with it (runs/tree_1_5.rst). The aim enters the tree stage's stamp.
+export TREE_SLEW_AIM ?= stock
 
 $(TILE_DIR)/4_cts.sha: $(TILE_DIR)/3_place_detail.sha FORCE | $(TILE_DIR)/3_place_detail.odb
 	$(call stamp,$< flow/tile/cts.tcl flow/tile/scan_order.tcl tools/hooks/options.tcl,$(LIBS_FF) TREE_SLEW_AIM=$(TREE_SLEW_AIM))

@@ -726,8 +726,9 @@ Tile tree
 The tile's tree is built by the tree builder from LVT buffers (BUFx4 to
 BUFx12f, a BUFx12f at the root) with a skew bound of 30 ps, with its wires
 estimated as M5. Before the tree is built, every clock gate is moved to the
-centroid of the registers it drives and legalized there. The tree's leaves
-aim at a slew of 45 ps at SS. The scan chains are stitched again by clock
+centroid of the registers it drives and legalized there. From release 1.5
+the tree's leaves aim at the tree builder's own slew, from the libraries
+(release 1.4 aimed at 45 ps at SS; see the end of this section). The scan chains are stitched again by clock
 leaf right after the tree is built (see Test), which keeps hold repair small.
 
 Most of the tree's power is drawn by the root tree, the part above the
@@ -900,6 +901,17 @@ against 16.4 ps at SS, and the routed tile's setup by sign-off is +36.7 ps
 after power recovery against +41.2 ps for the stock tree (hold +10.6 and
 +10.9 ps). The gated tap registers are clocked 8 ps ahead of the forward
 loop's registers, where the stock tree had them 2.3 ps behind.
+
+Release 1.5 compared both trees again, like for like, on the placement that
+it ships (``runs/tree_1_5.rst``). Both held every target. The whole tile
+drew 6.879 mW at sign-off's power check with the stock aim against 6.932 mW
+with the 45 ps aim, while sign-off's clock class read the same within 0.002
+mW, so the difference lies in the repair after the tree. The rule keeps the
+tree with less power where every target holds, and takes the one with more
+hold margin only within 0.02 mW a tile, so 1.5 takes the stock aim. The 45 ps
+aim keeps more hold, +20.8 against +10.1 ps in the tile at SS and +44.5
+against +36.8 ps on the chain hops at FF. The gap between the two trees moved
+by more than 0.02 mW from one placement of the same RTL to the next.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~

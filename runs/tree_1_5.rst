@@ -19,10 +19,10 @@ skew at 30 ps. They differ in one setting, ``TREE_SLEW_AIM``:
    * - Tree
      - Leaf slew aim
      - Setting
-   * - 45 (release 1.4, the flow's default)
+   * - 45 (release 1.4)
      - 45 ps at SS
      - ``TREE_SLEW_AIM=45``
-   * - stock
+   * - stock (the flow's default from release 1.5)
      - the tree builder's own, 32.6 ps from the libraries
      - ``TREE_SLEW_AIM=stock``
 
@@ -31,7 +31,7 @@ How the trees were built and measured
 
 ``make tree-compare-tile`` takes the tile's placement from ``build/tile``
 and copies stages 1 to 3, their stamps, the spare record and both
-synthesized netlists into ``build/tree_stock``. There it builds the stock
+synthesized netlists into ``build/tree_<other>`` (``build/tree_45`` now that stock is the default). There it builds the other
 tree, routing, the ECO, the final stage, the extraction, the views and the
 top, with the copied placement taken as it stands. The setting enters the
 tree stage's stamp, so the tree and every later stage are built again
@@ -59,8 +59,93 @@ most 10 ps at FF, and the clock and flat timing checks pass at SS and FF. Of two
 qualify, the one with less power is kept, unless they lie within 0.02 mW a
 tile, where the one with the larger worst hold slack of the table is kept.
 
-Results on the 1.5 placement
-----------------------------
+Results on the release placement
+--------------------------------
+
+Run ``tree_1_5_release``: commit b082109 with the manifest commit on top
+(bbdbc49), the placement that release 1.5 ships, with the spare stage's
+keep-out round the footprint and the few-cell repair of ``runs/slvt_1_5.rst``,
+built in ``build/`` by ``make -j 2 tree-compare-tile`` (log lines below).
+Both trees hold every target that the table judges, and both final stages
+pass the spare comparison, the footprint and the 20 um rule.
+
+.. list-table:: The two trees on the release placement of the 1.5 tile
+   :header-rows: 1
+
+   * - Figure
+     - 45
+     - stock
+   * - tile power, sign-off, TT, the workload (clock class)
+     - 6.9324 mW (1.0940)
+     - 6.8785 mW (1.0955)
+   * - tile skew, sign-off, and clock arrival at SS
+     - 27.0 ps, 215.4 ps
+     - 20.1 ps, 214.5 ps
+   * - tile setup SS, TT, FF (worst of both modes)
+     - +34.3, +94.1, +126.9 ps
+     - +35.8, +95.6, +127.8 ps
+   * - tile hold SS, TT, FF (worst of both modes)
+     - +20.8, +18.1, +10.1 ps
+     - +10.1, +10.3, +10.2 ps
+   * - macro insertion, latest register, SS and FF
+     - 423.9, 261.1 ps
+     - 419.4, 260.4 ps
+   * - macro skew, SS and FF
+     - 37.7, 23.8 ps
+     - 29.6, 22.5 ps
+   * - neighbour skew at the tile clock pins, FF (SS)
+     - 5.9 ps (8.1 ps)
+     - 5.3 ps (7.6 ps)
+   * - chain hops between tiles, flat hold, FF and SS
+     - +44.5, +94.4 ps
+     - +36.8, +83.7 ps
+   * - input stage into tile 0, flat hold, FF and SS
+     - +35.7, +94.1 ps
+     - +23.2, +77.9 ps
+   * - root leaves, clock pins on them
+     - 68, 300
+     - 44, 300
+   * - worst reach to a root leaf from the core
+     - 31.05 um
+     - 31.21 um
+   * - worst reach from a spare flop or gate
+     - 28.81 um
+     - 28.97 um
+
+The table's own verdict::
+
+    worst hold slack of the above (ps)                                +10.1                     +10.1
+    targets missed                                                     none                      none
+    kept: stock (stock draws 0.054 mW a tile less, outside the 0.02 mW band)
+
+Choice
+------
+
+The rule keeps the stock tree on the release placement: it draws 0.054 mW a
+tile less (0.86 mW a macro) with every target held, outside the 0.02 mW
+band, so hold does not decide. The flow's default is now
+``TREE_SLEW_AIM=stock``, and ``make tree-compare-tile`` builds the 45 ps tree
+as the other one. The tile that the default builds equals the comparison's
+stock tile, DEF for DEF. The 45 ps tree keeps more hold inside the tile at SS
+(+20.8 against +10.1 ps) and on the chain hops at FF (+44.5 against +36.8 ps
+between tiles, +35.7 against +23.2 ps into tile 0). Every one of these stays
+above the flow's own hold margins and sign-off's bound.
+
+The saving is not in the tree: sign-off's clock class reads the same within
+0.002 mW. It comes from the combinational power of the repair that follows
+the tree, as on the earlier placements, and the difference between the
+trees moved from -0.043 to +0.013 to -0.054 mW a tile over three placements
+of the same RTL. The choice is therefore one of this placement.
+
+The root leaves do not separate the trees. Both leave the core's far corner
+about 31 um from the nearest root leaf and the farthest spare flop or gate
+about 29 um from one, farther than the 20 um that the spare rule allows
+between a functional cell and a group. A change that uses such a flop takes
+the group's spare clock gate on a longer tap, or a leaf at balanced latency,
+as the specification says (section Spare cells).
+
+Results on the spare branch's last placement
+-------------------------------------------
 
 Run ``tree_1_5``: commit f2e9199, whose spare stage (commit 74d65e0) keeps
 the flow's global placement and sets the 25 groups off the forward
@@ -110,41 +195,9 @@ this placement.
    * - worst reach from a spare flop or gate, and the mean
      - 27.46 um (``spare_g20_flop``), 8.43 um
 
-Choice
-------
-
-On the 1.5 placement the rule keeps the 45 ps tree, the tree of release 1.4,
-because the stock tree breaks the spare rule there and the 45 ps tree
-holds every target. The flow's default stays ``TREE_SLEW_AIM=45``.
-
-The choice rests on the spare check and not on power or hold, and the
-earlier placement of the 1.5 tile went the other way:
-
-- On the placement of the spare stage at commit 6fff797 (run
-  ``tree_1_5_early`` below) both trees held every target, the stock tree
-  drew 0.013 mW a tile more, inside the 0.02 mW band, and had 0.7 ps more
-  hold, so the rule kept the stock tree. On the placement of release 1.4
-  (run ``tree_1_4``) the stock tree drew 0.043 mW less. The difference
-  between the trees moves by more than the 0.02 mW band from one placement
-  of the same RTL to the next.
-- The tree itself draws less with the 45 ps aim on every placement. On the
-  early 1.5 placement sign-off's clock class reads 0.046 mW less, and the
-  flow's clock power script on the routed tile (``make clock-power-tile
-  STAGE=6_final``) reads a clock network of 1.285 against 1.338 mW, with a
-  root tree of 77 buffers at 0.634 mW against 87 buffers at 0.669 mW. The
-  total is decided by the combinational power, which follows the timing
-  repair after the tree (0.027 mW more with the 45 ps tree there, 0.126 mW
-  more on the 1.4 placement).
-- The spare check judges the footprint in 5 um bins, so one cell of the
-  recursion moved by repair can decide whether a tree passes.
-
-The root leaves do not separate the trees. On the early 1.5 placement both
-leave the core's north-east corner 28.9 um from the nearest root leaf, and
-the flop of spare group g20 26.4 to 26.7 um from one (27.5 um with the 45 ps
-tree on the latest placement), which is farther than the 20 um that the
-spare rule allows between a functional cell and a group. The trees have 50
-to 62 root leaves on the routed tile, not the 85 and 34 of the
-specification's trial at the tree stage.
+On that placement the rule kept the 45 ps tree, because the stock tree broke
+the spare rule there. The spare stage now keeps its groups one bin clear of
+the footprint, which removes that case.
 
 Results on an earlier 1.5 placement
 -----------------------------------

@@ -6,7 +6,7 @@
 # placement's stamp changes. From the tree on, the stages run in that folder
 # by the rules above, with the copied placement taken as it stands (make -o),
 # and the top is laid out on that tile in the same folder.
-TREE_OTHER_AIM ?= stock
+TREE_OTHER_AIM ?= 45
 TREE_OTHER_DIR = $(BUILD)/tree_$(TREE_OTHER_AIM)
 TREE_RESULTS = $(BUILD)/tree_compare
 
