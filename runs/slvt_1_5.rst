@@ -543,11 +543,27 @@ second placement that the fix gives up. The tile's row of ``runs/signoff.csv``
 must be recorded again (``SIGNOFF_ARGS=--record``) with the fix, or the
 record check fails at every run.
 
+``make signoff-top SIGNOFF_JOBS=4`` then ran the macro's whole sign-off on
+the fixed tile's views in 53 minutes::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail mlse_tile: build/signoff/mlse_tile/report.json says FAIL
+    FAIL  record       16 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.061417, recorded as 0.084996 (within 0.02)
+            fail wire_length_um: 78716, recorded as 80960 (within 1.62e+03)
+    SIGNOFF FAIL mlse_top (not signed off): 29 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt
+
+The macro fails only on the tile's record miss and on its own record, whose
+setup and wire figures are those of the top laid out again (the path from
+``rst_n`` above). Every other check passed, DRC, LVS, IR drop, the bench,
+mutants, the power goal and the scale-table faults included.
+
 What was not run
 ----------------
 
-- The macro's whole sign-off and the release bars at either level. The
-  fixed layouts are therefore not signed off by this record.
+- The release bars at either level, and a run after the records of
+  ``runs/signoff.csv`` are written again. The fixed layouts are therefore
+  not signed off by this record.
 - The array trial and the routed column on the fixed views.
 - Hold after the swap test. The swaps were timed at SS for setup only.
 - The leakage figures of the trace use the libraries' default state
