@@ -223,6 +223,57 @@ and the configuration beat is unchanged. What the chip sees change:
   more clock gates take ``scan_en`` as their test enable, and the chains are
   stitched again by location (see Scan).
 
+Spare cells (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a drop-in for 1.4 at the pins and in function. Signal and
+supply pins, pin order, outline, the 1.000 ns grade, the latency of 140
+cycles, the LLRs and the configuration beat are those of 1.4, and nothing
+changes at the pins. Both levels carry spare cells in their base layers, so
+the macro takes metal-only changes: a later functional or timing fix rewires
+spares in the metal layers and leaves the base layers as they are.
+
+.. list-table:: Spare cells of release 1.5 (``release_1_5``)
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Leakage at TT
+   * - each tile
+     - 31 (19 at x1, 12 at x2)
+     - 434
+     - 58.2 um2
+     - 0.33 uW
+   * - strip
+     - 16 (8 at x1, 8 at x2)
+     - 224
+     - 30.3 um2
+     - 0.18 uW
+   * - macro
+     - 512
+     - 7,168
+     - 960.7 um2
+     - 5.5 uW
+
+Every group holds one each of: inverter, buffer, NAND2, NOR2, AO21, OA21,
+AO22, XOR2, XNOR2, majority, the scan flop SDFHx1, the clock gate ICGx1, a
+tie-low and a tie-high cell, all LVT (specification, section Spare cells).
+Every spare input is tied low by its group's tie cell, every output is
+open, and the flops are on no scan chain and draw no clock power. The
+leakage is the mean over input states from the TT Liberty. Spares are
+named ``spare_*`` in the delivered netlists and GDS. They add no pin and no
+arc to the abstracts and the Liberty views. What the chip sees change:
+
+* the GDS, LEF obstructions, Liberty views, netlists, SPEF and hand-off SDC,
+  because both levels are laid out again;
+* power: 112.9 mW at TT on the workload, against 113.2 mW in 1.4 (see
+  Power);
+* the clock insertion that the views give (see Clock);
+* in shift mode, the chain lengths (see Scan). The number of scan flops and
+  chains is that of 1.4, since no spare flop is on a chain.
+
 A segment that breaks the spacing rule is dropped. Its three LLR beats still
 leave in their own slot at the normal latency, with ``out_valid`` high and
 every LLR at 0, so the decoder reads erasures and its symbol count holds.
@@ -239,7 +290,7 @@ each instance's ``clk`` pin as a sink with the insertion delay that the views
 give, and balances it against its own registers. The views carry the
 insertion minimum and maximum as tables over the slew at the pin.
 
-.. list-table:: Clock of the routed macro, rising edge, flat (``release_1_4``)
+.. list-table:: Clock of the routed macro, rising edge, flat (``release_1_5``)
    :header-rows: 1
 
    * - Figure
@@ -247,29 +298,30 @@ insertion minimum and maximum as tables over the slew at the pin.
      - TT
      - FF
    * - earliest register arrival
-     - 385.5 ps
-     - 290.8 ps
-     - 236.6 ps
+     - 389.8 ps
+     - 295.5 ps
+     - 237.9 ps
    * - latest register arrival (the insertion)
-     - 411.4 ps
-     - 311.0 ps
-     - 254.7 ps
+     - 419.4 ps
+     - 317.4 ps
+     - 260.4 ps
    * - skew over the tiles' 107,600 registers
-     - 26.0 ps
-     - 20.2 ps
-     - 18.1 ps
+     - 29.6 ps
+     - 21.8 ps
+     - 19.1 ps
    * - the top level's own 468 registers
-     - 396.2 to 409.1 ps
-     - 295.4 to 307.8 ps
-     - 237.3 to 249.1 ps
+     - 397.5 to 413.8 ps
+     - 296.3 to 310.4 ps
+     - 237.9 to 250.6 ps
    * - neighbour skew at the tile clock pins
-     - 4.0 ps
-     - 3.1 ps
-     - 2.7 ps
+     - 7.6 ps
+     - 6.2 ps
+     - 5.3 ps
 
-Release 1.3.1 had 418.7, 317.4 and 260.5 ps of insertion and 22.3, 18.7 and
-21.1 ps of skew. The 1.4 tile tree has fewer, more loaded leaf buffers, so
-the insertion fell by about 7 ps and the skew at SS rose by about 4 ps.
+Release 1.4 had 411.4, 311.0 and 254.7 ps of insertion and 26.0, 20.2 and
+18.1 ps of skew, with 2.7 ps of neighbour skew at FF. The 1.5 tile tree
+takes the tree builder's own slew aim again, with more, less loaded leaf
+buffers, so the insertion rose by about 6 ps.
 
 Insertion and skew stay within the specification's 595 ps and 100 ps at every
 corner. The port budgets (445 ps input delay, 555 ps output delay) count from
@@ -325,16 +377,16 @@ sign-off's parasitics at each corner.
      - Run
    * - ``mlse_top``
      - 325 port paths
-     - -1.9 and 1.5 ps
-     - -2.1 and 1.8 ps
-     - -1.9 and 1.6 ps
-     - ``release_1_4``
+     - -2.2 and 1.5 ps
+     - -2.4 and 1.9 ps
+     - -2.1 and 1.7 ps
+     - ``release_1_5``
    * - ``mlse_tile``
      - 10,231 tile boundary paths
-     - -1.4 and 1.0 ps
-     - -1.2 and 0.9 ps
-     - -0.9 and -0.6 ps
-     - ``release_1_4``
+     - -1.7 and 1.1 ps
+     - -1.4 and 0.8 ps
+     - -1.0 and -0.7 ps
+     - ``release_1_5``
 
 Power
 -----
@@ -365,21 +417,27 @@ The power grid stage writes the feed points from the straps as built.
      - VSS
      - Run
    * - macro, under the bump model (share 1.5%)
-     - 0.82% (5.75 mV)
-     - 0.66% (4.59 mV)
-     - ``release_1_4``
+     - 0.82% (5.73 mV)
+     - 0.65% (4.58 mV)
+     - ``release_1_5``
    * - tile (share 0.5%)
-     - 0.19% (1.33 mV)
-     - 0.24% (1.65 mV)
-     - ``release_1_4``
+     - 0.18% (1.27 mV)
+     - 0.23% (1.58 mV)
+     - ``release_1_5``
    * - both levels
-     - 1.01%
-     - 0.90%
-     - ``release_1_4``
+     - 1.00%
+     - 0.88%
+     - ``release_1_5``
    * - left of the 2% for the chip's grid
-     - 0.99% (6.9 mV)
-     - 1.10% (7.7 mV)
-     - ``release_1_4``
+     - 1.00% (7.0 mV)
+     - 1.12% (7.8 mV)
+     - ``release_1_5``
+
+Release 1.5 draws 112.9 mW at TT on the workload at 1.000 GHz, 110.1 mW of
+it in the tiles (``release_1_5``), without glitch power, against 113.2 mW in
+release 1.4. About 5.5 uW of it is the spares' leakage. The operating points
+and the glitch estimate below are those of release 1.4, which were not run
+again on the 1.5 layout.
 
 Release 1.4 draws 113.2 mW at TT on the workload at 1.000 GHz, 110.4 mW of
 it in the tiles (``release_1_4``), without glitch power, against 137.8 mW in
@@ -461,34 +519,37 @@ The macro has ``4*TILES + 1`` chains, 65 at 16 tiles. Chain ``c`` of tile
 chain uses bit 64. Every scan flop shifts through its inverting output, so a
 chain of odd length returns its input inverted.
 
-.. list-table:: Chains, traced by the scan shift simulation (``release_1_4``)
+.. list-table:: Chains, traced by the scan shift simulation (``release_1_5``)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Output
    * - ``4t``
-     - 1,689
+     - 1,687
      - inverted
    * - ``4t + 1``
-     - 1,688
+     - 1,700
      - not inverted
    * - ``4t + 2``
-     - 1,694
-     - not inverted
+     - 1,689
+     - inverted
    * - ``4t + 3``
-     - 1,654
-     - not inverted
+     - 1,649
+     - inverted
    * - 64 (top)
      - 468
      - not inverted
 
+In release 1.4 the tile's chains held 1,689, 1,688, 1,694 and 1,654 flops.
+The spare flops of 1.5 (31 a tile, 16 in the strip) are on no chain; a
+metal change that uses one joins it to a chain's end.
 In release 1.2 (and 1.3.1) the tile's chains held 1,709, 1,696, 1,682 and
 1,628 flops, and the 22 clock gates of 1.4 add no scan flop.
 In release 1.1 the tile's chains held 1,685, 1,680, 1,683 and 1,667 flops.
 Scan shift runs at 100 MHz, with ``scan_en`` timed as an input in the shift
 mode's constraints. With all 65 chains shifting together the longest takes
-1,694 cycles, so a load takes 16.9 us. ``scan_en`` is held at 0 in functional
+1,700 cycles, so a load takes 17.0 us. ``scan_en`` is held at 0 in functional
 mode and is also the test enable of every clock gate. The chains are stitched
 in the layout, and the RTL ties ``scan_out`` low, so only the delivered
 netlist gives the chain order.
@@ -562,3 +623,10 @@ Not checked
   at another offset from the macro's origin was not run.
 * DRC is judged on the windows that sign-off draws, and ASAP7 has no LVS deck,
   so LVS traces the metal to the pins only.
+* Antennas are not checked. The kit's technology rules hold no antenna
+  figures, so sign-off's antenna check does not apply, the flow inserts no
+  diode, and the abstracts carry no antenna areas on the macro's pins.
+* The spares have not been used by any change yet. A used spare flop is
+  clocked from its group's spare clock gate on a free-clock root leaf of the
+  tile's tree, which the farthest groups reach over about 27 um in the tile
+  and up to 182 um in the strip.

@@ -10,7 +10,9 @@ of 16 copies of the hardened tile `mlse_tile` and a strip of top control, at
 the routed 1.2 design, and release 1.3.1 is its layout with a bench that
 covers the scale in every tile. Release 1.4 is a power respin of both
 levels with the scale folded into the RTL, a drop-in for 1.3.1 at
-113.2 mW a macro against 137.8 mW. The design is described in the
+113.2 mW a macro against 137.8 mW. Release 1.5 is release 1.4 with spare
+cells in both levels, so that a later fix can be made in the metal layers
+alone, a drop-in for 1.4. The design is described in the
 [specification](doc/specification.rst), its ports in the
 [interface description](doc/interface.rst), arraying in the
 [integration notes](doc/integration.rst), and the review of the plan in the
@@ -20,40 +22,67 @@ levels with the scale folded into the RTL, a drop-in for 1.3.1 at
 
 ## Results
 
-Every figure of release 1.4 comes from the clean `make signoff` run of
-release 1.4, recorded in `runs/release_1_4.rst`, on commit 1cdbc60, unless
-another run is named. Release 1.3.1's figures come from its own release run
-(`runs/release_1_3_1.rst`, commit 257b554).
+Every figure of release 1.5 comes from the clean `make signoff` run of
+release 1.5, recorded in `runs/release_1_5.rst`, on commit 51577c2, unless
+another run is named. Release 1.4's figures come from its own release run
+(`runs/release_1_4.rst`, commit 1cdbc60).
 
-| Target | Limit | 1.4 (`release_1_4`) | 1.3.1 (`release_1_3_1`) |
+| Target | Limit | 1.5 (`release_1_5`) | 1.4 (`release_1_4`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile (29 checks, the scaler faults included) and mlse_top (31 checks, the table faults and the power goal included), release bars | SIGNOFF PASS at all four configurations, release bars |
-| Macro power at TT, sustained workload, sign-off's check | at most 120.0 mW (the spin's target) | 113.2 mW (8.25 pJ a symbol at 13.71 GSym/s), without glitch power | 137.8 mW (10.04 pJ a symbol) |
-| Tile power at TT, same basis | none | 6.90 mW | 8.44 mW |
-| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +44.1 ps; macro +85.0 ps by views, +49.2 ps flat | tile +45.5 ps; macro +81.6 ps by views, +40.2 ps flat |
-| Hold at SS and FF, both modes | slack at least 0 | tile +9.2 ps at SS, +9.7 ps at FF; macro +11.9 ps at FF by views, +10.3 ps flat | tile +9.7 ps at FF; macro +11.5 ps at FF by views, +9.8 ps flat |
-| Chain hops, flat, hold at FF | slack at least 0 | +31.0 ps between tiles, +28.6 ps input stage to tile 0 | +42.1 ps between tiles, +29.5 ps input stage to tile 0 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile and mlse_top, release bars, with the spare check and every own check | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks), release bars |
+| Macro power at TT, sustained workload, sign-off's check | at most 120.0 mW | 112.9 mW (8.23 pJ a symbol at 13.71 GSym/s), without glitch power | 113.2 mW (8.25 pJ a symbol) |
+| Tile power at TT, same basis | none | 6.88 mW | 6.90 mW |
+| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +35.8 ps; macro +106.0 ps by views, +30.1 ps flat | tile +44.1 ps; macro +85.0 ps by views, +49.2 ps flat |
+| Hold at SS and FF, both modes | slack at least 0 | tile +10.1 ps at SS, +10.2 ps at FF; macro +6.6 ps (shift, FF) by views, +8.3 ps flat | tile +9.2 ps at SS, +9.7 ps at FF; macro +11.9 ps by views, +10.3 ps flat |
+| Chain hops, flat, hold at FF | slack at least 0 | +36.8 ps between tiles, +23.2 ps input stage to tile 0 | +31.0 ps, +28.6 ps |
+| Forward loop classes, routed tile, router's extraction, SS | slack at least 0 | tail +24.8 ps, ACS +36.5 ps | tail +35.0 ps, ACS +66.7 ps |
 | Throughput | 768 symbols per 56 cycles | 768, 13.71 GSym/s at 1.000 ns | the same |
 | Latency | constant, at most 160 cycles | 140, spread 0 in every run | the same |
-| Clock insertion | at most 595 ps | 411.4 ps SS, 311.0 ps TT, 254.7 ps FF | 418.7 ps SS, 317.4 ps TT, 260.5 ps FF |
-| Clock skew across the macro | at most 100 ps | 26.0 ps SS, 20.2 ps TT, 18.1 ps FF | 22.3 ps SS, 18.7 ps TT, 21.1 ps FF |
-| Neighbour skew at tile clock pins | at most 10 ps at FF | 2.7 ps FF (4.0 ps SS) | 3.9 ps FF |
+| Clock insertion | at most 595 ps | 419.4 ps SS, 317.4 ps TT, 260.4 ps FF | 411.4 ps SS, 311.0 ps TT, 254.7 ps FF |
+| Clock skew across the macro | at most 100 ps | 29.6 ps SS, 21.8 ps TT, 22.5 ps FF | 26.0 ps SS, 20.2 ps TT, 18.1 ps FF |
+| Neighbour skew at tile clock pins | at most 10 ps at FF | 5.3 ps FF (7.6 ps SS) | 2.7 ps FF (4.0 ps SS) |
 | Input and output delay | 445 ps and 555 ps outside | met at every corner | met at every corner |
-| SLVT share | at most 25% of cells | 13.4% tile, 13.3% macro | 5.4% tile, 5.3% macro |
-| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.24%; macro 0.82% VDD, 0.66% VSS | tile 0.21%; macro 1.00% VDD, 0.80% VSS |
-| Tile starting utilization | 60% | 60.8% at the floorplan, 67.3% routed | 59.9% at the floorplan, 66.7% routed |
+| SLVT share | at most 25% of cells | 1.9% tile, 1.9% macro | 13.4% tile, 13.3% macro |
+| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.23%; macro 0.82% VDD, 0.65% VSS | tile 0.24%; macro 0.82% VDD, 0.66% VSS |
+| Tile starting utilization | 60% (one point); 60 +/- 2% with spares | 60.8% functional, 61.7% with the spares, 67.7% routed | 60.8% at the floorplan, 67.3% routed |
 | Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um; macro 810.432 x 155.520 um (unchanged) | the same |
-| Liberty views against flat timing | within 10 ps | widest gap 1.4 ps (tile), 2.1 ps (macro), SS, TT and FF, both modes | widest gap 1.8 ps (tile), 1.9 ps (macro) |
-| Tile cells | planned 60,000 at most | 19,432 synthesized, 23,037 placed | 19,169 synthesized, 22,307 placed |
-| Macro cells | about 490,000 placed | 372,006 (open, see below) | 360,356 placed |
+| Liberty views against flat timing | within 10 ps | widest gap 1.7 ps (tile), 2.4 ps (macro), SS, TT and FF, both modes | 1.4 ps, 2.1 ps |
+| Tile cells | planned 60,000 at most | 19,432 synthesized, 22,828 functional placed, and 434 spares | 19,432 synthesized, 23,037 placed |
+| Macro cells | about 490,000 placed | 368,634 functional (open, see below), and 7,168 spares | 372,006 |
+| Spare cells | 1.5% of the tile's cell area at most; every cell outside the forward recursion within 20 um of a group | tile 31 groups, 58.2 um2 (1.47%), farthest cell 19.7 um; strip 16 groups, 30.3 um2; 5.5 uW of leakage a macro at TT | none |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn | the same |
-| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um, +90.6 ps setup at SS and +33.1 ps hold at FF through the views; column routed with no overflow, violation or open | pass, +106.2 ps setup at SS, +29.0 ps hold at FF through the views |
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um, +122.8 ps setup at SS and +33.1 ps hold at FF through the views; column routed with no overflow, violation or open | pass, +90.6 ps and +33.1 ps |
+
+Spares add no function and are not there for size: the cell counts of the
+size estimate count functional cells alone, and the spares stand beside them.
+The tile's SLVT share fell because the timing repair after the clock tree and
+at global routing now changes only the cells of failing paths
+(`runs/slvt_1_5.rst`), and the tile's tree takes the tree builder's own slew
+aim again, after a like-for-like comparison on the 1.5 placement
+(`runs/tree_1_5.rst`). The repair change spends setup slack that the paths
+did not need, which is why the tile's setup and the forward loop's classes
+read lower than in 1.4.
 
 Power by unit, class, clock gate, operating point and glitch, for the
 baseline (the folded 1.3.1 RTL laid out afresh), 1.4 and 1.3, and each
 measure's gain, are in `runs/power_1_4.rst`.
 
 ## Release
+
+Release 1.5 is commit 51577c2, built and checked in one clean `make signoff`
+on the release bars from an empty `build/` (`runs/release_1_5.rst`). It is
+release 1.4 with spare cells in the base layers of both levels, a drop-in
+for 1.4: the same RTL, bench and model, pins, pin order, outlines, 1.000 ns
+grade, latency and LLRs. Each of the tile's 31 groups and the strip's 16
+holds one inverter, buffer, NAND2, NOR2, AO21, OA21, AO22, XOR2, XNOR2,
+majority, scan flop, clock gate and a tie cell of each kind, at x1 or x2
+drive, every input tied low and every output open. A later functional or
+timing fix can then be made by rewiring spares in metal alone
+(specification, section Spare cells). The project's spare check
+(`make check-spares`) holds every spare to the spare stage's record, its
+ties, the forward recursion's footprint, the 20 um reach and the area cap,
+in CI on the placed levels and in `make signoff` on the routed ones. The
+integration notes list the spares, and the hand-off `MANIFEST` names 1.5.
 
 Release 1.4 is commit 1cdbc60, built and checked in one clean `make signoff`
 on the release bars from an empty `build/` (`runs/release_1_4.rst`). It is a
@@ -158,13 +187,35 @@ Closed:
   seen to fail on a changed copy (`runs/power_assertions.rst`), the proof of
   the 1.4 tile against the folded RTL in three steps, and the power record
   of the baseline and 1.4 (`runs/power_1_4.rst`); 113.2 mW a macro
-  against the 120.0 mW target.
+  against the 120.0 mW target;
+- release 1.5, the spare cells: the spare stage of the tile with the
+  forward recursion's footprint and its keep-out, the strip's groups, the
+  skips of every script that selects cells by master or kind, the project's
+  spare check with its bad inputs (`runs/spare_check_1.rst`,
+  `runs/spares_layout.rst`), the utilization check on the spare stage's
+  database, the SLVT trace with its fix (`runs/slvt_1_5.rst`), and the
+  like-for-like comparison of the tile's two trees (`runs/tree_1_5.rst`).
 
 Open:
 
-- the size: 372,006 placed cells in 1.4 (360,356 in 1.3) against the "about 490,000" of the
-  requirements. Every unit and flop array is at full size, 16 is the most
-  tiles allowed, and no logic is added to reach a size (`signoff/pending`);
+- the size: 368,634 functional cells placed in 1.5 (372,006 in 1.4, 360,356 in 1.3)
+  against the "about 490,000" of the requirements. Every unit and flop array
+  is at full size, 16 is the most tiles allowed, and no logic is added to
+  reach a size (`signoff/pending`). The 7,168 spare cells of 1.5 are given
+  beside that count and not in it, because spares add no function and are
+  not there for size;
+- sign-off's antenna check is not applicable at either level, because the
+  kit's technology rules hold no antenna figures (sign-off's note: "the kit
+  has no antenna rules"). Nothing in the flow or in sign-off checks the
+  charge that long wires collect on gate inputs during manufacturing, inside
+  either level or on the chip's wires into the macro's input pins, and no
+  antenna diode is inserted. The abstracts carry no antenna areas. A chip on
+  a process with antenna rules must check and repair them with those rules;
+- the spares have not yet been used: the first metal-only change and its
+  base-layer check are the next job. A used spare flop takes its group's
+  spare clock gate on a free-clock root leaf, and the farthest groups stand
+  about 27 um from one in the tile and up to 182 um in the strip, so such a
+  change routes a longer clock tap there (`runs/release_1_5.rst`);
 - the macro cannot be stacked at abutment, because its south pins face the
   instance below. The 8.64 um channel under each instance is now routed
   (closed): a column of five routes from the hand-off folder with no
@@ -208,6 +259,11 @@ Open:
   evaluate several random draws in one expression in opposite orders; every
   run passes in both, but a seed does not name one stimulus
   (`runs/power_1_3.rst`);
+- the macro's worst hold through the views fell from +11.9 ps in 1.4 to
+  +6.6 ps (shift mode at FF), and the neighbour skew at FF rose from 2.7 to
+  5.3 ps. Both stay within their bounds; the shift-mode hop lies in the
+  input stage, where the strip's first spare group stands among the cells,
+  and neither was traced further (`runs/release_1_5.rst`);
 - the neighbour skew between tiles 7 and 8 (5.7 ps at SS, 3.9 ps at FF) comes
   from the trunk's west half carrying more wire capacitance than its east
   half (`runs/neighbour_skew.rst`). It is within the 10 ps bound and was not
@@ -248,7 +304,11 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make array-trial` | the hand-off folder checked, and five instances placed, timed and routed from it alone |
 | `make array-trial-bad` | the same scripts on a bad folder, at abutment and in a channel far too narrow, where they must fail |
 | `make timing-top-flat` | flat timing of the routed macro with every tile copy |
-| `make checks` | pin match, floorplan targets, four-state reset, scan shift, utilization and SLVT share |
+| `make checks` | pin match, floorplan targets, four-state reset, scan shift, utilization, SLVT share and the spare check |
+| `make check-spares` | every spare of both levels against the spare stage's record, its ties, the recursion's footprint, the 20 um reach, the area cap and, when routed, its distance to the free clock |
+| `make picture-tile-spares` | the placed tile with its spare groups and the forward recursion's footprint |
+| `make tree-compare-tile` | the tile's other clock tree on the same placement, both trees measured and tabled with the one that the rule keeps |
+| `make slvt-trace-tile` | the tile's SLVT cells at each stage by kind and unit, their slack, and their leakage against LVT twins |
 | `make checks-routed` | the above, plus flat timing, clock insertion and skew, and Liberty agreement |
 | `make check-selftest` | each of the project's checks on a bad input, where it must fail |
 | `make signoff-tile`, `make signoff-top` | the whole sign-off run on one level |
