@@ -2372,7 +2372,7 @@ at each tile instance.
 Project scripts cover what sign-off does not measure: a scan shift simulation
 through every chain, a four-state simulation in which no control output is
 unknown after reset, flat timing across the hierarchy, clock insertion and
-skew, the SLVT share, utilization, pin offsets and layers, the agreement of
+skew, the SLVT share, utilization, the spare cells, pin offsets and layers, the agreement of
 the Liberty views with flat timing in both modes, and an array trial that
 places five instances from the hand-off folder alone, times one through its
 views and routes the chip's wires to every pin of the five.

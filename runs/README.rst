@@ -176,5 +176,28 @@ Each run that decided something has a record of its own:
      - release 1.4 signed off at both levels on the release bars, with the
        macro at 113.2 mW against the 120.0 mW target
      - 1cdbc60
+   * - ``spares_layout``
+     - the tile's spare stage keeps the flow's global placement and sets the
+       groups off the forward recursion where it stands (a second placement
+       moved the recursion over three groups, a region cost 10.6% of wire),
+       and the strip's groups every 50 um
+     - d300eb6
+   * - ``spare_check_1``
+     - the project's spare check and the spare skips of its other checks,
+       each seen to fail on its bad inputs
+     - 335fd97 build, check at a5b9edd
+   * - ``slvt_1_5``
+     - the tile's SLVT cells are chosen by the full sizing of the repair after
+       the clock tree; repair on few cells after the tree and at global
+       routing takes the share from 13.4% to 1.9%
+     - bcf11e5
+   * - ``tree_1_5``
+     - the tile's two trees on the release placement: the stock slew aim draws
+       0.054 mW a tile less with every target held, so 1.5 takes it
+     - bbdbc49 build, default at bc03bda
+   * - ``release_1_5``
+     - release 1.5, the spare cells, signed off at both levels on the release
+       bars with the spare check and every own check
+     - 51577c2
 
 The pictures are drawn from the placed and routed DEF of each level.

@@ -83,3 +83,9 @@ power_1_4_glitch,mlse_tile,power,,,,,,,1.4 timed replay of tile 0 cycles 448 to 
 power_1_4_points,mlse_top,power,,,,,,,operating points at TT (zero-delay estimates) on record_1_4b: full rate 120.2 mW; feed 117.9; half rate 68.3; idle 15.6 (1.3: 145.2/142.3/84.8/23.5)
 release_1_4,mlse_tile,sign-off,44.1,0,9.2,0,0,4348,release 1.4 at 1cdbc60: SIGNOFF PASS on the release bars; power 6.898 mW; layout equal to record_1_4b
 release_1_4,mlse_top,sign-off,85.0,0,11.9,0,0,433,release 1.4: SIGNOFF PASS on the release bars; macro 113.18 mW (goal at most 120.0); flat +49.2 / +10.3 ps; hand-off and routed array trial pass
+spare_check_1,mlse_tile,checks,,,,,,,spare check on the spare branch's routed tile: 24 groups 336 spares 45.49 um2 (1.15%); farthest cell 18.765 um; flow parasitics
+spares_layout,mlse_tile,sign-off,42.8,0,9.2,,0,4407.3,spare branch d300eb6: 25 groups 47.3 um2; placement equal to 1.4; sign-off fails only record (wire 178672 um against 170207)
+slvt_1_5,mlse_tile,sign-off,36.4,0,9.6,0,0,4347,few-cell repair after the tree and at global routing (no spares): 434 SLVT (1.9%) in place of 3083 (13.4%); 6.871 mW
+tree_1_5_release,mlse_tile,sign-off power slack clocks,35.8,0,10.1,,,,release placement (bbdbc49): stock tree 6.8785 mW against 6.9324 mW for the 45 ps tree; every target held by both; stock kept
+record_1_5,mlse_tile,sign-off,35.8,0,10.1,0,0,4413.4,6dc361a with --record: SIGNOFF PASS (28 checks); 6.8785 mW; 31 spare groups 58.15 um2
+record_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,6dc361a with --record: SIGNOFF PASS (30 checks); macro 112.90 mW; flat +30.1 / +8.3 ps; hand-off and routed array trial pass
