@@ -89,3 +89,5 @@ slvt_1_5,mlse_tile,sign-off,36.4,0,9.6,0,0,4347,few-cell repair after the tree a
 tree_1_5_release,mlse_tile,sign-off power slack clocks,35.8,0,10.1,,,,release placement (bbdbc49): stock tree 6.8785 mW against 6.9324 mW for the 45 ps tree; every target held by both; stock kept
 record_1_5,mlse_tile,sign-off,35.8,0,10.1,0,0,4413.4,6dc361a with --record: SIGNOFF PASS (28 checks); 6.8785 mW; 31 spare groups 58.15 um2
 record_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,6dc361a with --record: SIGNOFF PASS (30 checks); macro 112.90 mW; flat +30.1 / +8.3 ps; hand-off and routed array trial pass
+release_1_5,mlse_tile,sign-off,35.8,0,10.1,0,0,4413.4,release 1.5 at 51577c2: SIGNOFF PASS on the release bars (29 checks); 6.8785 mW; layout equal to record_1_5
+release_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,release 1.5: SIGNOFF PASS on the release bars (31 checks); macro 112.90 mW (goal at most 120.0); flat +30.1 / +8.3 ps; spare check, hand-off and routed array trial pass

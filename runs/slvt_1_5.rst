@@ -558,6 +558,16 @@ setup and wire figures are those of the top laid out again (the path from
 ``rst_n`` above). Every other check passed, DRC, LVS, IR drop, the bench,
 mutants, the power goal and the scale-table faults included.
 
+In release 1.5
+--------------
+
+The fix went into release 1.5 with the spare cells and the stock tree. In
+``release_1_5`` the tile holds 439 SLVT cells among its 22,828 functional
+cells (1.9%) and the macro 7,024 of 368,634 (1.9%). Sign-off's tile leakage
+at TT is 0.043 mW, against 0.067 mW in ``release_1_4``, and the tile draws
+6.8785 mW in all. The forward tail and ACS classes read +24.8 and +36.5 ps
+on the router's extraction, the tile's setup by sign-off +35.8 ps.
+
 What was not run
 ----------------
 

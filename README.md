@@ -29,7 +29,7 @@ another run is named. Release 1.4's figures come from its own release run
 
 | Target | Limit | 1.5 (`release_1_5`) | 1.4 (`release_1_4`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile and mlse_top, release bars, with the spare check and every own check | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks), release bars |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks, the power goal included), release bars, with the spare check and every own check | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks), release bars |
 | Macro power at TT, sustained workload, sign-off's check | at most 120.0 mW | 112.9 mW (8.23 pJ a symbol at 13.71 GSym/s), without glitch power | 113.2 mW (8.25 pJ a symbol) |
 | Tile power at TT, same basis | none | 6.88 mW | 6.90 mW |
 | Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +35.8 ps; macro +106.0 ps by views, +30.1 ps flat | tile +44.1 ps; macro +85.0 ps by views, +49.2 ps flat |
