@@ -61,14 +61,30 @@ if {[info exists env(PINS)] && $env(PINS) ne ""} {
         exit 1
     }
     lappend arguments -to $ends
+    if {[info exists env(FROM)] && $env(FROM) ne ""} {
+        set starts [get_ports -quiet $env(FROM)]
+        if {![llength $starts]} {
+            set starts [get_pins -quiet $env(FROM)]
+        }
+        if {![llength $starts]} {
+            puts "$check FAIL: no startpoint matches $env(FROM)"
+            exit 1
+        }
+        lappend arguments -from $starts
+    }
 }
 
-set paths [find_timing_paths -path_delay max {*}$arguments -group_path_count 1]
+# Setup paths unless PATH_DELAY asks for hold (min).
+set delay max
+if {[info exists env(PATH_DELAY)] && $env(PATH_DELAY) ne ""} {
+    set delay $env(PATH_DELAY)
+}
+set paths [find_timing_paths -path_delay $delay {*}$arguments -group_path_count 1]
 if {![llength $paths]} {
     puts "$check FAIL: no constrained path"
     exit 1
 }
-report_checks -path_delay max {*}$arguments -group_path_count 1 -format full_clock_expanded \
+report_checks -path_delay $delay {*}$arguments -group_path_count 1 -format full_clock_expanded \
     -fields {slew cap input_pin fanout net} -digits 2 -no_line_splits > $env(OUT).txt
 puts [format "$check: slack %.2f ps from %s to %s" [get_property [lindex $paths 0] slack] \
     [get_full_name [get_property [lindex $paths 0] startpoint]] [get_full_name [get_property [lindex $paths 0] endpoint]]]

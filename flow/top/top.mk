@@ -212,6 +212,24 @@ timing-top-flat: $(TOP_DIR)/final.odb
 	$(PNR) -exit -no_splash -threads $(TOP_THREADS) $(CURDIR)/flow/top/flat_timing.tcl >flat_timing.log 2>&1 \
 	|| { tail -30 flat_timing.log; exit 1; }
 
+# TRUNK TRACE
+# Arrival at every trunk buffer and tile clock pin, with the trunk nets' wire
+# capacitance, on the flat macro as the clock check links it.
+TRUNK_CORNER ?= FF
+trunk-trace-top: $(CHECK_LIBS) $(FLAT_INPUTS)
+	@mkdir -p $(CHECK_DIR)
+	$(call flat_env,func,$(TRUNK_CORNER)) OUT_DIR=$(CHECK_DIR) $(CHECK_PNR) flow/top/trunk_trace.tcl \
+	    >$(CHECK_DIR)/trunk_$(TRUNK_CORNER).log 2>&1 || { tail -20 $(CHECK_DIR)/trunk_$(TRUNK_CORNER).log; exit 1; }
+	grep -v -e "^\[INFO" -e "^wrote " -e "^read " $(CHECK_DIR)/trunk_$(TRUNK_CORNER).log
+
+# Routed length of the trunk nets by layer, and the signal wires beside,
+# under and across them, from the final DEF.
+trunk-neighbours-top: $(TOP_DIR)/final.odb
+	@mkdir -p $(CHECK_DIR)
+	$(KIT_ENV) TILE_LEF=$(TILE_DIR)/mlse_tile.lef DEF=$(TOP_DIR)/final.def $(CHECK_PNR) flow/top/trunk_neighbours.tcl \
+	    >$(CHECK_DIR)/trunk_neighbours.log 2>&1 || { tail -20 $(CHECK_DIR)/trunk_neighbours.log; exit 1; }
+	grep -v -e "^\[INFO" -e "^wrote " -e "^read " $(CHECK_DIR)/trunk_neighbours.log
+
 # SIGN-OFF
 # Timing, limits and the tree between layouts, then the whole run once the
 # tile's own run has passed.
