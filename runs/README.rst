@@ -199,5 +199,11 @@ Each run that decided something has a record of its own:
      - release 1.5, the spare cells, signed off at both levels on the release
        bars with the spare check and every own check
      - 51577c2
+   * - ``hold_skew_1_5``
+     - the macro's new worst hold through the views is the scan enable's
+       path, left with smaller hold cells by the repair, and the neighbour
+       skew comes from strip wires beside the trunk; no spare is involved and
+       nothing is changed
+     - 51577c2 build, scripts at f4dd347
 
 The pictures are drawn from the placed and routed DEF of each level.

@@ -42,6 +42,14 @@ fault. The figures were recorded first by the same call with ``--record``
 in run ``record_1_5`` at 6dc361a, whose layouts the release repeats
 (the final DEFs of both levels and the tile's GDS are equal byte for byte, and every sign-off figure is equal but the simulation times).
 
+The same call ran again on 2026-12-25, from 03:10 to 04:01 (51 min), in a
+clean clone of 51577c2 on a new machine of the same kind with the same tool
+versions, with a CI run beside it. It gave the same two verdicts on the
+same checks, and every own check, the hand-off and the array trial passed
+again. The 31 figures that ``signoff.csv`` records came out equal to their
+recorded rounding, and so did the own checks' figures that were compared
+(neighbour skew, Liberty gaps, flat hold).
+
 Figures
 -------
 
@@ -104,10 +112,13 @@ Every target of 1.4 holds at every corner and mode. Setup and the forward
 classes read lower than in 1.4 because the repair after the tree no longer
 sizes the whole tile up when one path fails. That sizing had bought slack
 on paths that did not need it, with SLVT cells (``slvt_1_5``). The
-macro's worst hold through the views fell to +6.6 ps, a shift-mode hop in
-the input stage, where the strip's first spare group stands among the
-cells, and the neighbour skew at FF rose to 5.3 ps. Both are within their
-bounds, and neither was traced further.
+macro's worst hold through the views fell to +6.6 ps, and the neighbour
+skew at FF rose to 5.3 ps. Both are within their bounds. This record first
+placed that hold path in a shift hop of the input stage, beside the strip's
+first spare group, without a trace. The trace (``hold_skew_1_5``) found the
+scan enable's path from its pin to ``overrun_q``, with no spare on it or
+next to it, and strip repair wires beside the trunk's west half for the
+skew.
 
 Spares
 ------

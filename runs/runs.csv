@@ -91,3 +91,6 @@ record_1_5,mlse_tile,sign-off,35.8,0,10.1,0,0,4413.4,6dc361a with --record: SIGN
 record_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,6dc361a with --record: SIGNOFF PASS (30 checks); macro 112.90 mW; flat +30.1 / +8.3 ps; hand-off and routed array trial pass
 release_1_5,mlse_tile,sign-off,35.8,0,10.1,0,0,4413.4,release 1.5 at 51577c2: SIGNOFF PASS on the release bars (29 checks); 6.8785 mW; layout equal to record_1_5
 release_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,release 1.5: SIGNOFF PASS on the release bars (31 checks); macro 112.90 mW (goal at most 120.0); flat +30.1 / +8.3 ps; spare check, hand-off and routed array trial pass
+release_1_5,mlse_tile,sign-off,35.8,0,10.1,0,0,4413.4,51577c2 repeated on 2026-12-25 in a clean clone on a new machine: SIGNOFF PASS on the release bars (29 checks); recorded figures equal
+release_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,51577c2 repeated on 2026-12-25: SIGNOFF PASS on the release bars (31 checks); every own check; hand-off and routed array trial pass
+hold_skew_1_5,mlse_top,trace,,,6.6,,,,worst hold by views is scan_en to overrun_q/SE (+8.3 flat; +29.0 in 1.4); tiles 7-8 skew 5.3 ps at FF from strip wires beside the trunk's west half (2.7 in 1.4)

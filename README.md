@@ -194,7 +194,14 @@ Closed:
   spare check with its bad inputs (`runs/spare_check_1.rst`,
   `runs/spares_layout.rst`), the utilization check on the spare stage's
   database, the SLVT trace with its fix (`runs/slvt_1_5.rst`), and the
-  like-for-like comparison of the tile's two trees (`runs/tree_1_5.rst`).
+  like-for-like comparison of the tile's two trees (`runs/tree_1_5.rst`);
+- the trace of two 1.5 macro figures that fell within their bounds: the
+  worst hold through the views (+11.9 ps in 1.4, +6.6 ps in shift mode at
+  FF) is the scan enable's path from its pin to `overrun_q`, whose hold
+  repair ended with smaller cells than in 1.4, with no spare on it or next
+  to it; the neighbour skew at FF (2.7 ps in 1.4, 5.3 ps) comes from strip
+  repair wires that now run beside the trunk's west half. Neither was
+  changed (`runs/hold_skew_1_5.rst`).
 
 Open:
 
@@ -259,15 +266,12 @@ Open:
   evaluate several random draws in one expression in opposite orders; every
   run passes in both, but a seed does not name one stimulus
   (`runs/power_1_3.rst`);
-- the macro's worst hold through the views fell from +11.9 ps in 1.4 to
-  +6.6 ps (shift mode at FF), and the neighbour skew at FF rose from 2.7 to
-  5.3 ps. Both stay within their bounds; the shift-mode hop lies in the
-  input stage, where the strip's first spare group stands among the cells,
-  and neither was traced further (`runs/release_1_5.rst`);
-- the neighbour skew between tiles 7 and 8 (5.7 ps at SS, 3.9 ps at FF) comes
-  from the trunk's west half carrying more wire capacitance than its east
-  half (`runs/neighbour_skew.rst`). It is within the 10 ps bound and was not
-  changed.
+- the neighbour skew between tiles 7 and 8 (7.6 ps at SS, 5.3 ps at FF in
+  1.5) comes from the trunk's west half carrying more wire capacitance than
+  its east half, from the strip's signal wires beside it
+  (`runs/neighbour_skew.rst`, `runs/hold_skew_1_5.rst`). It is within the
+  10 ps bound and was not changed; keeping strip wires off the trunk's
+  tracks is not tried.
 
 ## Build and test
 
