@@ -308,6 +308,7 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make array-trial` | the hand-off folder checked, and five instances placed, timed and routed from it alone |
 | `make array-trial-bad` | the same scripts on a bad folder, at abutment and in a channel far too narrow, where they must fail |
 | `make timing-top-flat` | flat timing of the routed macro with every tile copy |
+| `make trunk-trace-top`, `make trunk-neighbours-top` | arrival at every trunk buffer and tile clock pin with the trunk nets' wire capacitance, and the trunk's routes with the signal wires beside and under them |
 | `make checks` | pin match, floorplan targets, four-state reset, scan shift, utilization, SLVT share and the spare check |
 | `make check-spares` | every spare of both levels against the spare stage's record, its ties, the recursion's footprint, the 20 um reach, the area cap and, when routed, its distance to the free clock |
 | `make picture-tile-spares` | the placed tile with its spare groups and the forward recursion's footprint |
