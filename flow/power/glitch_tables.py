@@ -4,7 +4,7 @@ from collections import defaultdict
 
 UNITS = ["sample_chain", "tap_control", "sample_store", "branch_precompute", "forward_acs",
          "metric_store", "tail_store", "backward_acs", "llr_unit", "llr_scale", "reversal_buffer",
-         "llr_chain", "tile_sequencer", "mlse_tile", "scan_enable", "clock_gates", "clock_tree"]
+         "llr_chain", "tile_sequencer", "mlse_tile", "scan_enable", "clock_gates", "clock_tree", "spares"]
 
 
 def read(path, delimiter=","):

@@ -6,7 +6,7 @@ from collections import Counter, defaultdict
 
 UNITS = ["sample_chain", "tap_control", "sample_store", "branch_precompute", "forward_acs",
          "metric_store", "tail_store", "backward_acs", "llr_unit", "llr_scale", "reversal_buffer",
-         "llr_chain", "tile_sequencer", "mlse_tile", "scan_enable", "clock_gates", "clock_tree"]
+         "llr_chain", "tile_sequencer", "mlse_tile", "scan_enable", "clock_gates", "clock_tree", "spares"]
 CLASSES = ["clock_network", "flop_clock_pin", "flop_data", "combinational", "leakage"]
 PORT_UNITS = [(r"sample_out_", "sample_chain"), (r"llr_out_", "llr_chain"), (r"overrun$", "tile_sequencer")]
 TOLERANCE = 0.02
@@ -19,6 +19,7 @@ REGISTER = re.compile(r"^(SDFH|DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE = re.compile(r"^spare_")
 
 
 def read_table(path):
@@ -33,6 +34,8 @@ def array_name(instance):
 
 
 def named_unit(instance):
+    if SPARE.match(instance):
+        return "spares"
     match = re.match(r"u_([a-z_]+?)[.\[]", instance)
     if match:
         return match.group(1)
@@ -58,8 +61,12 @@ def main(folder, report_file, signoff_table):
         failures.append(f"{len(unannotated)} pins without activity, first {unannotated[0]}")
 
     # KINDS
+    # Spare cells are tied off and stay out of the clock and register
+    # tables. They form a unit of their own, which holds their leakage.
     def kind(name):
         cell = cells[name]["cell"]
+        if SPARE.match(name):
+            return "spare"
         if REGISTER.match(cell):
             return "register"
         if CLOCK_GATE.match(cell):
