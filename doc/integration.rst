@@ -436,45 +436,44 @@ The power grid stage writes the feed points from the straps as built.
 Release 1.5 draws 112.9 mW at TT on the workload at 1.000 GHz, 110.1 mW of
 it in the tiles (``release_1_5``), without glitch power, against 113.2 mW in
 release 1.4. About 5.5 uW of it is the spares' leakage. The operating points
-and the glitch estimate below are those of release 1.4, which were not run
-again on the 1.5 layout.
+below are estimates of the project's power scripts on the bench's workload
+at each rate, without glitch power (``runs/release_1_5.rst``).
 
-Release 1.4 draws 113.2 mW at TT on the workload at 1.000 GHz, 110.4 mW of
-it in the tiles (``release_1_4``), without glitch power, against 137.8 mW in
-release 1.3.1. The operating points below are estimates of the project's
-power scripts on the bench's workload at each rate, without glitch power
-(``runs/power_1_4.rst``).
-
-.. list-table:: Macro power at TT by operating point, release 1.4
+.. list-table:: Macro power at TT by operating point, release 1.5
    :header-rows: 1
 
    * - Point
      - Input
      - Macro
-     - 1.3
+     - 1.4
    * - full rate
      - 48 sample beats in 56 cycles, steady
+     - 120.0 mW
      - 120.2 mW
-     - 145.2 mW
    * - chip feed
      - a fifth of a lane, 46.48 beats in 56 cycles
+     - 117.6 mW
      - 117.9 mW
-     - 142.3 mW
    * - half rate
      - 24 beats in 56 cycles
+     - 67.9 mW
      - 68.3 mW
-     - 84.8 mW
    * - idle
      - no beats, clock running
+     - 14.7 mW
      - 15.6 mW
-     - 23.5 mW
 
-The timed replay of one tile puts glitch power at about a third on top of
-its zero-delay figure (2.24 mW on 7.33 mW in one window, an estimate).
+The timed replay of one 1.5 tile puts glitch power at about a third on top
+of its zero-delay figure (2.37 mW on 7.31 mW in one window, an estimate).
+
+Release 1.4 drew 113.2 mW at TT on the workload at 1.000 GHz, 110.4 mW of
+it in the tiles (``release_1_4``), without glitch power, against 137.8 mW in
+release 1.3.1. Its power by unit, operating point and glitch is in
+``runs/power_1_4.rst``.
 
 Release 1.2 drew 135.0 mW at TT on the workload, 132.3 mW of it in
 the tiles (``release_1_2``), and 120.6 mW at 900 MHz
-(``release_1_1``). Release 1.4's 113.2 mW is about 0.90 W/mm\ :sup:`2`, so
+(``release_1_1``). Release 1.5's 112.9 mW is about 0.90 W/mm\ :sup:`2`, so
 sixteen instances at 1.000 GHz, four a lane, draw about 1.8 W on the
 workload.
 In release 1.1 the macro's drop was 1.40% on VDD and 0.72% on VSS. The mesh

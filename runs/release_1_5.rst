@@ -199,6 +199,56 @@ went back to LVT with every path above +30 ps. The repair now changes only
 the cells of failing paths, and the tile's leakage at TT fell from 0.067 to
 0.043 mW (``slvt_1_5``).
 
+Operating points and glitches
+-----------------------------
+
+``make power-points`` and ``make power-glitch`` ran on the build of the
+repeated release call (51577c2), with the power scripts of 79d8f42. Those
+had stopped at the first spare flop, whose clock is tied off, and now count
+the spares as a unit of their own. The tile's tables add up to sign-off's
+6.8785 mW, of which the 434 spares hold 0.6 uW of leakage. The operating
+points are estimates on the bench's workload at each rate, without glitch
+power, with the macro counted as sixteen times tile 0 as sign-off counts it:
+
+.. list-table:: Macro power at TT by operating point (mW)
+   :header-rows: 1
+
+   * - Point
+     - 1.5
+     - 1.4
+   * - sign-off's own activity (check's basis)
+     - 112.90
+     - 113.18
+   * - full rate, 48 beats in 56 cycles
+     - 120.00
+     - 120.2
+   * - chip feed, 46.48 beats
+     - 117.64
+     - 117.9
+   * - half rate, 24 beats
+     - 67.86
+     - 68.3
+   * - idle, clock running
+     - 14.69
+     - 15.6
+
+The timed replay of tile 0 over cycles 448 to 1,791 of seed 1, the window
+and draw of the 1.4 glitch rule, matched the recorded outputs in every
+cycle, and its settled changes equal the run without delays on all 24,486
+nets::
+
+    REPLAY cycles 448 to 1791 dumped, 1344 cycles compared, 0 output bits differ
+    NETS 24486, settled changes differ from the run without delays on 0
+    GLITCH total               24486   7149.16   4427.21    61.5%   7.3105   9.6849  +2.3745
+
+Glitch power is 2.374 mW on the window's zero-delay 7.311 mW (1.4: 2.237 on
+7.327 mW), an estimate. Read against the rule that 1.4 was held to, it may
+be at most 2.505 + (8.835 - 7.311) / 10 = 2.658 mW, so it keeps 0.283 mW of
+room. The rise of 0.137 mW is mostly in the two recursions (forward 1.506
+against 1.423 mW, backward 0.506 against 0.456 mW). The repair after the
+tree now sizes far fewer of their cells (``slvt_1_5``), which is the likely
+cause, but we did not trace the rise to cells.
+
 What was not run
 ----------------
 
@@ -206,7 +256,6 @@ What was not run
   are the next job.
 * Sign-off's antenna check does not apply, since the kit's technology rules
   hold no antenna figures, and ASAP7 has no LVS deck.
-* The operating points, the timed glitch replay and the per-stage power
-  tables were not run on the 1.5 layout; the integration notes give 1.4's.
+* The per-stage power tables were not run on the 1.5 layout.
 * The tree comparison ran sign-off's power, slack and clock groups on each
   tree, not the whole sign-off of the tree that was not kept.

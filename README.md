@@ -65,7 +65,8 @@ read lower than in 1.4.
 
 Power by unit, class, clock gate, operating point and glitch, for the
 baseline (the folded 1.3.1 RTL laid out afresh), 1.4 and 1.3, and each
-measure's gain, are in `runs/power_1_4.rst`.
+measure's gain, are in `runs/power_1_4.rst`; the operating points and the
+glitch estimate of 1.5 are in `runs/release_1_5.rst`.
 
 ## Release
 
@@ -251,12 +252,13 @@ Open:
   command did not prove it, the macro being too large for its proof
   (`runs/mutants.rst`);
 - the power figures of sign-off leave out glitch power, which the timed
-  replay puts at 27% on top of the tile's zero-delay figure (an estimate at
-  TT), and
-  the macro's figure is sixteen times tile 0, the least loaded tile, over a
-  run that includes filling and draining, so the steady full rate reads
-  higher (`runs/power_1_4.rst`); the power recovery of repair buffers after
-  routing saved too little and is not in the flow;
+  replay puts at 32% on top of the 1.5 tile's zero-delay figure (2.37 mW on
+  7.31 mW, an estimate at TT), and the macro's figure is sixteen times
+  tile 0, the least loaded tile, over a run that includes filling and
+  draining, so the steady full rate reads higher, 120.0 mW on the project's
+  estimate (`runs/release_1_5.rst`, `runs/power_1_4.rst`); the power
+  recovery of repair buffers after routing saved too little and is not in
+  the flow;
 - the port budgets of the macro count from one reference register, which
   the constraints pick as the one nearest the mean clock arrival, so a port
   figure can move by about 10 ps between two layouts with no change on its
