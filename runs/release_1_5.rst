@@ -249,6 +249,47 @@ against 1.423 mW, backward 0.506 against 0.456 mW). The repair after the
 tree now sizes far fewer of their cells (``slvt_1_5``), which is the likely
 cause, but we did not trace the rise to cells.
 
+``make power-stages`` on the same build gives tile 0 at each stage of the
+1.5 layout on the harness's draw (estimates, mW), beside 1.4's
+(``power_1_4``):
+
+.. list-table:: Tile 0 by stage, 1.5 against 1.4 (whole workload, mW)
+   :header-rows: 1
+
+   * - Class
+     - ``3_place_detail``
+     - ``4_cts``
+     - ``6_final``
+   * - clock network
+     - 0.2267 (0.2267)
+     - 1.1197 (1.1046)
+     - 1.0917 (1.0698)
+   * - flop clock pins
+     - 0.8393 (0.8393)
+     - 0.8266 (0.8222)
+     - 0.8260 (0.8222)
+   * - flop data
+     - 0.9384 (0.9384)
+     - 0.9486 (0.9474)
+     - 0.9420 (0.9377)
+   * - combinational
+     - 3.8352 (3.8350)
+     - 3.8777 (3.9327)
+     - 3.8988 (3.9231)
+   * - leakage
+     - 0.0360 (0.0354)
+     - 0.0401 (0.0668)
+     - 0.0426 (0.0671)
+   * - tile
+     - 5.8757 (5.8748)
+     - 6.8126 (6.8737)
+     - 6.8011 (6.8198)
+
+The placed tiles draw the same, spares included (0.6 uW). From the tree on,
+the stock tree's network costs 0.015 to 0.022 mW more than 1.4's, and the
+repair on failing paths alone saves 0.055 mW of combinational power and
+0.027 mW of leakage at the tree stage, which is where 1.5 gains.
+
 What was not run
 ----------------
 
@@ -256,6 +297,5 @@ What was not run
   are the next job.
 * Sign-off's antenna check does not apply, since the kit's technology rules
   hold no antenna figures, and ASAP7 has no LVS deck.
-* The per-stage power tables were not run on the 1.5 layout.
 * The tree comparison ran sign-off's power, slack and clock groups on each
   tree, not the whole sign-off of the tree that was not kept.

@@ -95,3 +95,4 @@ release_1_5,mlse_tile,sign-off,35.8,0,10.1,0,0,4413.4,51577c2 repeated on 2026-1
 release_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,51577c2 repeated on 2026-12-25: SIGNOFF PASS on the release bars (31 checks); every own check; hand-off and routed array trial pass
 hold_skew_1_5,mlse_top,trace,,,6.6,,,,worst hold by views is scan_en to overrun_q/SE (+8.3 flat; +29.0 in 1.4); tiles 7-8 skew 5.3 ps at FF from strip wires beside the trunk's west half (2.7 in 1.4)
 release_1_5,mlse_tile,power points and glitch,,,,,,,51577c2 build with the power scripts of 79d8f42: macro 120.00 / 117.64 / 67.86 / 14.69 mW at full / feed / half / idle (estimates); tile 0 glitch 2.374 mW on 7.311 mW (rule of 1.4 allows 2.658)
+release_1_5,mlse_tile,power by stage,,,,,,,51577c2 build: tile 0 5.8757 / 6.8126 / 6.8011 mW at placement / tree / final (1.4: 5.8748 / 6.8737 / 6.8198); estimates on the harness draw
