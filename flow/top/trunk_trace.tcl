@@ -10,8 +10,8 @@ proc arrival {pin} {
     return [expr {($early + $late) / 2.0}]
 }
 
-# Wire capacitance of a net in fF, read from report_net, whose line reads
-# "Wire capacitance: N fF" or without the unit, depending on the build.
+# Wire capacitance of a net in fF, from the "Wire capacitance" line of
+# report_net.
 proc wire_capacitance {net} {
     set text [capture_report_net $net]
     if {![regexp {Wire capacitance:\s+([0-9.eE+-]+)} $text -> value]} {
