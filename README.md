@@ -24,7 +24,8 @@ alone, a drop-in for 1.4. The design is described in the
 
 Every figure of release 1.5 comes from the clean `make signoff` run of
 release 1.5, recorded in `runs/release_1_5.rst`, on commit 51577c2, unless
-another run is named. Release 1.4's figures come from its own release run
+another run is named. The same run, repeated on that commit in a clean clone
+on 2026-12-25, gave the same verdicts and figures. Release 1.4's figures come from its own release run
 (`runs/release_1_4.rst`, commit 1cdbc60).
 
 | Target | Limit | 1.5 (`release_1_5`) | 1.4 (`release_1_4`) |
