@@ -112,9 +112,9 @@ for 14.9 um and above M4 wires for 56.5 um. That gives 1.4 ps at the half
 buffers. The scan enable's repair chain (``net884``) now runs beside the
 quarter 1 net for 46.8 um. Pair 3's net rose from 10.07 to 12.40 fF and
 pair 4's from 8.84 to 10.54 fF, which adds 1.2 ps more on the west side.
-For pair 4 and three other pair nets no top wire lies beside or under the
-run, so that part is not explained by the top's wires, and the tile's
-abstract under the pair nets was not examined.
+For pair 4 and two other pair nets (1 and 6) no top wire lies beside or
+under the run, so that part is not explained by the top's wires, and the
+tile's abstract under the pair nets was not examined.
 
 Both effects follow from where the strip's repair buffers and their wires
 landed. The 1.1 record found the same mechanism (``neighbour_skew``). No
