@@ -369,6 +369,7 @@ FORCE:
 .DELETE_ON_ERROR:
 
 -include flow/top/top.mk
+-include flow/eco.mk
 -include flow/tile/tree_compare.mk
 -include checks/checks.mk
 -include checks/power_checks.mk
