@@ -15,4 +15,20 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.sha
 
 eco-sources: $(ECO_SRC)/applied
 
-.PHONY: eco-sources
+# SYNTHESIS OF THE PATCHED TOP
+# The patched top with the 1.5 top's script, settings and black box. The
+# equivalence check of the ECO configuration takes it as the resynthesized RTL.
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_SYNTH_TOP = $(BUILD)/eco/synth/mlse_top
+
+$(ECO_SYNTH_TOP)/inputs.sha: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(ECO_RTL) tools/synth.tcl tools/tools.mk constraints/mlse_top.func.sdc,$(LIBS_SS) TILES=$(TILES))
+
+$(ECO_SYNTH_TOP)/netlist.v: $(ECO_SYNTH_TOP)/inputs.sha
+	BLACKBOX=mlse_tile PARAMETERS=TILES=$(TILES) \
+	$(SYNTH_RUN) mlse_top constraints/mlse_top.func.sdc $(ECO_SYNTH_TOP) $(ECO_RTL) >$(ECO_SYNTH_TOP)/synth.log 2>&1 \
+	|| { tail -20 $(ECO_SYNTH_TOP)/synth.log; exit 1; }
+
+synth-top-eco: $(ECO_SYNTH_TOP)/netlist.v
+
+.PHONY: eco-sources synth-top-eco
