@@ -10,7 +10,7 @@
 +  // In cycles from a dropped segment's last beat (W), a clear beat (C) and a
 +  // reset cycle (c) on the pins, with t the dropping tile.
 +  localparam int OVERRUN_DELAY = 5;          // err_overrun high from W + 5 + t
-+  localparam int CLEAR_LATENCY = 2;          // err_overrun low from C + 2
++  localparam int CLEAR_LATENCY = 2;          // from a clear beat to err_overrun low
 +  localparam int RESET_FLAG_CYCLES = 3;      // err_overrun low through c + 3
  
    typedef logic [511:0] segment_samples_t;   // 64 samples, sample 0 in bits 7:0
