@@ -25,3 +25,57 @@ name = "mlse_tile"
 lef = "build/tile/mlse_tile.lef"
 gds = "build/tile/mlse_tile.gds"
 lib = { slow = "build/tile/mlse_tile_SS.lib", typical = "build/tile/mlse_tile_TT.lib", fast = "build/tile/mlse_tile_FF.lib" }
+
+# OVERRUN CLEAR FAULTS
+# One fault of the clear in the patched copy each. The overrun run meets every
+# one with the flag high. The random run never drops a segment, so its flag
+# stays low and only a clear that sets the flag shows there.
+[[fault]]
+name = "clear_without_valid"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_without_valid build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_without_type"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_without_type build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_bit_66"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_bit_66 build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_bit_68"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_bit_68 build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_over_drop"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_over_drop build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_over_reset"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_over_reset build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_late"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_late build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_early"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_early build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_after_chain"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_after_chain build/eco/src"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+name = "clear_sets_flag"
+build = "make eco-sources && sh tests/cases/clear_faults.sh clear_sets_flag build/eco/src"
+fails = "bench:run/test=random,seed=2"
