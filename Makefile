@@ -264,7 +264,7 @@ SIGNOFF = signoff
 SIGNOFF_JOBS = 8
 CI_DIR = $(BUILD)/ci
 CI_STEPS = ci-flow equiv-tile equiv-tile-bad model-check check-scale-table check-power-assertions ci-bench-tile ci-bench-top \
-           ci-early-tile ci-early-top ci-checks check-selftest
+           ci-bench-top-eco ci-early-tile ci-early-top ci-checks check-selftest
 
 ci:
 	@mkdir -p $(CI_DIR); passed=0; failed=0; \

@@ -31,4 +31,10 @@ $(ECO_SYNTH_TOP)/netlist.v: $(ECO_SYNTH_TOP)/inputs.sha
 
 synth-top-eco: $(ECO_SYNTH_TOP)/netlist.v
 
-.PHONY: eco-sources synth-top-eco
+# CONTINUOUS INTEGRATION OF THE PATCHED BENCH
+# The function groups of the ECO configuration. Its faults of the clear stand
+# in for the mutant draw, to keep CI near 20 minutes.
+ci-bench-top-eco: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/mlse_top_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,faults --out $(CI_DIR)/bench_top_eco
+
+.PHONY: eco-sources synth-top-eco ci-bench-top-eco
