@@ -224,7 +224,7 @@
      int next;
      int segment;
      longint segment_end;
-@@ -973,6 +1055,111 @@
+@@ -973,6 +1055,112 @@
        idle_cycles(delay - 1);
        pulse_reset(RESET_CYCLES);
      end
@@ -239,6 +239,7 @@
 +      channel.set_taps(DEFAULT_TAPS);
 +      send_clear(1'b1, source.range(1, SCALE_CODES - 1), 8'hFF, channel_taps());
 +      send_clear(1'b0, 0, 8'h00, channel_taps());
++      // the first drop of a round meets the flag low
 +      offsets.delete();
 +      case (round)
 +        0: offsets = '{-1, 0, 1, NO_CLEAR, -3};
@@ -267,16 +268,16 @@
 +    reset_clears = 0;
 +  endtask
 +
-+  // Back-to-back sample beats from reset drop the second segment of every
-+  // tile, one every three cycles. Drop i of the round gets a clear beat that
-+  // lowers the flag offsets[i] cycles after the drop's due cycle, so 0 is the
-+  // drop's own cycle. Drops past the list, or marked NO_CLEAR, get none.
 +  // The earliest offset for drop i, in tile i, whose clear beat can still
 +  // follow the drop's last beat.
 +  function automatic int earliest_offset(int tile);
 +    return CLEAR_LATENCY + 1 - OVERRUN_DELAY - tile;
 +  endfunction
 +
++  // Back-to-back sample beats from reset drop the second segment of every
++  // tile, one every three cycles. Drop i of the round gets a clear beat that
++  // lowers the flag offsets[i] cycles after the drop's due cycle, so 0 is the
++  // drop's own cycle. Drops past the list, or marked NO_CLEAR, get none.
 +  task automatic clear_round(int plan[$], int beats);
 +    longint clear_cycles[$];
 +    longint due;
@@ -336,7 +337,7 @@
    endtask
  
    // RESET IN MID-TRAFFIC
-@@ -1038,6 +1225,7 @@
+@@ -1038,6 +1226,7 @@
    // RANDOM TAPS AND SAMPLES
    task automatic test_random();
      tap_set_t taps;
@@ -344,7 +345,7 @@
      for (int phase = 0; phase < 12; phase++) begin
        taps = (source.chance(50)) ? random_taps() : channel_taps();
        send_config(8'(source.range(0, 255)), taps);
-@@ -1337,6 +1525,20 @@
+@@ -1337,6 +1526,20 @@
      code_at_reset = 0;
      reset_codes = 0;
      values = new(TILES);
@@ -365,7 +366,7 @@
      sample_mode = 0;
      for (int b = 0; b < SEGMENT_BEATS; b++) begin
        offset_known[b] = 0;
-@@ -1457,6 +1659,32 @@
+@@ -1457,6 +1660,32 @@
          report("no sample beat in the first cycle after reset");
      end
  
