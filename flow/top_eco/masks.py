@@ -12,27 +12,34 @@ names = {(int(layer), int(datatype)): name for name, layer, datatype in re.finda
 
 
 # Placed cells stand as instances, which must be the same in both, since a
-# metal-only change moves, adds or removes none. Each layer is then compared
-# flat, cells and tiles included.
+# metal-only change moves, adds or removes none; their own layouts come from
+# the same libraries. What the layouts draw themselves is then compared: the
+# top cell's shapes with those of the DEF's via cells placed in it.
 def top_layout(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    placed = [(inst.cell.name, str(inst.dcplx_trans)) for inst in top.each_inst() if not inst.cell.name.startswith("VIA_")]
-    return layout, top, sorted(placed)
+    placed = []
+    drawn = {index: db.Region(top.shapes(index)) for index in layout.layer_indexes()}
+    for inst in top.each_inst():
+        if not inst.cell.name.startswith("VIA_"):
+            placed.append((inst.cell.name, str(inst.dcplx_trans)))
+            continue
+        for index in layout.layer_indexes():
+            if not inst.cell.shapes(index).is_empty():
+                drawn[index].insert(db.Region(inst.cell.shapes(index)).transformed(inst.cplx_trans))
+    return layout, drawn, sorted(placed)
 
 
-before, before_top, before_placed = top_layout(before_path)
-after, after_top, after_placed = top_layout(after_path)
+before, before_drawn, before_placed = top_layout(before_path)
+after, after_drawn, after_placed = top_layout(after_path)
 if before_placed != after_placed:
     sys.exit(f"placed cells differ: {len(before_placed)} in {before_path}, {len(after_placed)} in {after_path}")
 
 
-def shapes(layout, top, info):
+def shapes(layout, drawn, info):
     index = layout.find_layer(info)
-    if index is None:
-        return db.Region()
-    return db.Region(top.begin_shapes_rec(index))
+    return db.Region() if index is None else drawn[index]
 
 
 # LAYERS
@@ -43,8 +50,8 @@ changed = []
 for key in sorted(infos):
     info = infos[key]
     name = names.get(key, f"{info.layer}/{info.datatype}")
-    old = {str(polygon) for polygon in shapes(before, before_top, info).each()}
-    new = {str(polygon) for polygon in shapes(after, after_top, info).each()}
+    old = {str(polygon) for polygon in shapes(before, before_drawn, info).each()}
+    new = {str(polygon) for polygon in shapes(after, after_drawn, info).each()}
     if old == new:
         print(f"same     {name}: {len(old)} shapes")
         continue
