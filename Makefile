@@ -340,7 +340,8 @@ check-scale-table:
 # then on the macro (which needs the tile's run), then the own checks on the
 # routed levels, the hand-off views and the array trial on them, the proofs
 # of the routed tile and of the RTL against the folded 1.3.1 RTL, and the
-# power measures' assertions with their changed copies. A level that
+# power measures' assertions with their changed copies. Release 1.5.1 then
+# follows on the routed 1.5 macro (eco-levels). A level that
 # does not give SIGNOFF PASS fails the target at its end, after the hand-off
 # has been built from the routed databases, so that one call shows every miss.
 # A release starts from an empty build/ with SIGNOFF_ARGS=--release and names
@@ -353,6 +354,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top || failed="$$failed mlse_top"; \
 	$(MAKE) --no-print-directory views-top checks-routed checks handoff array-trial array-trial-bad || exit 1; \
 	$(MAKE) --no-print-directory equiv-tile-final path-classes-tile check-power-selftest equiv-rtl-fold equiv-rtl-fold-bad || exit 1; \
+	$(MAKE) --no-print-directory eco-levels || failed="$$failed eco-levels"; \
 	for level in mlse_tile mlse_top; do \
 	    case " $$failed " in *" $$level "*) continue;; esac; \
 	    python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \

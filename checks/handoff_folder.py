@@ -104,17 +104,21 @@ if "MANIFEST" in present:
         "signoff mlse_top": r"signoff mlse_top SIGNOFF (PASS|OPEN|FAIL) mlse_top\b.*",
     }
     # A release names itself. One built by an ECO also names the ECO and
-    # carries the verdicts of both ECO levels besides those of the levels it
-    # started from.
+    # carries the ECO'd macro's verdict besides those of the levels it
+    # started from, and the tile ECO's where the tile was changed. A
+    # metal-only ECO names the spares that it uses and the masks that change.
     if "release" in entries:
         patterns["release"] = r"release \d+(\.\d+)+"
     if "eco" in entries:
         patterns.update({
             "release": r"release \d+(\.\d+)+",
             "eco": r"eco \S.*",
-            "signoff mlse_tile_eco": r"signoff mlse_tile_eco SIGNOFF (PASS|OPEN|FAIL) mlse_tile_eco\b.*",
             "signoff mlse_top_eco": r"signoff mlse_top_eco SIGNOFF (PASS|OPEN|FAIL) mlse_top_eco\b.*",
         })
+        if "signoff mlse_tile_eco" in entries:
+            patterns["signoff mlse_tile_eco"] = r"signoff mlse_tile_eco SIGNOFF (PASS|OPEN|FAIL) mlse_tile_eco\b.*"
+        else:
+            patterns.update({"spares": r"spares( spare_\w+)+", "masks": r"masks( [A-Z]+\d)+"})
     for key, pattern in patterns.items():
         if key not in entries:
             problems.append(f"no {key} line")

@@ -9,6 +9,8 @@ parser.add_argument("run")
 parser.add_argument("reports", nargs="+")
 parser.add_argument("--release", help="release of the hand-off, such as 1.4")
 parser.add_argument("--eco", help="the ECO that the release is built by")
+parser.add_argument("--spares", help="change table of a metal-only ECO, whose spares the manifest names")
+parser.add_argument("--masks", help="mask comparison of a metal-only ECO, whose last line names the masks that change")
 arguments = parser.parse_args()
 manifest_path, run_name, reports = arguments.manifest, arguments.run, arguments.reports
 
@@ -21,6 +23,19 @@ if arguments.release:
     lines.append("release " + arguments.release)
 if arguments.eco:
     lines.append("eco " + arguments.eco)
+if arguments.spares:
+    with open(arguments.spares) as stream:
+        rows = [line.split("\t") for line in stream.read().splitlines()[1:] if line.strip()]
+    used = sorted({row[0] for row in rows if row[0].startswith("spare_")})
+    if not used:
+        raise SystemExit(f"{arguments.spares} uses no spare")
+    lines.append("spares " + " ".join(used))
+if arguments.masks:
+    with open(arguments.masks) as stream:
+        last = stream.read().splitlines()[-1]
+    if not last.startswith("masks ") or len(last.split()) < 2:
+        raise SystemExit(f"{arguments.masks} ends without its masks line: {last}")
+    lines.append(last)
 lines += ["commit " + commit + (" modified" if changes else ""), "run " + run_name]
 
 # VERDICTS
