@@ -259,7 +259,8 @@ quarter lane, 13.28 GSym/s, needs all 16 tiles (see Speed grade).
 A segment that breaks the rule is dropped. The tile still inserts its three
 beats in the segment's own slot, with ``out_valid`` high and every LLR at 0, so
 that the decoder's symbol count holds. The tile raises ``overrun`` and the top
-holds ``err_overrun`` until reset. A dropped segment does not count as accepted.
+holds ``err_overrun`` until reset, or in release 1.5.1 until a clear (see
+Overrun clear). A dropped segment does not count as accepted.
 
 Latency
 -------
@@ -2343,6 +2344,257 @@ with the spare stage's record and holds these figures:
 On the routed levels it also reports, for each group, the distance from its
 clock gate to the nearest free-clock root leaf and that leaf's clock latency
 against the mean of every register, at SS.
+
+Overrun clear (release 1.5.1)
+-----------------------------
+
+In release 1.5 ``err_overrun`` stays high until reset, and a reset of the
+macro drops the link, so an overrun that the chip's firmware has logged
+cannot be cleared in service. Release 1.5.1 lets a configuration beat clear
+it. It is the first metal-only change on the spares of release 1.5. The base
+layers of 1.5 stay as they are, and the clear is built from strip spares and
+new wires alone. The tile is not changed, and no tile spare is used.
+
+Function
+~~~~~~~~
+
+A configuration beat with bit 67 of ``in_data`` high clears ``err_overrun``.
+Bits 127:68 stay ignored, and bit 67 writes no tap and no code, so one beat
+may write taps, the scale code and the clear together. A sample beat with
+bit 67 high clears nothing, because the bit is sample data there, and
+neither does a cycle with ``in_valid`` low. The interface description gives
+the field (section Configuration beat) and the rule as software sees it
+(section Rate rule and overrun).
+
+The clear is decoded from the input register::
+
+   overrun_clear = input_valid_q & input_type_q & input_data_q[67]
+
+and the flag's register ``overrun_q`` loads 0 under the output reset, else 1
+on any tile's ``overrun`` pulse, else its own value with the clear taken
+out. A beat on the west pins in cycle ``C`` is in the input register in
+cycle ``C + 1``, so the clear is taken at the end of ``C + 1`` and
+``err_overrun`` is low from ``C + 2``. The valid term matters because the
+input register's data bits sit behind a clock gate and keep bit 67 of the
+last beat through idle cycles.
+
+A tile's ``overrun`` pulse comes in cycle ``L + 1`` of the schedule under
+Latency and goes straight south to the strip, so for a segment of tile
+``t`` whose last beat is on the pins in cycle ``W`` it reaches the flag's D
+pin in cycle ``W + 4 + t``, and ``err_overrun`` is high from ``W + 5 + t``,
+as in 1.5.
+
+.. list-table:: A clear beat on the pins in cycle ``C``
+   :header-rows: 1
+
+   * - Case
+     - At the flag's D pin in cycle ``C + 1``
+     - ``err_overrun``
+   * - the clear alone
+     - ``overrun_q`` with the clear taken out, 0
+     - low from ``C + 2``
+   * - a drop pulse of tile ``t`` in the same cycle (``W = C - 3 - t``)
+     - the drop pulse, 1
+     - stays high, so the overrun is not lost
+   * - a drop of tile ``t`` in flight (``W > C - 3 - t``)
+     - 0, and the drop pulse follows in cycle ``W + 4 + t``
+     - low from ``C + 2``, high again from ``W + 5 + t``
+   * - reset, ``rst_n`` low at the pin in a cycle ``c`` with ``c <= C + 1 <= c + 2``
+     - 0 from the output reset, whatever the clear and the drops
+     - low through ``c + 3``, as under Reset
+
+The drops that a clear removes are therefore those whose pulse reached the
+flag by cycle ``C``, that is every drop with ``W <= C - 4 - t``, and a drop of
+a segment ending later sets the flag again. A clear beat in a reset cycle is
+lost with the input register, and one in the first cycles after reset lands
+while the output reset still holds the flag low, so neither has an effect
+that can be seen.
+
+The clear must be taken at the west end, beside the input register, because
+the drop pulses do not travel the chain. Taken after the chain, for example
+from tile 15's chain outputs about 19 cycles after the pins, it would erase
+drops of segments that end after the clear beat. With a clear beat in cycle
+``C`` and tile 0 dropping the segment whose last beat is in ``C + 1``,
+``err_overrun`` would rise at ``C + 6`` and the late clear would lower it
+at ``C + 19``, and every drop with ``C < W <= C + 13 - t`` would be lost in
+the same way (design review, finding K1).
+
+Spares
+~~~~~~
+
+The gates are not computed by a tool. They are written by hand onto the
+strip groups' mix, as a change table of spare pins and nets
+(``eco/overrun_clear.tsv``), so that the change reads as a netlist. The
+input register stands at the strip's west end (``input_data_q[67]`` at
+x = 15 um, ``input_valid_q`` and ``input_type_q`` at x = 36 um), and
+``overrun_q`` at x = 397 um beside the clock root and ``scan_en``, so the
+clear's wire is about 370 um long. The decode uses group g01 at the west
+end, buffers of g03, g05 and g07 repeat the inverted clear about every
+100 um, and the OR-AND of g08, 21 um west of the flag, joins it to the flag's
+hold term. The design's flops give only their inverted output, so the decode
+starts from the QN nets.
+
+.. list-table:: Spares of the overrun clear
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Output
+   * - ``spare_g01_nor2`` (NOR2x1)
+     - configuration beat in the input register
+     - QN of ``input_valid_q`` (``_00465_``) and of ``input_type_q``
+       (``_00464_``)
+     - ``eco_config_beat``
+   * - ``spare_g01_inv`` (INVx1)
+     - bit 67 of the input register
+     - QN of ``input_data_q[67]`` (``_00206_``)
+     - ``eco_clear_bit``
+   * - ``spare_g01_nand2`` (NAND2x1)
+     - clear, inverted
+     - ``eco_config_beat``, ``eco_clear_bit``
+     - ``eco_clear_n_1``
+   * - ``spare_g03_buf``, ``spare_g05_buf``, ``spare_g07_buf`` (BUFx2)
+     - repeaters
+     - ``eco_clear_n_1``, ``eco_clear_n_2``, ``eco_clear_n_3``
+     - ``eco_clear_n_2``, ``eco_clear_n_3``, ``eco_clear_n_4``
+   * - ``spare_g08_oa21`` (OA21x2)
+     - ``overrun_q`` held unless cleared
+     - A1 ``eco_clear_n_4``, B ``overrun_q`` (``net455``), A2 left on its tie
+       net, so Y = A1 & B
+     - ``eco_flag_hold``, onto pin E of the flag's OR5 (``_06941_``) in place
+       of ``net455``
+
+The OR5 already ORs the tiles' drop pulses with the hold term, so the drop
+keeps its priority over the clear without a new gate. The change uses 7 of
+the 224 strip spares and leaves 217. The tile's 31 groups (434 spares a tile,
+6,944 in the macro) are all unused.
+
+The ECO
+~~~~~~~
+
+The 1.5 RTL, model, testbench and scripts stay as they are, so that make
+rebuilds the 1.5 databases, and the ECO starts from the routed 1.5 macro of
+the same build. The function is a patch in ``eco/`` (RTL, model and
+testbench), which make applies to a copy. The ECO's route stage
+(``flow/top_eco/route.tcl``) then works on the 1.5 DEF:
+
+* it clears ``dont_touch`` on the spares that the table uses and on no
+  other;
+* it moves each pin of the table onto the table's net, off the group's
+  tie net for a spare input and off ``net455`` for pin E of the OR5 (spare
+  outputs are on no net), and it creates the new nets, which are named
+  ``eco_*``;
+* it fails unless every touched net has exactly one driver;
+* it turns every other routed net into special wiring with the same shapes,
+  because the router moves the wires of ordinary nets, the clock trunk's
+  included, and keeps still only special ones;
+* it routes the touched nets alone.
+
+A script (``flow/top_eco/splice_def.py``) splices the touched nets' new
+wiring into the 1.5 DEF and fails if the cells, pins or vias of the two
+differ. The final database, netlists, parasitics, GDS and views are written
+from that DEF. No cell is added, removed, moved or resized, fill included.
+
+On the trial (``eco_trial_1_5_1``, on the release build of 1.5) the clear's
+path took 560 ps from the input register's clock pin to the flag's D pin
+and closed combinationally with +349.9 ps of setup at SS, with the flow's
+extraction. The clear is therefore taken at ``C + 1`` and no spare flop is
+used. Had it not closed, one stage on a spare flop near the west end would
+have moved the clear to ``C + 2``.
+
+Layers and masks
+~~~~~~~~~~~~~~~~
+
+The new wires are routed on M2 to M4. A trial on M2 to M5 took M5 on one
+net only, and the router kept to M2 to M4 when held to them, with no marker
+on any new wire. The masks that change are M1, V1, M2, V2, M3, V3 and M4. M1
+changes only by the enclosures of the V1 cuts on the spares' and flops'
+pins and of the cuts that the tie wires give up, and no M1 wire is drawn.
+The base layers and M5 to M9 with V4 to V8 are those of 1.5. The GDS
+comparison of the two layouts (``flow/top_eco/masks.py``) names the layers
+that differ and fails if a placed cell differs.
+
+The clock trunk is held by its nets and by the frozen check's clock-tree
+kind, not by its layers. Its wires run on M4 to M7 and its buffers' pins
+reach down through V1, M2 and M3, so a layer list with the trunk's layers
+would leave the clear no route. The frozen table of the ECO's sign-off
+configuration starts from the routed 1.5 macro, keeps its ports, base
+layers, placement, pins, pin order, outline and clock tree, and holds M5 to
+M9 and V4 to V8.
+
+Targets
+~~~~~~~
+
+The ECO's own targets follow from the table. Every 1.5 figure is also held
+at 1.000 ns: setup and hold at every corner and in both modes, port
+budgets, insertion, skew and neighbour skew, IR drop, the SLVT share and
+the Liberty views against flat timing. The macro's power goal of at most
+120.0 mW stays.
+
+.. list-table:: Targets of the macro ECO
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - cells added
+     - 0
+     - the change only rewires spares that are placed already
+   * - cells removed
+     - 0
+     - no cell of 1.5 is removed, spares, ties and fill included
+   * - cells resized
+     - 0
+     - each spare is used with the master it has
+   * - cells moved
+     - 0
+     - the base layers are kept
+   * - nets rerouted
+     - at most 16
+     - the table's 11 nets and the 5 tie nets that its spares leave
+       (``spare_g01_low``, ``spare_g03_low``, ``spare_g05_low``,
+       ``spare_g07_low``, ``spare_g08_low``)
+
+The table's 11 nets are 4 nets of 1.5 that gain or lose a pin (``_00206_``,
+``_00464_``, ``_00465_``, ``net455``) and the 7 new nets (``eco_config_beat``,
+``eco_clear_bit``, ``eco_clear_n_1`` to ``eco_clear_n_4``,
+``eco_flag_hold``). Every other net is held as special wiring, so the router
+can move none.
+
+The worst hold of the 1.5 macro is on the flag's register (shift mode, FF,
+``scan_en`` to the scan enable of ``overrun_q``). The change touches only the
+register's D side, and the release record gives that path before and after.
+
+Verification
+~~~~~~~~~~~~
+
+The patched testbench carries the clear in its existing ``overrun`` and
+``random`` runs, so sign-off still runs twelve within 40 s, and in every run
+the monitor's flag rule is "a segment was dropped since the later of reset
+and the last clear taken", checked against the model in every cycle. The
+``overrun`` run covers a clear with the flag low and with it high, in the
+cycle in which a drop pulse reaches the flag and one cycle before and
+after, with a drop in flight whose erasures then leave at their latency, in
+reset and just after it, together with a drop and a reset, and in a beat
+that also writes taps and the code. It also sends a sample beat with bit 67
+high, an idle cycle with ``in_type`` and bit 67 high, and bits 66 and 68
+alone. It prints these cases on its ``clear:`` line and fails if one is
+missing. The ``random`` run sets bit 67 at random in its configuration
+beats, one in two, and the other runs keep it at 0. Ten faults of the clear
+(``tests/cases/clear_faults.sh``, among them the clear taken from the last
+tile's chain outputs) stand in the ECO's sign-off configuration, and
+``make signoff`` runs the full mutant draw on the patched RTL, while CI runs
+the faults in its place. Sign-off's equivalence check takes the patched
+synthesis, and the project's own sequential proof checks the ECO'd final
+netlist against the patched RTL, reporting an undecided proof as
+undecided. The spare check runs on the ECO'd macro with the change table.
+It holds every spare outside the table as in 1.5 and each used spare at its
+site and master with the table's connections alone, and it fails on a used
+spare missing from the table and on a table spare left tied.
+
+The first spare flop is not used by this change, so the clock rule for a
+used flop (section Spare cells) remains untried.
 
 Verification
 ------------
