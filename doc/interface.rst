@@ -57,7 +57,8 @@ Macro ports
      - out
      - 1
      - south
-     - a segment was dropped since reset, held until reset
+     - a segment was dropped since reset, held until reset (in release 1.5.1
+       since the later of reset and the last clear taken)
    * - ``scan_en``
      - in
      - 1
@@ -130,7 +131,9 @@ every tile under a mask.
      - scale write enable (release 1.3)
    * - 66:65
      - scale code (release 1.3)
-   * - 127:67
+   * - 67
+     - clear ``err_overrun`` (release 1.5.1)
+   * - 127:68
      - ignored
 
 Tap ``i`` is ``in_data[8+7i+6 : 8+7i]``, 7-bit two's complement. A tap whose mask
@@ -149,6 +152,12 @@ eighths of both LLRs of every decided symbol, as given in the specification's
 section "LLR scale", and code 0 gives the LLRs of release 1.2. The 1.2
 interface called bits 127:64 ignored, so software that sets bit 64 gets
 scaled LLRs from a 1.3 macro.
+
+In release 1.5.1 a beat with bit 67 high also clears ``err_overrun``, by the
+rule under Rate rule and overrun. Bit 67 writes no tap and no code, and a
+beat may write taps, the code and the clear together. The 1.5 interface
+called bit 67 ignored, so software that sets it clears the flag on a 1.5.1
+macro.
 
 LLR beat
 --------
@@ -200,6 +209,17 @@ dropped segment's last beat on the west pins and ``t = k mod TILES``, and stays
 high until reset. A dropped segment does not count as accepted, so the next
 segment of that tile is judged against the last one it accepted.
 
+In release 1.5.1 a configuration beat with bit 67 high on the west pins in
+cycle ``C`` clears ``err_overrun``, which is low from cycle ``C + 2``. The
+clear removes every drop with ``W <= C - 4 - t``. A drop with
+``W = C - 3 - t`` wins over the clear, so ``err_overrun`` stays high, and a
+drop with ``W > C - 3 - t`` sets it again from ``W + 5 + t``. A sample beat
+with bit 67 high and a cycle with ``in_valid`` low clear nothing. Reset wins
+over both the clear and the drops. With a drop counted from cycle
+``W + 5 + t`` and a clear from ``C + 2``, and a drop in the clear's own cycle
+counted after it, ``err_overrun`` is high exactly when a segment was dropped
+since the later of reset and the last clear taken.
+
 Reset
 -----
 
@@ -222,7 +242,8 @@ power-up the state of the macro is undefined.
 Requests on one resource
 ------------------------
 
-Two events can meet on the tap sets, on the beat count or on the LLR chain.
+Two events can meet on the tap sets, on the beat count, on the LLR chain
+or, in release 1.5.1, on ``err_overrun``.
 Between a configuration beat and a sample beat only their order in the stream
 counts, not the number of cycles between them. In the table, the first sample
 beat of segment ``k`` is beat ``3k``, which is also the last beat of segment
@@ -276,6 +297,23 @@ beat of segment ``k`` is beat ``3k``, which is also the last beat of segment
        than ``5 + t`` cycles before cycle ``c``, while ``err_overrun`` is low
      - reset wins, and the drop never shows on ``err_overrun``
      - ``overrun``
+   * - clear beat in cycle ``C`` and a drop of tile ``t`` with its last beat
+       in cycle ``C - 3 - t`` (release 1.5.1)
+     - the drop wins, and ``err_overrun`` stays high
+     - ``overrun``
+   * - clear beat in cycle ``C`` and a drop of tile ``t`` with
+       ``W > C - 3 - t`` (release 1.5.1)
+     - ``err_overrun`` is low from ``C + 2`` and high again from
+       ``W + 5 + t``. The dropped segment's erasure beats leave at the normal
+       latency.
+     - ``overrun``
+   * - clear beat in cycle ``c`` or in the two cycles after it
+       (release 1.5.1)
+     - no effect that shows, because ``err_overrun`` is low through ``c+3``
+     - ``overrun``
+   * - clear beat that also writes taps and the scale code (release 1.5.1)
+     - all three are applied, the taps and the code by the segment rule
+     - ``overrun``
 
 The test is the testbench run (``+test=`` name) in which the case occurs. Every
 run compares each LLR with the model. Where the outcome does not show in the
@@ -283,7 +321,8 @@ segment of the event itself, as with a lost write, the run sends segments after
 it whose LLRs differ between the two possible tap sets. Each run prints the
 cases it reached on its ``cases:`` line, and the ``config``, ``overrun`` and
 ``reset`` runs fail if one of their own cases did not occur. The scale runs of
-release 1.3 do the same on their ``scale:`` line.
+release 1.3 do the same on their ``scale:`` line, and the ``overrun`` run of
+release 1.5.1 on its ``clear:`` line.
 
 Tile ports
 ----------
