@@ -277,9 +277,64 @@ arc to the abstracts and the Liberty views. What the chip sees change:
 A segment that breaks the spacing rule is dropped. Its three LLR beats still
 leave in their own slot at the normal latency, with ``out_valid`` high and
 every LLR at 0, so the decoder reads erasures and its symbol count holds.
-``err_overrun`` rises and stays high until reset. The LLRs of each instance
+``err_overrun`` rises and stays high until reset, or in release 1.5.1 until
+a clear (see Overrun clear). The LLRs of each instance
 begin at stream symbol 8 of its own stream after reset, and symbols 0 to 7 get
 none.
+
+Overrun clear (release 1.5.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5.1 lets the chip clear ``err_overrun`` in service, without a
+reset that would drop the link. A configuration beat with bit 67 of
+``in_data`` high clears the flag two cycles after the beat is on the west
+pins, and a drop whose flag pulse has not reached the flag by then still
+sets it. The interface description gives the rule in cycles (section Rate
+rule and overrun). Bit 67 writes no tap and no code, so the clear can ride
+on a tap or scale write or go in a beat of its own with a zero mask and
+bit 64 low.
+
+Release 1.5.1 is not a drop-in for software that sets bit 67. The 1.5
+interface called the bit ignored, and the 1.5 testbench filled it at
+random, so software that fills the upper bits with other data clears the
+flag on a 1.5.1 macro whenever bit 67 happens to be high. Software that
+keeps bits 127:67 at 0 sees no change. Everything else is 1.5's: signal and
+supply pins, pin order, outline, the 1.000 ns grade, the latency of 140
+cycles, the LLRs, the scale code, the taps and their rules.
+
+The clear is a metal-only change on the routed 1.5 macro. It is built from
+seven spare cells of the strip and new wires, and the base layers, every
+cell and its place, the clock tree and the tile are those of 1.5. The tile's
+files in the hand-off folder are 1.5's.
+
+.. list-table:: Spare cells used and left in release 1.5.1
+   :header-rows: 1
+
+   * - Level
+     - Spares in 1.5
+     - Used
+     - Left
+   * - strip
+     - 224
+     - 7 (``spare_g01_nor2``, ``spare_g01_inv``, ``spare_g01_nand2``,
+       ``spare_g03_buf``, ``spare_g05_buf``, ``spare_g07_buf``,
+       ``spare_g08_oa21``)
+     - 217
+   * - each tile
+     - 434
+     - 0
+     - 434
+   * - macro
+     - 7,168
+     - 7
+     - 7,161
+
+No spare flop or clock gate is used, so the chain lengths and the clock
+sinks are those of 1.5. The masks that change are M1, V1, M2, V2, M3, V3
+and M4. M1 changes only by via enclosures on the cells' pins. The base
+layers and M5 to M9 with V4 to V8 are those of 1.5. The macro's files in
+the hand-off folder are written again from the ECO'd layout (see Hand-off
+files).
 
 Clock
 -----
@@ -600,6 +655,11 @@ outline, supply straps and abstract are those of 1.2, so a chip that arrays
 the SPEF change with the tile, and so do the tile's chain lengths
 (``top_eco_1``). ``make array-trial-eco`` runs the array trial on that folder.
 
+Release 1.5.1 is handed over in the same files, from the ECO'd macro and
+the 1.5 tile. Its ``MANIFEST`` names release 1.5.1, the spares that the
+change uses and the masks that change, beside the commit, the run and the
+verdicts.
+
 ``make array-trial`` tries the folder as the chip team gets it. A script reads
 nothing but the hand-off folder, places five instances as one lane's column,
 and times the ports of one instance through the views. Its record is
@@ -625,7 +685,8 @@ Not checked
 * Antennas are not checked. The kit's technology rules hold no antenna
   figures, so sign-off's antenna check does not apply, the flow inserts no
   diode, and the abstracts carry no antenna areas on the macro's pins.
-* The spares have not been used by any change yet. A used spare flop is
-  clocked from its group's spare clock gate on a free-clock root leaf of the
-  tile's tree, which the farthest groups reach over about 27 um in the tile
-  and up to 182 um in the strip.
+* Release 1.5.1 uses seven gates of the strip's spares and no spare flop.
+  A used spare flop is clocked from its group's spare clock gate on a
+  free-clock root leaf of the tile's tree, which the farthest groups reach
+  over about 27 um in the tile and up to 182 um in the strip. No change has
+  tried this yet.
