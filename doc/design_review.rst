@@ -714,3 +714,102 @@ requirements, the whole plan, the earlier reviews and the lock.
        from the spare stage's database.
      - ``check-utilization`` in CI and in the release run.
      - ``release_1_5``
+
+Review of the overrun clear (release 1.5.1)
+-------------------------------------------
+
+Release 1.5.1 adds a clear of ``err_overrun`` on bit 67 of the configuration
+beat as a metal-only ECO on the routed 1.5 macro, built from strip spares.
+The plan for it was reviewed in the same way as the earlier ones. The rows
+that rest on the release run name ``release_1_5_1``, which has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 8 24 29 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Last pass
+   * - K1
+     - The plan offered tile 15's chain outputs as the clear's source, about
+       19 cycles after the pins. Drop pulses do not travel the chain, and
+       each tile's ``overrun`` reaches the flag's D pin at ``W + 4 + t``. A
+       clear beat at ``C`` with tile 0 dropping the segment whose last beat
+       is at ``C + 1`` raises ``err_overrun`` at ``C + 6`` and clears it at
+       ``C + 19``, so every drop with ``C < W <= C + 13 - t`` is lost.
+     - serious
+     - The clear is decoded from the input register alone and taken at the
+       end of ``C + 1``, with the flag low from ``C + 2``. It removes the
+       drops with ``W <= C - 4 - t``, and a drop pulse in the clear's cycle
+       keeps the flag high (specification, section Overrun clear).
+     - The patched bench's ``overrun`` run with its clear cases (a drop
+       pulse in the clear's cycle, one cycle before and one after, a drop in
+       flight), and the fault ``clear_after_chain``, which takes the clear
+       from the last tile's chain outputs and must fail that run.
+     - ``release_1_5_1``, not run yet
+   * - K2
+     - The plan placed ``overrun_q`` with the output stage. The 1.5 hold
+       trace puts it at x = 397 um beside the clock root and ``scan_en``,
+       with spare groups g08 and g09 about 21 and 27 um away. The "short"
+       east source was about 405 um and the west source about 370 um, not
+       the strip's length.
+     - serious
+     - The specification gives the flag's place and the groups near it, and
+       a trial routed the clear's nets on the 1.5 DEF before the patch was
+       written. The path closed combinationally with +349.9 ps at SS on the
+       flow's extraction.
+     - The trial in the 1.5.1 run record.
+     - ``eco_trial_1_5_1``
+   * - K3
+     - The clock trunk runs on M4 to M7 under a spacing rule, and its
+       buffers' pins reach down through V1, M2 and M3. A frozen layer list
+       with the trunk's layers forbids every change on M2 to M7, so the
+       clear has no legal route.
+     - serious
+     - The trunk is held by its nets, as special wiring in the ECO's route
+       stage, and by the frozen check's clock-tree kind. The layer list
+       holds only the layers that the trial's routes do not take, M5 to M9
+       and V4 to V8.
+     - The ECO's frozen check (clock-tree kind and held layers), and the
+       masks that change as listed in the release record and the hand-off
+       ``MANIFEST``.
+     - ``release_1_5_1``, not run yet
+   * - K4
+     - Sign-off runs at most twelve bench runs within 40 s together, and the
+       macro already lists twelve at 40 s. The bench's monitor, common to
+       every run, reports "err_overrun fell before reset" on any clear of a
+       high flag, and "left without err_overrun" when a dropped segment's
+       zero beats leave after a clear.
+     - serious
+     - The clear's cases go into the existing ``overrun`` and ``random``
+       runs, and the monitor's flag rule becomes "a segment was dropped
+       since the later of reset and the last clear taken", checked against
+       the model in every cycle of every run.
+     - The patched bench's ``overrun`` and ``random`` runs, and the ten
+       faults of the clear in the ECO's sign-off configuration.
+     - ``release_1_5_1``, not run yet
+   * - K5
+     - A used spare flop behind its group's spare clock gate adds sinks, and
+       the clock-tree kind compares cells, places and sinks, so the frozen
+       check fails with no ``except`` entry.
+     - serious in that branch
+     - Branch not taken. The path closed combinationally (+349.9 ps), so no
+       spare flop or gate is used and no ``except`` entry is needed.
+     - The trial in the 1.5.1 run record.
+     - ``eco_trial_1_5_1``
+
+One minor item needs no row. The patched bench of 1.3.1 with its coverage
+and mutants took about 6 minutes and the CI of 1.5 about 15, so CI runs the
+clear's faults on the patched RTL in place of the mutant draw, and ``make
+signoff`` runs the full draw. The review also looked for the following and
+found them absent. The tile's drop signal is a one-cycle pulse, so it does
+not set the flag again after a clear. A clear in reset or in the first
+cycles after it does nothing, because the output reset holds the flag low
+through ``c + 3``. A stale ``input_data_q[67]`` with ``in_valid`` low clears
+nothing. A combinational change touches only the flag's D side, not the
+scan enable or the clock of its hold path. The strip groups' mix builds the
+clear, and setup on a buffered 370 um wire was estimated near 0.5 ns of the
+1.000 ns period.
