@@ -2404,8 +2404,8 @@ as in 1.5.
      - low through ``c + 3``, as under Reset
 
 The drops that a clear removes are therefore those whose pulse reached the
-flag by cycle ``C``, that is every drop with ``W <= C - 4 - t``, and a drop of
-a segment ending later sets the flag again. A clear beat in a reset cycle is
+flag by cycle ``C``, that is every drop with ``W <= C - 4 - t``. Every later
+drop keeps the flag high or sets it again. A clear beat in a reset cycle is
 lost with the input register, and one in the first cycles after reset lands
 while the output reset still holds the flag low, so neither has an effect
 that can be seen.
