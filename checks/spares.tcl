@@ -70,7 +70,8 @@ if {$layout eq ""} {
 set area_def [optional AREA_DEF]
 set libs [optional LIBS]
 set spef [optional SPEF]
-foreach file [concat $layout $env(RECORD) $area_def $libs $spef] {
+set table [optional TABLE]
+foreach file [concat $layout $env(RECORD) $area_def $libs $spef $table] {
     if {![file readable $file]} {
         verdict_fail "$file is missing"
     }
@@ -182,6 +183,53 @@ if {[dict size $sites] == 0} {
     verdict_fail "$env(RECORD) records no spare group"
 }
 
+# ECO TABLE
+# A metal-only change is a table of connections: a header line that starts
+# with "instance", then one line a pin (instance, pin, net and a note). A
+# line on a spare_* instance is a pin of a used spare, and a line on any
+# other instance is a functional pin that moves to a new net. Unlisted
+# inputs of a used spare stay on its group's tie net.
+set used {}
+set moved_pins {}
+set notes {}
+if {$table ne ""} {
+    set stream [open $table]
+    set number 0
+    set header 0
+    while {[gets $stream line] >= 0} {
+        incr number
+        if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+        set fields [split $line \t]
+        if {!$header} {
+            if {[lindex $fields 0] ne "instance"} {
+                fault "table line $number is not the header (instance, pin, net, signal): $line"
+            }
+            set header 1
+            continue
+        }
+        lassign $fields instance pin net note
+        if {[llength $fields] ni {3 4} || ![regexp {^\S+$} $instance] || ![regexp {^\S+$} $pin]
+                || ![regexp {^\S+$} $net]} {
+            fault "table line $number is no connection: $line"
+            continue
+        }
+        if {[dict exists $notes $instance/$pin]} {
+            fault "table line $number lists $instance/$pin a second time"
+            continue
+        }
+        dict set notes $instance/$pin $note
+        if {[string match spare_* $instance]} {
+            dict set used $instance $pin $net
+        } else {
+            lappend moved_pins [list $instance $pin $net]
+        }
+    }
+    close $stream
+    if {[dict size $used] == 0} {
+        verdict_fail "$table lists no used spare"
+    }
+}
+
 # SPARES IN THE LAYOUT
 # The query for every spare is the instance name pattern spare_*.
 set spares {}
@@ -266,35 +314,64 @@ foreach group [lsort [dict keys $sites]] {
             fault "$name is [$inst getPlacementStatus], not FIRM"
         }
 
-        # Pins: outputs on no net, inputs on the group's own low net, which
+        # Pins: each pin that the table lists on its net, every other output
+        # on no net and every other input on the group's own low net, which
         # only the group's tie-low cell drives.
+        set listed [expr {[dict exists $used $name] ? [dict get $used $name] : {}}]
+        set found {}
+        set changed {}
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {[dict exists $listed $pin]} {
+                lappend found $pin
+                set listed_net [dict get $listed $pin]
+                if {$net_name eq $low_name} {
+                    fault "table spare $name/$pin is left tied to $low_name, not on $listed_net"
+                } elseif {$net_name ne $listed_net} {
+                    fault "table spare $name/$pin is on $net_name, not on $listed_net"
+                }
+                continue
+            }
             if {$function eq "tielo"} {
-                if {$net eq "NULL" || [$net getName] ne $low_name} {
+                if {$net_name ne $low_name} {
                     fault "$name/$pin does not drive $low_name"
+                    lappend changed "$pin on $net_name"
                 }
             } elseif {[$iterm isOutputSignal]} {
                 if {$net ne "NULL"} {
-                    fault "spare output $name/$pin is connected to net [$net getName]"
+                    fault "spare output $name/$pin is connected to net $net_name"
+                    lappend changed "$pin on $net_name"
                 }
             } elseif {$function eq "flop" && $pin in $flop_pins} {
                 if {$net eq "NULL"} {
                     fault "spare flop $name has its $pin pin untied"
-                } elseif {[$net getName] ne $low_name} {
-                    fault "spare flop $name has its $pin pin on net [$net getName], not tied to $low_name"
+                    lappend changed "$pin on $net_name"
+                } elseif {$net_name ne $low_name} {
+                    fault "spare flop $name has its $pin pin on net $net_name, not tied to $low_name"
+                    lappend changed "$pin on $net_name"
                 } else {
                     incr ties
                 }
             } elseif {$net eq "NULL"} {
                 fault "spare input $name/$pin is untied"
-            } elseif {[$net getName] ne $low_name} {
-                fault "spare input $name/$pin is connected to net [$net getName], not $low_name"
+                lappend changed "$pin on $net_name"
+            } elseif {$net_name ne $low_name} {
+                fault "spare input $name/$pin is connected to net $net_name, not $low_name"
+                lappend changed "$pin on $net_name"
             } else {
                 incr ties
             }
+        }
+        foreach pin [dict keys $listed] {
+            if {$pin ni $found} {
+                fault "the table lists $name/$pin, and [$master getName] has no signal pin $pin"
+            }
+        }
+        if {$table ne "" && $listed eq "" && [llength $changed] > 0} {
+            fault "$name is used and missing from the table: [join $changed {, }]"
         }
     }
 
@@ -334,6 +411,104 @@ foreach name [dict keys $recorded] {
     }
 }
 
+# USED SPARES
+# A net that a used spare drives reaches exactly the pins that the table
+# puts on it, and a moved functional pin stands on its listed net. A new
+# net (eco_*) that the table does not name is a change that it does not
+# record.
+if {$table ne ""} {
+    puts "used spares: [dict size $used] in $table"
+    puts [format "%-22s %-22s %-5s %-24s %s" spare master pin net signal]
+    set driven {}
+    foreach name [lsort [dict keys $used]] {
+        if {![dict exists $spares $name]} {
+            fault "table spare $name is not in the layout"
+            continue
+        }
+        set inst [dict get $spares $name]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [[$iterm getMTerm] getName]
+            if {![dict exists $used $name $pin]} continue
+            set net [$iterm getNet]
+            puts [format "%-22s %-22s %-5s %-24s %s" $name [[$inst getMaster] getName] $pin \
+                [expr {$net eq "NULL" ? "-" : [$net getName]}] [dict get $notes $name/$pin]]
+            if {[$iterm isOutputSignal]} {
+                dict set driven [dict get $used $name $pin] $name/$pin
+            }
+        }
+    }
+    foreach entry $moved_pins {
+        lassign $entry name pin net_name
+        set inst [$block findInst $name]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+        if {$iterm eq "NULL"} {
+            fault "the table moves $name/$pin, which the layout lacks"
+            continue
+        }
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        puts [format "%-22s %-22s %-5s %-24s %s" $name [[$inst getMaster] getName] $pin $actual [dict get $notes $name/$pin]]
+        if {$actual ne $net_name} {
+            fault "functional pin $name/$pin is on $actual, not on $net_name as the table moves it"
+        }
+    }
+
+    foreach net_name [lsort [dict keys $driven]] {
+        set listed {}
+        foreach name [dict keys $used] {
+            dict for {pin net} [dict get $used $name] {
+                if {$net eq $net_name} {
+                    lappend listed $name/$pin
+                }
+            }
+        }
+        foreach entry $moved_pins {
+            lassign $entry name pin net
+            if {$net eq $net_name} {
+                lappend listed $name/$pin
+            }
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            fault "net $net_name of the table is not in the layout"
+            continue
+        }
+        set reached {}
+        set drivers 0
+        foreach iterm [$net getITerms] {
+            lappend reached [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                incr drivers
+            }
+        }
+        if {$drivers != 1} {
+            fault "net $net_name has $drivers drivers"
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            fault "net $net_name of [dict get $driven $net_name] reaches a pin of the level"
+        }
+        foreach pin $reached {
+            if {$pin ni $listed} {
+                fault "net $net_name of [dict get $driven $net_name] reaches $pin, which the table does not list"
+            }
+        }
+        foreach pin $listed {
+            if {$pin ni $reached} {
+                fault "net $net_name of [dict get $driven $net_name] misses $pin, which the table lists"
+            }
+        }
+        set loads [lmap pin $reached {expr {$pin eq [dict get $driven $net_name] ? [continue] : $pin}}]
+        puts "net $net_name: [dict get $driven $net_name] to [join $loads {, }]"
+    }
+    set named [concat [lmap entry $moved_pins {lindex $entry 2}] {*}[lmap name [dict keys $used] {dict values [dict get $used $name]}]]
+    foreach net [$block getNets] {
+        if {[string match eco_* [$net getName]] && [$net getName] ni $named} {
+            fault "net [$net getName] is in the layout and not in the table"
+        }
+    }
+}
+
 # DONT_TOUCH
 # DEF has no field for it, so it is judged only where the layout carries it,
 # and always on a database.
@@ -344,9 +519,15 @@ foreach inst [$block getInsts] {
         break
     }
 }
+# The ECO stage clears it on the used spares, so theirs is reported only.
 if {$carried} {
+    set released {}
     foreach name [dict keys $spares] {
-        if {![[dict get $spares $name] isDoNotTouch]} {
+        if {[dict exists $used $name]} {
+            if {![[dict get $spares $name] isDoNotTouch]} {
+                lappend released $name
+            }
+        } elseif {![[dict get $spares $name] isDoNotTouch]} {
             fault "$name is not dont_touch"
         }
     }
@@ -356,7 +537,12 @@ if {$carried} {
             fault "tie net spare_${group}_low is not dont_touch"
         }
     }
-    puts "dont_touch: judged on every spare and tie net"
+    if {$table eq ""} {
+        puts "dont_touch: judged on every spare and tie net"
+    } else {
+        puts "dont_touch: judged on every unused spare and tie net, cleared on [llength $released]\
+            of [dict size $used] used spares"
+    }
 } else {
     puts "dont_touch: the layout carries none, so it is not judged here"
 }
@@ -927,4 +1113,8 @@ if {[llength $faults] > 0} {
     puts "SPARES FAIL: [llength $faults] faults"
     exit 1
 }
-puts "SPARES PASS: [dict size $sites] groups, [dict size $spares] spares"
+if {$table eq ""} {
+    puts "SPARES PASS: [dict size $sites] groups, [dict size $spares] spares"
+} else {
+    puts "SPARES PASS: [dict size $sites] groups, [dict size $spares] spares, [dict size $used] used as $table gives"
+}
