@@ -30,7 +30,8 @@ define expect_failure
 endef
 
 .PHONY: checks checks-routed check-pins check-floorplan check-floorplan-tile check-floorplan-top check-reset-x \
-        check-scan-shift check-utilization check-slvt check-spares check-spares-tile check-spares-top check-flat-timing \
+        check-scan-shift check-utilization check-slvt check-spares check-spares-tile check-spares-top check-spares-top-eco \
+        check-flat-timing \
         check-clock check-liberty check-selftest
 
 checks: check-pins check-floorplan check-reset-x check-scan-shift check-utilization check-slvt check-spares
@@ -203,6 +204,23 @@ check-spares-top: $(call corner_libs,SS) $$(LAYOUT_INPUTS)
 	$(call run_check,spares_top,$(SPARES_ENV) LEVEL=top DB=$(SPARES_TOP_DB) RECORD=$(TOP_SPARES_RECORD) \
 	SPEF=$(SPARES_TOP_SPEF) $(CHECK_PNR) checks/spares.tcl,SPARES PASS)
 
+# SPARES AFTER A METAL-ONLY CHANGE
+# The ECO'd macro against the record of the 1.5 macro that it starts from
+# and the change's table. A DEF of it is read with the tile's abstract
+# where SPARES_ECO_DEF is given. The clock tree is the 1.5 macro's, so the
+# root leaves' latency is reported here without parasitics.
+TOP_ECO_DIR ?= $(BUILD)/top_eco
+SPARES_ECO_DB ?= $(TOP_ECO_DIR)/final.odb
+SPARES_ECO_DEF ?=
+SPARES_ECO_TILE_LEF ?= $(TOP_TILE_LEF)
+SPARES_ECO_RECORD ?= $(TOP_SPARES_RECORD)
+SPARES_ECO_TABLE ?= eco/overrun_clear.tsv
+spares_eco_layout = $(if $(SPARES_ECO_DEF),$(KIT_ENV) TILE_LEF=$(SPARES_ECO_TILE_LEF) DEF=$(SPARES_ECO_DEF),DB=$(SPARES_ECO_DB))
+
+check-spares-top-eco: $(call corner_libs,SS)
+	$(call run_check,spares_top_eco,$(SPARES_ENV) LEVEL=top $(spares_eco_layout) RECORD=$(SPARES_ECO_RECORD) \
+	TABLE=$(SPARES_ECO_TABLE) $(CHECK_PNR) checks/spares.tcl,SPARES PASS)
+
 # FLAT TIMING
 # Setup and hold of every chain hop and port at the slow and the fast corner,
 # in both modes.
@@ -314,6 +332,14 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	$(call expect_failure,selftest_spares_firm,LEVEL=tile AREA_DEF=tests/cases/spares_tile_area.def \
 	DB=$(CHECK_DIR)/spares_dont_touch.odb RECORD=tests/cases/spares_tile_good.tsv $(CHECK_PNR) \
 	checks/spares.tcl,spare_g01_maj is LOCKED$(COMMA) not FIRM)
+	$(call run_check,selftest_spares_eco_good,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_eco.def \
+	RECORD=tests/cases/spares_tile_good.tsv TABLE=tests/cases/spares_tile_eco.tsv $(CHECK_OPENROAD) checks/spares.tcl,SPARES PASS)
+	$(call expect_failure,selftest_spares_eco_unlisted,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_eco_unlisted.def \
+	RECORD=tests/cases/spares_tile_good.tsv TABLE=tests/cases/spares_tile_eco.tsv \
+	$(CHECK_OPENROAD) checks/spares.tcl,spare_g02_inv is used and missing from the table)
+	$(call expect_failure,selftest_spares_eco_tied,$(SPARES_SELFTEST_ENV) DEF=tests/cases/spares_tile_eco_tied.def \
+	RECORD=tests/cases/spares_tile_good.tsv TABLE=tests/cases/spares_tile_eco.tsv \
+	$(CHECK_OPENROAD) checks/spares.tcl,table spare spare_g01_oa21/B is left tied to spare_g01_low)
 	$(call expect_failure,selftest_spares_top,$(KIT_ENV) LEVEL=top TILE_LEF=tests/cases/spares_mini_tile.lef \
 	DEF=tests/cases/spares_top_clock.def RECORD=tests/cases/spares_top_clock.tsv $(CHECK_OPENROAD) \
 	checks/spares.tcl,lies within a site of tile clock net tile_clock)
