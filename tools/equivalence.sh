@@ -13,7 +13,13 @@ libraries=""
 for lib in $LIBS_SS; do
     libraries="$libraries --lib $lib"
 done
-gatesyn ref --top "$top" $libraries --remove-port scan_out --findings "$job/in/findings.txt" \
+
+# BLACKBOX names modules that both sides compare at their pins alone.
+boxes=""
+for module in $BLACKBOX; do
+    boxes="$boxes --blackbox $module"
+done
+gatesyn ref --top "$top" $libraries $boxes --remove-port scan_out --findings "$job/in/findings.txt" \
     -o "$job/in/ref.v" "$@" >"$job/ref.log" 2>&1 || { tail -20 "$job/ref.log"; exit 1; }
 
 # The RTL ties scan_out low and the netlist drives it from the chains, so the
@@ -51,7 +57,7 @@ clock: ['clk']
 constants: {scan_en: 0}
 report_json: report.json
 log_file: eqcheck.log
-budget_wall_s: 900
+budget_wall_s: ${EQUIV_BUDGET_S:-900}
 threads: ${FLOW_THREADS:-8}
 YAML
 
@@ -60,8 +66,34 @@ status=0
 eqcheck --config job.yaml >run.log 2>&1 || status=$?
 tail -5 run.log
 cd "$root"
-if [ $status -ne 0 ]; then
-    echo "equivalence: $top not proved (exit $status), see $job/run.log"
-    exit 1
-fi
-echo "equivalence: $top proved equal to its RTL"
+
+# Only exit 0 with an EQUIVALENT verdict in the report passes. Exit 1 names
+# the outputs and box pins that differ, and exit 2 is no answer within the
+# budget, which is undecided and fails like a difference.
+verdict=$(python3 -c "import json, sys; print(json.load(open(sys.argv[1])).get('verdict', ''))" "$job/report.json" 2>/dev/null || true)
+case $status in
+    0)
+        if [ "$verdict" != EQUIVALENT ]; then
+            echo "equivalence: $top not proved (exit 0 with verdict '$verdict'), see $job/run.log"
+            exit 1
+        fi
+        echo "equivalence: $top proved equal to its RTL"
+        ;;
+    1)
+        python3 - "$job/report.json" <<'PYTHON' || true
+import json, sys
+points = [entry.get("golden", "") for entry in json.load(open(sys.argv[1]))["comparison"]["differences"]]
+print("equivalence: differs at " + ", ".join(points))
+PYTHON
+        echo "equivalence: $top not proved (exit 1), the netlist differs from its RTL, see $job/run.log"
+        exit 1
+        ;;
+    2)
+        echo "equivalence: $top not proved (exit 2), undecided within budget_wall_s, see $job/run.log"
+        exit 1
+        ;;
+    *)
+        echo "equivalence: $top not proved (exit $status), the job or an input was refused, see $job/run.log"
+        exit 1
+        ;;
+esac
