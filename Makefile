@@ -17,7 +17,7 @@ export LIBS_FF = $(call kit_libs,FF,LVT SLVT)
 export TECH_LEF = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
-.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad timing-tile path-classes-tile slvt-trace-tile clock-power-tile picture-tile picture-tile-spares picture-tile-routed clean-tile FORCE
+.PHONY: all signoff ci ci-bench-tile ci-bench-top ci-early-tile ci-early-top ci-checks model-check synth-tile synth-top floorplan-tile place-tile cts-tile route-tile final-tile views-tile tile signoff-tile ci-flow equiv-tile equiv-tile-final equiv-tile-bad equiv-top-eco-final equiv-top-eco-bad timing-tile path-classes-tile slvt-trace-tile clock-power-tile picture-tile picture-tile-spares picture-tile-routed clean-tile FORCE
 all: place-tile
 
 # A file that another target makes must exist, or the step stops with its name.
@@ -255,6 +255,39 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 	@if $(EQUIV_RUN) $(CURDIR)/$(BUILD)/equiv/mlse_tile_bad $(CURDIR)/$(BUILD)/equiv/bad/2_place_global.v mlse_tile $(RTL) \
 	    >$(BUILD)/equiv/bad/run.log 2>&1; then echo "equiv-tile-bad: the changed netlist was proved"; exit 1; fi
 	@grep 'not proved (exit 1)' $(BUILD)/equiv/bad/run.log || { tail -20 $(BUILD)/equiv/bad/run.log; exit 1; }
+
+# MACRO AFTER THE OVERRUN CLEAR
+# The ECO'd macro's final netlist against the patched top RTL, each tile
+# compared at its pins as a black box. The 1.5 netlist must fail the same
+# proof at err_overrun, and so must the ECO'd netlist with the clear taking
+# bit 67 uninverted. A proof cut short must end undecided and fail too.
+TOP_ECO_DIR ?= $(BUILD)/top_eco
+ECO_RTL_DIR ?= $(BUILD)/eco/src/rtl
+ECO_RTL = $(sort $(wildcard $(ECO_RTL_DIR)/*.v))
+ECO_BASE_NETLIST ?= $(TOP_DIR)/final.v
+ECO_TABLE ?= eco/overrun_clear.tsv
+EQUIV_ECO_DIR = $(BUILD)/equiv/mlse_top_eco
+equiv_top_eco = $(3) BLACKBOX=mlse_tile $(EQUIV_RUN) $(EQUIV_ECO_DIR)/$(1) $(2) mlse_top $(ECO_RTL)
+
+define equiv_top_eco_fails
+	@if $(call equiv_top_eco,$(1),$(2),$(4)) >$(EQUIV_ECO_DIR)/$(1).log 2>&1; then \
+	    echo "equiv-top-eco-bad: $(1) was proved"; exit 1; fi
+	@grep '$(3)' $(EQUIV_ECO_DIR)/$(1).log || { tail -20 $(EQUIV_ECO_DIR)/$(1).log; exit 1; }
+endef
+
+equiv-top-eco-final:
+	$(call need,$(TOP_ECO_DIR)/final.v,the macro ECO writes it)
+	$(call need,$(ECO_RTL_DIR)/mlse_top.v,make eco-sources writes the patched RTL)
+	$(call equiv_top_eco,final,$(TOP_ECO_DIR)/final.v)
+
+equiv-top-eco-bad:
+	$(call need,$(TOP_ECO_DIR)/final.v $(ECO_BASE_NETLIST) $(ECO_TABLE),the macro ECO and the 1.5 macro write them)
+	$(call need,$(ECO_RTL_DIR)/mlse_top.v,make eco-sources writes the patched RTL)
+	@mkdir -p $(EQUIV_ECO_DIR)
+	python3 tests/cases/equiv_clear_polarity.py $(ECO_TABLE) $(TOP_ECO_DIR)/final.v $(EQUIV_ECO_DIR)/clear_polarity.v
+	$(call equiv_top_eco_fails,release_1_5,$(ECO_BASE_NETLIST),differs at err_overrun)
+	$(call equiv_top_eco_fails,clear_polarity,$(EQUIV_ECO_DIR)/clear_polarity.v,differs at err_overrun)
+	$(call equiv_top_eco_fails,cut_short,$(TOP_ECO_DIR)/final.v,undecided,EQUIV_BUDGET_S=0.01)
 
 # CONTINUOUS INTEGRATION
 # Each step is a make target of its own, so that one failure does not hide the
