@@ -30,7 +30,7 @@ define expect_failure
 endef
 
 .PHONY: checks checks-routed check-pins check-floorplan check-floorplan-tile check-floorplan-top check-reset-x \
-        check-scan-shift check-utilization check-slvt check-spares check-spares-tile check-spares-top check-spares-top-eco \
+        check-scan-shift check-utilization check-slvt check-spares check-spares-tile check-spares-top check-spares-top-eco eco-table-copy \
         check-flat-timing \
         check-clock check-liberty check-selftest
 
@@ -220,6 +220,19 @@ spares_eco_layout = $(if $(SPARES_ECO_DEF),$(KIT_ENV) TILE_LEF=$(SPARES_ECO_TILE
 check-spares-top-eco: $(call corner_libs,SS)
 	$(call run_check,spares_top_eco,$(SPARES_ENV) LEVEL=top $(spares_eco_layout) RECORD=$(SPARES_ECO_RECORD) \
 	TABLE=$(SPARES_ECO_TABLE) $(CHECK_PNR) checks/spares.tcl,SPARES PASS)
+
+# The table's connections made, unrouted, on a copy of the routed 1.5 macro,
+# so that the check and the macro's proof can be tried before the ECO stage
+# has run (SPARES_ECO_DB and TOP_ECO_DIR then name the copy).
+ECO_COPY_BASE ?= $(TOP_DIR)/final.odb
+ECO_COPY_DIR = $(BUILD)/eco_table_copy
+
+eco-table-copy:
+	@mkdir -p $(ECO_COPY_DIR)
+	DB=$(ECO_COPY_BASE) TABLE=$(SPARES_ECO_TABLE) OUT_DB=$(ECO_COPY_DIR)/final.odb OUT_DEF=$(ECO_COPY_DIR)/final.def \
+	OUT_VERILOG=$(ECO_COPY_DIR)/final.v $(CHECK_PNR) tests/cases/eco_table_copy.tcl >$(ECO_COPY_DIR)/copy.log 2>&1 \
+	|| { tail -20 $(ECO_COPY_DIR)/copy.log; exit 1; }
+	@tail -1 $(ECO_COPY_DIR)/copy.log
 
 # FLAT TIMING
 # Setup and hold of every chain hop and port at the slow and the fast corner,
