@@ -429,10 +429,11 @@ if {$table ne ""} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set pin [[$iterm getMTerm] getName]
-            if {![dict exists $used $name $pin]} continue
             set net [$iterm getNet]
+            set note [expr {[dict exists $notes $name/$pin] ? [dict get $notes $name/$pin] : "(not in the table)"}]
             puts [format "%-22s %-22s %-5s %-24s %s" $name [[$inst getMaster] getName] $pin \
-                [expr {$net eq "NULL" ? "-" : [$net getName]}] [dict get $notes $name/$pin]]
+                [expr {$net eq "NULL" ? "-" : [$net getName]}] $note]
+            if {![dict exists $used $name $pin]} continue
             if {[$iterm isOutputSignal]} {
                 dict set driven [dict get $used $name $pin] $name/$pin
             }
