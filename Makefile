@@ -263,7 +263,6 @@ equiv-tile-bad: $(TILE_DIR)/2_place_global.odb
 # bit 67 uninverted. A proof cut short must end undecided and fail too.
 TOP_ECO_DIR ?= $(BUILD)/top_eco
 ECO_RTL_DIR ?= $(BUILD)/eco/src/rtl
-ECO_RTL = $(sort $(wildcard $(ECO_RTL_DIR)/*.v))
 ECO_BASE_NETLIST ?= $(TOP_DIR)/final.v
 ECO_TABLE ?= eco/overrun_clear.tsv
 EQUIV_ECO_DIR = $(BUILD)/equiv/mlse_top_eco

@@ -186,6 +186,7 @@ SPARES_TILE_DB ?= $(TILE_DIR)/6_final.odb
 SPARES_TOP_DB ?= $(TOP_DIR)/final.odb
 SPARES_TILE_SPEF ?= $(call flat_spef,tile,SS)
 SPARES_TOP_SPEF ?= $(call flat_spef,top,SS)
+SPARES_TOP_TABLE ?=
 ifeq ($(CHECK_STAGE),placed)
 SPARES_TILE_DB = $(TILE_DIR)/2_place_global.odb
 SPARES_TOP_DB = $(TOP_DIR)/3_place.odb
@@ -202,7 +203,7 @@ check-spares-tile: $(call corner_libs,SS) $$(LAYOUT_INPUTS)
 
 check-spares-top: $(call corner_libs,SS) $$(LAYOUT_INPUTS)
 	$(call run_check,spares_top,$(SPARES_ENV) LEVEL=top DB=$(SPARES_TOP_DB) RECORD=$(TOP_SPARES_RECORD) \
-	SPEF=$(SPARES_TOP_SPEF) $(CHECK_PNR) checks/spares.tcl,SPARES PASS)
+	$(if $(SPARES_TOP_TABLE),TABLE=$(SPARES_TOP_TABLE)) SPEF=$(SPARES_TOP_SPEF) $(CHECK_PNR) checks/spares.tcl,SPARES PASS)
 
 # SPARES AFTER A METAL-ONLY CHANGE
 # The ECO'd macro against the record of the 1.5 macro that it starts from

@@ -8,10 +8,6 @@ TOP_ECO_DIR = $(BUILD)/top_eco
 TOP_ECO_START = $(TOP_DIR)/final.def
 ECO_TABLE = eco/overrun_clear.tsv
 
-# The routes keep to M2 to M4, with V1 to V3, which the trial showed to be
-# enough (runs/release_1_5_1.rst). Every other layer is held.
-ECO_LAYERS = M2-M4
-
 TOP_ECO_ENV = OUT=$(CURDIR)/$(TOP_ECO_DIR) TILE_LEF=$(CURDIR)/$(TILE_DIR)/mlse_tile.lef \
               TILE_LIB_SS=$(CURDIR)/$(TILE_DIR)/mlse_tile_SS.lib TILE_LIB_TT=$(CURDIR)/$(TILE_DIR)/mlse_tile_TT.lib \
               TILE_LIB_FF=$(CURDIR)/$(TILE_DIR)/mlse_tile_FF.lib \
@@ -23,11 +19,11 @@ eco_session = cd $(TOP_ECO_DIR) && $(TOP_ECO_ENV) $(1) $(PNR) -exit -no_splash -
 
 # ROUTE
 $(TOP_ECO_DIR)/route.sha: FORCE
-	$(call stamp,$(TOP_ECO_START) $(ECO_TABLE) $(TILE_DIR)/mlse_tile.lef flow/top_eco/route.tcl,$(CELL_LEFS) ECO_LAYERS=$(ECO_LAYERS))
+	$(call stamp,$(TOP_ECO_START) $(ECO_TABLE) $(TILE_DIR)/mlse_tile.lef flow/top_eco/route.tcl,$(CELL_LEFS))
 
 $(TOP_ECO_DIR)/route.def: $(TOP_ECO_DIR)/route.sha
 	$(call need,$(TOP_ECO_START),build the 1.5 macro first (make top))
-	$(call eco_session,START=$(CURDIR)/$(TOP_ECO_START) TABLE=$(CURDIR)/$(ECO_TABLE) ECO_LAYERS=$(ECO_LAYERS)) \
+	$(call eco_session,START=$(CURDIR)/$(TOP_ECO_START) TABLE=$(CURDIR)/$(ECO_TABLE)) \
 	$(CURDIR)/flow/top_eco/route.tcl >route.log 2>&1 || { tail -30 $(CURDIR)/$(TOP_ECO_DIR)/route.log; exit 1; }
 
 route-top-eco: $(TOP_ECO_DIR)/route.def
@@ -38,8 +34,8 @@ route-top-eco: $(TOP_ECO_DIR)/route.def
 $(TOP_ECO_DIR)/final.def: $(TOP_ECO_DIR)/route.def flow/top_eco/splice_def.py
 	python3 flow/top_eco/splice_def.py $(TOP_ECO_START) $< $(TOP_ECO_DIR)/touched_nets.txt $@
 
-$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/final.def flow/top_eco/final.tcl
-	$(call eco_session,) $(CURDIR)/flow/top_eco/final.tcl >final.log 2>&1 || { tail -30 $(CURDIR)/$(TOP_ECO_DIR)/final.log; exit 1; }
+$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/final.def flow/top_eco/final.tcl $(ECO_TABLE)
+	$(call eco_session,TABLE=$(CURDIR)/$(ECO_TABLE)) $(CURDIR)/flow/top_eco/final.tcl >final.log 2>&1 || { tail -30 $(CURDIR)/$(TOP_ECO_DIR)/final.log; exit 1; }
 
 $(TOP_ECO_DIR)/final.v $(TOP_ECO_DIR)/final_pg.v: $(TOP_ECO_DIR)/final.odb ;
 

@@ -126,7 +126,9 @@ foreach name $touched {
 }
 
 # ROUTING
-set_routing_layers -signal $env(ECO_LAYERS)
+# M2 to M4 were enough in the trial, which also tried M2 to M5. Every other
+# layer is held.
+set_routing_layers -signal M2-M4
 global_route -verbose
 detailed_route -output_drc $env(OUT)/route_drc.rpt -verbose 1
 
