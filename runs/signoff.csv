@@ -30,3 +30,19 @@ mlse_top,setup_slack_ns,0.105961
 mlse_top,synth_cells,1165
 mlse_top,timed_endpoints,13182
 mlse_top,wire_length_um,80096.9
+mlse_top_eco,bench_latency_cycles,140
+mlse_top_eco,bench_latency_spread_cycles,0
+mlse_top_eco,bench_symbols_per_56_cycles,768
+mlse_top_eco,cell_area_um2,469.505
+mlse_top_eco,core_area_um2,8315.03
+mlse_top_eco,die_area_um2,126038
+mlse_top_eco,excepted_endpoints,0
+mlse_top_eco,exceptions,1
+mlse_top_eco,hold_slack_ns,0.006299
+mlse_top_eco,latency_change_between_runs,0
+mlse_top_eco,period_ns,1
+mlse_top_eco,power_mw,112.899
+mlse_top_eco,setup_slack_ns,0.105992
+mlse_top_eco,synth_cells,1169
+mlse_top_eco,timed_endpoints,13182
+mlse_top_eco,wire_length_um,80522.2
