@@ -205,5 +205,15 @@ Each run that decided something has a record of its own:
        skew comes from strip wires beside the trunk; no spare is involved and
        nothing is changed
      - 51577c2 build, scripts at f4dd347
+   * - ``eco_trial_1_5_1``
+     - the overrun clear's nets routed through seven strip spares on the
+       routed 1.5 macro with every other net held: the clear closes
+       combinationally (+349.9 ps at SS) on M2 to M4, and seven masks change
+     - 51577c2 build, scripts at 58b2225
+   * - ``record_1_5_1``
+     - the ECO'd macro's first whole sign-off run, with its figures recorded:
+       SIGNOFF PASS, no cell added, removed, resized or moved, 16 nets
+       rerouted, every 1.5 figure held
+     - 51577c2 build, scripts at 14385f7
 
 The pictures are drawn from the placed and routed DEF of each level.

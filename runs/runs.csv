@@ -96,3 +96,5 @@ release_1_5,mlse_top,sign-off,106.0,0,6.6,0,0,469.5,51577c2 repeated on 2026-12-
 hold_skew_1_5,mlse_top,trace,,,6.6,,,,worst hold by views is scan_en to overrun_q/SE (+8.3 flat; +29.0 in 1.4); tiles 7-8 skew 5.3 ps at FF from strip wires beside the trunk's west half (2.7 in 1.4)
 release_1_5,mlse_tile,power points and glitch,,,,,,,51577c2 build with the power scripts of 79d8f42: macro 120.00 / 117.64 / 67.86 / 14.69 mW at full / feed / half / idle (estimates); tile 0 glitch 2.374 mW on 7.311 mW (rule of 1.4 allows 2.658)
 release_1_5,mlse_tile,power by stage,,,,,,,51577c2 build: tile 0 5.8757 / 6.8126 / 6.8011 mW at placement / tree / final (1.4: 5.8748 / 6.8737 / 6.8198); estimates on the harness draw
+eco_trial_1_5_1,mlse_top,ECO route,96.7,0,9.5,0,0,469.5,overrun clear on the routed 1.5 macro through 7 strip spares; M2-M4 (M2-M5 also tried); flow extraction (macro worst setup and hold); clear +349.9 ps SS; scan_en to overrun_q/SE hold +10.3 before / +10.0 after at FF; 56 router markers as in 1.5 (M8 straps)
+record_1_5_1,mlse_top_eco,sign-off,106.0,0,6.3,0,0,469.5,SIGNOFF PASS (31 checks) with --record; frozen base layers and M5-M9; 0 cells added/removed/resized/moved; 16 nets rerouted; power 112.90 mW; hold +6.3 ps (1.5: +6.6)
