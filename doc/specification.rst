@@ -2494,7 +2494,9 @@ testbench), which make applies to a copy. The ECO's route stage
 A script (``flow/top_eco/splice_def.py``) splices the touched nets' new
 wiring into the 1.5 DEF and fails if the cells, pins or vias of the two
 differ. The final database, netlists, parasitics, GDS and views are written
-from that DEF. No cell is added, removed, moved or resized, fill included.
+from that DEF. A DEF carries no ``dont_touch``, so the final stage sets it
+again on every unused spare and every tie net, as in 1.5. No cell is added,
+removed, moved or resized, fill included.
 
 On the trial (``eco_trial_1_5_1``, on the release build of 1.5) the clear's
 path took 560 ps from the input register's clock pin to the flag's D pin
