@@ -720,8 +720,7 @@ Review of the overrun clear (release 1.5.1)
 
 Release 1.5.1 adds a clear of ``err_overrun`` on bit 67 of the configuration
 beat as a metal-only ECO on the routed 1.5 macro, built from strip spares.
-The plan for it was reviewed in the same way as the earlier ones. The rows
-that rest on the release run name ``release_1_5_1``, which has not run yet.
+The plan for it was reviewed in the same way as the earlier ones.
 
 .. list-table::
    :header-rows: 1
@@ -749,7 +748,7 @@ that rest on the release run name ``release_1_5_1``, which has not run yet.
        pulse in the clear's cycle, one cycle before and one after, a drop in
        flight), and the fault ``clear_after_chain``, which takes the clear
        from the last tile's chain outputs and must fail that run.
-     - ``release_1_5_1``, not run yet
+     - ``release_1_5_1``
    * - K2
      - The plan placed ``overrun_q`` with the output stage. The 1.5 hold
        trace puts it at x = 397 um beside the clock root and ``scan_en``,
@@ -776,7 +775,7 @@ that rest on the release run name ``release_1_5_1``, which has not run yet.
      - The ECO's frozen check (clock-tree kind and held layers), and the
        masks that change as listed in the release record and the hand-off
        ``MANIFEST``.
-     - ``release_1_5_1``, not run yet
+     - ``release_1_5_1``
    * - K4
      - Sign-off runs at most twelve bench runs within 40 s together, and the
        macro already lists twelve at 40 s. The bench's monitor, common to
@@ -790,7 +789,7 @@ that rest on the release run name ``release_1_5_1``, which has not run yet.
        the model in every cycle of every run.
      - The patched bench's ``overrun`` and ``random`` runs, and the ten
        faults of the clear in the ECO's sign-off configuration.
-     - ``release_1_5_1``, not run yet
+     - ``release_1_5_1``
    * - K5
      - A used spare flop behind its group's spare clock gate adds sinks, and
        the clock-tree kind compares cells, places and sinks, so the frozen
