@@ -215,5 +215,10 @@ Each run that decided something has a record of its own:
        SIGNOFF PASS, no cell added, removed, resized or moved, 16 nets
        rerouted, every 1.5 figure held
      - 51577c2 build, scripts at 14385f7
+   * - ``release_1_5_1``
+     - release 1.5.1, the overrun clear as a metal-only change on 1.5,
+       signed off on the tile, the 1.5 macro and the ECO'd macro on the
+       release bars with every own check
+     - 65a09fc
 
 The pictures are drawn from the placed and routed DEF of each level.

@@ -98,3 +98,4 @@ release_1_5,mlse_tile,power points and glitch,,,,,,,51577c2 build with the power
 release_1_5,mlse_tile,power by stage,,,,,,,51577c2 build: tile 0 5.8757 / 6.8126 / 6.8011 mW at placement / tree / final (1.4: 5.8748 / 6.8737 / 6.8198); estimates on the harness draw
 eco_trial_1_5_1,mlse_top,ECO route,96.7,0,9.5,0,0,469.5,overrun clear on the routed 1.5 macro through 7 strip spares; M2-M4 (M2-M5 also tried); flow extraction (macro worst setup and hold); clear +349.9 ps SS; scan_en to overrun_q/SE hold +10.3 before / +10.0 after at FF; 56 router markers as in 1.5 (M8 straps)
 record_1_5_1,mlse_top_eco,sign-off,106.0,0,6.3,0,0,469.5,SIGNOFF PASS (31 checks) with --record; frozen base layers and M5-M9; 0 cells added/removed/resized/moved; 16 nets rerouted; power 112.90 mW; hold +6.3 ps (1.5: +6.6)
+release_1_5_1,mlse_top_eco,sign-off,106.0,0,6.3,0,0,469.5,65a09fc clean make signoff --release: SIGNOFF PASS mlse_tile (29) / mlse_top (31) / mlse_top_eco (32); every own check; 1.5.1 hand-off and routed array trial pass; ECO DEF and GDS equal to record_1_5_1

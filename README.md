@@ -12,7 +12,9 @@ covers the scale in every tile. Release 1.4 is a power respin of both
 levels with the scale folded into the RTL, a drop-in for 1.3.1 at
 113.2 mW a macro against 137.8 mW. Release 1.5 is release 1.4 with spare
 cells in both levels, so that a later fix can be made in the metal layers
-alone, a drop-in for 1.4. The design is described in the
+alone, a drop-in for 1.4. Release 1.5.1 adds a clear of the overrun flag
+in the configuration beat, made from the strip's spares and new metal
+alone on the routed 1.5 macro. The design is described in the
 [specification](doc/specification.rst), its ports in the
 [interface description](doc/interface.rst), arraying in the
 [integration notes](doc/integration.rst), and the review of the plan in the
@@ -22,41 +24,52 @@ alone, a drop-in for 1.4. The design is described in the
 
 ## Results
 
-Every figure of release 1.5 comes from the clean `make signoff` run of
-release 1.5, recorded in `runs/release_1_5.rst`, on commit 51577c2, unless
-another run is named. The same run, repeated on that commit in a clean clone
-on 2026-12-25, gave the same verdicts and figures. Release 1.4's figures come from its own release run
-(`runs/release_1_4.rst`, commit 1cdbc60).
+Every figure of release 1.5.1 comes from the clean `make signoff` run of
+release 1.5.1 (`release_1_5_1`, commit 65a09fc, `runs/release_1_5_1.rst`),
+which built 1.5 and then the ECO on it, unless another run is named. The
+1.5 figures come from the release run of 1.5 (`runs/release_1_5.rst`,
+commit 51577c2), repeated on 2026-12-25 with the same verdicts and figures;
+those of 1.4 and earlier are in their own release records. The tile is the
+same in both columns.
 
-| Target | Limit | 1.5 (`release_1_5`) | 1.4 (`release_1_4`) |
+| Target | Limit | 1.5.1 (`release_1_5_1`) | 1.5 (`release_1_5`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks, the power goal included), release bars, with the spare check and every own check | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks), release bars |
-| Macro power at TT, sustained workload, sign-off's check | at most 120.0 mW | 112.9 mW (8.23 pJ a symbol at 13.71 GSym/s), without glitch power | 113.2 mW (8.25 pJ a symbol) |
-| Tile power at TT, same basis | none | 6.88 mW | 6.90 mW |
-| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +35.8 ps; macro +106.0 ps by views, +30.1 ps flat | tile +44.1 ps; macro +85.0 ps by views, +49.2 ps flat |
-| Hold at SS and FF, both modes | slack at least 0 | tile +10.1 ps at SS, +10.2 ps at FF; macro +6.6 ps (shift, FF) by views, +8.3 ps flat | tile +9.2 ps at SS, +9.7 ps at FF; macro +11.9 ps by views, +10.3 ps flat |
-| Chain hops, flat, hold at FF | slack at least 0 | +36.8 ps between tiles, +23.2 ps input stage to tile 0 | +31.0 ps, +28.6 ps |
-| Forward loop classes, routed tile, router's extraction, SS | slack at least 0 | tail +24.8 ps, ACS +36.5 ps | tail +35.0 ps, ACS +66.7 ps |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile (29 checks), mlse_top (31) and mlse_top_eco (31: frozen, the change's targets and the power goal included), release bars, with the spare check on the change table and every own check | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks), release bars |
+| Macro power at TT, sustained workload, sign-off's check | at most 120.0 mW | 112.9 mW (8.23 pJ a symbol at 13.71 GSym/s), without glitch power | 112.9 mW |
+| Tile power at TT, same basis | none | 6.88 mW | 6.88 mW |
+| Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +35.8 ps; macro +106.0 ps by views, +30.1 ps flat | the same |
+| Hold at SS and FF, both modes | slack at least 0 | tile +10.1 ps at SS, +10.2 ps at FF; macro +6.3 ps (shift, FF, `scan_en` to `overrun_q`) by views, +8.0 ps flat | tile the same; macro +6.6 ps by views, +8.3 ps flat |
+| Overrun clear, `input_type_q` to `overrun_q`, setup at SS | slack at least 0 | +349.9 ps (flow's extraction, `eco_trial_1_5_1`) | no clear |
+| Chain hops, flat, hold at FF | slack at least 0 | +36.8 ps between tiles, +23.2 ps input stage to tile 0 | the same |
+| Forward loop classes, routed tile, router's extraction, SS | slack at least 0 | tail +24.8 ps, ACS +36.5 ps (the 1.5 tile) | the same |
 | Throughput | 768 symbols per 56 cycles | 768, 13.71 GSym/s at 1.000 ns | the same |
 | Latency | constant, at most 160 cycles | 140, spread 0 in every run | the same |
-| Clock insertion | at most 595 ps | 419.4 ps SS, 317.4 ps TT, 260.4 ps FF | 411.4 ps SS, 311.0 ps TT, 254.7 ps FF |
-| Clock skew across the macro | at most 100 ps | 29.6 ps SS, 21.8 ps TT, 22.5 ps FF | 26.0 ps SS, 20.2 ps TT, 18.1 ps FF |
-| Neighbour skew at tile clock pins | at most 10 ps at FF | 5.3 ps FF (7.6 ps SS) | 2.7 ps FF (4.0 ps SS) |
-| Input and output delay | 445 ps and 555 ps outside | met at every corner | met at every corner |
-| SLVT share | at most 25% of cells | 1.9% tile, 1.9% macro | 13.4% tile, 13.3% macro |
-| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.23%; macro 0.82% VDD, 0.65% VSS | tile 0.24%; macro 0.82% VDD, 0.66% VSS |
-| Tile starting utilization | 60% (one point); 60 +/- 2% with spares | 60.8% functional, 61.7% with the spares, 67.7% routed | 60.8% at the floorplan, 67.3% routed |
+| Clock insertion | at most 595 ps | 419.4 ps SS, 317.4 ps TT, 260.4 ps FF | the same |
+| Clock skew across the macro | at most 100 ps | 29.6 ps SS, 21.8 ps TT, 22.5 ps FF | the same |
+| Neighbour skew at tile clock pins | at most 10 ps at FF | 5.3 ps FF (7.6 ps SS) | the same |
+| Input and output delay | 445 ps and 555 ps outside | met at every corner | the same |
+| SLVT share | at most 25% of cells | 1.9% tile, 1.9% macro | the same |
+| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.23%; macro 0.82% VDD, 0.65% VSS | the same |
+| Tile starting utilization | 60% (one point); 60 +/- 2% with spares | 60.8% functional, 61.7% with the spares, 67.7% routed | the same |
 | Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um; macro 810.432 x 155.520 um (unchanged) | the same |
-| Liberty views against flat timing | within 10 ps | widest gap 1.7 ps (tile), 2.4 ps (macro), SS, TT and FF, both modes | 1.4 ps, 2.1 ps |
-| Tile cells | planned 60,000 at most | 19,432 synthesized, 22,828 functional placed, and 434 spares | 19,432 synthesized, 23,037 placed |
-| Macro cells | about 490,000 placed | 368,634 functional (open, see below), and 7,168 spares | 372,006 |
-| Spare cells | 1.5% of the tile's cell area at most; every cell outside the forward recursion within 20 um of a group | tile 31 groups, 58.2 um2 (1.47%), farthest cell 19.7 um; strip 16 groups, 30.3 um2; 5.5 uW of leakage a macro at TT | none |
+| Liberty views against flat timing | within 10 ps | widest gap 1.7 ps (tile), 2.4 ps (macro), SS, TT and FF, both modes | the same |
+| Tile cells | planned 60,000 at most | 19,432 synthesized, 22,828 functional placed, and 434 spares | the same |
+| Macro cells | about 490,000 placed | 368,634 functional (open, see below), and 7,168 spares, 7 of them used by the clear | 368,634 and 7,168 spares |
+| Spare cells | 1.5% of the tile's cell area at most; every cell outside the forward recursion within 20 um of a group | tile 31 groups, 58.2 um2 (1.47%), farthest cell 19.7 um; strip 16 groups, 30.3 um2, 7 of 224 spares used; 5.5 uW of leakage a macro at TT | the same, none used |
+| Metal-only change (specification, section Overrun clear) | no cell added, removed, resized or moved; at most 16 nets rerouted; base layers and M5 to M9 held | 0, 0, 0, 0; 16 nets; frozen check passed; masks M1, V1, M2, V2, M3, V3, M4 change | none |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn | the same |
-| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um, +122.8 ps setup at SS and +33.1 ps hold at FF through the views; column routed with no overflow, violation or open | pass, +90.6 ps and +33.1 ps |
+| Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um, +122.8 ps setup at SS and +33.1 ps hold at FF through the views; column routed with no overflow, violation or open | the same |
+
+Release 1.5.1 holds every figure of 1.5. The macro's worst hold through the
+views is still the scan enable's path onto `overrun_q`, whose D side the
+change rewires: it reads +6.3 ps against +6.6 ps (+8.0 ps flat against
++8.3 ps), a shift that the flow's extraction gives as 0.3 ps from the new
+wires' coupling, with the path's cells and wires unchanged
+(`runs/release_1_5_1.rst`).
 
 Spares add no function and are not there for size: the cell counts of the
 size estimate count functional cells alone, and the spares stand beside them.
-The tile's SLVT share fell because the timing repair after the clock tree and
+Against 1.4 (`runs/release_1_5.rst`), the tile's SLVT share fell because the timing repair after the clock tree and
 at global routing now changes only the cells of failing paths
 (`runs/slvt_1_5.rst`), and the tile's tree takes the tree builder's own slew
 aim again, after a like-for-like comparison on the 1.5 placement
@@ -70,6 +83,30 @@ measure's gain, are in `runs/power_1_4.rst`; the operating points and the
 glitch estimate of 1.5 are in `runs/release_1_5.rst`.
 
 ## Release
+
+Release 1.5.1 is commit 65a09fc, built and checked in one clean `make
+signoff` on the release bars from an empty `build/`
+(`runs/release_1_5_1.rst`), which builds 1.5 at both levels and then the
+ECO on the routed 1.5 macro. It adds a clear of `err_overrun`: a
+configuration beat with bit 67 high clears the flag from the input
+register, so a beat on the pins in cycle C lowers it from C + 2, and a drop
+in the same cycle keeps it high (interface description, section Rate rule
+and overrun). It is the first metal-only change on the spares: the 1.5 base
+layers, cells and places are kept, seven strip spares and new wires on M2
+to M4 make the clear, and every other net keeps its 1.5 wiring. The tile is
+not changed. 1.5.1 is not a drop-in for software that sets bit 67, which
+1.5 ignored (integration notes, section Overrun clear).
+
+| Item | 1.5 | 1.5.1 |
+|---|---|---|
+| RTL, model, bench | 1.4 RTL; the locked bench and model | the same, with the patches in `eco/` applied to a copy (`make eco-sources`) |
+| Configuration beat | bits 127:67 ignored | bit 67 clears `err_overrun`; bits 127:68 ignored |
+| Base layers, cells, places, fill, pins, outline, clock tree | 1.5 | the same (frozen check against the routed 1.5 macro) |
+| Metal | 1.5 | M1 to M4 and V1 to V3 change (7 masks); M5 to M9 and V4 to V8 the same |
+| Spares used | none | strip: `spare_g01_nor2`, `spare_g01_inv`, `spare_g01_nand2`, `spare_g03_buf`, `spare_g05_buf`, `spare_g07_buf`, `spare_g08_oa21` (table `eco/overrun_clear.tsv`) |
+| Nets rerouted | none | 16: the table's 11 and the 5 tie nets that its spares leave |
+| Sign-off configurations | `mlse_tile`, `mlse_top` | the same, and `mlse_top_eco` |
+| Hand-off `MANIFEST` | release 1.5 | release 1.5.1, the ECO, the spares used and the masks that change |
 
 Release 1.5 is commit 51577c2, built and checked in one clean `make signoff`
 on the release bars from an empty `build/` (`runs/release_1_5.rst`). It is
@@ -203,7 +240,17 @@ Closed:
   repair ended with smaller cells than in 1.4, with no spare on it or next
   to it; the neighbour skew at FF (2.7 ps in 1.4, 5.3 ps) comes from strip
   repair wires that now run beside the trunk's west half. Neither was
-  changed (`runs/hold_skew_1_5.rst`).
+  changed (`runs/hold_skew_1_5.rst`);
+- release 1.5.1, the overrun clear: the function in the specification and
+  the interface, the patches of RTL, model and bench in `eco/` with the
+  clear's cases in the bench's `overrun` and `random` runs, ten faults of
+  the clear each caught, the trial on the routed 1.5 macro
+  (`eco_trial_1_5_1`), the change table, the ECO stage that routes only the
+  touched nets with every other net held, the frozen check of base layers,
+  clock tree and M5 to M9, the spare check on the change table with its bad
+  inputs, the project's proof of the ECO'd netlist against the patched RTL
+  with its bad inputs, the mask comparison, and the 1.5.1 hand-off with its
+  array trial and routed column (`runs/release_1_5_1.rst`).
 
 Open:
 
@@ -220,11 +267,25 @@ Open:
   either level or on the chip's wires into the macro's input pins, and no
   antenna diode is inserted. The abstracts carry no antenna areas. A chip on
   a process with antenna rules must check and repair them with those rules;
-- the spares have not yet been used: the first metal-only change and its
-  base-layer check are the next job. A used spare flop takes its group's
-  spare clock gate on a free-clock root leaf, and the farthest groups stand
-  about 27 um from one in the tile and up to 182 um in the strip, so such a
-  change routes a longer clock tap there (`runs/release_1_5.rst`);
+- the first metal-only change (1.5.1) closed combinationally and used no
+  spare flop or clock gate, so the spare plan's rule for a used flop (its
+  group's spare clock gate on a free-clock root leaf, a join at a chain's
+  end) is still untried. The farthest groups stand about 27 um from a root
+  leaf in the tile and up to 182 um in the strip, so such a change routes a
+  longer clock tap there (`runs/release_1_5.rst`);
+- in the patched bench the `random` run never drops a segment, so its
+  cycle-by-cycle check of the flag sees only clears of a low flag; the
+  clears of a high flag, and every timing case, are in the `overrun` run.
+  The fault in which the clear takes reset's place is caught there by only
+  two rounds, those in which a clear, a drop and reset meet. CI runs the
+  ten faults of the clear in place of sign-off's mutant draw on the patched
+  RTL, to stay near 20 minutes; the draw runs in `make signoff`, where it
+  drew no mutant inside the clear's logic and left the same four survivors
+  as on 1.5 (`runs/release_1_5_1.rst`);
+- the masks that change are counted by drawn shapes, so a V1 enclosure that
+  lies inside a pin already drawn counts M1 as changed; the clear's own
+  timing in the trial rests on the flow's extraction, while sign-off times
+  the whole ECO'd macro with its own;
 - the macro cannot be stacked at abutment, because its south pins face the
   instance below. The 8.64 um channel under each instance is now routed
   (closed): a column of five routes from the hand-off folder with no
@@ -283,7 +344,8 @@ and proves that netlist equal to the RTL, and shows the same proof failing on a
 copy with one gate of the forward loop changed. It checks the reference model,
 runs the power measures' assertions in every tile over the bench's twelve
 runs, runs the sign-off command's bench, coverage and mutant groups at both
-levels, compares the `scale_table` stream with its generator's output,
+levels, the patched bench of release 1.5.1 with its coverage and the ten
+faults of the clear, compares the `scale_table` stream with its generator's output,
 runs the early sign-off on both placed levels, and runs the project's checks on
 the placed layouts and on their bad inputs.
 
@@ -291,7 +353,10 @@ the placed layouts and on their bad inputs.
 whole sign-off on the tile and then on the macro, runs the project's checks on
 the routed levels, builds the hand-off folder and runs the array trial, the
 routed tile's proof, the proof against the folded 1.3.1 RTL and the power
-assertions' changed copies. It fails at its end if a level did not give SIGNOFF PASS, and its failures are
+assertions' changed copies. It then builds release 1.5.1 on the routed 1.5
+macro (`make eco-levels`): the ECO, its sign-off run, the own checks on the
+ECO'd macro, its proof, the 1.5.1 hand-off, the array trial and the picture.
+It fails at its end if a level did not give SIGNOFF PASS, and its failures are
 the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 `RUN`. Other main targets:
 
@@ -325,6 +390,13 @@ the next work. A release adds `SIGNOFF_ARGS=--release` and names its run with
 | `make power-points POINTS_FROM=FOLDER` | tile and macro power at the operating points, from activity of the bench's workload at each rate |
 | `make power-stage STAGE_FROM=FOLDER STAGE=NAME`, `make power-stages`, `make power-stages-against` | the tile's power by unit and class at one layout stage on the bench's whole workload, a layout's stages side by side, and one layout against another stage by stage |
 | `make model-check` | self-check of the reference model |
+| `make eco-sources`, `make synth-top-eco` | the 1.5 RTL, model and bench copied and patched from `eco/`, and the patched top synthesized for the equivalence check |
+| `make top-eco` | the overrun clear on the routed 1.5 macro from `eco/overrun_clear.tsv`: touched nets routed with every other net held, the spliced DEF, database, GDS, views, the masks that change and flat timing |
+| `make timing-top-eco`, `make picture-top-eco` | the clear's path and the flag's scan enable before and after, and the pictures of the change |
+| `make signoff-top-eco`, `make checks-eco` | sign-off of the ECO'd macro, and the routed checks on it with the spare check on the change table |
+| `make equiv-top-eco-final`, `make equiv-top-eco-bad` | the ECO'd macro's netlist proved against the patched RTL, and the 1.5 netlist, a wrong polarity and a proof cut short, which must fail |
+| `make handoff-eco`, `make array-trial-eco`, `make handoff-eco-bad` | the 1.5.1 hand-off folder, its array trial and routed column, and a copy without the ECO's verdict, which must fail |
+| `make eco-levels` | all of release 1.5.1 after the 1.5 levels |
 
 Build output goes under `build/`, which is never committed.
 
