@@ -54,7 +54,7 @@ same in both columns.
 | Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um; macro 810.432 x 155.520 um (unchanged) | the same |
 | Liberty views against flat timing | within 10 ps | widest gap 1.7 ps (tile), 2.4 ps (macro), SS, TT and FF, both modes | the same |
 | Tile cells | planned 60,000 at most | 19,432 synthesized, 22,828 functional placed, and 434 spares | the same |
-| Macro cells | about 490,000 placed | 368,634 functional (open, see below), and 7,168 spares, 7 of them used by the clear | 368,634 and 7,168 spares |
+| Macro cells | about 490,000 placed | 368,634 functional (open, see below), and 7,168 spares, 7 of them used by the clear (368,641 cells with a function) | 368,634 and 7,168 spares |
 | Spare cells | 1.5% of the tile's cell area at most; every cell outside the forward recursion within 20 um of a group | tile 31 groups, 58.2 um2 (1.47%), farthest cell 19.7 um; strip 16 groups, 30.3 um2, 7 of 224 spares used; 5.5 uW of leakage a macro at TT | the same, none used |
 | Metal-only change (specification, section Overrun clear) | no cell added, removed, resized or moved; at most 16 nets rerouted; base layers and M5 to M9 held | 0, 0, 0, 0; 16 nets; frozen check passed; masks M1, V1, M2, V2, M3, V3, M4 change | none |
 | Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn | the same |
