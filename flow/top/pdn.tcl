@@ -25,7 +25,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 # 2.00 um above the die's south edge.
 add_pdn_stripe -grid top -layer M6 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 0.81
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.40 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.80 -spacing 0.90 -pitch 5.40 -offset 1.46
+# M8 straps of 1.0 um and more need a 1.0 um gap wherever they run side by
+# side for 1.8 um or more, so each rail takes 1.70 um with 1.00 um gaps.
+add_pdn_stripe -grid top -layer M8 -width 1.70 -spacing 1.00 -pitch 5.40 -offset 1.46
 add_pdn_stripe -grid top -layer M9 -width 1.60 -spacing 2.40 -pitch 8.00 -offset 2.00
 
 # Vias between M6 and M7 and between M8 and M9 get a wider cut pitch, since
