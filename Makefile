@@ -127,7 +127,7 @@ $(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_3_eco.sha
 # abstract. The GDS is merged by KLayout from the kit's cell layouts, and each
 # corner's Liberty view is written in a session of its own.
 $(TILE_DIR)/6_final.sha: $(TILE_DIR)/5_3_eco.sha FORCE | $(TILE_DIR)/5_3_eco.odb
-	$(call stamp,$< flow/tile/final.tcl flow/spares.tcl,)
+	$(call stamp,$< flow/tile/final.tcl flow/spares.tcl flow/router_check.tcl,)
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/6_final.sha
 	$(call pnr_stage,final)

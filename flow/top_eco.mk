@@ -34,7 +34,7 @@ route-top-eco: $(TOP_ECO_DIR)/route.def
 $(TOP_ECO_DIR)/final.def: $(TOP_ECO_DIR)/route.def flow/top_eco/splice_def.py
 	python3 flow/top_eco/splice_def.py $(TOP_ECO_START) $< $(TOP_ECO_DIR)/touched_nets.txt $@
 
-$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/final.def flow/top_eco/final.tcl $(ECO_TABLE)
+$(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/final.def flow/top_eco/final.tcl flow/router_check.tcl $(ECO_TABLE)
 	$(call eco_session,TABLE=$(CURDIR)/$(ECO_TABLE)) $(CURDIR)/flow/top_eco/final.tcl >final.log 2>&1 || { tail -30 $(CURDIR)/$(TOP_ECO_DIR)/final.log; exit 1; }
 
 $(TOP_ECO_DIR)/final.v $(TOP_ECO_DIR)/final_pg.v: $(TOP_ECO_DIR)/final.odb ;

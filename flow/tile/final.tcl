@@ -10,6 +10,8 @@ source $::env(PLATFORM)/setRC.tcl
 
 # CHECKS
 check_placement -verbose
+source [file dirname [info script]]/../router_check.tcl
+require_no_markers final_drc.rpt
 
 # SPARES
 # Every spare must stand as the spare stage recorded it, off the forward

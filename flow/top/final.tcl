@@ -31,7 +31,8 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-set markers [drt::check_drc -output_file $env(OUT)/final_drc.rpt]
+source [file dirname [info script]]/../router_check.tcl
+require_no_markers $env(OUT)/final_drc.rpt
 check_antennas
 
 # SPARES

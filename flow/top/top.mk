@@ -89,7 +89,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco.sha
 
 # The final stage fills the rows and writes the DEF, netlists and SPEF.
 $(TOP_DIR)/final.sha: $(TOP_DIR)/6_eco.sha FORCE | $(TOP_DIR)/6_eco.odb
-	$(call stamp,$< flow/top/final.tcl flow/spares.tcl,)
+	$(call stamp,$< flow/top/final.tcl flow/spares.tcl flow/router_check.tcl,)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 	$(call top_stage,final)

@@ -34,7 +34,8 @@ foreach net [$block getNets] {
 puts "spares: $kept kept dont_touch, [llength [lsort -unique [lsearch -all -inline $used spare_*]]] used"
 
 # CHECKS
-set markers [drt::check_drc -output_file $env(OUT)/final_drc.rpt]
+source [file dirname [info script]]/../router_check.tcl
+require_no_markers $env(OUT)/final_drc.rpt
 check_placement -verbose
 
 # DATABASE AND NETLISTS
