@@ -237,7 +237,8 @@ The minimum reset length is one cycle. A beat in the first cycle with ``rst_n``
 high at the pin is accepted, and a sample beat in that cycle is sample beat 0.
 Taps other than the default must be written again after every reset. There is
 one clock domain, so there is no partial reset. Until the first reset after
-power-up the state of the macro is undefined.
+power-up the state of the macro is undefined. After ``scan_en`` has been high,
+the state of the macro is undefined until the next reset.
 
 Requests on one resource
 ------------------------

@@ -87,9 +87,12 @@ symbol ``t``::
    alpha_t(s) = min over s' of (alpha_{t-1}(s') + BM)
 
 ``a_{t-k}`` are the decisions along the survivor that ends in ``s'`` at ``t-1``.
-Decisions before segment symbol 0 count as zero. ``sat10`` saturates to
-[-512, 511]. A tie goes to the lowest ``s'``, and the winning ``s'`` is the
-survivor's predecessor.
+Decisions before segment symbol 0 count as zero. The detector is therefore
+not maximum-likelihood. On a channel whose tail taps are large against
+``h0``, the warm-up can settle on wrong survivors, and decided symbols can be
+wrong even without noise. Only agreement with the model is specified.
+``sat10`` saturates to [-512, 511]. A tie goes to the lowest ``s'``, and the
+winning ``s'`` is the survivor's predecessor.
 
 The hardware carries two terms in place of the tail::
 
@@ -218,12 +221,12 @@ taps, while the backward pass still runs.
 Rate rule and overrun
 ---------------------
 
-The forward and backward passes each take 56 steps (8 warm-up and 48 decided),
-one step a cycle, on separate hardware. A tile accepts a segment when its last
-beat arrives at least 56 cycles after the last beat of the tile's previous
-accepted segment. The first segment after reset is always accepted. Because
-every delay is fixed, the rule holds equally on the cycles at which the last
-beats are at the macro's west pins.
+The forward pass takes 56 steps (8 warm-up and 48 decided) and the backward
+pass 55 (t = 63 down to 9), one step a cycle, on separate hardware. A tile
+accepts a segment when its last beat arrives at least 56 cycles after the last
+beat of the tile's previous accepted segment. The first segment after reset is
+always accepted. Because every delay is fixed, the rule holds equally on the
+cycles at which the last beats are at the macro's west pins.
 
 The macro sustains any input in which sample beats ``n`` and ``n + 3*TILES`` are at
 least 56 cycles apart, which is ``3*TILES`` beats in 56 cycles.
