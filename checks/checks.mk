@@ -302,6 +302,9 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	TILE_LEF=tests/cases/pins_mini_tile.lef FLOW_SCRIPTS=flow/top/place.tcl $(CHECK_OPENROAD) checks/floorplan.tcl,tile pitch varies)
 	$(call expect_failure,selftest_floorplan_margin,$(KIT_ENV) LEVEL=top STAGE=placed DEF=tests/cases/floorplan_top_grid_bad.def \
 	TILE_LEF=tests/cases/pins_mini_tile.lef FLOW_SCRIPTS=flow/top/place.tcl $(CHECK_OPENROAD) checks/floorplan.tcl,east margin of 4.000 um is under)
+	$(call expect_failure,selftest_router_markers,tclsh tests/cases/router_check_run.tcl tests/cases/router_check_markers.rpt,router check: 2 markers)
+	$(call expect_failure,selftest_router_unread,tclsh tests/cases/router_check_run.tcl tests/cases/router_check_unread.rpt,unread line)
+	$(call expect_failure,selftest_router_missing,tclsh tests/cases/router_check_run.tcl $(CHECK_DIR)/router_check_none.rpt,was not written)
 	$(call expect_failure,selftest_reset_x,$(SIM_RUN) $(CURDIR)/tests/cases/reset_x_unreset_valid.v \
 	$(CURDIR)/checks/reset_x_tb.sv,RESET X FAIL)
 	$(call expect_failure,selftest_scan_broken,$(SCAN_ENV) checks/scan_shift.sh tests/cases/scan_tile_broken_chain.v,SCAN SHIFT FAIL)
