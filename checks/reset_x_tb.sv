@@ -4,7 +4,7 @@ module reset_x_tb;
   timeprecision 1ps;
 
   localparam int TILES = 16;
-  localparam int RESET_CYCLES = 4;             // minimum reset length of the specification
+  localparam int RESET_CYCLES = 1;             // minimum reset length of the specification
   localparam int SETTLE_CYCLES = 2;            // from rst_n rising at the pin to the first judged cycle
   localparam int RUN_CYCLES = 400;
 
