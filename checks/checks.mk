@@ -287,7 +287,20 @@ MINI_ENV = TILE_NETLIST=tests/cases/flat_mini_tile.v TOP_NETLIST=tests/cases/fla
 COMMA = ,
 SPARES_SELFTEST_ENV = $(KIT_ENV) LEVEL=tile AREA_DEF=tests/cases/spares_tile_area.def
 
-check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v
+# A copy of the RTL whose tiles take reset only while both distribution
+# registers are low, so that it needs two low cycles at the pin.
+RESET_TWO_CYCLES_DIR = $(CHECK_DIR)/reset_two_cycles
+RESET_TWO_CYCLES_PATCH = tests/cases/reset_x_two_cycles.patch
+RESET_TWO_CYCLES_RTL = $(patsubst rtl/%,$(CURDIR)/$(RESET_TWO_CYCLES_DIR)/rtl/%,$(RTL))
+
+$(RESET_TWO_CYCLES_DIR)/applied: $(RTL) $(RESET_TWO_CYCLES_PATCH)
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -d $(@D) -p1 --no-backup-if-mismatch -s <$(RESET_TWO_CYCLES_PATCH)
+	touch $@
+
+check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physical.v $(RESET_TWO_CYCLES_DIR)/applied
 	$(call expect_failure,selftest_pins_tile,$(KIT_ENV) TILE_LEF=tests/cases/pins_tile_offset_mismatch.lef \
 	$(CHECK_OPENROAD) checks/pin_match.tcl,PIN MATCH FAIL)
 	$(call expect_failure,selftest_pins_top,$(KIT_ENV) TILE_LEF=tests/cases/pins_mini_tile.lef \
@@ -303,6 +316,8 @@ check-selftest: $(CHECK_LIBS) $(CELL_MODEL_DIR)/models.v $(CELL_MODEL_DIR)/physi
 	$(call expect_failure,selftest_floorplan_margin,$(KIT_ENV) LEVEL=top STAGE=placed DEF=tests/cases/floorplan_top_grid_bad.def \
 	TILE_LEF=tests/cases/pins_mini_tile.lef FLOW_SCRIPTS=flow/top/place.tcl $(CHECK_OPENROAD) checks/floorplan.tcl,east margin of 4.000 um is under)
 	$(call expect_failure,selftest_reset_x,$(SIM_RUN) $(CURDIR)/tests/cases/reset_x_unreset_valid.v \
+	$(CURDIR)/checks/reset_x_tb.sv,RESET X FAIL)
+	$(call expect_failure,selftest_reset_x_two_cycles,$(SIM_RUN) $(RESET_TWO_CYCLES_RTL) $(CURDIR)/checks/icg_model.v \
 	$(CURDIR)/checks/reset_x_tb.sv,RESET X FAIL)
 	$(call expect_failure,selftest_scan_broken,$(SCAN_ENV) checks/scan_shift.sh tests/cases/scan_tile_broken_chain.v,SCAN SHIFT FAIL)
 	$(call expect_failure,selftest_scan_inverted,$(SCAN_ENV) checks/scan_shift.sh tests/cases/scan_tile_inverted_chain.v,SCAN SHIFT FAIL)
