@@ -44,9 +44,12 @@ def shapes(layout, drawn, info):
 
 # LAYERS
 # A layer counts as changed where any shape drawn on it differs, a via's
-# enclosure included, even if the shape falls inside one already there.
+# enclosure included, even if the shape falls inside one already there. The
+# merged shapes of each changed layer are compared too, since a mask whose
+# merged geometry is the same need not be made again.
 infos = {(info.layer, info.datatype): info for layout in (before, after) for info in layout.layer_infos()}
 changed = []
+reshaped = []
 for key in sorted(infos):
     info = infos[key]
     name = names.get(key, f"{info.layer}/{info.datatype}")
@@ -56,5 +59,13 @@ for key in sorted(infos):
         print(f"same     {name}: {len(old)} shapes")
         continue
     changed.append(name)
-    print(f"changed  {name}: {len(new - old)} shapes added, {len(old - new)} removed, of {len(old)}")
+    difference = shapes(before, before_drawn, info) ^ shapes(after, after_drawn, info)
+    area = difference.area() * after.dbu ** 2
+    if difference.is_empty():
+        outcome = "merged geometry the same"
+    else:
+        reshaped.append(name)
+        outcome = f"merged geometry differs over {area:.3f} um2"
+    print(f"changed  {name}: {len(new - old)} shapes added, {len(old - new)} removed, of {len(old)}; {outcome}")
+print("geometry " + " ".join(reshaped))
 print("masks " + " ".join(changed))
