@@ -46,7 +46,9 @@ def shapes(layout, drawn, info):
 # A layer counts as changed where any shape drawn on it differs, a via's
 # enclosure included, even if the shape falls inside one already there. The
 # merged shapes of each changed layer are compared too, since a mask whose
-# merged geometry is the same need not be made again.
+# merged geometry is the same need not be made again. The placed cells' own
+# shapes are left out of that, so an enclosure inside a cell's pin still
+# reads as a change of merged geometry.
 infos = {(info.layer, info.datatype): info for layout in (before, after) for info in layout.layer_infos()}
 changed = []
 reshaped = []
