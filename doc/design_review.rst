@@ -399,7 +399,8 @@ sign-off files, run records).
        the vias to the tiles' M5.
      - serious
      - M9 and the bump model stay. M6 over each tile is doubled and centred
-       on the tile's middle, and M8 is 1.8 um every 5.4 um, planned to at most
+       on the tile's middle, and M8 went to 1.8 um every 5.4 um (now 1.70 um
+       with 1.00 um gaps, for the kit's M8 spacing rule), planned to at most
        1.35% on VDD. Tried first with the power and IR checks alone in
        scratch copies (``mesh_1``: 0.98% VDD, 0.79% VSS).
      - The sign-off command's ir check of the 1.000 ns macro, and ``make

@@ -140,6 +140,21 @@ over the macro. Inside, the macro routes its signals on M1 to M7 and carries
 its power mesh on M8 and M9. Its supply pins are the M9 straps alone, where
 the chip's bumps land, and M8 is internal.
 
+The M8 straps are 1.70 um wide with 1.00 um gaps, which the kit's spacing
+table for wide M8 requires. Macro GDS handed over from commits before
+1de16c8 drew them 1.80 um wide with 0.90 um gaps, which breaks that rule
+along every gap, in every instance. The macro built from 1de16c8 on differs
+from such a GDS of the same release only in its power mesh, so a chip that
+holds the earlier GDS changes these masks:
+
+* V7, M8 and V8, the straps and the via arrays onto them;
+* M7, by 153 slivers of 0.544 x 0.05 um at the north ends of the M7 straps,
+  where the enclosures of the old via arrays reached past the strap.
+
+M9 changes only by via enclosures drawn inside its straps, so its merged
+shapes, the supply pins and the bump model are unchanged, and so are every
+other layer, the cells, the pins and the abstract (``release_1_5_1b``).
+
 Rate and instances per lane
 ---------------------------
 

@@ -1157,12 +1157,16 @@ so they stay. We plan the top's drop at 1.35% at most and change two layers:
   instead of 5.4 um, which doubles the M5 to M6 and M6 to M7 via arrays with
   it. The pairs are centred on the tile's middle, so both rails' nearest
   straps lie 0.675 um from it.
-* M8 straps are 1.8 um wide every 5.4 um (1.1: 1.6 um every 8 um), a third of
-  the layer for each rail instead of a fifth.
+* M8 straps are 1.70 um wide every 5.4 um (1.1: 1.6 um every 8 um), nearly a
+  third of the layer for each rail instead of a fifth. Every gap between
+  neighbouring straps is 1.00 um, because the technology LEF's M8 spacing
+  table asks for 1.0 um beside a strap of 1.0 um or more over a parallel run
+  of 1.8 um or more.
 
 In scratch copies with the power and IR checks alone, this grid read 0.98% on
-VDD and 0.79% on VSS (``mesh_1``), and the release read the same
-(``release_1_2``). The grid of the tiles also has a 0.54 um halo to the west
+VDD and 0.79% on VSS with 1.8 um M8 straps (``mesh_1``), and the release read
+the same (``release_1_2``). With the 1.70 um straps, the 1.5.1 macro reads
+0.84% on VDD and 0.67% on VSS (``release_1_5_1b``). The grid of the tiles also has a 0.54 um halo to the west
 and east, which covers the channels, so that the top's M6 leaves no stub
 there whose via arrays would crowd the tiles' (``signoff_6``). The tile row's M6 carries no signal of the
 top, and M8 carries only power, so neither change costs routing.
