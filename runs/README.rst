@@ -220,5 +220,18 @@ Each run that decided something has a record of its own:
        signed off on the tile, the 1.5 macro and the ECO'd macro on the
        release bars with every own check
      - 65a09fc
+   * - ``m8_check_1_5_1``
+     - the final stages that stop on router markers, run on the 1.5.1
+       layout of f27eb84: both macro stages stop on its 56 M8 markers
+     - f27eb84 build, scripts at 1361dfd
+   * - ``record_1_5_1b``
+     - the macro laid out again with M8 straps of 1.70 um and 1.00 um gaps,
+       a whole sign-off with its figures recorded: no router marker at any
+       level, IR 0.84% VDD and 0.67% VSS, every other figure held
+     - 1361dfd
+   * - ``release_1_5_1b``
+     - release 1.5.1 with the M8 straps mended, signed off on the tile, the
+       1.5 macro and the ECO'd macro on the release bars with every own check
+     - 1de16c8
 
 The pictures are drawn from the placed and routed DEF of each level.

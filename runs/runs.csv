@@ -99,3 +99,6 @@ release_1_5,mlse_tile,power by stage,,,,,,,51577c2 build: tile 0 5.8757 / 6.8126
 eco_trial_1_5_1,mlse_top,ECO route,96.7,0,9.5,0,0,469.5,overrun clear on the routed 1.5 macro through 7 strip spares; M2-M4 (M2-M5 also tried); flow extraction (macro worst setup and hold); clear +349.9 ps SS; scan_en to overrun_q/SE hold +10.3 before / +10.0 after at FF; 56 router markers as in 1.5 (M8 straps)
 record_1_5_1,mlse_top_eco,sign-off,106.0,0,6.3,0,0,469.5,SIGNOFF PASS (31 checks) with --record; frozen base layers and M5-M9; 0 cells added/removed/resized/moved; 16 nets rerouted; power 112.90 mW; hold +6.3 ps (1.5: +6.6)
 release_1_5_1,mlse_top_eco,sign-off,106.0,0,6.3,0,0,469.5,65a09fc clean make signoff --release: SIGNOFF PASS mlse_tile (29) / mlse_top (31) / mlse_top_eco (32); every own check; 1.5.1 hand-off and routed array trial pass; ECO DEF and GDS equal to record_1_5_1
+m8_check_1_5_1,mlse_top,final,,,,,56,469.5,f27eb84 build with the final stages of 1361dfd: the macro's and the ECO's final stages stop on 56 router markers (M8 gaps of 0.90 um); tile final 0 markers
+record_1_5_1b,mlse_top_eco,sign-off,106.0,0,6.3,0,0,469.5,1361dfd clean make signoff --record: M8 straps 1.70 um with 1.00 um gaps; router markers 0 at tile / macro / ECO; SIGNOFF PASS all three levels; IR 0.84% VDD 0.67% VSS (1.5.1: 0.82 / 0.65); power 112.90 mW
+release_1_5_1b,mlse_top_eco,sign-off,106.0,0,6.3,0,0,469.5,1de16c8 clean make signoff --release: SIGNOFF PASS mlse_tile (29) / mlse_top (31) / mlse_top_eco (32); router markers 0 at every level; IR 0.84% VDD 0.67% VSS; every own check; 1.5 and 1.5.1 hand-offs and routed array trials pass

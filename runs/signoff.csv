@@ -26,7 +26,7 @@ mlse_top,hold_slack_ns,0.006575
 mlse_top,latency_change_between_runs,0
 mlse_top,period_ns,1
 mlse_top,power_mw,112.898
-mlse_top,setup_slack_ns,0.105961
+mlse_top,setup_slack_ns,0.105958
 mlse_top,synth_cells,1165
 mlse_top,timed_endpoints,13182
 mlse_top,wire_length_um,80096.9
@@ -41,8 +41,8 @@ mlse_top_eco,exceptions,1
 mlse_top_eco,hold_slack_ns,0.006299
 mlse_top_eco,latency_change_between_runs,0
 mlse_top_eco,period_ns,1
-mlse_top_eco,power_mw,112.899
-mlse_top_eco,setup_slack_ns,0.105992
+mlse_top_eco,power_mw,112.898
+mlse_top_eco,setup_slack_ns,0.10599
 mlse_top_eco,synth_cells,1169
 mlse_top_eco,timed_endpoints,13182
 mlse_top_eco,wire_length_um,80522.2
