@@ -14,7 +14,10 @@ levels with the scale folded into the RTL, a drop-in for 1.3.1 at
 cells in both levels, so that a later fix can be made in the metal layers
 alone, a drop-in for 1.4. Release 1.5.1 adds a clear of the overrun flag
 in the configuration beat, made from the strip's spares and new metal
-alone on the routed 1.5 macro. The design is described in the
+alone on the routed 1.5 macro. Both macro layouts draw their M8 supply
+straps 1.70 um wide with 1.00 um gaps, as the kit's spacing table for wide
+M8 requires, and the final stage of every level stops on any marker of the
+router's check. The design is described in the
 [specification](doc/specification.rst), its ports in the
 [interface description](doc/interface.rst), arraying in the
 [integration notes](doc/integration.rst), and the review of the plan in the
@@ -24,17 +27,17 @@ alone on the routed 1.5 macro. The design is described in the
 
 ## Results
 
-Every figure of release 1.5.1 comes from the clean `make signoff` run of
-release 1.5.1 (`release_1_5_1`, commit 65a09fc, `runs/release_1_5_1.rst`),
-which built 1.5 and then the ECO on it, unless another run is named. The
+Every figure of release 1.5.1 comes from the clean `make signoff` run
+`release_1_5_1b` (commit 1de16c8, `runs/release_1_5_1b.rst`), which built
+1.5 and then the ECO on it, unless another run is named. The
 1.5 figures come from the release run of 1.5 (`runs/release_1_5.rst`,
 commit 51577c2), repeated on 2026-12-25 with the same verdicts and figures;
 those of 1.4 and earlier are in their own release records. The tile is the
 same in both columns.
 
-| Target | Limit | 1.5.1 (`release_1_5_1`) | 1.5 (`release_1_5`) |
+| Target | Limit | 1.5.1 (`release_1_5_1b`) | 1.5 (`release_1_5`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile (29 checks), mlse_top (31) and mlse_top_eco (31: frozen, the change's targets and the power goal included), release bars, with the spare check on the change table and every own check | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks), release bars |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS mlse_tile (29 checks), mlse_top (31) and mlse_top_eco (32: frozen, the change's targets and the power goal included), release bars, with the spare check on the change table and every own check | SIGNOFF PASS mlse_tile (29 checks) and mlse_top (31 checks), release bars |
 | Macro power at TT, sustained workload, sign-off's check | at most 120.0 mW | 112.9 mW (8.23 pJ a symbol at 13.71 GSym/s), without glitch power | 112.9 mW |
 | Tile power at TT, same basis | none | 6.88 mW | 6.88 mW |
 | Setup at SS, 0.63 V, 100 C, 1.000 ns (specification: at most 1.111 ns) | slack at least 0 | tile +35.8 ps; macro +106.0 ps by views, +30.1 ps flat | the same |
@@ -49,7 +52,7 @@ same in both columns.
 | Neighbour skew at tile clock pins | at most 10 ps at FF | 5.3 ps FF (7.6 ps SS) | the same |
 | Input and output delay | 445 ps and 555 ps outside | met at every corner | the same |
 | SLVT share | at most 25% of cells | 1.9% tile, 1.9% macro | the same |
-| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.23%; macro 0.82% VDD, 0.65% VSS | the same |
+| Static IR drop at TT | 0.5% tile, 1.5% top | tile 0.23%; macro 0.84% VDD, 0.67% VSS | tile 0.23%; macro 0.82% VDD, 0.65% VSS |
 | Tile starting utilization | 60% (one point); 60 +/- 2% with spares | 60.8% functional, 61.7% with the spares, 67.7% routed | the same |
 | Outline | tile at most 6,928.5 um2; macro at most 126,038.4 um2 | tile 48.600 x 142.560 um; macro 810.432 x 155.520 um (unchanged) | the same |
 | Liberty views against flat timing | within 10 ps | widest gap 1.7 ps (tile), 2.4 ps (macro), SS, TT and FF, both modes | the same |
@@ -57,10 +60,14 @@ same in both columns.
 | Macro cells | about 490,000 placed | 368,634 functional (open, see below), and 7,168 spares, 7 of them used by the clear (368,641 cells with a function) | 368,634 and 7,168 spares |
 | Spare cells | 1.5% of the tile's cell area at most; every cell outside the forward recursion within 20 um of a group | tile 31 groups, 58.2 um2 (1.47%), farthest cell 19.7 um; strip 16 groups, 30.3 um2, 7 of 224 spares used; 5.5 uW of leakage a macro at TT | the same, none used |
 | Metal-only change (specification, section Overrun clear) | no cell added, removed, resized or moved; at most 16 nets rerouted; base layers and M5 to M9 held | 0, 0, 0, 0; 16 nets; frozen check passed; masks M1, V1, M2, V2, M3, V3, M4 change | none |
-| Routing and DRC | clean | no router violation at either level; no judged DRC marker on the windows drawn | the same |
+| Routing and DRC | clean | router's check of the final wires: 0 markers at the tile, the macro and the ECO'd macro; no judged DRC marker on the windows drawn | 0 markers at the tile and 56 at the macro, one along each 0.90 um gap between M8 straps; sign-off's DRC passed them |
 | Array of five from the hand-off folder | straight buses, views readable, port budgets met, chip wires routed | pass at a pitch of 164.16 um, +122.8 ps setup at SS and +33.1 ps hold at FF through the views; column routed with no overflow, violation or open | the same |
 
-Release 1.5.1 holds every figure of 1.5. The macro's worst hold through the
+Release 1.5.1 holds every figure of 1.5 apart from the router's markers
+and the IR drop, which the M8 straps move: 1.70 um straps with 1.00 um
+gaps leave no marker, and have a little more resistance than the 1.80 um
+straps of the 1.5 column, so each rail's drop reads 0.02 points higher.
+The macro's worst hold through the
 views is still the scan enable's path onto `overrun_q`, whose D side the
 change rewires: it reads +6.3 ps against +6.6 ps (+8.0 ps flat against
 +8.3 ps), a shift that the flow's extraction gives as 0.3 ps from the new
@@ -84,10 +91,13 @@ glitch estimate of 1.5 are in `runs/release_1_5.rst`.
 
 ## Release
 
-Release 1.5.1 is commit 65a09fc, built and checked in one clean `make
+Release 1.5.1 is built by commit 1de16c8 and checked in one clean `make
 signoff` on the release bars from an empty `build/`
-(`runs/release_1_5_1.rst`), which builds 1.5 at both levels and then the
-ECO on the routed 1.5 macro. It adds a clear of `err_overrun`: a
+(`runs/release_1_5_1b.rst`), which builds 1.5 at both levels and then the
+ECO on the routed 1.5 macro. Its layout differs from the 1.5.1 GDS of
+commit 65a09fc (`runs/release_1_5_1.rst`) only in the macro's M8 straps and
+the via arrays onto them, which now keep the kit's spacing rule; the
+integration notes give the masks that this changes. It adds a clear of `err_overrun`: a
 configuration beat with bit 67 high clears the flag from the input
 register, so a beat on the pins in cycle C lowers it from C + 2, and a drop
 in the same cycle keeps it high (interface description, section Rate rule
@@ -250,7 +260,13 @@ Closed:
   clock tree and M5 to M9, the spare check on the change table with its bad
   inputs, the project's proof of the ECO'd netlist against the patched RTL
   with its bad inputs, the mask comparison, and the 1.5.1 hand-off with its
-  array trial and routed column (`runs/release_1_5_1.rst`).
+  array trial and routed column (`runs/release_1_5_1.rst`);
+- the macro's M8 straps: 1.70 um wide with 1.00 um gaps, as the kit's
+  spacing table for wide M8 asks, in place of 0.90 um gaps that the
+  router's check marked 56 times; the final stages of the tile, the macro
+  and the ECO'd macro stop on any marker, on a missing report or on a line
+  that is no marker, and both macro stages were seen to stop on the 1.5.1
+  layout of commit f27eb84 (`runs/release_1_5_1b.rst`).
 
 Open:
 
@@ -283,7 +299,9 @@ Open:
   drew no mutant inside the clear's logic and left the same four survivors
   as on 1.5 (`runs/release_1_5_1.rst`);
 - the masks that change are counted by drawn shapes, so a V1 enclosure that
-  lies inside a pin already drawn counts M1 as changed; the clear's own
+  lies inside a pin already drawn counts M1 as changed; the mask comparison
+  also gives the layers whose merged shapes change, which the MANIFEST does
+  not yet name; the clear's own
   timing in the trial rests on the flow's extraction, while sign-off times
   the whole ECO'd macro with its own;
 - the macro cannot be stacked at abutment, because its south pins face the
@@ -295,6 +313,11 @@ Open:
   the timing of its wires and its power grid;
 - DRC is judged on the windows that the sign-off command draws (263 of 1,312
   at the macro), and ASAP7 has no LVS deck, so LVS traces metal to pins only;
+- besides its markers, the router's check gives a count, for information,
+  of line ends and via cuts that a stricter reading of its end-of-line rules
+  would question (105 line ends and 92 cuts at the macro, 2,351 line ends at
+  the tile, the same before and after the M8 change); they are not markers,
+  sign-off's DRC passes the layout, and they were not traced;
 - IR drop is static with ideal supplies at the bumps. The sign-off analysis reports each tile's drop at its
   centre, and the mesh over the tiles is centred on that point;
 - the sign-off command's RTL comparison of the tile leaves some of its
